@@ -1,0 +1,202 @@
+Avellino-FPS interface
+======================
+
+This note gives what is seen at the ports and registers of ``avellino_fps``,
+with every rule that a test of the block needs. The algorithm and the meaning of
+the samples are in the specification (doc/plan.rst).
+
+Ports
+-----
+
+========================= ===== ========= ===== =====================================================
+Port                      Dir   Width     Clock Meaning
+========================= ===== ========= ===== =====================================================
+``core_clk``              in    1               engine clock, 1.0 GHz
+``core_rst_n``            in    1         async core reset, active low, at least 16 cycles
+``cfg_clk``               in    1               register port clock, 200 MHz
+``cfg_rst_n``             in    1         async register port reset, active low, at least 16 cycles
+``pt_in_tvalid``          in    1         core  load stream
+``pt_in_tdata``           in    512       core  up to four records, record j in bits 128j+127:128j
+``pt_in_tkeep``           in    64        core  16-byte groups, one per valid record, packed from j = 0
+``pt_in_tlast``           in    1         core  last beat of a load
+``pt_in_tready``          out   1         core  registered
+``pt_out_tvalid``         out   1         core  store stream, from a register
+``pt_out_tdata``          out   512       core  up to four records, reserved bits zero
+``pt_out_tkeep``          out   64        core  16-byte groups, one per valid record, packed from j = 0
+``pt_out_tlast``          out   1         core  last beat of a pass
+``pt_out_tdest``          out   8         core  child bucket number of every record in the beat
+``pt_out_tready``         in    1         core
+``ldreq_valid``           out   1         core  load request, from a register
+``ldreq_data``            out   64        core  see below
+``ldreq_ready``           in    1         core
+``smp_valid``             out   1         core  sample, from a register
+``smp_data``              out   64        core  see below
+``smp_ready``             in    1         core
+``reg_req``               in    1         cfg   register access request
+``reg_wr``                in    1         cfg   1 for a write
+``reg_addr``              in    8         cfg   byte address, bits 1:0 ignored
+``reg_wdata``             in    32        cfg   write data
+``reg_ack``               out   1         cfg   acknowledge, one cycle, from a register
+``reg_rdata``             out   32        cfg   read data, valid with ``reg_ack``
+``scan_en``               in    1               scan shift enable, 0 in functional mode
+``scan_in``               in    16              scan chain inputs
+``scan_out``              out   16              scan chain outputs
+========================= ===== ========= ===== =====================================================
+
+Streams
+-------
+
+All four streams follow the AXI4-Stream transfer rule: a transfer happens in a
+cycle with valid and ready both high, and once valid is high the sender holds
+the beat until it is taken. Every valid that the block drives comes from a
+register, every ready that it drives is registered, and each stream has a
+two-entry skid buffer at the edge. Any ready may stay low for any number of
+cycles, which only delays the engine.
+
+Load stream (``pt_in_``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load answers one load request. It carries exactly the requested count of
+records, in beats of one to four records each, in any mix. A valid record j of a
+beat has ``tkeep[16j+15:16j]`` all ones. Records are packed from j = 0, so the
+valid groups of ``tkeep`` form a prefix. The last beat of a load has ``tlast``
+set. Bits 127:104 of each record are ignored.
+
+- Loads arrive in the order of their requests. A load may start before the
+  previous one has been processed and may follow it with no gap.
+- A beat whose ``tkeep`` is not a prefix of whole 16-byte groups, a load with
+  too many or too few records, or ``tlast`` on a beat that is not the load's
+  last, sets ``STATUS.LOAD_ERROR``. The engine still counts records against
+  the requested count and ignores ``tlast`` for its own sequencing.
+- While no job is active, beats are accepted and discarded.
+- During a job, ``pt_in_tready`` is low when no requested load is outstanding
+  or when both banks are full.
+- While the core is in reset, ``pt_in_tready`` is low.
+
+Store stream (``pt_out_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beat carries one to four records of one child bucket, named by ``tdest``,
+packed from j = 0 and marked by ``tkeep``. A beat of a pass carries four records
+except the last beat of each child in that pass. ``tlast`` marks the last beat
+of each pass. The order of beats is given in the specification under "Store
+beats".
+
+Load requests (``ldreq_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============ ================================================================
+Bits         Field
+============ ================================================================
+7:0          bucket number
+27:8         record count of the bucket, 1 to 2^20 - 1
+47:28        iteration number (1 for the root's first load, then k for the
+             loads that produce sample k)
+63:48        zero
+============ ================================================================
+
+Samples (``smp_``)
+~~~~~~~~~~~~~~~~~~
+
+============ ================================================================
+Bits         Field
+============ ================================================================
+19:0         index of the sampled point
+55:20        its squared distance to the nearest earlier sample, 2^36 - 1
+             for sample 0
+56           last sample of the job
+63:57        zero
+============ ================================================================
+
+Ordering between streams
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A load request for bucket b is never sent while a store beat of the previous
+  iteration is still waiting to be accepted on ``pt_out``. The sequencer can
+  therefore answer a request from what it has stored under ``tdest`` b.
+- The sequencer streams a bucket's records in the order in which they left on
+  ``pt_out``, and the root's records in sweep order.
+- A load request of iteration k + 1 is sent only after sample k has been
+  selected. Sample k may still wait on ``smp_ready``. The engine holds at most
+  two samples, and starts no iteration while both places are taken.
+
+Register port
+-------------
+
+A register access is a request/acknowledge transfer on ``cfg_clk``. The host
+raises ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` and holds them
+until ``reg_ack`` is high. The port samples a request in a cycle in which
+``reg_req`` is high and ``reg_ack`` is low, and raises ``reg_ack`` for exactly
+one cycle in the next cycle, with ``reg_rdata`` valid for a read. The host may
+present the next request in the cycle after the acknowledge, so back-to-back
+accesses take two cycles each. ``reg_rdata`` is zero outside an acknowledge of a
+read. While ``cfg_rst_n`` is low and for the two cycles of its synchronizer,
+``reg_ack`` stays low.
+
+Registers
+~~~~~~~~~
+
+======== ============== ====== ===============================================================
+Address  Name           Access Content
+======== ============== ====== ===============================================================
+0x00     ID             RO     bits 31:16 0x4650, bits 15:8 version 0x01, bits 7:0 R
+0x04     CTRL           WO     bit 0 START: write 1 to start a job; bit 1 CLEAR: write 1 to
+                               clear DONE, LOST, REFUSED. Reads as zero.
+0x08     STATUS         RO     see below
+0x0C     NUM_POINTS     RW     bits 19:0 N, reset 0
+0x10     NUM_SAMPLES    RW     bits 19:0 K, reset 0
+0x14     HEIGHT         RW     bits 3:0 H, reset 0
+0x18     SAMPLES_SENT   RO     bits 19:0 samples selected by the current or last job, from the
+                               core's status
+other             ignored       reads as zero, writes ignored, always acknowledged
+======== ============== ====== ===============================================================
+
+Unused bits read as zero and writes to them are ignored.
+
+========= ================ ==================================================================
+Bit       Name             Meaning
+========= ================ ==================================================================
+0         BUSY             a start is pending or the core reports a job running
+1         DONE             sticky: a job has ended since the last CLEAR
+2         LOST             sticky: a pending start was dropped by a core reset
+3         REFUSED          sticky: a START was refused
+4         CORE_RESET       the core is in reset (live, synchronized)
+5         LOAD_ERROR       the current or last job saw a malformed load (from the core)
+========= ================ ==================================================================
+
+Starting a job
+~~~~~~~~~~~~~~
+
+A write of 1 to CTRL.START starts a job with the current NUM_POINTS, NUM_SAMPLES
+and HEIGHT, which are copied into the command at that moment. It is refused,
+with REFUSED set and nothing sent, when BUSY or CORE_RESET is set, when N is 0,
+when K is 0 or above N, or when H is above 8.
+
+A started job sets BUSY at once. BUSY clears when the core's status reports that
+job ended, and DONE is then set. SAMPLES_SENT follows the core's count with the
+delay of the status handshake, a few hundred nanoseconds at most.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+================================================ ==========================================================
+Case                                             Outcome
+================================================ ==========================================================
+Write to NUM_POINTS, NUM_SAMPLES or HEIGHT while  Takes effect at the next START. The running job keeps the
+a job runs                                       values that it started with.
+START while BUSY                                 Refused, REFUSED set, the running job is not affected.
+START while the core is in reset                 Refused, REFUSED set.
+Core reset while a start is pending              The start is dropped, LOST set, BUSY cleared.
+Core reset while a job runs                      The job is abandoned. BUSY clears with the next status,
+                                                 DONE is not set.
+Register port reset while a job runs             The job runs to its end. BUSY follows the core's status.
+START and CLEAR in one write                     CLEAR acts first, then START (so REFUSED may be set again).
+Load request for bucket b and a store beat of    The request waits until every store beat of the previous
+b still outstanding                              iteration has been accepted on ``pt_out``.
+``pt_in`` beat with no load outstanding          During a job, held off (``tready`` low). With no job,
+                                                 accepted and discarded.
+Backpressure on ``pt_out``                       The array holds, the sample still leaves on time.
+Backpressure on ``smp_``                         At most two samples wait. The engine starts no further
+                                                 iteration until a sample slot is free.
+Backpressure on ``ldreq_``                       The request waits; the engine waits for its load.
+================================================ ==========================================================

@@ -1,0 +1,402 @@
+Avellino-FPS specification
+==========================
+
+Avellino-FPS is the farthest point sampling engine of the perception SoC. It
+thins each lidar sweep to K samples by bucket-based farthest point sampling and
+builds the KD-tree of the sweep while it samples, as described in "FuseFPS:
+Accelerating Farthest Point Sampling with Fusing KD-tree Construction for Point
+Clouds" (sections "Sampling-driven KD-tree Construction Algorithm" and "FuseFPS
+Accelerator Design"). The points themselves stay in SoC memory. A perception
+sequencer streams a bucket's points in on request, and the engine streams them
+back with updated distances, sorted into the child buckets.
+
+The block is one flat ASAP7 level, ``avellino_fps``, clocked by ``core_clk`` at
+1.0 GHz (SS corner) and by ``cfg_clk`` at 200 MHz for the register port. It
+holds ten SRAM macros and about 50,000 placed cells. The ports and registers are
+specified in doc/interface.rst.
+
+Data formats
+------------
+
+Point record
+~~~~~~~~~~~~
+
+A point record has 128 bits. The engine keeps bits 103:0 and writes zero to the
+reserved bits.
+
+=========== ======== ============================================================
+Bits        Field    Meaning
+=========== ======== ============================================================
+15:0        x        signed, 4 mm per LSB
+31:16       y        signed, 4 mm per LSB
+47:32       z        signed, 4 mm per LSB
+67:48       index    point number in the sweep, unique within a job
+103:68      dist     unsigned squared distance to the nearest sample, in LSB^2
+127:104     reserved ignored on input, zero on output
+=========== ======== ============================================================
+
+The squared distance between points p and q is
+``(p.x-q.x)^2 + (p.y-q.y)^2 + (p.z-q.z)^2``, computed exactly. Each difference
+has 17 bits, each square at most 2^32, so the sum fits in 34 bits and the
+36-bit field never saturates.
+
+The ``dist`` field that arrives with the root's first load is ignored, because a
+new sweep has no distances yet. That pass takes all ones (2^36 - 1) as the old
+distance of every record. Later loads return the records that the engine stored,
+with their distances.
+
+Record order
+~~~~~~~~~~~~
+
+Record a is greater than record b when ``a.dist > b.dist``, or when the
+distances are equal and ``a.index < b.index``. Every maximum in the engine
+(child far points, the best clean far point, the iteration maximum) uses this
+order, so ties always go to the lower index. If two records compare equal (the
+same distance and index, which a valid job never has), the one seen first is
+kept, and within a row the lower lane counts as seen first.
+
+Bucket record
+~~~~~~~~~~~~~
+
+The bucket table holds 256 bucket records, one per row, split over two 256x256
+macros by writer, because the macros have no write mask. The table is internal,
+so the format is given for reference only.
+
+======= ===================== ==================================================
+Macro   Bits                  Field
+======= ===================== ==================================================
+low     15:0, 31:16, 47:32    box low bound of x, y, z
+low     63:48, 79:64, 95:80   box high bound of x, y, z
+low     131:96, 167:132,      sums of x, y, z (36 bits each, signed)
+        203:168
+low     224:204               count (21 bits)
+low     228:225               height
+low     229                   live
+low     231:230               split axis (0 x, 1 y, 2 z)
+low     247:232               split value (signed)
+high    103:0                 far point, a whole 104-bit record
+high    151:104, 199:152,     pending references 0, 1 and 2 (x, y, z)
+        247:200
+high    249:248               pending reference count
+======= ===================== ==================================================
+
+The low macro is written at the end of a pass, once the divider has produced the
+split values. The high macro is written at the end of a pass and by the prune
+scan. Unused bits are written as zero.
+
+Job
+---
+
+A job is started from the register port with the point count N (1 to 2^20 - 1),
+the sample count K (1 to N) and the height limit H (0 to 8). A start with a
+value outside these ranges is refused. The job produces K samples on ``smp_``,
+each a point of the sweep.
+
+At the start, bucket 0 is the root. It holds all N points, height 0, and it has
+no box, no split value and no far point yet. Every other bucket number is free.
+The engine sends one load request for bucket 0 with count N. The first record of
+that load is sample 0, which is sent on ``smp_`` with distance 2^36 - 1. The
+root's first pass applies sample 0 to every record and gathers the root's box,
+sums, count and far point. It does not split. Its iteration maximum is sample 1.
+
+Each following iteration k (k = 2 to K - 1) takes sample k - 1 as the new
+reference point and runs three phases: the prune scan, the passes, and the
+selection of sample k. The job ends when sample K - 1 has been sent, the last
+pass has ended, its children are written to the table, and ``pt_out`` has
+accepted every beat. With K = 1 the root's first pass still runs, so that the
+sequencer gets the load back, and no further sample is sent.
+
+Prune scan
+~~~~~~~~~~
+
+The scan visits every live bucket in ascending bucket number. For bucket b with
+box [lo, hi] and sample s, the box distance is the squared distance from s to
+the nearest point of the box::
+
+    e_a = lo_a - s_a   if s_a < lo_a
+          s_a - hi_a   if s_a > hi_a
+          0            otherwise,          for a in x, y, z
+    box_dist = e_x^2 + e_y^2 + e_z^2
+
+If ``box_dist < far.dist`` (strictly), s is appended to b's pending list. No
+point of b can be nearer to s than its box, so a bucket that is skipped keeps
+exact distances.
+
+After the scan, a bucket is clean when its pending list is empty and dirty
+otherwise. The best clean far point is the greatest far point (by the record
+order) over the clean buckets. It may not exist, when every live bucket is dirty.
+The process list of the iteration holds, in ascending bucket number, every dirty
+bucket whose pending list is full (R entries), or whose far point is greater
+than or equal in distance to the best clean far point (``far.dist >=
+best.dist``), or every dirty bucket if there is no clean bucket. A dirty bucket
+that is left off the list keeps its pending references, and its stored far
+point stays an upper bound of its records' distances.
+
+The process list is fixed once the scan has ended. It does not depend on the
+timing of the passes, so the load requests of an iteration can be sent ahead.
+
+The scan starts only when every child row of the previous iteration's passes has
+been written to both table macros, including its split value.
+
+Passes
+~~~~~~
+
+For each bucket on the process list, in ascending order, the engine sends one
+load request (bucket number and count), and the sequencer streams that bucket's
+records in. The pass applies every pending reference of the bucket (at most R)
+to every record::
+
+    new_dist = min(old_dist, |p - ref_0|^2, ..., |p - ref_(n-1)|^2)
+
+A bucket whose height is below H, on any pass but the root's first, is split by
+the same pass at its stored split value on its stored split axis. A record goes
+to the left child when ``coord[axis] < split_value`` (signed compare) and to the
+right child otherwise. Otherwise every record goes to the right child, which is
+the bucket itself.
+
+- The right child keeps the bucket's number b.
+- The left child takes the lowest free bucket number f, reserved at the start
+  of the pass. If no record went left, f is released at the end of the pass
+  and no row is written for it.
+- The right child always holds the largest coordinate of the split axis, which
+  is never below the floor of the mean, so the right child is never empty.
+
+Each updated record leaves on ``pt_out`` with its child's number in ``tdest``.
+At the end of the pass each child's box, sums, count, far point and height are
+written to its row, and its pending list is cleared. The height of a child of a
+split pass is the bucket's height plus 1. A bucket that was not split keeps its
+height. For each child whose height is below H, the divider computes the split
+axis and split value before the row is written:
+
+- The split axis is the axis with the largest ``hi - lo``, ties to x, then y.
+- The split value is ``floor(sum / count)`` on that axis, rounded toward minus
+  infinity. It always fits in 16 signed bits.
+
+A pass starts only once its bucket's row holds its split value, which the order
+above gives, because a child is written only after its division.
+
+Two bucket numbers in use at the same time never exceed 256: at most 2^H live
+buckets exist, and a bucket that splits has a height below H, so when it splits
+at least one number is free.
+
+Selection
+~~~~~~~~~
+
+The sample of iteration k is the greatest record, by the record order, of the
+best clean far point and every record that a pass of the iteration produced. It
+is sent on ``smp_`` at most 8 cycles after the iteration's last record leaves the
+distance array. A record's distance is the one after the pass, and sample k
+carries it in ``smp_data``.
+
+When the process list is empty, no record passes, and the sample is the best
+clean far point. The engine sends it without a load. This happens once every
+remaining distance is zero, for example when K exceeds the number of distinct
+points.
+
+Chunks and the point banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bucket's records are passed in chunks of 1,024 records, the last chunk holding
+the rest. Record k of a chunk (k counted from 0 within the chunk) is written to
+lane ``k mod 4``, row ``k div 4`` of a bank. The child statistics, the running
+maxima and the partial store beats carry across the chunks of one bucket, so a
+bucket of 4,096 records is one pass of four chunks.
+
+Two banks of 1,024 records alternate. The load unit fills one while the pass
+reads the other, one row of four records a cycle each way, so a full bank takes
+256 cycles and a bank swap costs no cycle.
+
+Store beats
+~~~~~~~~~~~
+
+The splitter collects the records of each child in arrival order, row by row
+and lane by lane. It sends a store beat of four records as soon as a child has
+four. When a row completes a beat for both children, the left child's beat goes
+first. At the end of the pass the left child's remaining records (one to three)
+go out as one beat, then the right child's. ``tlast`` is set on the last beat of
+the pass. A beat has one ``tdest``, so a split pass of n records sends at most
+``ceil(n / 4) + 1`` beats.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+``pass_cycles`` is measured in the workload run on the root's split pass (N =
+16,384, 16 full banks), with ``pt_in`` offered one beat a cycle and ``pt_out``
+never stalled. It is the number of cycles from the first to the last accepted
+``pt_in`` beat of that load, plus one, divided by 16 and rounded up. Loading and
+reading are locked together by the bank ping-pong, so it is the array's cycles
+per full bank. The goal is at most 256.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+- Load requests leave in the order of the passes, and the records of each load
+  arrive in request order. A load of bucket b streams the records that the last
+  pass stored under ``tdest`` b, in the order in which they were stored. The
+  root's first load streams the sweep.
+- The first load request of an iteration waits until ``pt_out`` has accepted
+  every beat of the iteration before. So a request for a bucket always follows
+  that bucket's last store beat.
+- Samples leave in order. A sample of iteration k leaves before any load request
+  of iteration k + 1.
+- Every output is a function of the job's parameters and the sweep only. Stalls
+  on any stream change when things happen, never what is sent.
+
+Units and pipeline
+------------------
+
+============================ =================================================== =========
+Unit                         Content                                             Clock
+============================ =================================================== =========
+``fps_load_unit``            ``pt_in`` skid buffer, realignment, load queue,     core
+                             bank writes and bank reads for the passes
+``fps_sram_256x128`` x 8     bank b, lane l: one record per lane per row         core
+``fps_lane`` x 4             bank read mux, read register, split side, R         core
+                             distance units, lane output register
+``fps_distance_unit`` x 4R   three differences, three squares, sum, minimum,     core
+                             in three stages
+``fps_selector``             lane max tree, child and iteration maxima,          core
+                             ``smp_`` register
+``fps_splitter``             left/right compaction, child sums, bounds, counts   core
+``fps_divider``              serial signed floor division, 20 cycles at most     core
+``fps_store_unit``           output queue, hold, ``pt_out`` register             core
+``fps_bucket_manager``       table access, prune scan, process list, free list,  core
+                             pass sequencing, ``ldreq_`` register
+``fps_sram_256x256`` x 2     bucket table, low and high                          core
+``fps_job_control``          core side of the command and status handshakes      core
+``fps_reg_port``             registers, cfg side of the handshakes               cfg
+``fps_clock_gate``           the kit's integrated clock gate                     both
+``fps_sync``                 two-flop synchronizer                               both
+``fps_reset_sync``           reset synchronizer                                  both
+============================ =================================================== =========
+
+Row pipeline
+~~~~~~~~~~~~
+
+A pass reads one row of the bank each cycle, one record per lane. The stages
+are the SRAM read, the read register, three stages for each distance unit
+(difference and partial products, compression and sum, minimum), and the lane
+output register, followed by the splitter. With R = 2 a record reaches the lane
+output register 9 cycles after its read.
+
+- The read register takes the selected bank's row. On the root's first pass it
+  replaces ``dist`` by all ones. It also computes the split side.
+- Distance unit r applies pending reference r when r is below the bucket's
+  pending count, and passes the record unchanged otherwise. The latency is the
+  same either way.
+- Row markers travel with each row: first row of the pass, last row of the
+  pass, and last row of the iteration. Every row holds a record in lane 0,
+  because records fill lanes from 0.
+
+The store unit raises ``hold`` from the occupancy of its output queue, one cycle
+after the occupancy crosses its threshold, and ``hold`` is a register output,
+replicated per lane. While ``hold`` is high, no stage from the read register to
+the splitter loads, and the bank re-reads its last row so that the SRAM output
+stays valid. The queue holds the beats that arrive while the hold takes effect.
+Backpressure on ``pt_out`` fills the queue and so raises the hold.
+
+The lane max tree takes each row from the last distance-unit stage once, in the
+cycle that the row enters that stage, whatever ``hold`` does afterwards. A hold
+on the store path therefore never delays the sample, and a row that waits under
+a hold is never counted twice.
+
+Passes do not overlap in the array. The bucket manager starts the next pass once
+the splitter has finished the previous one and handed over the child
+statistics. The load unit may fill the free bank with the next pass's first
+chunk meanwhile.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each pipeline stage of each lane sits behind its own clock gate, enabled by the
+registered valid of the stage before it and the inverse of ``hold``. Idle lanes
+and partial rows therefore keep their operands. Valid bits, state machines and
+synchronizers are the only free-running registers. In ``shift`` mode every clock
+gate is opened by ``scan_en``.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` clocks everything but the register port, which ``cfg_clk`` clocks
+alone. The two clocks are asynchronous.
+
+Commands cross to the core by a four-phase handshake. The register port raises
+``cmd_req`` with the parameters held, the core synchronizes it, starts the job
+on its rising edge and raises ``cmd_ack``, which the register port synchronizes
+before it drops the request. Status crosses the other way by the same handshake,
+repeated continuously, with the status word held while the request is up.
+
+Each reset pin is asynchronous at the pin and synchronized in its own domain by
+two flops, and every register uses the synchronized reset synchronously. A reset
+must be held for at least 16 cycles of its own clock.
+
+Reset of the core alone (``core_rst_n``):
+
+- The job in progress is abandoned. Every queue, the table's live vector and
+  every stream output are cleared. The macros keep their contents, which are
+  never read before they are written again.
+- While the core is in reset, ``pt_in_tready`` is low and ``pt_out_tvalid``,
+  ``ldreq_valid`` and ``smp_valid`` are low.
+- The core's reset state is synchronized into ``cfg_clk``. While it is seen, the
+  register port drops a pending command, sets ``STATUS.LOST``, and refuses a
+  start.
+- The core's request detector leaves reset in the state "request seen", so a
+  request that is still up when the reset ends is never taken as a new command.
+- After the reset, with no job active, ``pt_in`` accepts and discards beats. The
+  sequencer must finish or cancel every load of the abandoned job before
+  software starts a new job, because a stream carries no job identifier.
+
+Reset of the register port alone (``cfg_rst_n``):
+
+- The registers return to their reset values and a start in flight is
+  forgotten. A job that the core has already started runs to its end, and
+  ``STATUS.BUSY`` follows the core's status again after the next status
+  transfer.
+- While the register port is in reset, ``reg_ack`` is low and no request is
+  acknowledged.
+- After the reset, the register port waits for ``cmd_ack`` to fall before it
+  raises a new request.
+
+In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. Sixteen
+chains are stitched by location after global placement. The ``cfg_clk``
+registers form one chain of their own and the ``core_clk`` registers are
+balanced over the other 15, so no chain changes clock. The kit's scan flop has
+only an inverted output, so chains invert. The scan ports are declared in the
+RTL and ``scan_out`` is tied low until insertion.
+
+Memories
+--------
+
+All ten macros have one read/write port and only a typical timing view, so their
+timing is an estimate with a 10% derate. A bank is read only by passes and
+written only by the load unit, and the two never meet on one macro because the
+ping-pong gives them different banks. The bucket table is read and written by
+the bucket manager alone.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the load stream on the west edge,
+through the lanes, to the store stream on the east edge. The sizes below are
+those of the plan and are replaced by the figures of the first synthesis in the
+flow's floorplan record.
+
+- Outline: a 4:3 rectangle, wider than tall, at 53% utilization of cells and
+  macros.
+- Lane tiles: lane l's two bank macros face each other across a channel that
+  holds the lane, bank 0 mirrored (pins east) and bank 1 unmirrored (pins west).
+  The channel width comes from the lane's synthesized area at about 60%
+  density. Lanes 0 and 1 stand on the south core edge and lanes 2 and 3 on the
+  north edge, flipped, from 12 um east of the west edge, so that every macro's
+  clock and address pins face the band between the rows. If the band would be
+  under 10 um, the four tiles stand in one row on the south edge.
+- West strip: the ``pt_in`` skid buffer and the realignment.
+- Bucket table: the two 256x256 macros face each other across a 14 um channel
+  on the north edge, east of the lane tiles, with the bucket manager and the
+  divider below.
+- East region: selection, splitter and store unit, with the ``pt_out`` register
+  along the east edge.
+- Macro halos of at least 2 um, and soft blockages in the channel mouths.
+- Signals route on M1 to M7, and a third of the M7 tracks are kept free for the
+  SoC's bus. M8 and M9 carry the supply mesh, whose M9 straps are the block's
+  supply pins.
