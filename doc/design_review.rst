@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by readers who
+had no part in it and who worked concrete cases through it. Each finding below
+was fixed in the specification, and each names the bench run, model test or
+flow run that covers it. Bench runs are named by their plusargs
+(``test=NAME``), model tests by their function in model/test_model.py.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``pt_out_tready`` falls as the iteration's last row enters the lane
+       output registers. If the lane max tree obeyed the store hold, the sample
+       would leave 30 to 100 cycles later, against the 8-cycle limit.
+     - high
+     - The max tree takes each row from the last distance-unit stage once, on
+       that stage's own valid. Only the store path obeys the hold.
+     - ``test=outstall``, and the sample latency test of the project's own
+       (tests/latency)
+   * - 2
+     - The iteration's last pass writes bucket b, which holds the new sample,
+       while ``pt_out`` is still draining. The short prune scan requests b
+       before b's last store beats have left.
+     - high
+     - The first load request of an iteration waits until ``pt_out`` has
+       accepted every beat of the iteration before.
+     - Port check in every bench run, with random ``pt_out`` stalls in
+       ``test=stalls`` and ``test=outstall``
+   * - 3
+     - A load of one-record beats puts every record in lane 0, and record 257
+       of a chunk has no row.
+     - high
+     - The load unit realigns: record k of a chunk goes to lane k mod 4, row
+       k div 4, for any mix of one- to four-record beats.
+     - ``test=quarter`` (one-record beats), ``test=stalls`` (mixed beats)
+   * - 4
+     - Two points at x = 10 and 11 split at 10, so nothing goes left, and the
+       parent's number leaks until the table runs out at H = 8.
+     - high
+     - The right child keeps the bucket's number, and the left child takes the
+       lowest free number, released at the pass end if empty.
+     - ``test_empty_left_child`` and ``test_deep_reaches_256_buckets`` in the
+       model, ``test=edges`` (emptyleft) and ``test=deep`` in the bench
+   * - 5
+     - The divider's split-value write carries a whole table word and erases a
+       reference that the prune scan has just added.
+     - high
+     - The bucket record is split between the two macros by writer, and a child
+       row is written once, after its division.
+     - ``test_table_word_case`` in the model, ``test=edges`` (clobber, N = 8,
+       H = 1, R = 2)
+   * - 6
+     - A core reset alone clears the command acknowledge 1 to 3 ns after it
+       rose, so the register port may run the same command twice.
+     - high
+     - The core's reset state is synchronized into ``cfg_clk``. A pending
+       command is then dropped and reported as lost, and a start is refused.
+       The core's request detector leaves reset as "request seen". A reset
+       lasts at least 16 cycles.
+     - ``test=reset_core``, ``test=reset_cfg``
+   * - 7
+     - At the estimate the 4:3 outline is 249.9 x 187.4 um, but two 84 um
+       macro rows and a 20 um band need 188 um.
+     - high
+     - The macros stand flush on the north and south core edges, and the band
+       is the core height less 168 um. Under 10 um the tiles form one row on
+       the south edge.
+     - Floorplan record in runs/, and the floorplan check in CI
+   * - 8
+     - A lane of about 1,700 flops and 800 um2 does not fit a 14 um channel.
+     - medium
+     - The channel is sized from the lane's synthesized area at about 60%
+       density.
+     - Floorplan record in runs/ with the density and congestion of the
+       lane channels
+   * - 9
+     - A full bank split 513 and 511 needs 257 store beats, so back-to-back
+       passes grow the output queue.
+     - medium
+     - Partial beats carry across the chunks of a bucket, and the store unit
+       raises the hold from its queue occupancy.
+     - ``FIGURE pass_cycles`` of ``test=workload``, and ``test=deep`` with
+       many back-to-back split passes
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Under a store hold the sample leaves and the next prune scan starts
+       before the last pass has written its children, so neither child ever
+       gets the new sample.
+     - high
+     - The prune scan starts only when every child row of the previous
+       iteration has been written to both macros.
+     - ``test=outstall``
+   * - 2
+     - A row held in the last distance stage is taken again by the max tree,
+       so a finished bucket's far point leaks into the next one.
+     - high
+     - The tree takes a row only in the cycle in which it enters that stage.
+     - ``test=outstall``
+   * - 3
+     - An output queue sized for one extra beat per split bucket can exceed
+       the whole cell budget, and a smaller one overflows with ``pt_out``
+       ready.
+     - high
+     - The hold is raised from the queue's occupancy, and the queue covers the
+       hold latency only.
+     - ``test=deep``, ``test=workload``
+   * - 4
+     - When every remaining distance is zero the process list is empty and no
+       pass ends the iteration, so the job hangs.
+     - high
+     - With an empty process list the bucket manager ends the iteration at
+       once and the best clean far point is the sample.
+     - ``test_all_distances_zero`` in the model, ``test=edges`` (zero)
+   * - 5
+     - The distance field of a raw sweep is undefined, and zeros would make
+       every far point zero.
+     - medium
+     - The root's first pass ignores the incoming distance and uses all ones.
+     - Case files carry random distances in the sweep, in every bench run
+   * - 6
+     - After a core reset in mid-load, the rest of the old load is taken as
+       the next job's first records.
+     - medium
+     - With no job active, ``pt_in`` beats are accepted and discarded, and the
+       sequencer must end the old loads before a new job starts.
+     - ``test=reset_core``
