@@ -82,8 +82,8 @@ def outputs(model):
 
 def check_invariants(model, sweep, n, k, h, r):
     store = {0: list(sweep)}
-    live_limit = 1 << h
-    assert model.max_live <= live_limit
+    heights = {0: 0}
+    assert model.max_live <= 1 << h
 
     # stream words
     assert len(model.smp) == k
@@ -98,14 +98,19 @@ def check_invariants(model, sweep, n, k, h, r):
     assert iterations == sorted(iterations) and max(iterations) <= max(k - 1, 1)
 
     beat_at = 0
-    for trace in model.passes:
+    for trace, word in zip(model.passes, model.ldreq):
         bucket = trace.bucket
-        word = model.ldreq[model.passes.index(trace)]
         assert field(word, 0, 8) == bucket and field(word, 8, 20) == len(store[bucket])
+        assert field(word, 28, 20) == trace.iteration
 
         # the sequencer answers from what it stored
         loaded = [point(w) for w in store[bucket]]
-        assert [(r.x, r.y, r.z, r.index) for r in trace.inputs] == loaded
+        assert [(rec.x, rec.y, rec.z, rec.index) for rec in trace.inputs] == loaded
+
+        # split rule and bucket numbers
+        assert trace.split == (not trace.first and heights[bucket] < h)
+        if trace.split:
+            assert trace.left == min(set(range(256)) - set(heights))
 
         beats = model.beats[beat_at:beat_at + len(trace.beats)]
         beat_at += len(beats)
@@ -143,20 +148,24 @@ def check_invariants(model, sweep, n, k, h, r):
             assert field(w, 68, 36) == expect
         assert len(trace.refs) <= r
 
+        if trace.split:
+            heights[bucket] += 1
         if per_child[left]:
             store[left] = per_child[left]
+            heights[left] = heights[bucket]
         store[right] = per_child[right]
+        assert len(heights) <= 1 << h
     assert beat_at == len(model.beats)
-    check_splits(model, h)
+    check_splits(model)
     check_scans(model, r)
 
 
 def check_beat_order(trace, beats, per_child):
     # A full beat leaves on the row that completes it, left before right on a shared row.
     order = {}
+    position = {p.index: i for i, p in enumerate(trace.inputs)}
     for child, words in per_child.items():
         indices = [point(w)[3] for w in words]
-        position = {p.index: i for i, p in enumerate(trace.inputs)}
         for start in range(0, len(indices), 4):
             group = indices[start:start + 4]
             if len(group) == 4:
@@ -170,11 +179,11 @@ def check_beat_order(trace, beats, per_child):
         assert beat.dest == (trace.left if order[group][2] is False else trace.bucket)
 
 
-def check_splits(model, h):
+def check_splits(model):
     for trace in model.passes:
         if not trace.split:
             continue
-        coords = [(r.x, r.y, r.z) for r in trace.inputs]
+        coords = [(rec.x, rec.y, rec.z) for rec in trace.inputs]
         widths = [max(c[a] for c in coords) - min(c[a] for c in coords) for a in range(3)]
         axis = widths.index(max(widths))
         value = math.floor(Fraction(sum(c[axis] for c in coords), len(coords)))
@@ -230,7 +239,7 @@ def test_lidar_cloud_matches_brute_force(r):
 
 # DESIGN-REVIEW CASES
 
-def test_adjacent_values_leave_left_empty():
+def test_empty_left_child():
     rng = random.Random(5)
     sweep = make_sweep(rng, [(10, 0, 0), (11, 0, 0), (11, 0, 0), (11, 0, 0)])
     for r in (1, 2, 3):
@@ -261,18 +270,19 @@ def test_one_point_buckets(r):
     check_invariants(model, sweep, 5, 5, 8, r)
 
 
-def test_scan_references_new_child():
+@pytest.mark.parametrize("r", [1, 2, 3])
+def test_table_word_case(r):
     sweep = gen_cases.clobber_cloud()
-    model = run(sweep, 8, 8, 1, 2)
+    model = run(sweep, 8, 8, 1, r)
     split = model.passes[1]
     assert split.iteration == 2 and split.split and not split.left_released
     assert {0, split.left} <= set(model.iterations[2].appended)
     assert samples(model) == brute_force(sweep, 8)
-    check_invariants(model, sweep, 8, 8, 1, 2)
+    check_invariants(model, sweep, 8, 8, 1, r)
 
 
 @pytest.mark.parametrize("r", [1, 2, 3])
-def test_deep_reaches_full_table(r):
+def test_deep_reaches_256_buckets(r):
     sweep = gen_cases.deep_cloud(gen_cases.DEEP_N)
     model = run(sweep, gen_cases.DEEP_N, gen_cases.DEEP_K, 8, r)
     assert model.max_live == 256
