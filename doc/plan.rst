@@ -104,7 +104,8 @@ reference point and runs three phases: the prune scan, the passes, and the
 selection of sample k. The job ends when sample K - 1 has been sent, the last
 pass has ended, its children are written to the table, and ``pt_out`` has
 accepted every beat. With K = 1 the root's first pass still runs, so that the
-sequencer gets the load back, and no further sample is sent.
+sequencer gets the load back, and no further sample is sent. Sample 0 then
+carries the last flag.
 
 Prune scan
 ~~~~~~~~~~
@@ -175,9 +176,12 @@ axis and split value before the row is written:
 A pass starts only once its bucket's row holds its split value, which the order
 above gives, because a child is written only after its division.
 
-Two bucket numbers in use at the same time never exceed 256: at most 2^H live
-buckets exist, and a bucket that splits has a height below H, so when it splits
-at least one number is free.
+The bucket numbers in use never exceed 256. At most 2^H buckets are live, and a
+bucket that splits has a height below H, so a free number exists whenever a
+pass splits. A split pass whose left child is empty still raises the right
+child's height by one, so a bucket that can't be divided climbs one level per
+pass until it reaches H. Child rows at height H store zero as split axis and
+value.
 
 Selection
 ~~~~~~~~~
@@ -189,9 +193,13 @@ distance array. A record's distance is the one after the pass, and sample k
 carries it in ``smp_data``.
 
 When the process list is empty, no record passes, and the sample is the best
-clean far point. The engine sends it without a load. This happens once every
-remaining distance is zero, for example when K exceeds the number of distinct
-points.
+clean far point. The engine sends it without a load. This happens only when
+every remaining distance is zero, for example when K exceeds the number of
+distinct points, because the previous sample's own bucket otherwise qualifies.
+
+The best clean far point counts as seen before every record of the passes.
+Among clean buckets of equal far points, the lowest bucket number wins. Both
+rules matter only for a job that repeats an index.
 
 Chunks and the point banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
