@@ -1,4 +1,31 @@
 // Bucket table, prune scan, process list, free list, pass sequencing and load requests.
+//
+// Structure (see doc/plan.rst and doc/microarchitecture.rst):
+//
+// - Main sequencer (m_state): job start, the root's first pass, then for each
+//   iteration k = 2 .. K-1: prune scan over the live buckets, iter_start with
+//   the best clean far point, the process-list walk with the passes, and the
+//   job end.
+// - Enumerator: ascending walk over the set bits of a 256-bit vector (live for
+//   the scan, dirty for the list walk), one 16-bit group at a time, so the
+//   search is a 16:1 mux and two 16-bit priority encoders per cycle.
+// - Prune scan pipeline: low row read (t0), box excess (t1), squares (t2, high
+//   row read), sum (t3, high row captured), compare and high row write (t4).
+//   One bucket every three cycles, so the high macro's read and write never
+//   meet and one copy of the high row suffices.
+// - List walk (w_state): reads both rows of each dirty bucket, decides the
+//   process list (full, far.dist >= best.dist, or no clean bucket), and sends
+//   the load requests in order through a one-entry ldreq register into a
+//   small FIFO of bucket numbers for the passes.
+// - Pass sequencer (p_state): reads the head bucket's rows, sets cfg_*, gives
+//   pass_start, waits for the pass end processing.
+// - Pass end (pe_state): captures far points and child statistics, runs the
+//   divider for each child below H, writes the low and high rows once, and
+//   marks a non-empty left child live. The next pass starts after the rows
+//   of the previous pass are written.
+// - Table ports: one access per macro per cycle. The scan runs alone; during
+//   the passes the pass end writes and the pass setup reads exclude each
+//   other by construction, and the list walk reads only in free cycles.
 module fps_bucket_manager
   import fps_pkg::*;
 #(
@@ -70,4 +97,791 @@ module fps_bucket_manager
   input  logic [3*COORD_W-1:0] right_hi,
   input  logic                 out_empty
 );
+
+  // ---------------------------------------------------------------------------
+  // Bucket record layout (doc/plan.rst "Bucket record")
+  // ---------------------------------------------------------------------------
+  localparam int LO_BLO_LSB  = 0;    // box low x, y, z
+  localparam int LO_BHI_LSB  = 48;   // box high x, y, z
+  localparam int LO_SUM_LSB  = 96;   // sums x, y, z (36 bits each)
+  localparam int LO_CNT_LSB  = 204;  // count (21 bits)
+  localparam int LO_HGT_LSB  = 225;  // height (4 bits)
+  localparam int LO_LIVE     = 229;
+  localparam int LO_AXIS_LSB = 230;  // split axis (2 bits)
+  localparam int LO_VAL_LSB  = 232;  // split value (16 bits)
+  localparam int HI_FAR_LSB  = 0;    // far point record (104 bits)
+  localparam int HI_REF_LSB  = 104;  // pending references, 48 bits each
+  localparam int HI_PCNT_LSB = 248;  // pending reference count (2 bits)
+
+  localparam int FIFO_D = 4;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+  // Index of the lowest set bit of a 16-bit word (0 when none), log depth.
+  function automatic logic [3:0] ffs16(input logic [15:0] v);
+    logic [7:0] w8;
+    logic [3:0] w4;
+    logic [1:0] w2;
+    logic [3:0] idx;
+    idx[3] = ~|v[7:0];
+    w8     = idx[3] ? v[15:8] : v[7:0];
+    idx[2] = ~|w8[3:0];
+    w4     = idx[2] ? w8[7:4] : w8[3:0];
+    idx[1] = ~|w4[1:0];
+    w2     = idx[1] ? w4[3:2] : w4[1:0];
+    idx[0] = ~w2[0];
+    return idx;
+  endfunction
+
+  // Record order: a greater than b (larger dist, then lower index).
+  function automatic logic rec_greater(input logic [REC_W-1:0] a, input logic [REC_W-1:0] b);
+    logic [DIST_W-1:0]  da, db;
+    logic [INDEX_W-1:0] ia, ib;
+    da = a[DIST_LSB +: DIST_W];
+    db = b[DIST_LSB +: DIST_W];
+    ia = a[INDEX_LSB +: INDEX_W];
+    ib = b[INDEX_LSB +: INDEX_W];
+    return (da > db) || ((da == db) && (ia < ib));
+  endfunction
+
+  // Split axis: the widest hi - lo, ties to x, then y.
+  function automatic logic [1:0] widest(input logic [3*COORD_W-1:0] lo, input logic [3*COORD_W-1:0] hi);
+    logic [16:0] w [3];
+    for (int a = 0; a < 3; a++) begin
+      w[a] = {hi[16*a+15], hi[16*a +: 16]} - {lo[16*a+15], lo[16*a +: 16]};
+    end
+    if ((w[0] >= w[1]) && (w[0] >= w[2])) return 2'd0;
+    else if (w[1] >= w[2])                return 2'd1;
+    else                                  return 2'd2;
+  endfunction
+
+  // Distance from a coordinate to an interval, as a magnitude (fits 16 bits).
+  function automatic logic [15:0] box_excess(input logic [15:0] s, input logic [15:0] lo, input logic [15:0] hi);
+    logic [16:0] dl, dh;
+    dl = {lo[15], lo} - {s[15], s};   // lo - s
+    dh = {s[15], s} - {hi[15], hi};   // s - hi
+    if (!dl[16])      return dl[15:0];
+    else if (!dh[16]) return dh[15:0];
+    else              return 16'd0;
+  endfunction
+
+  function automatic logic [255:0] lo_row(
+    input logic [3*COORD_W-1:0] lo,
+    input logic [3*COORD_W-1:0] hi,
+    input logic [3*SUM_W-1:0]   sum,
+    input logic [COUNT_W-1:0]   cnt,
+    input logic [3:0]           hgt,
+    input logic [1:0]           axis,
+    input logic [15:0]          val
+  );
+    logic [255:0] row;
+    row = '0;
+    row[LO_BLO_LSB  +: 48]      = lo;
+    row[LO_BHI_LSB  +: 48]      = hi;
+    row[LO_SUM_LSB  +: 108]     = sum;
+    row[LO_CNT_LSB  +: COUNT_W] = cnt;
+    row[LO_HGT_LSB  +: 4]       = hgt;
+    row[LO_LIVE]                = 1'b1;
+    row[LO_AXIS_LSB +: 2]       = axis;
+    row[LO_VAL_LSB  +: 16]      = val;
+    return row;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+  typedef enum logic [3:0] {
+    M_IDLE, M_ROOT_REQ, M_ROOT_WAIT, M_ROOT_ITER, M_ROOT_PASS,
+    M_WAIT, M_SCAN, M_ITER, M_PHASE, M_EMPTY, M_END
+  } m_state_t;
+
+  typedef enum logic [2:0] {W_IDLE, W_SEARCH, W_DATA, W_ISSUE, W_DONE} w_state_t;
+  typedef enum logic [2:0] {P_IDLE, P_READ, P_DATA, P_START, P_RUN} p_state_t;
+  typedef enum logic [3:0] {
+    PE_IDLE, PE_PREP, PE_DL, PE_DLW, PE_DR, PE_DRW, PE_WL, PE_WR, PE_DONE
+  } pe_state_t;
+
+  m_state_t  m_state;
+  w_state_t  w_state;
+  p_state_t  p_state;
+  pe_state_t pe_state;
+
+  // Job parameters and counters
+  logic [19:0] n_q;
+  logic [19:0] k_q;
+  logic [3:0]  h_q;
+  logic [19:0] samples_q;
+  logic [19:0] iter_q;
+  logic        busy_q;
+  logic        job_end_q;
+  logic        job_ignored_q;
+
+  // Latest sample (reference of the next scan)
+  logic [REF_W-1:0] samp_q;
+  logic             first_seen_q;
+
+  // Live and dirty vectors
+  logic [255:0] live_q;
+  logic [255:0] dirty_q;
+  logic [1:0]   live_age_q;   // cycles since live last changed, saturating at 2
+
+  // Best clean far point
+  logic             best_v_q;
+  logic [REC_W-1:0] best_q;
+
+  // ldreq register
+  logic        ldreq_valid_q;
+  logic [63:0] ldreq_data_q;
+
+  // ---------------------------------------------------------------------------
+  // Lowest free bucket number: two-stage search over ~live
+  // ---------------------------------------------------------------------------
+  logic [15:0] gfull_q;
+  logic [7:0]  free_q;
+  logic [15:0] gnotfull;
+  logic [3:0]  free_g;
+  logic [15:0] free_word;
+
+  always_comb begin
+    gnotfull  = ~gfull_q;
+    free_g    = ffs16(gnotfull);
+    free_word = ~live_q[16*free_g +: 16];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gfull_q <= '0;
+      free_q  <= '0;
+    end else begin
+      for (int g = 0; g < 16; g++) gfull_q[g] <= &live_q[16*g +: 16];
+      free_q <= {free_g, ffs16(free_word)};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Enumerator over a 256-bit vector, ascending
+  // ---------------------------------------------------------------------------
+  logic         en_start;
+  logic         en_take;
+  logic [255:0] en_vec;
+  logic [8:0]   en_p;
+  logic         en_cv;      // candidate valid
+  logic [7:0]   en_idx;     // candidate
+  logic         en_done;
+  logic [3:0]   en_pg, en_pl;
+  logic [15:0]  en_word, en_m, en_gnz, en_gm;
+  logic [3:0]   en_mi, en_gi;
+
+  assign en_vec = (m_state == M_SCAN) ? live_q : dirty_q;
+
+  always_comb begin
+    en_pg   = en_p[7:4];
+    en_pl   = en_p[3:0];
+    en_word = en_vec[16*en_pg +: 16];
+    en_m    = en_word & (16'hFFFF << en_pl);
+    for (int g = 0; g < 16; g++) en_gnz[g] = |en_vec[16*g +: 16];
+    en_gm   = en_gnz & (16'hFFFE << en_pg);
+    en_mi   = ffs16(en_m);
+    en_gi   = ffs16(en_gm);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      en_p    <= '0;
+      en_cv   <= 1'b0;
+      en_idx  <= '0;
+      en_done <= 1'b1;
+    end else if (en_start) begin
+      en_p    <= '0;
+      en_cv   <= 1'b0;
+      en_done <= 1'b0;
+    end else begin
+      if (en_take) en_cv <= 1'b0;
+      if (!en_cv && !en_done) begin
+        if (en_p[8]) begin
+          en_done <= 1'b1;
+        end else if (|en_m) begin
+          en_cv  <= 1'b1;
+          en_idx <= {en_pg, en_mi};
+          en_p   <= {1'b0, en_pg, en_mi} + 9'd1;
+        end else if (|en_gm) begin
+          en_p   <= {1'b0, en_gi, 4'd0};
+        end else begin
+          en_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Prune scan pipeline
+  // ---------------------------------------------------------------------------
+  logic              scan_issue;
+  logic              scan_hi_rd;
+  logic              scan_hi_wr;
+  logic              scan_done;
+  logic              a_v, b_v, c_v, d_v;
+  logic [7:0]        a_idx, b_idx, c_idx, d_idx;
+  logic [15:0]       b_e [3];
+  logic [31:0]       c_sq [3];
+  logic [33:0]       d_sum;
+  logic [REC_W-1:0]  d_far;
+  logic [R*REF_W-1:0] d_refs;
+  logic [1:0]        d_pcnt;
+  logic              d_append;
+  logic              d_clean;
+  logic [255:0]      scan_wrow;
+
+  assign scan_issue = (m_state == M_SCAN) && en_cv && !a_v && !b_v;
+  assign scan_hi_rd = b_v;
+  assign d_append   = d_v && ({2'b00, d_sum} < d_far[DIST_LSB +: DIST_W]);
+  assign scan_hi_wr = d_append;
+  assign d_clean    = d_v && (d_pcnt == 2'd0) && !d_append;
+  assign scan_done  = (m_state == M_SCAN) && en_done && !en_cv && !a_v && !b_v && !c_v && !d_v;
+
+  always_comb begin
+    scan_wrow = '0;
+    scan_wrow[HI_FAR_LSB +: REC_W] = d_far;
+    for (int r = 0; r < R; r++) begin
+      scan_wrow[HI_REF_LSB + REF_W*r +: REF_W] = (d_pcnt == r[1:0]) ? samp_q : d_refs[REF_W*r +: REF_W];
+    end
+    scan_wrow[HI_PCNT_LSB +: 2] = d_pcnt + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_v <= 1'b0;
+      b_v <= 1'b0;
+      c_v <= 1'b0;
+      d_v <= 1'b0;
+    end else begin
+      a_v <= scan_issue;
+      b_v <= a_v;
+      c_v <= b_v;
+      d_v <= c_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // t0: low row read issued; t1: box excess
+    if (scan_issue) a_idx <= en_idx;
+    if (a_v) begin
+      b_idx <= a_idx;
+      for (int a = 0; a < 3; a++) begin
+        b_e[a] <= box_excess(samp_q[16*a +: 16],
+                             tlo_rdata[LO_BLO_LSB + 16*a +: 16],
+                             tlo_rdata[LO_BHI_LSB + 16*a +: 16]);
+      end
+    end
+    // t2: squares (high row read issued)
+    if (b_v) begin
+      c_idx <= b_idx;
+      for (int a = 0; a < 3; a++) c_sq[a] <= b_e[a] * b_e[a];
+    end
+    // t3: sum, high row captured
+    if (c_v) begin
+      d_idx  <= c_idx;
+      d_sum  <= {2'b00, c_sq[0]} + {2'b00, c_sq[1]} + {2'b00, c_sq[2]};
+      d_far  <= thi_rdata[HI_FAR_LSB +: REC_W];
+      d_refs <= thi_rdata[HI_REF_LSB +: R*REF_W];
+      d_pcnt <= thi_rdata[HI_PCNT_LSB +: 2];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pass FIFO (bucket numbers whose load request has been sent)
+  // ---------------------------------------------------------------------------
+  logic [7:0] fifo_mem [FIFO_D];
+  logic [1:0] fifo_rp, fifo_wp;
+  logic [2:0] fifo_cnt;
+  logic       fifo_push, fifo_pop;
+  logic [7:0] fifo_head;
+
+  assign fifo_head = fifo_mem[fifo_rp];
+
+  // ---------------------------------------------------------------------------
+  // List walk
+  // ---------------------------------------------------------------------------
+  logic        walk_rd;
+  logic        w_first_q;     // next request is the iteration's first
+  logic        w_any_q;       // some bucket listed in this iteration
+  logic [7:0]  w_b_q;
+  logic [19:0] w_count_q;
+  logic        w_listed;
+  logic        ldreq_free;
+  logic        w_issue_ok;
+  logic        root_push;
+  logic        setup_rd;
+  logic        pe_wr_cyc;
+
+  assign setup_rd   = (p_state == P_READ);
+  assign pe_wr_cyc  = (pe_state == PE_WL) || (pe_state == PE_WR);
+  assign walk_rd    = (m_state == M_PHASE) && (w_state == W_SEARCH) && en_cv && !setup_rd && !pe_wr_cyc;
+  assign en_take    = scan_issue || walk_rd;
+
+  assign w_listed   = (thi_rdata[HI_PCNT_LSB +: 2] == 2'(R)) || !best_v_q ||
+                      (thi_rdata[HI_FAR_LSB + DIST_LSB +: DIST_W] >= best_q[DIST_LSB +: DIST_W]);
+
+  assign ldreq_free = !ldreq_valid_q || ldreq_ready;
+  assign w_issue_ok = (w_state == W_ISSUE) && ldreq_free && ld_room && (fifo_cnt < FIFO_D) &&
+                      (!w_first_q || out_empty);
+  assign root_push  = (m_state == M_ROOT_REQ) && ldreq_free && ld_room;
+  assign fifo_push  = w_issue_ok;
+
+  assign ld_push    = root_push || w_issue_ok;
+  assign ld_count   = root_push ? n_q : w_count_q;
+  assign ld_first   = root_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ldreq_valid_q <= 1'b0;
+      ldreq_data_q  <= '0;
+    end else begin
+      if (ld_push) begin
+        ldreq_valid_q <= 1'b1;
+        ldreq_data_q  <= root_push ? {16'd0, 20'd1, n_q, 8'd0}
+                                   : {16'd0, iter_q, w_count_q, w_b_q};
+      end else if (ldreq_ready) begin
+        ldreq_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign ldreq_valid = ldreq_valid_q;
+  assign ldreq_data  = ldreq_data_q;
+
+  // ---------------------------------------------------------------------------
+  // Pass sequencer state
+  // ---------------------------------------------------------------------------
+  logic [3:0] height_q;    // height of the bucket of the running pass
+  logic       pass_go;
+  logic       pe_done;
+
+  assign pass_go = (m_state == M_PHASE) && (p_state == P_IDLE) && (fifo_cnt != 3'd0) &&
+                   ((fifo_cnt >= 3'd2) || (w_state == W_DONE) || (w_state == W_ISSUE)) &&
+                   (pe_state == PE_IDLE) && (live_age_q == 2'd2);
+  assign fifo_pop = (p_state == P_START);
+  assign pass_start     = (p_state == P_START) || (m_state == M_ROOT_PASS);
+  assign pass_iter_last = (m_state == M_ROOT_PASS) ? (k_q > 20'd1)
+                                                   : ((w_state == W_DONE) && (fifo_cnt == 3'd1));
+
+  // ---------------------------------------------------------------------------
+  // Pass end
+  // ---------------------------------------------------------------------------
+  logic               have_far_q, have_stats_q;
+  logic [REC_W-1:0]   lfar_q, rfar_q;
+  logic [COUNT_W-1:0] lcnt_q, rcnt_q;
+  logic [3*SUM_W-1:0] lsum_q, rsum_q;
+  logic [47:0]        llo_q, lhi_q, rlo_q, rhi_q;
+  logic [1:0]         pe_axis_l, pe_axis_r;
+  logic [15:0]        pe_val_l, pe_val_r;
+  logic               pe_dl_q, pe_dr_q;    // divided
+  logic [3:0]         pe_ch;               // child height
+  logic               pe_left;             // left child exists
+
+  logic               div_start;
+  logic [SUM_W-1:0]   div_dividend;
+  logic [COUNT_W-1:0] div_divisor;
+  logic               div_busy;
+  logic               div_done;
+  logic [15:0]        div_quotient;
+
+  logic [255:0]       pe_lo_row, pe_hi_row;
+
+  assign pe_left = (lcnt_q != '0);
+  assign pe_done = (pe_state == PE_DONE);
+
+  always_comb begin
+    div_start    = 1'b0;
+    div_dividend = '0;
+    div_divisor  = '0;
+    if (pe_state == PE_DL) begin
+      div_start    = pe_left && (pe_ch < h_q);
+      div_dividend = lsum_q[SUM_W*pe_axis_l +: SUM_W];
+      div_divisor  = lcnt_q;
+    end else if (pe_state == PE_DR) begin
+      div_start    = (pe_ch < h_q);
+      div_dividend = rsum_q[SUM_W*pe_axis_r +: SUM_W];
+      div_divisor  = rcnt_q;
+    end
+  end
+
+  fps_divider u_divider (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (div_start),
+    .dividend (div_dividend),
+    .divisor  (div_divisor),
+    .busy     (div_busy),
+    .done     (div_done),
+    .quotient (div_quotient)
+  );
+
+  always_comb begin
+    if (pe_state == PE_WL) begin
+      pe_lo_row = lo_row(llo_q, lhi_q, lsum_q, lcnt_q, pe_ch,
+                         pe_dl_q ? pe_axis_l : 2'd0, pe_dl_q ? pe_val_l : 16'd0);
+      pe_hi_row = {152'd0, lfar_q};
+    end else begin
+      pe_lo_row = lo_row(rlo_q, rhi_q, rsum_q, rcnt_q, pe_ch,
+                         pe_dr_q ? pe_axis_r : 2'd0, pe_dr_q ? pe_val_r : 16'd0);
+      pe_hi_row = {152'd0, rfar_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pe_state     <= PE_IDLE;
+      have_far_q   <= 1'b0;
+      have_stats_q <= 1'b0;
+      pe_dl_q      <= 1'b0;
+      pe_dr_q      <= 1'b0;
+    end else begin
+      if (busy_q && far_valid) begin
+        have_far_q <= 1'b1;
+        lfar_q     <= left_far;
+        rfar_q     <= right_far;
+      end
+      if (busy_q && stats_valid) begin
+        have_stats_q <= 1'b1;
+        lcnt_q <= left_count;
+        lsum_q <= left_sum;
+        llo_q  <= left_lo;
+        lhi_q  <= left_hi;
+        rcnt_q <= right_count;
+        rsum_q <= right_sum;
+        rlo_q  <= right_lo;
+        rhi_q  <= right_hi;
+      end
+      case (pe_state)
+        PE_IDLE: if (have_far_q && have_stats_q && (p_state == P_RUN)) pe_state <= PE_PREP;
+        PE_PREP: begin
+          pe_axis_l <= widest(llo_q, lhi_q);
+          pe_axis_r <= widest(rlo_q, rhi_q);
+          pe_ch     <= height_q + {3'd0, cfg_split_en};
+          pe_dl_q   <= 1'b0;
+          pe_dr_q   <= 1'b0;
+          pe_state  <= PE_DL;
+        end
+        PE_DL: pe_state <= div_start ? PE_DLW : PE_DR;
+        PE_DLW: if (div_done) begin
+          pe_val_l <= div_quotient;
+          pe_dl_q  <= 1'b1;
+          pe_state <= PE_DR;
+        end
+        PE_DR: pe_state <= div_start ? PE_DRW : PE_WL;
+        PE_DRW: if (div_done) begin
+          pe_val_r <= div_quotient;
+          pe_dr_q  <= 1'b1;
+          pe_state <= PE_WL;
+        end
+        PE_WL: pe_state <= PE_WR;
+        PE_WR: pe_state <= PE_DONE;
+        PE_DONE: begin
+          have_far_q   <= 1'b0;
+          have_stats_q <= 1'b0;
+          pe_state     <= PE_IDLE;
+        end
+        default: pe_state <= PE_IDLE;
+      endcase
+      if (m_state == M_IDLE) begin
+        pe_state     <= PE_IDLE;
+        have_far_q   <= 1'b0;
+        have_stats_q <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table ports
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    tlo_ce    = 1'b0;
+    tlo_we    = 1'b0;
+    tlo_addr  = 8'd0;
+    tlo_wdata = pe_lo_row;
+    thi_ce    = 1'b0;
+    thi_we    = 1'b0;
+    thi_addr  = 8'd0;
+    thi_wdata = pe_hi_row;
+    // prune scan (runs alone)
+    if (scan_issue) begin
+      tlo_ce   = 1'b1;
+      tlo_addr = en_idx;
+    end
+    if (scan_hi_rd) begin
+      thi_ce   = 1'b1;
+      thi_addr = b_idx;
+    end
+    if (scan_hi_wr) begin
+      thi_ce    = 1'b1;
+      thi_we    = 1'b1;
+      thi_addr  = d_idx;
+      thi_wdata = scan_wrow;
+    end
+    // pass setup read, list walk read, pass end writes (mutually exclusive)
+    if (setup_rd) begin
+      tlo_ce   = 1'b1;
+      tlo_addr = fifo_head;
+      thi_ce   = 1'b1;
+      thi_addr = fifo_head;
+    end
+    if (walk_rd) begin
+      tlo_ce   = 1'b1;
+      tlo_addr = en_idx;
+      thi_ce   = 1'b1;
+      thi_addr = en_idx;
+    end
+    if ((pe_state == PE_WL) && pe_left) begin
+      tlo_ce   = 1'b1;
+      tlo_we   = 1'b1;
+      tlo_addr = cfg_left_num;
+      thi_ce   = 1'b1;
+      thi_we   = 1'b1;
+      thi_addr = cfg_left_num;
+    end
+    if (pe_state == PE_WR) begin
+      tlo_ce   = 1'b1;
+      tlo_we   = 1'b1;
+      tlo_addr = cfg_right_num;
+      thi_ce   = 1'b1;
+      thi_we   = 1'b1;
+      thi_addr = cfg_right_num;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Main sequencer, list walk, pass sequencer
+  // ---------------------------------------------------------------------------
+  logic root_iter_go;
+  logic iter_go;
+  logic phase_idle;
+
+  assign root_iter_go = (m_state == M_ROOT_ITER) && smp_room;
+  assign iter_go      = (m_state == M_ITER) && smp_room;
+  assign iter_start   = root_iter_go || iter_go;
+  assign seed_valid   = best_v_q;
+  assign seed_rec     = best_q;
+  assign iter_empty   = (m_state == M_EMPTY);
+  assign last_sample  = (samples_q == (k_q - 20'd1));
+
+  assign phase_idle = (w_state == W_DONE) && (fifo_cnt == 3'd0) && (p_state == P_IDLE) &&
+                      (pe_state == PE_IDLE);
+
+  assign en_start = ((m_state == M_WAIT) && (p_state == P_IDLE) && (pe_state == PE_IDLE) &&
+                     (samples_q != k_q) && (samples_q == iter_q + 20'd1)) || iter_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_state       <= M_IDLE;
+      w_state       <= W_IDLE;
+      p_state       <= P_IDLE;
+      n_q           <= '0;
+      k_q           <= '0;
+      h_q           <= '0;
+      samples_q     <= '0;
+      iter_q        <= '0;
+      busy_q        <= 1'b0;
+      job_end_q     <= 1'b0;
+      job_ignored_q <= 1'b0;
+      first_seen_q  <= 1'b0;
+      samp_q        <= '0;
+      live_q        <= '0;
+      dirty_q       <= '0;
+      live_age_q    <= '0;
+      best_v_q      <= 1'b0;
+      best_q        <= '0;
+      w_first_q     <= 1'b0;
+      w_any_q       <= 1'b0;
+      w_b_q         <= '0;
+      w_count_q     <= '0;
+      fifo_rp       <= '0;
+      fifo_wp       <= '0;
+      fifo_cnt      <= '0;
+      height_q      <= '0;
+      cfg_ref_count   <= '0;
+      cfg_refs        <= '0;
+      cfg_first_pass  <= 1'b0;
+      cfg_split_en    <= 1'b0;
+      cfg_split_axis  <= '0;
+      cfg_split_value <= '0;
+      cfg_left_num    <= '0;
+      cfg_right_num   <= '0;
+    end else begin
+      job_end_q     <= 1'b0;
+      job_ignored_q <= job_start && busy_q;
+
+      // samples
+      if (busy_q && sample_valid) begin
+        samples_q <= samples_q + 20'd1;
+        samp_q    <= sample_rec[REF_W-1:0];
+      end
+      if (busy_q && first_rec_valid) first_seen_q <= 1'b1;
+
+      // live age
+      if (live_age_q != 2'd2) live_age_q <= live_age_q + 2'd1;
+      if ((pe_state == PE_WL) && pe_left) begin
+        live_q[cfg_left_num] <= 1'b1;
+        live_age_q           <= 2'd0;
+      end
+
+      // prune scan results
+      if (d_v) begin
+        dirty_q[d_idx] <= (d_pcnt != 2'd0) || d_append;
+        if (d_clean && (!best_v_q || rec_greater(d_far, best_q))) begin
+          best_v_q <= 1'b1;
+          best_q   <= d_far;
+        end
+      end
+
+      // pass FIFO
+      if (fifo_push) begin
+        fifo_mem[fifo_wp] <= w_b_q;
+        fifo_wp           <= fifo_wp + 2'd1;
+      end
+      if (fifo_pop) fifo_rp <= fifo_rp + 2'd1;
+      fifo_cnt <= fifo_cnt + {2'd0, fifo_push} - {2'd0, fifo_pop};
+
+      // ---- main sequencer
+      case (m_state)
+        M_IDLE: begin
+          if (job_start) begin
+            n_q          <= job_points;
+            k_q          <= job_samples;
+            h_q          <= job_height;
+            samples_q    <= '0;
+            iter_q       <= 20'd1;
+            busy_q       <= 1'b1;
+            first_seen_q <= 1'b0;
+            live_q       <= 256'd1;
+            live_age_q   <= '0;
+            dirty_q      <= '0;
+            best_v_q     <= 1'b0;
+            fifo_rp      <= '0;
+            fifo_wp      <= '0;
+            fifo_cnt     <= '0;
+            m_state      <= M_ROOT_REQ;
+          end
+        end
+        M_ROOT_REQ: if (root_push) m_state <= M_ROOT_WAIT;
+        M_ROOT_WAIT: begin
+          if (first_seen_q || first_rec_valid) begin
+            m_state <= M_ROOT_ITER;
+          end
+        end
+        M_ROOT_ITER: if (root_iter_go) m_state <= M_ROOT_PASS;
+        M_ROOT_PASS: begin
+          p_state <= P_RUN;
+          m_state <= M_WAIT;
+        end
+        M_WAIT: begin
+          if ((p_state == P_IDLE) && (pe_state == PE_IDLE)) begin
+            if (samples_q == k_q) begin
+              m_state <= M_END;
+            end else if (samples_q == iter_q + 20'd1) begin
+              iter_q   <= iter_q + 20'd1;
+              dirty_q  <= '0;
+              best_v_q <= 1'b0;
+              m_state  <= M_SCAN;
+            end
+          end
+        end
+        M_SCAN: if (scan_done) m_state <= M_ITER;
+        M_ITER: begin
+          if (iter_go) begin
+            w_state   <= W_SEARCH;
+            w_first_q <= 1'b1;
+            w_any_q   <= 1'b0;
+            m_state   <= M_PHASE;
+          end
+        end
+        M_PHASE: begin
+          if (phase_idle) begin
+            w_state <= W_IDLE;
+            m_state <= w_any_q ? M_WAIT : M_EMPTY;
+          end
+        end
+        M_EMPTY: m_state <= M_WAIT;
+        M_END: begin
+          if (out_empty) begin
+            busy_q    <= 1'b0;
+            job_end_q <= 1'b1;
+            m_state   <= M_IDLE;
+          end
+        end
+        default: m_state <= M_IDLE;
+      endcase
+
+      // root pass settings, from the first record
+      if (busy_q && first_rec_valid && !first_seen_q) begin
+        cfg_refs        <= {{(R-1)*REF_W{1'b0}}, first_rec[REF_W-1:0]};
+        cfg_ref_count   <= 2'd1;
+        cfg_first_pass  <= 1'b1;
+        cfg_split_en    <= 1'b0;
+        cfg_split_axis  <= 2'd0;
+        cfg_split_value <= 16'd0;
+        cfg_left_num    <= 8'd0;
+        cfg_right_num   <= 8'd0;
+        height_q        <= 4'd0;
+      end
+
+      // ---- list walk
+      case (w_state)
+        W_SEARCH: begin
+          if (walk_rd) begin
+            w_b_q   <= en_idx;
+            w_state <= W_DATA;
+          end else if (en_done && !en_cv) begin
+            w_state <= W_DONE;
+          end
+        end
+        W_DATA: begin
+          w_count_q <= tlo_rdata[LO_CNT_LSB +: 20];
+          w_state   <= w_listed ? W_ISSUE : W_SEARCH;
+        end
+        W_ISSUE: begin
+          if (w_issue_ok) begin
+            w_first_q <= 1'b0;
+            w_any_q   <= 1'b1;
+            w_state   <= W_SEARCH;
+          end
+        end
+        default: ;
+      endcase
+
+      // ---- pass sequencer
+      case (p_state)
+        P_IDLE: if (pass_go) p_state <= P_READ;
+        P_READ: p_state <= P_DATA;
+        P_DATA: begin
+          cfg_refs        <= thi_rdata[HI_REF_LSB +: R*REF_W];
+          cfg_ref_count   <= thi_rdata[HI_PCNT_LSB +: 2];
+          cfg_first_pass  <= 1'b0;
+          cfg_split_en    <= (tlo_rdata[LO_HGT_LSB +: 4] < h_q);
+          cfg_split_axis  <= tlo_rdata[LO_AXIS_LSB +: 2];
+          cfg_split_value <= tlo_rdata[LO_VAL_LSB +: 16];
+          cfg_left_num    <= free_q;
+          cfg_right_num   <= fifo_head;
+          height_q        <= tlo_rdata[LO_HGT_LSB +: 4];
+          p_state         <= P_START;
+        end
+        P_START: p_state <= P_RUN;
+        P_RUN: if (pe_done) p_state <= P_IDLE;
+        default: p_state <= P_IDLE;
+      endcase
+
+      if (m_state == M_IDLE) begin
+        w_state <= W_IDLE;
+        p_state <= P_IDLE;
+      end
+    end
+  end
+
+  assign job_busy         = busy_q;
+  assign job_active       = busy_q;
+  assign job_end          = job_end_q;
+  assign job_ignored      = job_ignored_q;
+  assign job_samples_sent = samples_q;
+
 endmodule

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Build and run the bucket manager unit test against tb/unit/bm_model.py.
+
+usage: python3 tb/unit/run_bm.py [--quick]
+Prints one line per case and 'N passed, N failed' at the end.
+"""
+import os
+import random
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, HERE)
+import bm_model  # noqa: E402
+
+BUILD = os.path.join(ROOT, "build", "bm_unit")
+
+
+def build(R):
+    obj = os.path.join(BUILD, "R%d" % R)
+    os.makedirs(obj, exist_ok=True)
+    exe = os.path.join(obj, "Vfps_bucket_manager_tb")
+    srcs = [os.path.join(ROOT, f) for f in (
+        "rtl/fps_pkg.sv", "tb/models/fakeram7_256x256.v", "rtl/fps_sram_256x256.sv",
+        "tb/unit/fps_divider_model.sv", "rtl/fps_bucket_manager.sv",
+        "tb/unit/fps_bucket_manager_tb.sv")]
+    cmd = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+           "--timescale", "1ns/1ps", "-Wno-TIMESCALEMOD", "--top-module", "fps_bucket_manager_tb", "-GR=%d" % R, "--Mdir", obj,
+           "-o", "Vfps_bucket_manager_tb"] + srcs
+    r = subprocess.run(cmd, capture_output=True, text=True)
+    if r.returncode != 0:
+        print(r.stdout[-4000:], r.stderr[-4000:])
+        raise SystemExit("build failed")
+    return exe
+
+
+def points(n, rng, span, seed):
+    random.seed(seed)
+    idx = random.sample(range(1 << 20), n)
+    out = []
+    for i in range(n):
+        out.append((random.randint(-span, span - 1), random.randint(-span, span - 1),
+                    random.randint(-span, span - 1), idx[i], random.getrandbits(32)))
+    return out
+
+
+def run_case(exe, name, pts, K, H, R, jobs=1, stall=20, seed=1):
+    d = os.path.join(BUILD, "cases", name)
+    os.makedirs(d, exist_ok=True)
+    pf = os.path.join(d, "points.txt")
+    of = os.path.join(d, "out.txt")
+    with open(pf, "w") as f:
+        for p in pts:
+            f.write("%04x %04x %04x %05x %08x\n" % (p[0] & 0xFFFF, p[1] & 0xFFFF, p[2] & 0xFFFF, p[3], p[4]))
+    exp = bm_model.run(pts, K, H, R) * jobs
+    r = subprocess.run([exe, "+points=" + pf, "+out=" + of, "+K=%d" % K, "+H=%d" % H,
+                        "+jobs=%d" % jobs, "+stall=%d" % stall, "+verilator+seed+%d" % seed],
+                       capture_output=True, text=True, timeout=1800)
+    log = r.stdout + r.stderr
+    with open(os.path.join(d, "sim.log"), "w") as f:
+        f.write(log)
+    ok = ("errors=0" in log) and r.returncode == 0
+    got = open(of).read().split("\n") if os.path.exists(of) else []
+    got = [g for g in got if g]
+    msg = ""
+    for kind in ("REQ", "PASS", "SMP", "ROW", "END"):
+        e = [x for x in exp if x.startswith(kind)]
+        g = [x for x in got if x.startswith(kind)]
+        if e != g:
+            ok = False
+            for i in range(max(len(e), len(g))):
+                ei = e[i] if i < len(e) else None
+                gi = g[i] if i < len(g) else None
+                if ei != gi:
+                    msg += "\n  %s #%d expected %s\n  %s #%d got      %s" % (kind, i, ei, kind, i, gi)
+                    break
+    if "ERROR" in log:
+        msg += "\n  " + "\n  ".join([l for l in log.split("\n") if "ERROR" in l][:5])
+    info = [l for l in log.split("\n") if l.startswith("bm unit test")]
+    print("%s %s (N=%d K=%d H=%d R=%d jobs=%d stall=%d) %s%s" % (
+        "PASS" if ok else "FAIL", name, len(pts), K, H, R, jobs, stall,
+        info[0].split(":", 1)[1].strip() if info else "", msg))
+    sys.stdout.flush()
+    return ok
+
+
+def main():
+    quick = "--quick" in sys.argv
+    cases = []
+    # name, n, span, K, H, R, jobs, stall, seed
+    cases += [
+        ("tiny_k1", 5, 100, 1, 0, 2, 1, 20, 1),
+        ("tiny_k2", 5, 100, 2, 1, 2, 1, 20, 2),
+        ("small_h0", 40, 1000, 10, 0, 2, 1, 20, 3),
+        ("small_h2", 60, 1000, 20, 2, 2, 2, 30, 4),
+        ("dup_zero", 30, 2, 30, 3, 2, 1, 20, 5),
+        ("h8_r1", 300, 20000, 60, 8, 1, 1, 10, 6),
+        ("h4_r3", 200, 32768, 80, 4, 3, 1, 40, 7),
+        ("h8_r2", 700, 32768, 120, 8, 2, 1, 0, 8),
+        ("edge_n8_h1", 8, 4, 8, 1, 2, 1, 30, 9),
+    ]
+    if not quick:
+        cases += [
+            ("big_h8_r2", 3000, 32768, 300, 8, 2, 1, 15, 10),
+            ("dup_h6_r3", 500, 3, 200, 6, 3, 1, 25, 11),
+            ("h5_r1_stall", 400, 500, 150, 5, 1, 2, 60, 12),
+        ]
+    exes = {}
+    npass = nfail = 0
+    for (name, n, span, K, H, R, jobs, stall, seed) in cases:
+        if R not in exes:
+            exes[R] = build(R)
+        pts = points(n, None, span, seed)
+        if run_case(exes[R], name, pts, K, H, R, jobs, stall, seed):
+            npass += 1
+        else:
+            nfail += 1
+    print("%d passed, %d failed" % (npass, nfail))
+    return 1 if nfail else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
