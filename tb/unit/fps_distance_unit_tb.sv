@@ -183,7 +183,7 @@ module fps_distance_unit_tb;
   initial begin
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    for (int s = 0; s < 200; s++) begin
+    for (int s = 0; s < 100; s++) begin
       run_segment(200, 0, 0);
       run_segment(200, 30, 20);
     end

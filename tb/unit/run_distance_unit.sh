@@ -11,13 +11,13 @@ STATUS=0
 
 iverilog -g2012 -o "$OUT/distance_unit.vvp" -s fps_distance_unit_tb $SOURCES > "$OUT/iverilog_build.log" 2>&1 || STATUS=1
 vvp -n "$OUT/distance_unit.vvp" > "$OUT/iverilog.log" 2>&1 || STATUS=1
-tail -n 2 "$OUT/iverilog.log"
+grep -E "^(PASS|FAIL|ERROR|fps_)" "$OUT/iverilog.log" | head -n 20
 grep -q "^PASS fps_distance_unit" "$OUT/iverilog.log" || STATUS=1
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir "$OUT/obj" \
   --top-module fps_distance_unit_tb -o distance_unit_tb $SOURCES > "$OUT/verilator_build.log" 2>&1 || STATUS=1
 "$OUT/obj/distance_unit_tb" > "$OUT/verilator.log" 2>&1 || STATUS=1
-tail -n 2 "$OUT/verilator.log"
+grep -E "^(PASS|FAIL|ERROR|fps_)" "$OUT/verilator.log" | head -n 20
 grep -q "^PASS fps_distance_unit" "$OUT/verilator.log" || STATUS=1
 
 exit $STATUS
