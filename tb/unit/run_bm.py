@@ -45,7 +45,7 @@ def points(n, rng, span, seed):
     return out
 
 
-def run_case(exe, name, pts, K, H, R, jobs=1, stall=20, seed=1):
+def run_case(exe, name, pts, K, H, R, jobs=1, stall=20, seed=1, ref=None):
     d = os.path.join(BUILD, "cases", name)
     os.makedirs(d, exist_ok=True)
     pf = os.path.join(d, "points.txt")
@@ -54,6 +54,12 @@ def run_case(exe, name, pts, K, H, R, jobs=1, stall=20, seed=1):
         for p in pts:
             f.write("%04x %04x %04x %05x %08x\n" % (p[0] & 0xFFFF, p[1] & 0xFFFF, p[2] & 0xFFFF, p[3], p[4]))
     exp = bm_model.run(pts, K, H, R) * jobs
+    if ref is not None:
+        # the unit's own model must agree with the project's reference model
+        for kind in ("REQ", "SMP"):
+            if [x for x in exp if x.startswith(kind)] != [x for x in ref if x.startswith(kind)]:
+                print("FAIL %s: tb/unit/bm_model.py disagrees with the case files on %s" % (name, kind))
+                return False
     r = subprocess.run([exe, "+points=" + pf, "+out=" + of, "+K=%d" % K, "+H=%d" % H,
                         "+jobs=%d" % jobs, "+stall=%d" % stall, "+verilator+seed+%d" % seed],
                        capture_output=True, text=True, timeout=1800)
@@ -85,6 +91,37 @@ def run_case(exe, name, pts, K, H, R, jobs=1, stall=20, seed=1):
     return ok
 
 
+def project_cases():
+    """The bench's case files (model/gen_cases.py): expected REQ and SMP lines from
+    the project's reference model, for the same check on the unit."""
+    folder = os.path.join(ROOT, "tests", "cases")
+    out = []
+    if not os.path.isdir(folder):
+        return out
+    for f in sorted(os.listdir(folder)):
+        if not f.endswith(".cfg.hex"):
+            continue
+        stem = f[:-len(".cfg.hex")]
+        name = stem.rsplit("_r", 1)[0]
+        cfg = [int(x, 16) for x in open(os.path.join(folder, f)).read().split()]
+        n, k, h, r = cfg[0], cfg[1], cfg[2], cfg[5]
+        pts = []
+        for w in open(os.path.join(folder, name + ".pts.hex")).read().split():
+            v = int(w, 16)
+            sx = lambda u: u - 0x10000 if u & 0x8000 else u
+            pts.append((sx(v & 0xFFFF), sx((v >> 16) & 0xFFFF), sx((v >> 32) & 0xFFFF),
+                        (v >> 48) & 0xFFFFF, (v >> 68) & 0xFFFFFFFF))
+        exp = []
+        for w in open(os.path.join(folder, stem + ".ldreq.hex")).read().split():
+            v = int(w, 16)
+            exp.append("REQ %d %d %d" % (v & 0xFF, (v >> 8) & 0xFFFFF, (v >> 28) & 0xFFFFF))
+        for w in open(os.path.join(folder, stem + ".smp.hex")).read().split():
+            v = int(w, 16)
+            exp.append("SMP %d %x %d" % (v & 0xFFFFF, (v >> 20) & ((1 << 36) - 1), (v >> 56) & 1))
+        out.append((stem, pts, n, k, h, r, exp))
+    return out
+
+
 def main():
     quick = "--quick" in sys.argv
     cases = []
@@ -113,6 +150,15 @@ def main():
             exes[R] = build(R)
         pts = points(n, None, span, seed)
         if run_case(exes[R], name, pts, K, H, R, jobs, stall, seed):
+            npass += 1
+        else:
+            nfail += 1
+    for (stem, pts, n, K, H, R, ref) in project_cases():
+        if quick and n > 2000:
+            continue
+        if R not in exes:
+            exes[R] = build(R)
+        if run_case(exes[R], "case_" + stem, pts, K, H, R, 1, 20, 99, ref=ref):
             npass += 1
         else:
             nfail += 1
