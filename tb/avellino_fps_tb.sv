@@ -1,0 +1,1287 @@
+`timescale 1ns / 1ps
+
+module avellino_fps_tb;
+
+  // REGISTER MAP
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h04;
+  localparam logic [7:0] ADDR_STATUS = 8'h08;
+  localparam logic [7:0] ADDR_NUM_POINTS = 8'h0C;
+  localparam logic [7:0] ADDR_NUM_SAMPLES = 8'h10;
+  localparam logic [7:0] ADDR_HEIGHT = 8'h14;
+  localparam logic [7:0] ADDR_SAMPLES_SENT = 8'h18;
+
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int LOST = 2;
+  localparam int REFUSED = 3;
+  localparam int CORE_RESET = 4;
+  localparam int LOAD_ERROR = 5;
+
+  localparam logic [31:0] CTRL_START = 32'h1;
+  localparam logic [31:0] CTRL_CLEAR = 32'h2;
+
+  // STREAM NUMBERS FOR STALL SETTINGS
+  localparam int ST_LDREQ = 0;
+  localparam int ST_SMP = 1;
+  localparam int ST_OUT = 2;
+  localparam int ST_IN = 3;
+
+  localparam logic [35:0] DIST_MAX = 36'hF_FFFF_FFFF;
+
+  // CLOCKS
+  real core_period_ns = 1.0;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.0;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The offset keeps the two clock edges from lining up.
+  initial begin
+    #1.37;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  // DUT
+  logic         pt_in_tvalid = 1'b0;
+  logic [511:0] pt_in_tdata = '0;
+  logic [63:0]  pt_in_tkeep = '0;
+  logic         pt_in_tlast = 1'b0;
+  logic         pt_in_tready;
+  logic         pt_out_tvalid;
+  logic [511:0] pt_out_tdata;
+  logic [63:0]  pt_out_tkeep;
+  logic         pt_out_tlast;
+  logic [7:0]   pt_out_tdest;
+  logic         pt_out_tready = 1'b0;
+  logic         ldreq_valid;
+  logic [63:0]  ldreq_data;
+  logic         ldreq_ready = 1'b0;
+  logic         smp_valid;
+  logic [63:0]  smp_data;
+  logic         smp_ready = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_wr = 1'b0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  avellino_fps dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .pt_in_tvalid  (pt_in_tvalid),
+    .pt_in_tdata   (pt_in_tdata),
+    .pt_in_tkeep   (pt_in_tkeep),
+    .pt_in_tlast   (pt_in_tlast),
+    .pt_in_tready  (pt_in_tready),
+    .pt_out_tvalid (pt_out_tvalid),
+    .pt_out_tdata  (pt_out_tdata),
+    .pt_out_tkeep  (pt_out_tkeep),
+    .pt_out_tlast  (pt_out_tlast),
+    .pt_out_tdest  (pt_out_tdest),
+    .pt_out_tready (pt_out_tready),
+    .ldreq_valid   (ldreq_valid),
+    .ldreq_data    (ldreq_data),
+    .ldreq_ready   (ldreq_ready),
+    .smp_valid     (smp_valid),
+    .smp_data      (smp_data),
+    .smp_ready     (smp_ready),
+    .reg_req       (reg_req),
+    .reg_wr        (reg_wr),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN STATE
+  string       test_name = "";
+  int unsigned seed = 1;
+  int          engine_r = 0;
+  longint      core_cycle = 0;
+  longint      cfg_cycle = 0;
+  longint      cycle_limit = 1000000;
+  bit          failed = 1'b0;
+
+  function automatic void fail(string message);
+    if (!failed) $display("BENCH FAIL [%s] core cycle %0d (%0.3f ns): %s", test_name, core_cycle, $realtime, message);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic logic [31:0] next_random(logic [31:0] state);
+    logic [31:0] s;
+    s = (state == 0) ? 32'h1234_5678 : state;
+    s ^= s << 13;
+    s ^= s >> 17;
+    s ^= s << 5;
+    return s;
+  endfunction
+
+  // CASE DATA
+  string        case_name = "";
+  int           case_points = 0;
+  int           case_samples = 0;
+  int           case_height = 0;
+  int           case_ldreqs = 0;
+  int           case_beats = 0;
+  logic [127:0] sweep [int];
+  logic [63:0]  expected_ldreq [int];
+  logic [63:0]  expected_sample [int];
+  logic [527:0] expected_beat [int];
+  int           beat_iteration [int];
+  bit           beat_ends_iteration [int];
+  int           loads_through [int];  // loads of iterations up to the index
+
+  // CHECKER STATE
+  bit     job_active = 1'b0;
+  int     ldreq_seen = 0;
+  int     sample_seen = 0;
+  int     beat_seen = 0;
+  int     passes_done = 0;
+  int     last_ldreq_iteration = 0;
+  bit     smp_stalled_in_job = 1'b0;
+  longint last_progress = 0;
+  bit     pt_in_window = 1'b0;
+
+  // SEQUENCER STATE
+  logic [127:0] bucket_store [256][$];
+  logic [127:0] load_records [$];
+  int           load_sizes [$];
+  int           loads_queued = 0;
+  int           loads_done = 0;
+  int           load_index = -1;
+  int           load_left = 0;
+  int           load_size = 0;
+  int           load_beat = 0;
+  longint       in_beats_accepted = 0;
+  bit           in_valid = 1'b0;
+  bit           in_ends_load = 1'b0;
+  int           in_beat_load = 0;
+
+  // STREAM SETTINGS
+  int          stall_permille [4] = '{0, 0, 0, 0};
+  int          stall_min [4] = '{1, 1, 1, 1};
+  int          stall_span [4] = '{1, 1, 1, 1};
+  int          stall_left [4] = '{0, 0, 0, 0};
+  logic [31:0] stream_random [4] = '{32'h1, 32'h2, 32'h3, 32'h4};
+  logic [31:0] fill_random = 32'h5;
+  int          beat_max = 4;
+  bit          beat_random = 1'b0;
+  int          in_every = 1;
+  bit          junk_fill = 1'b0;
+  bit          pause_ldreq = 1'b0;
+  bit          hold_readies = 1'b0;
+  int          bad_last_load = -1;
+
+  // OUTSTALL STATE
+  bit     outstall = 1'b0;
+  int     forced_beat = -1;
+  longint forced_since = 0;
+  bit     forced_counted = 1'b0;
+  int     forced_checks = 0;
+  int     forced_held = 0;
+  int     samples_in_stall = 0;
+
+  // FIGURE
+  int     figure_load = -1;
+  longint figure_first = -1;
+  longint figure_last = -1;
+
+  // Stretch generator shared by the four streams: a stretch starts with the
+  // stream's probability and lasts stall_min to stall_min + stall_span - 1 cycles.
+  function automatic bit stream_go(int stream);
+    if (stall_left[stream] > 0) begin
+      stall_left[stream]--;
+      return 1'b0;
+    end
+    stream_random[stream] = next_random(stream_random[stream]);
+    if (stall_permille[stream] > 0 && int'(stream_random[stream] % 1000) < stall_permille[stream]) begin
+      stream_random[stream] = next_random(stream_random[stream]);
+      stall_left[stream] = stall_min[stream] + int'(stream_random[stream] % stall_span[stream]) - 1;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] fill_word();
+    fill_random = next_random(fill_random);
+    return fill_random;
+  endfunction
+
+  function automatic logic [63:0] keep_for(int records);
+    logic [63:0] keep;
+    keep = '0;
+    for (int j = 0; j < records; j++) keep[16*j +: 16] = 16'hFFFF;
+    return keep;
+  endfunction
+
+  function automatic string beat_text(logic [527:0] beat);
+    return $sformatf("tlast %0d tdest %0d records %0d tdata %h", beat[527:524], beat[523:516], beat[515:512], beat[511:0]);
+  endfunction
+
+  // CORE RESET HISTORY
+  logic [3:0] core_rst_history = 4'hF;
+  int         core_reset_edges = 0;
+  bit         core_checks_on = 1'b0;
+  bit         core_reset_recent;
+
+  // PREVIOUS CYCLE OF EACH OUTPUT STREAM
+  logic         prev_ldreq_valid = 1'b0;
+  logic         prev_ldreq_ready = 1'b0;
+  logic [63:0]  prev_ldreq_data = '0;
+  logic         prev_smp_valid = 1'b0;
+  logic         prev_smp_ready = 1'b0;
+  logic [63:0]  prev_smp_data = '0;
+  logic         prev_out_valid = 1'b0;
+  logic         prev_out_ready = 1'b0;
+  logic [511:0] prev_out_data = '0;
+  logic [63:0]  prev_out_keep = '0;
+  logic         prev_out_last = 1'b0;
+  logic [7:0]   prev_out_dest = '0;
+  logic         prev_in_ready = 1'b0;
+  bit           prev_outstanding = 1'b0;
+
+  // CORE SIDE: MONITORS, SEQUENCER AND STREAM DRIVERS
+  always @(posedge core_clk) begin
+    if (!failed) begin
+      core_cycle++;
+      if (core_cycle > cycle_limit) fail($sformatf("watchdog: run limit of %0d core cycles reached", cycle_limit));
+      if (job_active && !pause_ldreq && core_cycle - last_progress > 50000)
+        fail($sformatf("watchdog: no transfer on any stream for 50000 cycles (ldreq %0d/%0d, samples %0d/%0d, beats %0d/%0d, loads sent %0d/%0d)",
+                       ldreq_seen, case_ldreqs, sample_seen, case_samples, beat_seen, case_beats, loads_done, loads_queued));
+
+      core_rst_history = {core_rst_history[2:0], core_rst_n};
+      core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+      if (core_reset_edges >= 6) core_checks_on = 1'b1;
+      core_reset_recent = core_rst_history != 4'hF;
+      pt_in_window = job_active && ldreq_seen > 0 && beat_seen < case_beats;
+    end
+
+    // OUTPUTS IN CORE RESET
+    if (!failed && core_checks_on && core_rst_history == 4'h0) begin
+      if (pt_in_tready || pt_out_tvalid || ldreq_valid || smp_valid)
+        fail($sformatf("core in reset but pt_in_tready %0d pt_out_tvalid %0d ldreq_valid %0d smp_valid %0d",
+                       pt_in_tready, pt_out_tvalid, ldreq_valid, smp_valid));
+    end
+
+    // VALID WITH NO JOB
+    if (!failed && core_checks_on && !core_reset_recent && !job_active && (pt_out_tvalid || ldreq_valid || smp_valid))
+      fail($sformatf("output valid with no job running: pt_out_tvalid %0d ldreq_valid %0d smp_valid %0d",
+                     pt_out_tvalid, ldreq_valid, smp_valid));
+
+    // HOLD RULE ON OUTPUTS
+    if (!failed && core_checks_on && !core_reset_recent) begin
+      if (prev_ldreq_valid && !prev_ldreq_ready && (!ldreq_valid || ldreq_data !== prev_ldreq_data))
+        fail($sformatf("ldreq changed before acceptance: valid %0d data %h, was %h", ldreq_valid, ldreq_data, prev_ldreq_data));
+      if (prev_smp_valid && !prev_smp_ready && (!smp_valid || smp_data !== prev_smp_data))
+        fail($sformatf("smp changed before acceptance: valid %0d data %h, was %h", smp_valid, smp_data, prev_smp_data));
+      if (prev_out_valid && !prev_out_ready &&
+          (!pt_out_tvalid || pt_out_tdata !== prev_out_data || pt_out_tkeep !== prev_out_keep ||
+           pt_out_tlast !== prev_out_last || pt_out_tdest !== prev_out_dest))
+        fail($sformatf("pt_out beat %0d changed before acceptance: valid %0d tdest %0d tlast %0d tkeep %h",
+                       beat_seen, pt_out_tvalid, pt_out_tdest, pt_out_tlast, pt_out_tkeep));
+    end
+
+    // LOAD REQUEST SHOWN
+    if (!failed && core_checks_on && !core_reset_recent && ldreq_valid && !(prev_ldreq_valid && !prev_ldreq_ready)) begin
+      int iteration;
+      iteration = int'(ldreq_data[47:28]);
+      if (iteration != last_ldreq_iteration && ldreq_seen > 0 && (passes_done != ldreq_seen || pt_out_tvalid))
+        fail($sformatf("load request %0d of iteration %0d shown while store beats of earlier passes are outstanding (%0d of %0d passes ended, pt_out_tvalid %0d)",
+                       ldreq_seen, iteration, passes_done, ldreq_seen, pt_out_tvalid));
+      if (iteration >= 2 && sample_seen < iteration - 1)
+        fail($sformatf("load request %0d of iteration %0d shown with only %0d samples accepted, so more than two samples are held",
+                       ldreq_seen, iteration, sample_seen));
+      if (iteration >= 2 && !smp_stalled_in_job && sample_seen + int'(smp_valid) < iteration)
+        fail($sformatf("load request %0d of iteration %0d shown before sample %0d left (%0d samples shown)",
+                       ldreq_seen, iteration, iteration - 1, sample_seen + int'(smp_valid)));
+    end
+
+    // SAMPLE SHOWN
+    if (!failed && core_checks_on && !core_reset_recent && smp_valid && !(prev_smp_valid && !prev_smp_ready) && job_active) begin
+      int needed;
+      needed = (sample_seen == 0) ? 0 : loads_through[(sample_seen < case_samples) ? sample_seen : case_samples - 1];
+      if (sample_seen == 0 && in_beats_accepted == 0)
+        fail("sample 0 shown before the first record of the root's load was accepted");
+      if (loads_done < needed)
+        fail($sformatf("sample %0d shown after only %0d of the %0d loads of its iterations were delivered",
+                       sample_seen, loads_done, needed));
+    end
+
+    // STORE STREAM TRANSFER
+    if (!failed && core_checks_on && !core_reset_recent && pt_out_tvalid && pt_out_tready) begin
+      logic [527:0] expected;
+      int           records;
+      last_progress = core_cycle;
+      if (beat_seen >= case_beats) begin
+        fail($sformatf("pt_out beat %0d beyond the %0d expected: tdest %0d tlast %0d tkeep %h",
+                       beat_seen, case_beats, pt_out_tdest, pt_out_tlast, pt_out_tkeep));
+      end else begin
+        expected = expected_beat[beat_seen];
+        records = int'(expected[515:512]);
+        if (pt_out_tkeep !== keep_for(records) || pt_out_tlast !== expected[524] || pt_out_tdest !== expected[523:516])
+          fail($sformatf("pt_out beat %0d: expected %s, got tlast %0d tdest %0d tkeep %h",
+                         beat_seen, beat_text(expected), pt_out_tlast, pt_out_tdest, pt_out_tkeep));
+        for (int j = 0; j < records; j++) begin
+          if (!failed && pt_out_tdata[128*j +: 128] !== expected[128*j +: 128])
+            fail($sformatf("pt_out beat %0d record %0d: expected %h, got %h",
+                           beat_seen, j, expected[128*j +: 128], pt_out_tdata[128*j +: 128]));
+        end
+        if (!failed) begin
+          for (int j = 0; j < records; j++) bucket_store[pt_out_tdest].push_back(pt_out_tdata[128*j +: 128]);
+          if (pt_out_tlast) passes_done++;
+          beat_seen++;
+        end
+      end
+    end
+
+    // SAMPLE TRANSFER
+    if (!failed && core_checks_on && !core_reset_recent && smp_valid && smp_ready) begin
+      last_progress = core_cycle;
+      if (sample_seen >= case_samples || !job_active)
+        fail($sformatf("sample %0d beyond the %0d expected: %h", sample_seen, case_samples, smp_data));
+      else if (smp_data !== expected_sample[sample_seen])
+        fail($sformatf("sample %0d: expected %h, got %h", sample_seen, expected_sample[sample_seen], smp_data));
+      if (!failed) begin
+        if (pt_out_tvalid && !pt_out_tready) samples_in_stall++;
+        sample_seen++;
+      end
+    end
+
+    // LOAD REQUEST TRANSFER
+    if (!failed && core_checks_on && !core_reset_recent && ldreq_valid && ldreq_ready) begin
+      int bucket;
+      int count;
+      last_progress = core_cycle;
+      bucket = int'(ldreq_data[7:0]);
+      count = int'(ldreq_data[27:8]);
+      if (ldreq_seen >= case_ldreqs || !job_active)
+        fail($sformatf("load request %0d beyond the %0d expected: %h", ldreq_seen, case_ldreqs, ldreq_data));
+      else if (ldreq_data !== expected_ldreq[ldreq_seen])
+        fail($sformatf("load request %0d: expected %h, got %h", ldreq_seen, expected_ldreq[ldreq_seen], ldreq_data));
+      else if (ldreq_seen == 0) begin
+        for (int i = 0; i < case_points; i++) load_records.push_back(sweep[i]);
+        load_sizes.push_back(case_points);
+      end else if (bucket_store[bucket].size() != count) begin
+        fail($sformatf("load request %0d asks for %0d records of bucket %0d, which holds %0d",
+                       ldreq_seen, count, bucket, bucket_store[bucket].size()));
+      end else begin
+        foreach (bucket_store[bucket][i]) load_records.push_back(bucket_store[bucket][i]);
+        bucket_store[bucket].delete();
+        load_sizes.push_back(count);
+      end
+      if (!failed) begin
+        loads_queued++;
+        last_ldreq_iteration = int'(ldreq_data[47:28]);
+        ldreq_seen++;
+      end
+    end
+
+    // LOAD STREAM READY
+    // A request that is shown counts as outstanding, and the registered ready
+    // gets one cycle to fall after a load is complete.
+    begin
+      bit outstanding;
+      outstanding = loads_queued > loads_done || in_valid || ldreq_valid;
+      if (!failed && core_checks_on && !core_reset_recent && pt_in_window && pt_in_tready && prev_in_ready &&
+          !outstanding && !prev_outstanding)
+        fail($sformatf("pt_in_tready high during a job with no load outstanding (%0d loads requested, %0d delivered)",
+                       loads_queued, loads_done));
+      prev_outstanding = outstanding;
+    end
+
+    // LOAD STREAM DRIVER
+    if (!failed) begin
+      if (in_valid && pt_in_tready) begin
+        in_beats_accepted++;
+        last_progress = core_cycle;
+        if (in_beat_load == figure_load) begin
+          if (figure_first < 0) figure_first = core_cycle;
+          figure_last = core_cycle;
+        end
+        if (in_ends_load) loads_done++;
+        in_valid = 1'b0;
+      end
+
+      if (!in_valid && load_left == 0 && load_sizes.size() > 0) begin
+        load_size = load_sizes.pop_front();
+        load_left = load_size;
+        load_index++;
+        load_beat = 0;
+      end
+
+      if (!in_valid && load_left > 0 && (in_every <= 1 || core_cycle % in_every == 0) && stream_go(ST_IN)) begin
+        logic [511:0] data;
+        int           records;
+        bit           last;
+        stream_random[ST_IN] = next_random(stream_random[ST_IN]);
+        records = beat_random ? 1 + int'(stream_random[ST_IN] % 4) : beat_max;
+        if (load_index == bad_last_load && load_beat == 0 && load_left > 1) records = 1;
+        if (records > load_left) records = load_left;
+        data = '0;
+        if (junk_fill) for (int w = 0; w < 16; w++) data[32*w +: 32] = fill_word();
+        for (int j = 0; j < records; j++) begin
+          logic [127:0] record;
+          record = load_records.pop_front();
+          if (junk_fill) record[127:104] = fill_word();
+          data[128*j +: 128] = record;
+        end
+        load_left -= records;
+        last = load_left == 0;
+        in_ends_load = last;
+        if (load_index == bad_last_load) last = load_beat == 0;
+        load_beat++;
+        in_beat_load = load_index;
+        in_valid = 1'b1;
+        pt_in_tdata <= data;
+        pt_in_tkeep <= keep_for(records);
+        pt_in_tlast <= last;
+      end
+      pt_in_tvalid <= in_valid;
+    end
+
+    // READY DRIVERS
+    if (!failed) begin
+      bit out_go;
+      bit smp_go;
+      ldreq_ready <= !hold_readies && !pause_ldreq && stream_go(ST_LDREQ);
+      smp_go = !hold_readies && stream_go(ST_SMP);
+      if (!smp_go && job_active) smp_stalled_in_job = 1'b1;
+      smp_ready <= smp_go;
+
+      // Under outstall the last beat of every iteration is held until the
+      // iteration's sample has been accepted, which the engine must allow.
+      out_go = !hold_readies && stream_go(ST_OUT);
+      if (outstall && job_active && beat_seen < case_beats && beat_ends_iteration[beat_seen]) begin
+        int target;
+        target = beat_iteration[beat_seen] + 1;
+        if (target > case_samples) target = case_samples;
+        if (forced_beat != beat_seen) begin
+          forced_beat = beat_seen;
+          forced_since = -1;
+          forced_counted = 1'b0;
+        end
+        if (sample_seen < target) begin
+          out_go = 1'b0;
+          if (pt_out_tvalid && forced_since < 0) forced_since = core_cycle;
+          if (forced_since >= 0 && core_cycle - forced_since > 400)
+            fail($sformatf("sample %0d not sent within 400 cycles while pt_out holds beat %0d, the last of iteration %0d",
+                           target - 1, beat_seen, beat_iteration[beat_seen]));
+        end else if (!forced_counted) begin
+          forced_checks++;
+          if (forced_since >= 0) forced_held++;
+          forced_counted = 1'b1;
+        end
+      end
+      pt_out_tready <= out_go;
+    end
+
+    prev_ldreq_valid = ldreq_valid;
+    prev_ldreq_ready = ldreq_ready;
+    prev_ldreq_data = ldreq_data;
+    prev_smp_valid = smp_valid;
+    prev_smp_ready = smp_ready;
+    prev_smp_data = smp_data;
+    prev_out_valid = pt_out_tvalid;
+    prev_out_ready = pt_out_tready;
+    prev_out_data = pt_out_tdata;
+    prev_out_keep = pt_out_tkeep;
+    prev_out_last = pt_out_tlast;
+    prev_out_dest = pt_out_tdest;
+    prev_in_ready = pt_in_tready;
+  end
+
+  // REGISTER PORT MONITOR
+  logic [2:0] cfg_rst_history = 3'b111;
+  int         cfg_reset_edges = 0;
+  bit         cfg_checks_on = 1'b0;
+  bit         cfg_reset_in_access = 1'b0;
+  logic       prev_reg_req = 1'b0;
+  logic       prev_reg_wr = 1'b0;
+  logic       prev_reg_ack = 1'b0;
+  logic       sampled_read = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (!failed) begin
+      cfg_cycle++;
+      if (!cfg_rst_n) cfg_reset_in_access = 1'b1;
+      if (cfg_checks_on) begin
+        if (reg_ack && cfg_rst_history != 3'b111)
+          fail("reg_ack high during a register port reset or its two synchronizer cycles");
+        else if (reg_ack && !(prev_reg_req && !prev_reg_ack))
+          fail("reg_ack high without a request sampled in the cycle before");
+        else if (reg_rdata !== 32'h0 && !(reg_ack && sampled_read))
+          fail($sformatf("reg_rdata %h outside the acknowledge of a read", reg_rdata));
+      end
+      cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
+      if (cfg_reset_edges >= 6) cfg_checks_on = 1'b1;
+      cfg_rst_history = {cfg_rst_history[1:0], cfg_rst_n};
+      sampled_read = reg_req && !reg_ack && !reg_wr;
+      prev_reg_req = reg_req;
+      prev_reg_wr = reg_wr;
+      prev_reg_ack = reg_ack;
+    end
+  end
+
+  // REGISTER ACCESS
+  // A chained access starts in the cycle after the previous acknowledge, which
+  // makes back-to-back traffic. Every other access waits for the next edge.
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input bit chained = 1'b0);
+    int edges;
+    if (!chained) @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_wr <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    cfg_reset_in_access = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+      if (edges > 200) fail($sformatf("no reg_ack within 200 cycles for a %s of address %h", write ? "write" : "read", addr));
+    end while (!reg_ack && !failed);
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    reg_wr <= 1'b0;
+    reg_addr <= '0;
+    reg_wdata <= '0;
+    if (edges != 2 && !cfg_reset_in_access)
+      fail($sformatf("reg_ack for address %h came %0d cycles after the request instead of 2", addr, edges));
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] rdata, input bit chained = 1'b0);
+    reg_access(1'b0, addr, 32'h0, rdata, chained);
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] wdata, input bit chained = 1'b0);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused, chained);
+  endtask
+
+  task automatic expect_reg(input logic [7:0] addr, input logic [31:0] expected, input string context_text);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", context_text, addr, value, expected));
+  endtask
+
+  function automatic string status_text(logic [31:0] status);
+    return $sformatf("%h (busy %0d done %0d lost %0d refused %0d core_reset %0d load_error %0d)", status,
+                     status[BUSY], status[DONE], status[LOST], status[REFUSED], status[CORE_RESET], status[LOAD_ERROR]);
+  endfunction
+
+  // Compares the STATUS bits selected by care.
+  task automatic expect_status(input logic [5:0] care, input logic [5:0] expected, input string context_text);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[31:6] !== '0 || (status[5:0] & care) !== (expected & care))
+      fail($sformatf("%s: STATUS %s, expected %b under mask %b", context_text, status_text(status), expected, care));
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cfg(input int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+  endtask
+
+  // CASE FILES
+  function automatic string case_path(string name, string kind);
+    if (kind == "pts") return $sformatf("tests/cases/%s.pts.hex", name);
+    return $sformatf("tests/cases/%s_r%0d.%s.hex", name, engine_r, kind);
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // Reads a case and replays it through the sequencer rules, so that the
+  // files are known to be consistent before the engine is judged against them.
+  task automatic load_case(input string name);
+    logic [31:0] config_words [int];
+    int          pass;
+    int          beat;
+    string       kind [5] = '{"pts", "cfg", "ldreq", "smp", "out"};
+
+    foreach (kind[i])
+      if (!file_exists(case_path(name, kind[i]))) fail($sformatf("case file %s is missing", case_path(name, kind[i])));
+    if (failed) return;
+
+    case_name = name;
+    sweep.delete();
+    expected_ldreq.delete();
+    expected_sample.delete();
+    expected_beat.delete();
+    beat_iteration.delete();
+    beat_ends_iteration.delete();
+    loads_through.delete();
+    $readmemh(case_path(name, "cfg"), config_words);
+    $readmemh(case_path(name, "pts"), sweep);
+    $readmemh(case_path(name, "ldreq"), expected_ldreq);
+    $readmemh(case_path(name, "smp"), expected_sample);
+    $readmemh(case_path(name, "out"), expected_beat);
+    if (config_words.num() != 6) begin
+      fail($sformatf("%s holds %0d words, expected 6", case_path(name, "cfg"), config_words.num()));
+      return;
+    end
+    case_points = int'(config_words[0]);
+    case_samples = int'(config_words[1]);
+    case_height = int'(config_words[2]);
+    case_ldreqs = int'(config_words[3]);
+    case_beats = int'(config_words[4]);
+    if (int'(config_words[5]) != engine_r)
+      fail($sformatf("case %s was made for R = %0d, the engine reports R = %0d", name, config_words[5], engine_r));
+    if (sweep.num() != case_points || expected_ldreq.num() != case_ldreqs || expected_sample.num() != case_samples ||
+        expected_beat.num() != case_beats)
+      fail($sformatf("case %s: files hold %0d points, %0d requests, %0d samples, %0d beats; cfg says %0d, %0d, %0d, %0d",
+                     name, sweep.num(), expected_ldreq.num(), expected_sample.num(), expected_beat.num(),
+                     case_points, case_ldreqs, case_samples, case_beats));
+    if (failed) return;
+
+    for (int i = 0; i < 256; i++) bucket_store[i].delete();
+    for (int it = 0; it <= case_samples; it++) loads_through[it] = 0;
+    beat = 0;
+    for (pass = 0; pass < case_ldreqs && !failed; pass++) begin
+      int           bucket;
+      int           count;
+      int           iteration;
+      int           records_out;
+      longint       index_sum_in;
+      longint       index_sum_out;
+      logic [127:0] record;
+      bucket = int'(expected_ldreq[pass][7:0]);
+      count = int'(expected_ldreq[pass][27:8]);
+      iteration = int'(expected_ldreq[pass][47:28]);
+      for (int it = iteration; it <= case_samples; it++) if (it > 0) loads_through[it] = loads_through[it] + 1;
+      index_sum_in = 0;
+      if (pass == 0) begin
+        if (bucket != 0 || count != case_points || iteration != 1)
+          fail($sformatf("case %s: first request %h is not the root's load", name, expected_ldreq[pass]));
+        for (int i = 0; i < case_points; i++) index_sum_in += longint'(sweep[i][67:48]);
+      end else begin
+        if (bucket_store[bucket].size() != count)
+          fail($sformatf("case %s: request %0d asks for %0d records of bucket %0d, which holds %0d",
+                         name, pass, count, bucket, bucket_store[bucket].size()));
+        foreach (bucket_store[bucket][i]) index_sum_in += longint'(bucket_store[bucket][i][67:48]);
+        bucket_store[bucket].delete();
+      end
+      records_out = 0;
+      index_sum_out = 0;
+      while (!failed) begin
+        logic [527:0] expected;
+        if (beat >= case_beats) begin
+          fail($sformatf("case %s: beats end inside pass %0d", name, pass));
+          break;
+        end
+        expected = expected_beat[beat];
+        if (expected[515:512] < 1 || expected[515:512] > 4)
+          fail($sformatf("case %s: beat %0d has %0d records", name, beat, expected[515:512]));
+        for (int j = 0; j < int'(expected[515:512]) && j < 4; j++) begin
+          record = expected[128*j +: 128];
+          bucket_store[expected[523:516]].push_back(record);
+          index_sum_out += longint'(record[67:48]);
+          records_out++;
+        end
+        beat_iteration[beat] = iteration;
+        beat_ends_iteration[beat] = 1'b0;
+        if (expected[524]) begin
+          beat_ends_iteration[beat] = pass == case_ldreqs - 1 || int'(expected_ldreq[pass + 1][47:28]) != iteration;
+          beat++;
+          break;
+        end
+        beat++;
+      end
+      if (!failed && (records_out != count || index_sum_out != index_sum_in))
+        fail($sformatf("case %s: pass %0d takes %0d records and stores %0d, or changes their indices", name, pass, count, records_out));
+    end
+    if (!failed && beat != case_beats)
+      fail($sformatf("case %s: %0d beats left after the last pass", name, case_beats - beat));
+    if (!failed && case_samples > 0 && expected_sample[case_samples - 1][56] !== 1'b1)
+      fail($sformatf("case %s: the last expected sample is not marked last", name));
+    for (int i = 0; i < 256; i++) bucket_store[i].delete();
+    $display("case %s (R = %0d): N %0d K %0d H %0d, %0d load requests, %0d samples, %0d store beats",
+             name, engine_r, case_points, case_samples, case_height, case_ldreqs, case_samples, case_beats);
+  endtask
+
+  task automatic read_case_parameters(input string name, output int points, output int samples, output int height);
+    logic [31:0] config_words [int];
+    if (!file_exists(case_path(name, "cfg"))) fail($sformatf("case file %s is missing", case_path(name, "cfg")));
+    else $readmemh(case_path(name, "cfg"), config_words);
+    points = failed ? 0 : int'(config_words[0]);
+    samples = failed ? 0 : int'(config_words[1]);
+    height = failed ? 0 : int'(config_words[2]);
+  endtask
+
+  // JOBS
+  task automatic clear_job_state();
+    for (int i = 0; i < 256; i++) bucket_store[i].delete();
+    ldreq_seen = 0;
+    sample_seen = 0;
+    beat_seen = 0;
+    passes_done = 0;
+    last_ldreq_iteration = 0;
+    smp_stalled_in_job = 1'b0;
+    loads_queued = 0;
+    loads_done = 0;
+    forced_beat = -1;
+    last_progress = core_cycle;
+  endtask
+
+  task automatic program_job();
+    logic [31:0] value;
+    reg_write(ADDR_NUM_POINTS, case_points);
+    reg_write(ADDR_NUM_SAMPLES, case_samples);
+    reg_write(ADDR_HEIGHT, case_height);
+  endtask
+
+  task automatic check_parameters(input string context_text);
+    expect_reg(ADDR_NUM_POINTS, case_points, context_text);
+    expect_reg(ADDR_NUM_SAMPLES, case_samples, context_text);
+    expect_reg(ADDR_HEIGHT, case_height, context_text);
+  endtask
+
+  // The bench opens its job window before START, because the core may answer
+  // within a few cycles of the command crossing.
+  task automatic start_job(input logic [31:0] ctrl = CTRL_START);
+    wait_core(1);
+    clear_job_state();
+    job_active = 1'b1;
+    reg_write(ADDR_CTRL, ctrl);
+    expect_status(6'b001001, 6'b000001, $sformatf("right after START of case %s", case_name));
+  endtask
+
+  task automatic wait_job_end(input bit expect_load_error = 1'b0, input bit expect_refused = 1'b0,
+                              input bit check_done = 1'b1);
+    logic [31:0] status;
+    logic [31:0] sent;
+    logic [31:0] sent_before;
+    int          polls;
+    sent_before = 0;
+    polls = 0;
+    do begin
+      wait_cfg(12);
+      reg_read(ADDR_STATUS, status);
+      if (status[CORE_RESET] || status[LOST])
+        fail($sformatf("case %s: STATUS %s during the job", case_name, status_text(status)));
+      if (polls % 8 == 0) begin
+        reg_read(ADDR_SAMPLES_SENT, sent);
+        if (sent < sent_before || sent > case_samples)
+          fail($sformatf("case %s: SAMPLES_SENT reads %0d after %0d, with K = %0d", case_name, sent, sent_before, case_samples));
+        sent_before = sent;
+      end
+      polls++;
+    end while (status[BUSY] && !failed);
+    if (failed) return;
+
+    if (ldreq_seen != case_ldreqs || beat_seen != case_beats || loads_done != case_ldreqs)
+      fail($sformatf("case %s: BUSY cleared after %0d of %0d load requests, %0d of %0d loads, %0d of %0d store beats",
+                     case_name, ldreq_seen, case_ldreqs, loads_done, case_ldreqs, beat_seen, case_beats));
+    if (sample_seen + int'(smp_valid) < case_samples)
+      fail($sformatf("case %s: BUSY cleared after %0d of %0d samples", case_name, sample_seen, case_samples));
+    for (int i = 0; i < 1000 && sample_seen < case_samples && !failed; i++) wait_core(1);
+    if (!failed && sample_seen != case_samples)
+      fail($sformatf("case %s: only %0d of %0d samples accepted", case_name, sample_seen, case_samples));
+    if (failed) return;
+
+    expect_status(check_done ? 6'b111111 : 6'b111101, {expect_load_error, 1'b0, expect_refused, 1'b0, check_done, 1'b0},
+                  $sformatf("end of case %s", case_name));
+    if (!check_done) begin
+      reg_read(ADDR_STATUS, status);
+      $display("case %s: STATUS.DONE reads %0d after the job", case_name, status[DONE]);
+    end
+    expect_reg(ADDR_SAMPLES_SENT, case_samples, $sformatf("end of case %s", case_name));
+    job_active = 1'b0;
+    $display("case %s passed at core cycle %0d: %0d load requests, %0d samples, %0d store beats",
+             case_name, core_cycle, ldreq_seen, sample_seen, beat_seen);
+  endtask
+
+  task automatic clear_status();
+    reg_write(ADDR_CTRL, CTRL_CLEAR);
+    expect_status(6'b001110, 6'b000000, "after CLEAR");
+  endtask
+
+  task automatic run_job(input string name, input bit expect_load_error = 1'b0);
+    load_case(name);
+    if (failed) return;
+    program_job();
+    check_parameters($sformatf("before START of case %s", name));
+    start_job();
+    wait_job_end(expect_load_error);
+    clear_status();
+  endtask
+
+  // STREAM PROFILES
+  task automatic set_stall(input int stream, input int permille, input int min_length, input int max_length);
+    stall_permille[stream] = permille;
+    stall_min[stream] = min_length;
+    stall_span[stream] = max_length - min_length + 1;
+    stall_left[stream] = 0;
+  endtask
+
+  task automatic profile_clean();
+    for (int s = 0; s < 4; s++) set_stall(s, 0, 1, 1);
+    beat_max = 4;
+    beat_random = 1'b0;
+    in_every = 1;
+    junk_fill = 1'b0;
+    outstall = 1'b0;
+  endtask
+
+  task automatic profile_mild();
+    profile_clean();
+    set_stall(ST_IN, 50, 1, 4);
+    set_stall(ST_LDREQ, 20, 1, 8);
+    set_stall(ST_SMP, 20, 1, 8);
+    set_stall(ST_OUT, 20, 1, 8);
+    beat_random = 1'b1;
+  endtask
+
+  task automatic profile_heavy();
+    profile_clean();
+    set_stall(ST_IN, 150, 1, 12);
+    set_stall(ST_LDREQ, 100, 1, 30);
+    set_stall(ST_SMP, 100, 1, 30);
+    set_stall(ST_OUT, 100, 1, 40);
+    beat_random = 1'b1;
+    junk_fill = 1'b1;
+  endtask
+
+  // RESETS
+  task automatic power_on_reset();
+    #0.2;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_cfg(20);
+    #0.31;
+    core_rst_n = 1'b1;
+    wait_cfg(2);
+    #1.9;
+    cfg_rst_n = 1'b1;
+    wait_cfg(4);
+  endtask
+
+  task automatic read_identity();
+    logic [31:0] id;
+    reg_read(ADDR_ID, id);
+    if (id[31:16] !== 16'h4650 || id[15:8] !== 8'h01 || id[7:0] < 1 || id[7:0] > 3)
+      fail($sformatf("ID reads %h, expected 4650_01xx with R from 1 to 3", id));
+    engine_r = int'(id[7:0]);
+    $display("ID %h, R = %0d", id, engine_r);
+  endtask
+
+  // Drops what is queued for the abandoned job, but a load that has started
+  // runs to its end because a beat that is valid must stay valid.
+  task automatic abandon_job();
+    int keep;
+    job_active = 1'b0;
+    if (load_beat == 0 && !in_valid) load_left = 0;
+    keep = load_left;
+    while (load_records.size() > keep) void'(load_records.pop_back());
+    load_sizes.delete();
+    for (int i = 0; i < 256; i++) bucket_store[i].delete();
+    case_ldreqs = 0;
+    case_beats = 0;
+    case_samples = 0;
+  endtask
+
+  task automatic wait_load_drained();
+    int cycles;
+    cycles = 0;
+    while ((load_left > 0 || in_valid || load_records.size() > 0) && !failed) begin
+      wait_core(1);
+      cycles++;
+      if (cycles > 20000) fail($sformatf("pt_in did not take the %0d remaining records of the abandoned load", load_left));
+    end
+  endtask
+
+  task automatic final_quiet_check();
+    wait_core(300);
+    if (!failed && (load_records.size() > 0 || in_valid))
+      fail("records left in the sequencer at the end of the run");
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    profile_clean();
+    figure_load = load_index + 2;
+    run_job("workload");
+    if (failed) return;
+    if (figure_first < 0) begin
+      fail("the root's split pass was never loaded, so pass_cycles cannot be measured");
+      return;
+    end
+    $display("root split load: first beat at cycle %0d, last at %0d", figure_first, figure_last);
+    $display("FIGURE pass_cycles %0d", (figure_last - figure_first + 1 + 15) / 16);
+  endtask
+
+  task automatic test_quarter();
+    profile_clean();
+    beat_max = 1;
+    in_every = 4;
+    run_job("quarter");
+  endtask
+
+  task automatic test_stalls();
+    profile_heavy();
+    run_job("mixed");
+    run_job("chunks");
+  endtask
+
+  task automatic test_deep();
+    profile_mild();
+    run_job("deep");
+  endtask
+
+  task automatic test_edges();
+    string names [5] = '{"clobber", "emptyleft", "zero", "single", "tiny"};
+    profile_mild();
+    junk_fill = 1'b1;
+    foreach (names[i]) if (!failed) run_job(names[i]);
+  endtask
+
+  task automatic test_outstall(input string name);
+    profile_clean();
+    beat_random = 1'b1;
+    set_stall(ST_OUT, 20, 300, 1800);
+    outstall = 1'b1;
+    forced_checks = 0;
+    forced_held = 0;
+    samples_in_stall = 0;
+    run_job(name);
+    if (failed) return;
+    $display("outstall: %0d iteration ends checked, %0d of them held on pt_out, %0d samples accepted while pt_out was stalled",
+             forced_checks, forced_held, samples_in_stall);
+    if (forced_checks == 0) fail("no iteration ended while pt_out was held, so the sample timing was not checked");
+    else if (samples_in_stall == 0) fail("no sample was accepted while pt_out was stalled");
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] value;
+    longint      offered_before;
+    profile_clean();
+    expect_reg(ADDR_ID, {16'h4650, 8'h01, 8'(engine_r)}, "idle");
+    expect_reg(ADDR_CTRL, 32'h0, "idle");
+    expect_status(6'b111111, 6'b000000, "idle");
+    expect_reg(ADDR_NUM_POINTS, 32'h0, "idle");
+    expect_reg(ADDR_NUM_SAMPLES, 32'h0, "idle");
+    expect_reg(ADDR_HEIGHT, 32'h0, "idle");
+    expect_reg(ADDR_SAMPLES_SENT, 32'h0, "idle");
+    wait_core(1500);
+
+    // Beats with no job are accepted and discarded.
+    junk_fill = 1'b1;
+    beat_random = 1'b1;
+    offered_before = in_beats_accepted;
+    for (int i = 0; i < 40; i++) load_records.push_back({fill_word(), fill_word(), fill_word(), fill_word()});
+    load_sizes.push_back(25);
+    load_sizes.push_back(15);
+    wait_core(200);
+    if (load_records.size() > 0 || in_valid)
+      fail($sformatf("pt_in took %0d beats and left %0d records with no job running",
+                     in_beats_accepted - offered_before, load_records.size()));
+    wait_core(2500);
+    expect_status(6'b111111, 6'b000000, "idle after discarded beats");
+    expect_reg(ADDR_SAMPLES_SENT, 32'h0, "idle after discarded beats");
+  endtask
+
+  task automatic test_regs();
+    int          next_points;
+    int          next_samples;
+    int          next_height;
+    logic [7:0]  unused_addresses [6] = '{8'h1C, 8'h20, 8'h40, 8'h80, 8'hC4, 8'hFC};
+    logic [31:0] burst_data [4];
+
+    // RESET VALUES
+    expect_reg(ADDR_ID, {16'h4650, 8'h01, 8'(engine_r)}, "reset value");
+    expect_reg(ADDR_CTRL, 32'h0, "reset value");
+    expect_status(6'b111111, 6'b000000, "reset value");
+    expect_reg(ADDR_NUM_POINTS, 32'h0, "reset value");
+    expect_reg(ADDR_NUM_SAMPLES, 32'h0, "reset value");
+    expect_reg(ADDR_HEIGHT, 32'h0, "reset value");
+    expect_reg(ADDR_SAMPLES_SENT, 32'h0, "reset value");
+    foreach (unused_addresses[i]) expect_reg(unused_addresses[i], 32'h0, "unused address");
+
+    // WIDTHS, READ-ONLY AND UNUSED ADDRESSES
+    reg_write(ADDR_NUM_POINTS, 32'hFFFF_FFFF);
+    reg_write(ADDR_NUM_SAMPLES, 32'hFFFF_FFFF);
+    reg_write(ADDR_HEIGHT, 32'hFFFF_FFFF);
+    expect_reg(ADDR_NUM_POINTS, 32'h000F_FFFF, "NUM_POINTS width");
+    expect_reg(ADDR_NUM_SAMPLES, 32'h000F_FFFF, "NUM_SAMPLES width");
+    expect_reg(ADDR_HEIGHT, 32'h0000_000F, "HEIGHT width");
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_SAMPLES_SENT, 32'hFFFF_FFFF);
+    foreach (unused_addresses[i]) reg_write(unused_addresses[i], 32'hFFFF_FFFF);
+    expect_reg(ADDR_ID, {16'h4650, 8'h01, 8'(engine_r)}, "ID after writes");
+    expect_status(6'b111111, 6'b000000, "STATUS after writes to read-only and unused addresses");
+    expect_reg(ADDR_SAMPLES_SENT, 32'h0, "SAMPLES_SENT after a write");
+    expect_reg(ADDR_NUM_POINTS, 32'h000F_FFFF, "NUM_POINTS after writes elsewhere");
+    expect_reg(ADDR_CTRL, 32'h0, "CTRL reads zero");
+    foreach (unused_addresses[i]) expect_reg(unused_addresses[i], 32'h0, "unused address after a write");
+    reg_write(ADDR_NUM_POINTS | 8'h3, 32'h0001_2345);
+    expect_reg(ADDR_NUM_POINTS, 32'h0001_2345, "write with address bits 1:0 set");
+    expect_reg(ADDR_NUM_POINTS | 8'h2, 32'h0001_2345, "read with address bits 1:0 set");
+
+    // REFUSED STARTS
+    begin
+      int parameters [5][3] = '{'{0, 1, 0}, '{5, 0, 0}, '{5, 6, 0}, '{5, 5, 9}, '{5, 5, 15}};
+      foreach (parameters[i]) begin
+        reg_write(ADDR_NUM_POINTS, parameters[i][0]);
+        reg_write(ADDR_NUM_SAMPLES, parameters[i][1]);
+        reg_write(ADDR_HEIGHT, parameters[i][2]);
+        reg_write(ADDR_CTRL, CTRL_START);
+        expect_status(6'b111111, 6'b001000, $sformatf("START with N %0d K %0d H %0d", parameters[i][0],
+                                                      parameters[i][1], parameters[i][2]));
+        if (i == 4) begin
+          reg_write(ADDR_CTRL, CTRL_START | CTRL_CLEAR);
+          expect_status(6'b111111, 6'b001000, "CLEAR and START in one write with H 15");
+        end
+        reg_write(ADDR_CTRL, CTRL_CLEAR);
+        expect_status(6'b111111, 6'b000000, "CLEAR after a refused start");
+      end
+    end
+    wait_core(500);
+
+    // BACK-TO-BACK ACCESSES
+    load_case("tiny");
+    if (failed) return;
+    reg_write(ADDR_NUM_POINTS, case_points);
+    reg_write(ADDR_NUM_SAMPLES, case_samples, 1'b1);
+    reg_write(ADDR_HEIGHT, case_height, 1'b1);
+    reg_read(ADDR_NUM_POINTS, burst_data[0], 1'b1);
+    reg_read(ADDR_NUM_SAMPLES, burst_data[1], 1'b1);
+    reg_read(ADDR_HEIGHT, burst_data[2], 1'b1);
+    reg_read(ADDR_ID, burst_data[3], 1'b1);
+    if (burst_data[0] !== case_points || burst_data[1] !== case_samples || burst_data[2] !== case_height ||
+        burst_data[3] !== {16'h4650, 8'h01, 8'(engine_r)})
+      fail($sformatf("back-to-back reads returned %h %h %h %h", burst_data[0], burst_data[1], burst_data[2], burst_data[3]));
+
+    // JOB WITH CLEAR AND START IN ONE WRITE
+    reg_write(ADDR_HEIGHT, 9);
+    reg_write(ADDR_CTRL, CTRL_START);
+    expect_status(6'b001001, 6'b001000, "START with H 9");
+    reg_write(ADDR_HEIGHT, case_height);
+    profile_clean();
+    pause_ldreq = 1'b1;
+    bad_last_load = load_index + 1;
+    start_job(CTRL_START | CTRL_CLEAR);
+    if (failed) return;
+
+    // REQUESTS DURING A JOB
+    reg_write(ADDR_CTRL, CTRL_START);
+    expect_status(6'b001001, 6'b001001, "START while BUSY");
+    read_case_parameters("single", next_points, next_samples, next_height);
+    reg_write(ADDR_NUM_POINTS, next_points);
+    reg_write(ADDR_NUM_SAMPLES, next_samples);
+    reg_write(ADDR_HEIGHT, next_height);
+    expect_reg(ADDR_NUM_POINTS, next_points, "write during a job");
+    expect_reg(ADDR_NUM_SAMPLES, next_samples, "write during a job");
+    expect_reg(ADDR_HEIGHT, next_height, "write during a job");
+    wait_cfg(40);
+    if (ldreq_seen != 0) fail("a load request was accepted while ldreq_ready was held low");
+    pause_ldreq = 1'b0;
+    wait_job_end(1'b1, 1'b1);
+    bad_last_load = -1;
+    if (failed) return;
+    reg_write(ADDR_CTRL, CTRL_CLEAR);
+    expect_status(6'b111111, 6'b100000, "CLEAR after a job with a malformed load");
+
+    // THE WRITES TAKE EFFECT AT THE NEXT START
+    load_case("single");
+    check_parameters("before the second START");
+    start_job();
+    wait_job_end();
+    clear_status();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    int          waited;
+
+    // CORE RESET IN MID-LOAD
+    profile_mild();
+    load_case("chunks");
+    program_job();
+    start_job();
+    waited = 0;
+    while (!failed && !(load_index == 1 && load_left < load_size / 2 && in_valid)) begin
+      wait_core(1);
+      if (++waited > 200000) fail("the second load never reached its middle");
+    end
+    if (failed) return;
+    hold_readies = 1'b1;
+    wait_core(6);
+    do begin
+      wait_core(1);
+      #(core_period_ns * 0.3);
+    end while (!pt_in_tvalid);
+    core_rst_n = 1'b0;
+    abandon_job();
+    wait_cfg(8);
+    expect_status(6'b010000, 6'b010000, "during a core reset");
+    reg_write(ADDR_CTRL, CTRL_START);
+    expect_status(6'b011000, 6'b011000, "START during a core reset");
+    wait_core(200);
+    #(core_period_ns * 0.55);
+    core_rst_n = 1'b1;
+    reg_read(ADDR_STATUS, value);
+    hold_readies = 1'b0;
+    waited = 0;
+    do begin
+      reg_read(ADDR_STATUS, value);
+      if (++waited > 100) fail($sformatf("STATUS %s long after the core reset", status_text(value)));
+    end while (!failed && (value[BUSY] || value[CORE_RESET]));
+    expect_status(6'b111111, 6'b001000, "after a core reset during a job");
+    clear_status();
+    wait_load_drained();
+    if (failed) return;
+    $display("abandoned load drained at core cycle %0d", core_cycle);
+    run_job("chunks");
+    if (failed) return;
+
+    // CORE RESET WITH A START PENDING
+    load_case("tiny");
+    program_job();
+    clear_job_state();
+    fork
+      reg_write(ADDR_CTRL, CTRL_START);
+      begin
+        @(posedge cfg_clk);
+        #2.5;
+        core_rst_n = 1'b0;
+      end
+    join
+    waited = 0;
+    do begin
+      reg_read(ADDR_STATUS, value);
+      if (++waited > 50) fail($sformatf("STATUS %s long after a start met a core reset", status_text(value)));
+    end while (!failed && value[BUSY]);
+    if (!failed && (value[LOST] !== 1'b1 || value[REFUSED] !== 1'b0 || value[DONE] !== 1'b0))
+      fail($sformatf("a start pending at a core reset left STATUS %s, expected LOST and not REFUSED", status_text(value)));
+    wait_core(100);
+    #(core_period_ns * 0.45);
+    core_rst_n = 1'b1;
+    reg_read(ADDR_STATUS, value);
+    wait_cfg(60);
+    expect_status(6'b111111, 6'b000100, "after the core reset that dropped a start");
+    clear_status();
+    wait_core(200);
+    run_job("tiny");
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    int          waited;
+
+    profile_mild();
+    load_case("chunks");
+    program_job();
+    start_job();
+    waited = 0;
+    while (!failed && loads_done < 1) begin
+      wait_core(1);
+      if (++waited > 200000) fail("the root's first load was never delivered");
+    end
+    reg_write(ADDR_CTRL, CTRL_START);
+    expect_status(6'b001001, 6'b001001, "START while BUSY");
+    pause_ldreq = 1'b1;
+
+    // REGISTER PORT RESET WITH A READ IN FLIGHT
+    fork
+      begin
+        reg_read(ADDR_ID, value);
+        if (!failed && value !== {16'h4650, 8'h01, 8'(engine_r)})
+          fail($sformatf("the read held across the register port reset returned %h", value));
+      end
+      begin
+        @(posedge cfg_clk);
+        #2.5;
+        cfg_rst_n = 1'b0;
+        wait_cfg(20);
+        #1.3;
+        cfg_rst_n = 1'b1;
+      end
+    join
+    expect_reg(ADDR_NUM_POINTS, 32'h0, "after a register port reset");
+    expect_reg(ADDR_NUM_SAMPLES, 32'h0, "after a register port reset");
+    expect_reg(ADDR_HEIGHT, 32'h0, "after a register port reset");
+    expect_status(6'b111110, 6'b000000, "after a register port reset");
+    waited = 0;
+    do begin
+      reg_read(ADDR_STATUS, value);
+      if (++waited > 100) fail($sformatf("BUSY did not return after the register port reset: STATUS %s", status_text(value)));
+    end while (!failed && !value[BUSY]);
+    pause_ldreq = 1'b0;
+    wait_job_end();
+    clear_status();
+    run_job("single");
+  endtask
+
+  // SELF-TEST OF THE CASE FILES
+  task automatic test_selftest();
+    string names [10] = '{"workload", "quarter", "mixed", "deep", "chunks", "clobber", "emptyleft", "zero", "single", "tiny"};
+    if (!$value$plusargs("r=%d", engine_r)) engine_r = 2;
+    foreach (names[i]) if (!failed) load_case(names[i]);
+  endtask
+
+  // MAIN
+  initial begin
+    string forced_case;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    for (int s = 0; s < 4; s++) stream_random[s] = next_random(seed * 32'h9E37_79B9 + s * 32'h85EB_CA6B);
+    fill_random = next_random(seed * 32'hC2B2_AE35 + 7);
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
+
+    if (test_name == "selftest") begin
+      test_selftest();
+    end else begin
+      power_on_reset();
+      read_identity();
+      if (!failed) begin
+        case (test_name)
+          "workload": test_workload();
+          "quarter": test_quarter();
+          "idle": test_idle();
+          "stalls": test_stalls();
+          "deep": test_deep();
+          "edges": test_edges();
+          "outstall": test_outstall($value$plusargs("case=%s", forced_case) ? forced_case : "quarter");
+          "reset_core": test_reset_core();
+          "reset_cfg": test_reset_cfg();
+          "regs": test_regs();
+          default: fail($sformatf("unknown test %s", test_name));
+        endcase
+      end
+      if (!failed) final_quiet_check();
+    end
+    if (!failed) begin
+      $display("core cycles %0d", core_cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
