@@ -20,4 +20,276 @@ module fps_reg_port #(
   output logic        sts_ack,
   input  logic        core_rst_in_n
 );
+
+  // REGISTER MAP
+  localparam logic [5:0] ADDR_ID = 6'h00;
+  localparam logic [5:0] ADDR_CTRL = 6'h01;
+  localparam logic [5:0] ADDR_STATUS = 6'h02;
+  localparam logic [5:0] ADDR_POINTS = 6'h03;
+  localparam logic [5:0] ADDR_SAMPLES = 6'h04;
+  localparam logic [5:0] ADDR_HEIGHT = 6'h05;
+  localparam logic [5:0] ADDR_SENT = 6'h06;
+
+  localparam logic [31:0] ID_VALUE = {16'h4650, 8'h01, 8'(R)};
+  localparam logic [3:0] MAX_HEIGHT = 4'd8;
+
+  // SYNCHRONIZERS
+  // The acknowledge synchronizer leaves reset high, so that after a reset of
+  // this port no request is raised before the core's acknowledge is seen low.
+  // The core reset input leaves reset high, so that a start in the first
+  // cycles is not refused while the core runs.
+  logic ack;
+  logic sts_request;
+  logic core_running;
+  logic core_reset;
+
+  fps_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_cmd_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cmd_ack_in),
+    .q     (ack)
+  );
+
+  fps_sync u_sts_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (sts_req_in),
+    .q     (sts_request)
+  );
+
+  fps_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_rst_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_rst_in_n),
+    .q     (core_running)
+  );
+
+  assign core_reset = !core_running;
+
+  // ACCESS DECODE
+  logic       access;
+  logic [5:0] word_addr;
+  logic       write;
+  logic       start;
+  logic       clear;
+
+  assign access = reg_req && !reg_ack;
+  assign word_addr = reg_addr[7:2];
+  assign write = access && reg_wr;
+  assign start = write && word_addr == ADDR_CTRL && reg_wdata[0];
+  assign clear = write && word_addr == ADDR_CTRL && reg_wdata[1];
+
+  // PARAMETER REGISTERS
+  logic [19:0] points;
+  logic [19:0] samples;
+  logic [3:0]  height;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      points <= '0;
+      samples <= '0;
+      height <= '0;
+    end else if (write) begin
+      if (word_addr == ADDR_POINTS) begin
+        points <= reg_wdata[19:0];
+      end
+      if (word_addr == ADDR_SAMPLES) begin
+        samples <= reg_wdata[19:0];
+      end
+      if (word_addr == ADDR_HEIGHT) begin
+        height <= reg_wdata[3:0];
+      end
+    end
+  end
+
+  // STATUS CAPTURE
+  logic        capture;
+  logic [3:0]  ended_in;
+  logic [3:0]  ignored_in;
+  logic        core_busy;
+  logic [3:0]  ended_count;
+  logic [3:0]  ignored_count;
+  logic        load_error;
+  logic [19:0] samples_sent;
+  logic        status_valid;  // counts are from the core's current reset period
+
+  assign capture = sts_request && !sts_ack;
+  assign ended_in = sts_data_in[4:1];
+  assign ignored_in = sts_data_in[8:5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_ack <= 1'b0;
+      core_busy <= 1'b0;
+      ended_count <= '0;
+      ignored_count <= '0;
+      load_error <= 1'b0;
+      samples_sent <= '0;
+    end else begin
+      if (capture) begin
+        sts_ack <= 1'b1;
+        core_busy <= sts_data_in[0];
+        ended_count <= ended_in;
+        ignored_count <= ignored_in;
+        load_error <= sts_data_in[9];
+        samples_sent <= sts_data_in[29:10];
+      end else if (!sts_request) begin
+        sts_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || core_reset) begin
+      status_valid <= 1'b0;
+    end else if (capture) begin
+      status_valid <= 1'b1;
+    end
+  end
+
+  // START CHECK
+  logic busy;
+  logic start_ok;
+  logic accept;
+  logic refuse;
+
+  assign start_ok = !busy && !core_reset && points != '0 && samples != '0 && samples <= points
+                    && height <= MAX_HEIGHT;
+  assign accept = start && start_ok;
+  assign refuse = start && !start_ok;
+
+  logic send;
+
+  // JOB TRACKING
+  // The counts at the start are the base against which the job's end (or the
+  // core ignoring the command) is recognized. Without a status from the
+  // current core reset period, the next status gives the base, because that
+  // word was held by the core before the command could reach it.
+  logic       pending;
+  logic       base_valid;
+  logic [3:0] base_ended;
+  logic [3:0] base_ignored;
+  logic       job_done;
+  logic       job_refused;
+  logic       drop;
+
+  assign busy = pending || send || cmd_req || core_busy;
+  assign job_done = capture && pending && base_valid && !core_reset && ended_in != base_ended;
+  assign job_refused = capture && pending && base_valid && !core_reset && ended_in == base_ended
+                       && ignored_in != base_ignored;
+  assign drop = core_reset && pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      base_valid <= 1'b0;
+      base_ended <= '0;
+      base_ignored <= '0;
+    end else if (core_reset) begin
+      pending <= 1'b0;
+    end else if (accept) begin
+      pending <= 1'b1;
+      base_valid <= status_valid || capture;
+      base_ended <= capture ? ended_in : ended_count;
+      base_ignored <= capture ? ignored_in : ignored_count;
+    end else if (pending && capture && !base_valid) begin
+      base_valid <= 1'b1;
+      base_ended <= ended_in;
+      base_ignored <= ignored_in;
+    end else if (job_done || job_refused) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // COMMAND HANDSHAKE
+  // The parameters are copied at the start and the request follows one cycle
+  // later at the earliest, once the core's acknowledge is seen low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send <= 1'b0;
+      cmd_req <= 1'b0;
+      cmd_points <= '0;
+      cmd_samples <= '0;
+      cmd_height <= '0;
+    end else if (core_reset) begin
+      send <= 1'b0;
+      cmd_req <= 1'b0;
+    end else begin
+      if (accept) begin
+        send <= 1'b1;
+        cmd_points <= points;
+        cmd_samples <= samples;
+        cmd_height <= height;
+      end else if (send && !ack) begin
+        send <= 1'b0;
+        cmd_req <= 1'b1;
+      end
+      if (cmd_req && ack) begin
+        cmd_req <= 1'b0;
+      end
+    end
+  end
+
+  // STICKY FLAGS
+  logic done;
+  logic lost;
+  logic refused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      lost <= 1'b0;
+      refused <= 1'b0;
+    end else begin
+      if (clear) begin
+        done <= 1'b0;
+        lost <= 1'b0;
+        refused <= 1'b0;
+      end
+      if (job_done) begin
+        done <= 1'b1;
+      end
+      if (drop) begin
+        lost <= 1'b1;
+      end
+      if (refuse || job_refused) begin
+        refused <= 1'b1;
+      end
+    end
+  end
+
+  // READ DATA
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (word_addr)
+      ADDR_ID:      read_value = ID_VALUE;
+      ADDR_STATUS:  read_value = {26'd0, load_error, core_reset, refused, lost, done, busy};
+      ADDR_POINTS:  read_value = {12'd0, points};
+      ADDR_SAMPLES: read_value = {12'd0, samples};
+      ADDR_HEIGHT:  read_value = {28'd0, height};
+      ADDR_SENT:    read_value = {12'd0, samples_sent};
+      default:      read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack <= access;
+      reg_rdata <= (access && !reg_wr) ? read_value : '0;
+    end
+  end
+
+  // UNUSED INPUT BITS
+  logic unused_bits;
+
+  assign unused_bits = ^{reg_addr[1:0], reg_wdata[31:20], sts_data_in[31:30]};
+
 endmodule
