@@ -107,34 +107,42 @@ module fps_reg_port #(
   end
 
   // STATUS CAPTURE
+  // The word is registered before any compare, and the compare of a word
+  // with the one before it is valid only within one reset period of the
+  // core, because the core's counts restart at its reset.
   logic        capture;
-  logic [3:0]  ended_in;
-  logic [3:0]  ignored_in;
+  logic        status_new;
+  logic        status_valid;
+  logic        compare_valid;
   logic        core_busy;
   logic [3:0]  ended_count;
+  logic [3:0]  ended_previous;
   logic [3:0]  ignored_count;
   logic        load_error;
   logic [19:0] samples_sent;
-  logic        status_valid;  // counts are from the core's current reset period
 
   assign capture = sts_request && !sts_ack;
-  assign ended_in = sts_data_in[4:1];
-  assign ignored_in = sts_data_in[8:5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sts_ack <= 1'b0;
+      status_new <= 1'b0;
+      compare_valid <= 1'b0;
       core_busy <= 1'b0;
       ended_count <= '0;
+      ended_previous <= '0;
       ignored_count <= '0;
       load_error <= 1'b0;
       samples_sent <= '0;
     end else begin
+      status_new <= capture;
       if (capture) begin
         sts_ack <= 1'b1;
+        compare_valid <= status_valid;
         core_busy <= sts_data_in[0];
-        ended_count <= ended_in;
-        ignored_count <= ignored_in;
+        ended_count <= sts_data_in[4:1];
+        ended_previous <= ended_count;
+        ignored_count <= sts_data_in[8:5];
         load_error <= sts_data_in[9];
         samples_sent <= sts_data_in[29:10];
       end else if (!sts_request) begin
@@ -162,26 +170,28 @@ module fps_reg_port #(
   assign accept = start && start_ok;
   assign refuse = start && !start_ok;
 
-  logic send;
-
   // JOB TRACKING
-  // The counts at the start are the base against which the job's end (or the
-  // core ignoring the command) is recognized. Without a status from the
-  // current core reset period, the next status gives the base, because that
-  // word was held by the core before the command could reach it.
+  // The counts at the start are the base against which the end of the job,
+  // or the core ignoring its command, is recognized. Without a valid status
+  // at the start, the next word gives the base, because the core held that
+  // word before the command could reach it.
+  logic       send;
   logic       pending;
   logic       base_valid;
   logic [3:0] base_ended;
   logic [3:0] base_ignored;
-  logic       job_done;
-  logic       job_refused;
+  logic       tracked;
+  logic       job_ended;
+  logic       tracked_ended;
+  logic       tracked_ignored;
   logic       drop;
 
   assign busy = pending || send || cmd_req || core_busy;
-  assign job_done = capture && pending && base_valid && !core_reset && ended_in != base_ended;
-  assign job_refused = capture && pending && base_valid && !core_reset && ended_in == base_ended
-                       && ignored_in != base_ignored;
-  assign drop = core_reset && pending;
+  assign tracked = status_new && pending && base_valid && !core_reset;
+  assign tracked_ended = tracked && ended_count != base_ended;
+  assign tracked_ignored = tracked && ended_count == base_ended && ignored_count != base_ignored;
+  assign job_ended = status_new && compare_valid && !core_reset && ended_count != ended_previous;
+  assign drop = core_reset && (send || cmd_req);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,14 +203,14 @@ module fps_reg_port #(
       pending <= 1'b0;
     end else if (accept) begin
       pending <= 1'b1;
-      base_valid <= status_valid || capture;
-      base_ended <= capture ? ended_in : ended_count;
-      base_ignored <= capture ? ignored_in : ignored_count;
-    end else if (pending && capture && !base_valid) begin
+      base_valid <= status_valid && !capture;
+      base_ended <= ended_count;
+      base_ignored <= ignored_count;
+    end else if (pending && status_new && !base_valid) begin
       base_valid <= 1'b1;
-      base_ended <= ended_in;
-      base_ignored <= ignored_in;
-    end else if (job_done || job_refused) begin
+      base_ended <= ended_count;
+      base_ignored <= ignored_count;
+    end else if (tracked_ended || tracked_ignored) begin
       pending <= 1'b0;
     end
   end
@@ -250,13 +260,13 @@ module fps_reg_port #(
         lost <= 1'b0;
         refused <= 1'b0;
       end
-      if (job_done) begin
+      if (job_ended || tracked_ended) begin
         done <= 1'b1;
       end
       if (drop) begin
         lost <= 1'b1;
       end
-      if (refuse || job_refused) begin
+      if (refuse || tracked_ignored) begin
         refused <= 1'b1;
       end
     end

@@ -136,6 +136,7 @@ module fps_regs_tb;
   logic [19:0] started_samples;
   logic [3:0]  started_height;
   int          gap_count;
+  time         last_start_time = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
@@ -157,6 +158,7 @@ module fps_regs_tb;
         load_error <= 1'b0;
         gap_count <= 0;
         starts_seen++;
+        last_start_time = $time;
         started_points = job_points;
         started_samples = job_samples;
         started_height = job_height;
@@ -412,9 +414,12 @@ module fps_regs_tb;
   endtask
 
   // RESETS
+  time core_reset_time = 0;
+
   task automatic core_reset(input int cycles);
     #(1 + $urandom_range(2 * core_half - 2));
     core_rst_n = 1'b0;
+    core_reset_time = $time;
     repeat (cycles) @(posedge core_clk);
     #(1 + $urandom_range(2 * core_half - 2));
     core_rst_n = 1'b1;
@@ -466,6 +471,7 @@ module fps_regs_tb;
     int outcome_done;
     int outcome_refused;
     int outcome_ignored;
+    logic [1:0] lost_expected;
 
     // Both resets, with an ID read held through the register port reset.
     section = "reset";
@@ -657,17 +663,21 @@ module fps_regs_tb;
     // CORE RESET DURING THE COMMAND HANDSHAKE
     // The reset falls at a random point from the START to well into the job,
     // and a START follows in the first register cycle after the reset pin
-    // rises, or some cycles later. Either the core reset is still seen and the START is refused,
+    // rises, or some cycles later. LOST is set when the core had not taken
+    // the command, clear when it took it long before the reset, and may be
+    // either in between. Either the core reset is still seen and the START is refused,
     // or it is taken and runs.
     section = "core reset command";
     outcome_done = 0;
     outcome_refused = 0;
     for (int i = 0; i < iterations * 3; i++) begin
       set_job(50, 20, 3);
+      earlier = starts_seen;
       write_reg(CTRL, 32'h1);
       delay = $urandom_range(60_000);
       #(delay);
       core_reset($urandom_range(40, 16));
+      lost_expected = starts_seen == earlier ? 2'd1 : last_start_time + 25_000 < core_reset_time ? 2'd0 : 2'd2;
       earlier = starts_seen;
       if (i % 2 == 0) begin
         idle_cfg($urandom_range(40));
@@ -677,8 +687,9 @@ module fps_regs_tb;
       idle_cfg(20);
       wait_idle(20 * sample_gap + 2000);
       read_reg(STATUS, value);
-      if (!value[LOST]) begin
-        fail($sformatf("STATUS %h, LOST not set by a core reset (delay %0d ps)", value, delay));
+      if (lost_expected != 2'd2 && value[LOST] != lost_expected[0]) begin
+        fail($sformatf("STATUS %h, LOST expected %0d after a core reset (delay %0d ps)", value,
+                       lost_expected, delay));
       end
       if (starts_seen > earlier + 1) begin
         fail("stale request taken as a new command after a core reset");
@@ -707,6 +718,7 @@ module fps_regs_tb;
     outcome_done = 0;
     for (int i = 0; i < iterations * 2; i++) begin
       set_job(50, 20, 3);
+      lost_expected = starts_seen;
       fork
         write_reg(CTRL, 32'h1);
         begin
@@ -728,7 +740,11 @@ module fps_regs_tb;
       if (starts_seen != earlier) begin
         fail("request left up across a core reset started a job");
       end
-      check_status(6'b011111, 6'b000100);
+      if (starts_seen == lost_expected) begin
+        check_status(6'b011111, 6'b000100);
+      end else begin
+        check_status(6'b011011, 6'b000000);
+      end
       clear_flags();
     end
     $display("short core reset: request still up after it %0d times", outcome_done);
@@ -788,7 +804,7 @@ module fps_regs_tb;
     earlier = ends_seen;
     core_reset(20);
     wait_idle(500);
-    check_status(6'b011111, 6'b000100);
+    check_status(6'b011111, 6'b000000);
     if (ends_seen != earlier || job_busy) begin
       fail("job not abandoned by the core reset");
     end
@@ -818,7 +834,8 @@ module fps_regs_tb;
     run_job(40, 12, 3);
 
     // REGISTER PORT RESET DURING A JOB
-    // The job runs to its end and BUSY follows the core again, without DONE.
+    // The job runs to its end, BUSY follows the core again, and DONE is set
+    // when the port sees the job end.
     section = "cfg reset job";
     earlier = ends_seen;
     set_job(500, 100, 8);
@@ -832,18 +849,21 @@ module fps_regs_tb;
     wait_status(6'b000001, 6'b000001, 200);
     check_status(6'b111110, 6'b000000);
     wait_idle(4000);
-    check_status(6'b111111, 6'b000000);
+    check_status(6'b111111, 6'b000010);
     if (ends_seen != earlier + 1) begin
       fail("job did not run to its end across a register port reset");
     end
     check_reg(SAMPLES_SENT, 32'd100);
     check_reg(NUM_POINTS, 32'd0);
+    clear_flags();
     run_job(8, 8, 1);
 
     // REGISTER PORT RESET DURING THE COMMAND HANDSHAKE
-    // A START in the first cycle after the reset either runs (the core never
-    // saw the forgotten command) or is ignored by the core behind the
-    // forgotten job and reported as refused.
+    // The START in the first cycle after the reset is refused, because the
+    // parameters are back to zero. A START right after them either runs or,
+    // behind the forgotten job, is refused by the port or ignored by the
+    // core, which is also reported as refused. DONE is set by whichever job
+    // ends.
     section = "cfg reset command";
     outcome_done = 0;
     outcome_refused = 0;
@@ -863,9 +883,12 @@ module fps_regs_tb;
       write_reg(CTRL, 32'h1);
       wait_idle(2 * 30 * sample_gap + 2000);
       read_reg(STATUS, value);
+      if (!value[DONE]) begin
+        fail($sformatf("STATUS %h, no DONE after a job ended", value));
+      end
       if (starts_seen > earlier) begin
         outcome_done++;
-        if (value[REFUSED] || !value[DONE]) begin
+        if (value[REFUSED]) begin
           fail($sformatf("STATUS %h, the START ran", value));
         end
       end else begin
@@ -874,7 +897,7 @@ module fps_regs_tb;
         end else begin
           outcome_refused++;
         end
-        if (!value[REFUSED] || value[DONE]) begin
+        if (!value[REFUSED]) begin
           fail($sformatf("STATUS %h, the START did not run", value));
         end
       end
