@@ -36,8 +36,8 @@ module fps_reg_port #(
   // SYNCHRONIZERS
   // The acknowledge synchronizer leaves reset high, so that after a reset of
   // this port no request is raised before the core's acknowledge is seen low.
-  // The core reset input leaves reset high, so that a start in the first
-  // cycles is not refused while the core runs.
+  // The core reset synchronizer leaves reset high, so that CORE_RESET does not
+  // read as set in the first cycles after a reset of this port alone.
   logic ack;
   logic sts_request;
   logic core_running;
@@ -107,9 +107,10 @@ module fps_reg_port #(
   end
 
   // STATUS CAPTURE
-  // The word is registered before any compare, and the compare of a word
-  // with the one before it is valid only within one reset period of the
-  // core, because the core's counts restart at its reset.
+  // The word is registered before any compare. A word is compared with the
+  // one before only within one reset period of the core, because the core's
+  // counts restart at its reset. DONE is set by every job end seen this way,
+  // which includes a job that outlives a reset of this port.
   logic        capture;
   logic        status_new;
   logic        status_valid;
@@ -260,7 +261,7 @@ module fps_reg_port #(
         lost <= 1'b0;
         refused <= 1'b0;
       end
-      if (job_ended || tracked_ended) begin
+      if (job_ended) begin
         done <= 1'b1;
       end
       if (drop) begin

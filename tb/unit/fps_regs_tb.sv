@@ -127,7 +127,10 @@ module fps_regs_tb;
 
   // BUCKET MANAGER STAND-IN
   // A job selects one sample every sample_gap core cycles until it has K.
+  // A phantom job of ten samples starts without a command, standing for a
+  // job that the register port does not know about.
   int          sample_gap = 20;
+  bit          phantom_job = 1'b0;
   bit          inject_load_error = 1'b0;
   int          starts_seen = 0;
   int          ignored_seen = 0;
@@ -162,6 +165,12 @@ module fps_regs_tb;
         started_points = job_points;
         started_samples = job_samples;
         started_height = job_height;
+      end else if (phantom_job && !job_busy) begin
+        phantom_job = 1'b0;
+        job_busy <= 1'b1;
+        job_samples_sent <= '0;
+        gap_count <= 0;
+        started_samples = 20'd10;
       end else if (job_busy) begin
         if (inject_load_error) begin
           load_error <= 1'b1;
@@ -908,6 +917,30 @@ module fps_regs_tb;
     end
     $display("register port reset, then START: %0d ran, %0d refused, %0d ignored by the core",
              outcome_done, outcome_refused, outcome_ignored);
+
+    // A START that the core ignores, because a job the port does not know
+    // about has started since the last status, is reported as refused. DONE
+    // follows when that job ends.
+    section = "start ignored";
+    for (int i = 0; i < iterations; i++) begin
+      earlier = starts_seen;
+      ignored_before = ignored_seen;
+      set_job(30, 10, 2);
+      fork
+        write_reg(CTRL, 32'h1);
+        begin
+          @(posedge cmd_req);
+          phantom_job = 1'b1;
+        end
+      join
+      wait_idle(10 * sample_gap + 2000);
+      check_status(6'b011111, 6'b001010);
+      if (starts_seen != earlier || ignored_seen != ignored_before + 1) begin
+        fail("the command was not ignored by the stand-in");
+      end
+      clear_flags();
+    end
+    run_job(30, 10, 2);
 
     // REGISTER PORT RESET DURING THE STATUS HANDSHAKE
     section = "cfg reset status";
