@@ -9,10 +9,11 @@
 // - Enumerator: ascending walk over the set bits of a 256-bit vector (live for
 //   the scan, dirty for the list walk), one 16-bit group at a time, so the
 //   search is a 16:1 mux and two 16-bit priority encoders per cycle.
-// - Prune scan pipeline: low row read (t0), box excess (t1), squares (t2, high
-//   row read), sum (t3, high row captured), compare and high row write (t4).
-//   One bucket every three cycles, so the high macro's read and write never
-//   meet and one copy of the high row suffices.
+// - Prune scan pipeline: low row read, box excess, one pipelined 16-bit
+//   squarer (4x4 digit products) shared by the three axes, accumulation, the
+//   compare with far.dist and the high row write. One bucket every three
+//   cycles; the high row is used straight from the macro's output, which
+//   holds it between its read and the write (see the schedule below).
 // - List walk (w_state): reads both rows of each dirty bucket, decides the
 //   process list (full, far.dist >= best.dist, or no clean bucket), and sends
 //   the load requests in order through a one-entry ldreq register into a
@@ -134,33 +135,53 @@ module fps_bucket_manager
     return idx;
   endfunction
 
-  // Record order: a greater than b (larger dist, then lower index).
-  function automatic logic rec_greater(input logic [REC_W-1:0] a, input logic [REC_W-1:0] b);
-    logic [DIST_W-1:0]  da, db;
-    logic [INDEX_W-1:0] ia, ib;
-    da = a[DIST_LSB +: DIST_W];
-    db = b[DIST_LSB +: DIST_W];
-    ia = a[INDEX_LSB +: INDEX_W];
-    ib = b[INDEX_LSB +: INDEX_W];
-    return (da > db) || ((da == db) && (ia < ib));
+  // Sklansky parallel-prefix adder on 40 bits: {carry out, sum}. Wide adds
+  // and compares use it so that none becomes a ripple chain; unused upper
+  // bits fold away in synthesis.
+  function automatic logic [40:0] padd(input logic [39:0] a, input logic [39:0] b, input logic cin);
+    logic [40:0] g, p, G, P;
+    int j;
+    g = {a & b, cin};
+    p = {a ^ b, 1'b0};
+    G = g;
+    P = p;
+    for (int l = 0; l < 6; l++) begin
+      for (int i = 0; i < 41; i++) begin
+        if (((i >> l) & 1) == 1) begin
+          j    = (i & ~((1 << (l + 1)) - 1)) + (1 << l) - 1;
+          G[i] = G[i] | (P[i] & G[j]);
+          P[i] = P[i] & P[j];
+        end
+      end
+    end
+    return {G[40], p[40:1] ^ G[39:0]};
+  endfunction
+
+  // Unsigned a < b, for operands of up to 40 bits.
+  function automatic logic ult(input logic [39:0] a, input logic [39:0] b);
+    logic [40:0] r;
+    r = padd(a, ~b, 1'b1);
+    return !r[40];
   endfunction
 
   // Split axis: the widest hi - lo, ties to x, then y.
   function automatic logic [1:0] widest(input logic [3*COORD_W-1:0] lo, input logic [3*COORD_W-1:0] hi);
+    logic [40:0] d;
     logic [16:0] w [3];
     for (int a = 0; a < 3; a++) begin
-      w[a] = {hi[16*a+15], hi[16*a +: 16]} - {lo[16*a+15], lo[16*a +: 16]};
+      d    = padd({{24{hi[16*a+15]}}, hi[16*a +: 16]}, ~{{24{lo[16*a+15]}}, lo[16*a +: 16]}, 1'b1);
+      w[a] = d[16:0];   // hi - lo >= 0
     end
-    if ((w[0] >= w[1]) && (w[0] >= w[2])) return 2'd0;
-    else if (w[1] >= w[2])                return 2'd1;
-    else                                  return 2'd2;
+    if (!ult({23'd0, w[0]}, {23'd0, w[1]}) && !ult({23'd0, w[0]}, {23'd0, w[2]})) return 2'd0;
+    else if (!ult({23'd0, w[1]}, {23'd0, w[2]}))                                    return 2'd1;
+    else                                                                             return 2'd2;
   endfunction
 
   // Distance from a coordinate to an interval, as a magnitude (fits 16 bits).
   function automatic logic [15:0] box_excess(input logic [15:0] s, input logic [15:0] lo, input logic [15:0] hi);
-    logic [16:0] dl, dh;
-    dl = {lo[15], lo} - {s[15], s};   // lo - s
-    dh = {s[15], s} - {hi[15], hi};   // s - hi
+    logic [40:0] dl, dh;
+    dl = padd({{24{lo[15]}}, lo}, ~{{24{s[15]}}, s}, 1'b1);    // lo - s
+    dh = padd({{24{s[15]}}, s}, ~{{24{hi[15]}}, hi}, 1'b1);    // s - hi
     if (!dl[16])      return dl[15:0];
     else if (!dh[16]) return dh[15:0];
     else              return 16'd0;
@@ -196,7 +217,7 @@ module fps_bucket_manager
     M_WAIT, M_SCAN, M_ITER, M_PHASE, M_EMPTY, M_END
   } m_state_t;
 
-  typedef enum logic [2:0] {W_IDLE, W_SEARCH, W_DATA, W_ISSUE, W_DONE} w_state_t;
+  typedef enum logic [2:0] {W_IDLE, W_SEARCH, W_DATA, W_DEC, W_ISSUE, W_DONE} w_state_t;
   typedef enum logic [2:0] {P_IDLE, P_READ, P_DATA, P_START, P_RUN} p_state_t;
   typedef enum logic [3:0] {
     PE_IDLE, PE_PREP, PE_DL, PE_DLW, PE_DR, PE_DRW, PE_WL, PE_WR, PE_DONE
@@ -213,6 +234,8 @@ module fps_bucket_manager
   logic [3:0]  h_q;
   logic [19:0] samples_q;
   logic [19:0] iter_q;
+  logic [19:0] iter1_q;     // iter_q + 1
+  logic [19:0] km1_q;       // K - 1
   logic        busy_q;
   logic        job_end_q;
   logic        job_ignored_q;
@@ -317,75 +340,138 @@ module fps_bucket_manager
   // ---------------------------------------------------------------------------
   // Prune scan pipeline
   // ---------------------------------------------------------------------------
+  // Schedule of one bucket, from the low row read at t0 (sh[i] marks t0+1+i):
+  //   t0    low row read
+  //   t0+1  box excess e of x, y, z from the low row into the operand
+  //         shift register                                          (sh[0])
+  //   t0+2..t0+4  P1: 4x4 digit products of one axis a cycle       (sh[1..3])
+  //   t0+3..t0+5  P2: e^2 of one axis from its digit products      (sh[2..4])
+  //   t0+4..t0+6  P3: accumulation of the three squares            (sh[3..5])
+  //   t0+5  high row read                                           (sh[4])
+  //   t0+6  far.dist, far.index and pending count registered       (sh[5])
+  //   t0+7  box_dist < far.dist, and far > best clean, registered  (sh[6])
+  //   t0+8  high row write if appended, from the macro's output, which
+  //         still holds the row read at t0+5; dirty bit; best clean
+  //         update from the same output (no write for a clean one) (sh[7])
+  // A bucket is issued only when none was issued in the three cycles before,
+  // so the high reads (t0+5) and writes (t0+8) of successive buckets never
+  // meet, the high macro is not accessed between a bucket's read and its last
+  // use, and the operand register is reloaded only after its last axis is
+  // used. Every compare runs between registers, away from the macro outputs.
+  //
+  // Square of a 16-bit excess e = {d3, d2, d1, d0} (4-bit digits):
+  //   e^2 = E + 2 (X + Y + Z), with the digit products p_ij = d_i * d_j and
+  //   E = {p33, p22, p11, p00}, X = p01<<4 | p03<<12 | p23<<20,
+  //   Y = p02<<8 | p13<<16, Z = p12<<12 (each a concatenation, no overlap).
   logic              scan_issue;
   logic              scan_hi_rd;
   logic              scan_hi_wr;
   logic              scan_done;
-  logic              a_v, b_v, c_v, d_v;
-  logic [7:0]        a_idx, b_idx, c_idx, d_idx;
-  logic [15:0]       b_e [3];
-  logic [31:0]       c_sq [3];
-  logic [33:0]       d_sum;
-  logic [REC_W-1:0]  d_far;
-  logic [R*REF_W-1:0] d_refs;
-  logic [1:0]        d_pcnt;
-  logic              d_append;
+  logic [7:0]        sh;
+  logic [7:0]        a_idx, i1_idx, i2_idx;
+  logic [15:0]       op_q [3];
+  logic [7:0]        pp_q [4][4];     // digit products, i <= j used
+  logic [32:0]       part_q;          // square of one axis
+  logic [33:0]       acc_q;
+  logic [DIST_W-1:0] fd_q;            // far.dist (scan and list walk)
+  logic [INDEX_W-1:0] fi_q;           // far.index
+  logic [1:0]        pc_q;            // pending count (scan and list walk)
+  logic              lt_q;            // box_dist < far.dist
+  logic              gt_q;            // far > best clean
+  logic              d_v;
   logic              d_clean;
   logic [255:0]      scan_wrow;
+  logic [31:0]       sq_e, sq_x, sq_y, sq_z;
+  logic [39:0]       t1, t2, t3, t4, cs1_s, cs1_c, cs2_s, cs2_c;
+  logic [40:0]       part_sum, acc_sum;
+  logic              fd_lt_best;      // fd_q < best.dist
+  logic              fd_eq_best;      // fd_q == best.dist
+  logic              fi_lt_best;      // fi_q < best.index
 
-  assign scan_issue = (m_state == M_SCAN) && en_cv && !a_v && !b_v;
-  assign scan_hi_rd = b_v;
-  assign d_append   = d_v && ({2'b00, d_sum} < d_far[DIST_LSB +: DIST_W]);
-  assign scan_hi_wr = d_append;
-  assign d_clean    = d_v && (d_pcnt == 2'd0) && !d_append;
-  assign scan_done  = (m_state == M_SCAN) && en_done && !en_cv && !a_v && !b_v && !c_v && !d_v;
+  assign scan_issue = (m_state == M_SCAN) && en_cv && !sh[0] && !sh[1] && !sh[2];
+  assign scan_hi_rd = sh[4];
+  assign d_v        = sh[7];
+  assign scan_hi_wr = d_v && lt_q;
+  assign fd_lt_best = ult({4'd0, fd_q}, {4'd0, best_q[DIST_LSB +: DIST_W]});
+  assign fd_eq_best = (fd_q == best_q[DIST_LSB +: DIST_W]);
+  assign fi_lt_best = ult({20'd0, fi_q}, {20'd0, best_q[INDEX_LSB +: INDEX_W]});
+  assign d_clean    = (pc_q == 2'd0) && !lt_q;
+  assign scan_done  = (m_state == M_SCAN) && en_done && !en_cv && (sh == 8'd0);
 
   always_comb begin
     scan_wrow = '0;
-    scan_wrow[HI_FAR_LSB +: REC_W] = d_far;
+    scan_wrow[HI_FAR_LSB +: REC_W] = thi_rdata[HI_FAR_LSB +: REC_W];
     for (int r = 0; r < R; r++) begin
-      scan_wrow[HI_REF_LSB + REF_W*r +: REF_W] = (d_pcnt == r[1:0]) ? samp_q : d_refs[REF_W*r +: REF_W];
+      scan_wrow[HI_REF_LSB + REF_W*r +: REF_W] =
+        (pc_q == r[1:0]) ? samp_q : thi_rdata[HI_REF_LSB + REF_W*r +: REF_W];
     end
-    scan_wrow[HI_PCNT_LSB +: 2] = d_pcnt + 2'd1;
+    scan_wrow[HI_PCNT_LSB +: 2] = pc_q + 2'd1;
+  end
+
+  always_comb begin
+    sq_e = {pp_q[3][3], pp_q[2][2], pp_q[1][1], pp_q[0][0]};
+    sq_x = {4'd0, pp_q[2][3], pp_q[0][3], pp_q[0][1], 4'd0};
+    sq_y = {8'd0, pp_q[1][3], pp_q[0][2], 8'd0};
+    sq_z = {12'd0, pp_q[1][2], 12'd0};
+    // e^2 = E + 2X + 2Y + 2Z: two carry-save levels, then one prefix add
+    t1 = {7'd0, sq_e};
+    t2 = {6'd0, sq_x, 1'b0};
+    t3 = {6'd0, sq_y, 1'b0};
+    t4 = {6'd0, sq_z, 1'b0};
+    cs1_s = t1 ^ t2 ^ t3;
+    cs1_c = ((t1 & t2) | (t1 & t3) | (t2 & t3)) << 1;
+    cs2_s = cs1_s ^ cs1_c ^ t4;
+    cs2_c = ((cs1_s & cs1_c) | (cs1_s & t4) | (cs1_c & t4)) << 1;
+    part_sum = padd(cs2_s, cs2_c, 1'b0);
+    acc_sum  = padd({6'd0, (sh[3] ? 34'd0 : acc_q)}, {7'd0, part_q}, 1'b0);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a_v <= 1'b0;
-      b_v <= 1'b0;
-      c_v <= 1'b0;
-      d_v <= 1'b0;
-    end else begin
-      a_v <= scan_issue;
-      b_v <= a_v;
-      c_v <= b_v;
-      d_v <= c_v;
-    end
+    if (!rst_n) sh <= '0;
+    else        sh <= {sh[6:0], scan_issue};
   end
 
   always_ff @(posedge clk) begin
-    // t0: low row read issued; t1: box excess
     if (scan_issue) a_idx <= en_idx;
-    if (a_v) begin
-      b_idx <= a_idx;
+    // t0+1: excess of the three axes
+    if (sh[0]) begin
+      i1_idx <= a_idx;
       for (int a = 0; a < 3; a++) begin
-        b_e[a] <= box_excess(samp_q[16*a +: 16],
-                             tlo_rdata[LO_BLO_LSB + 16*a +: 16],
-                             tlo_rdata[LO_BHI_LSB + 16*a +: 16]);
+        op_q[a] <= box_excess(samp_q[16*a +: 16],
+                              tlo_rdata[LO_BLO_LSB + 16*a +: 16],
+                              tlo_rdata[LO_BHI_LSB + 16*a +: 16]);
+      end
+    end else if (sh[1] || sh[2]) begin
+      op_q[0] <= op_q[1];
+      op_q[1] <= op_q[2];
+    end
+    // P1: digit products of op_q[0]
+    if (sh[1] || sh[2] || sh[3]) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = i; j < 4; j++) begin
+          pp_q[i][j] <= op_q[0][4*i +: 4] * op_q[0][4*j +: 4];
+        end
       end
     end
-    // t2: squares (high row read issued)
-    if (b_v) begin
-      c_idx <= b_idx;
-      for (int a = 0; a < 3; a++) c_sq[a] <= b_e[a] * b_e[a];
+    // P2: square of one axis
+    if (sh[2] || sh[3] || sh[4]) begin
+      part_q <= part_sum[32:0];
     end
-    // t3: sum, high row captured
-    if (c_v) begin
-      d_idx  <= c_idx;
-      d_sum  <= {2'b00, c_sq[0]} + {2'b00, c_sq[1]} + {2'b00, c_sq[2]};
-      d_far  <= thi_rdata[HI_FAR_LSB +: REC_W];
-      d_refs <= thi_rdata[HI_REF_LSB +: R*REF_W];
-      d_pcnt <= thi_rdata[HI_PCNT_LSB +: 2];
+    // P3: sum of the three squares
+    if (sh[3] || sh[4] || sh[5]) begin
+      acc_q <= acc_sum[33:0];
+    end
+    if (sh[3]) i2_idx <= i1_idx;
+    // t0+6: far point fields (the list walk uses the same registers)
+    if (sh[5] || (w_state == W_DATA)) begin
+      fd_q <= thi_rdata[HI_FAR_LSB + DIST_LSB +: DIST_W];
+      fi_q <= thi_rdata[HI_FAR_LSB + INDEX_LSB +: INDEX_W];
+      pc_q <= thi_rdata[HI_PCNT_LSB +: 2];
+    end
+    // t0+7: compares
+    if (sh[6]) begin
+      lt_q <= ult({6'd0, acc_q}, {4'd0, fd_q});
+      gt_q <= (!fd_lt_best && !fd_eq_best) || (fd_eq_best && fi_lt_best);
     end
   end
 
@@ -420,8 +506,7 @@ module fps_bucket_manager
   assign walk_rd    = (m_state == M_PHASE) && (w_state == W_SEARCH) && en_cv && !setup_rd && !pe_wr_cyc;
   assign en_take    = scan_issue || walk_rd;
 
-  assign w_listed   = (thi_rdata[HI_PCNT_LSB +: 2] == 2'(R)) || !best_v_q ||
-                      (thi_rdata[HI_FAR_LSB + DIST_LSB +: DIST_W] >= best_q[DIST_LSB +: DIST_W]);
+  assign w_listed   = (pc_q == 2'(R)) || !best_v_q || !fd_lt_best;
 
   assign ldreq_free = !ldreq_valid_q || ldreq_ready;
   assign w_issue_ok = (w_state == W_ISSUE) && ldreq_free && ld_room && (fifo_cnt < FIFO_D) &&
@@ -612,12 +697,12 @@ module fps_bucket_manager
     end
     if (scan_hi_rd) begin
       thi_ce   = 1'b1;
-      thi_addr = b_idx;
+      thi_addr = i2_idx;
     end
-    if (scan_hi_wr) begin
-      thi_ce    = 1'b1;
-      thi_we    = 1'b1;
-      thi_addr  = d_idx;
+    if (d_v) begin
+      thi_ce    = scan_hi_wr;
+      thi_we    = scan_hi_wr;
+      thi_addr  = i2_idx;
       thi_wdata = scan_wrow;
     end
     // pass setup read, list walk read, pass end writes (mutually exclusive)
@@ -664,13 +749,13 @@ module fps_bucket_manager
   assign seed_valid   = best_v_q;
   assign seed_rec     = best_q;
   assign iter_empty   = (m_state == M_EMPTY);
-  assign last_sample  = (samples_q == (k_q - 20'd1));
+  assign last_sample  = (samples_q == km1_q);
 
   assign phase_idle = (w_state == W_DONE) && (fifo_cnt == 3'd0) && (p_state == P_IDLE) &&
                       (pe_state == PE_IDLE);
 
   assign en_start = ((m_state == M_WAIT) && (p_state == P_IDLE) && (pe_state == PE_IDLE) &&
-                     (samples_q != k_q) && (samples_q == iter_q + 20'd1)) || iter_go;
+                     (samples_q != k_q) && (samples_q == iter1_q)) || iter_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -682,6 +767,8 @@ module fps_bucket_manager
       h_q           <= '0;
       samples_q     <= '0;
       iter_q        <= '0;
+      iter1_q       <= '0;
+      km1_q         <= '0;
       busy_q        <= 1'b0;
       job_end_q     <= 1'b0;
       job_ignored_q <= 1'b0;
@@ -728,10 +815,10 @@ module fps_bucket_manager
 
       // prune scan results
       if (d_v) begin
-        dirty_q[d_idx] <= (d_pcnt != 2'd0) || d_append;
-        if (d_clean && (!best_v_q || rec_greater(d_far, best_q))) begin
+        dirty_q[i2_idx] <= !d_clean;
+        if (d_clean && (!best_v_q || gt_q)) begin
           best_v_q <= 1'b1;
-          best_q   <= d_far;
+          best_q   <= thi_rdata[HI_FAR_LSB +: REC_W];
         end
       end
 
@@ -752,6 +839,8 @@ module fps_bucket_manager
             h_q          <= job_height;
             samples_q    <= '0;
             iter_q       <= 20'd1;
+            iter1_q      <= 20'd2;
+            km1_q        <= job_samples - 20'd1;
             busy_q       <= 1'b1;
             first_seen_q <= 1'b0;
             live_q       <= 256'd1;
@@ -779,8 +868,9 @@ module fps_bucket_manager
           if ((p_state == P_IDLE) && (pe_state == PE_IDLE)) begin
             if (samples_q == k_q) begin
               m_state <= M_END;
-            end else if (samples_q == iter_q + 20'd1) begin
-              iter_q   <= iter_q + 20'd1;
+            end else if (samples_q == iter1_q) begin
+              iter_q   <= iter1_q;
+              iter1_q  <= iter1_q + 20'd1;
               dirty_q  <= '0;
               best_v_q <= 1'b0;
               m_state  <= M_SCAN;
@@ -838,8 +928,9 @@ module fps_bucket_manager
         end
         W_DATA: begin
           w_count_q <= tlo_rdata[LO_CNT_LSB +: 20];
-          w_state   <= w_listed ? W_ISSUE : W_SEARCH;
+          w_state   <= W_DEC;
         end
+        W_DEC: w_state <= w_listed ? W_ISSUE : W_SEARCH;
         W_ISSUE: begin
           if (w_issue_ok) begin
             w_first_q <= 1'b0;

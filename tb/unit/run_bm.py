@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Build and run the bucket manager unit test against tb/unit/bm_model.py.
 
-usage: python3 tb/unit/run_bm.py [--quick]
+usage: python3 tb/unit/run_bm.py [--quick] [--real-divider]
+
+--real-divider builds with rtl/fps_divider.sv instead of the test's
+behavioural divider (random latency of 1 to 20 cycles).
 Prints one line per case and 'N passed, N failed' at the end.
 """
 import os
@@ -17,13 +20,16 @@ import bm_model  # noqa: E402
 BUILD = os.path.join(ROOT, "build", "bm_unit")
 
 
+REAL_DIV = "--real-divider" in sys.argv
+
+
 def build(R):
-    obj = os.path.join(BUILD, "R%d" % R)
+    obj = os.path.join(BUILD, ("R%d_realdiv" if REAL_DIV else "R%d") % R)
     os.makedirs(obj, exist_ok=True)
     exe = os.path.join(obj, "Vfps_bucket_manager_tb")
     srcs = [os.path.join(ROOT, f) for f in (
         "rtl/fps_pkg.sv", "tb/models/fakeram7_256x256.v", "rtl/fps_sram_256x256.sv",
-        "tb/unit/fps_divider_model.sv", "rtl/fps_bucket_manager.sv",
+        "rtl/fps_divider.sv" if REAL_DIV else "tb/unit/fps_divider_model.sv", "rtl/fps_bucket_manager.sv",
         "tb/unit/fps_bucket_manager_tb.sv")]
     cmd = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
            "--timescale", "1ns/1ps", "-Wno-TIMESCALEMOD", "--top-module", "fps_bucket_manager_tb", "-GR=%d" % R, "--Mdir", obj,
