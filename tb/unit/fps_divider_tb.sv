@@ -1,4 +1,3 @@
-// Divider check against integer floor division, with edge and random cases.
 `timescale 1ns/1ps
 module fps_divider_tb;
 

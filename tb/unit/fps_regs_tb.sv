@@ -1,4 +1,3 @@
-// Register port and job control across the two asynchronous clocks.
 `timescale 1ps/1ps
 module fps_regs_tb;
 

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Divider floor-division check under Icarus Verilog and Verilator.
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT="$ROOT/build/unit_regs/divider"

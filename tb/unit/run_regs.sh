@@ -1,6 +1,4 @@
 #!/bin/sh
-# Register port and job control across two asynchronous clocks, over several
-# seeds and clock ratios, under Icarus Verilog and Verilator.
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT="$ROOT/build/unit_regs/regs"
