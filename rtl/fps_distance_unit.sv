@@ -23,10 +23,12 @@ module fps_distance_unit
 
   localparam int SQUARE_W = 2 * COORD_W;
   localparam int TOTAL_W = SQUARE_W + 2;   // three squares stay below 2^34
-  localparam int TERMS = 9;                // folded partial-product rows of one square
-  localparam int KEPT = 3;                 // rows per square after the first compression
+  localparam int GAP_W = DIST_W + 1;       // signed room for dist minus the distance
+  localparam int TERMS = 9;                // folded rows of one square
 
   // CARRY-SAVE STEP
+  // Every row is non-negative and all rows add up to less than 2^34, so the
+  // carry dropped above bit 33 is always zero.
   function automatic logic [TOTAL_W-1:0] csa_sum(
     input logic [TOTAL_W-1:0] a,
     input logic [TOTAL_W-1:0] b,
@@ -79,7 +81,8 @@ module fps_distance_unit
     end
   end
 
-  // A row counts as fresh only in the cycle after it entered stage 3.
+  // A row is fresh only in its first cycle in stage 3, so a held row is not
+  // presented twice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_fresh <= 1'b0;
@@ -88,20 +91,14 @@ module fps_distance_unit
     end
   end
 
-  // STAGE 1: DIFFERENCES AND PARTIAL PRODUCTS
-  logic [2:0][KEPT-1:0][SQUARE_W-1:0] kept_rows;
+  // STAGE 1: DIFFERENCES
+  logic [2:0][COORD_W-1:0] magnitude;
 
   for (genvar a = 0; a < 3; a++) begin : g_axis
     logic signed [COORD_W:0] coord;
     logic signed [COORD_W:0] ref_coord;
     logic signed [COORD_W:0] forward;
     logic [COORD_W-1:0]      backward;
-    logic [COORD_W-1:0]      magnitude;
-    logic [COORD_W-1:0][SQUARE_W-1:0] terms;
-    logic [TERMS-1:0][TOTAL_W-1:0]    rows;
-    logic [5:0][TOTAL_W-1:0]          level1;
-    logic [3:0][TOTAL_W-1:0]          level2;
-    logic [1:0][TOTAL_W-1:0]          level3;
 
     assign coord = {in_rec[COORD_W*a+COORD_W-1], in_rec[COORD_W*a +: COORD_W]};
     assign ref_coord = {ref_point[COORD_W*a+COORD_W-1], ref_point[COORD_W*a +: COORD_W]};
@@ -110,47 +107,12 @@ module fps_distance_unit
     // negated one always fits in 16 bits when it is taken.
     assign forward = coord - ref_coord;
     assign backward = ref_coord[COORD_W-1:0] - coord[COORD_W-1:0];
-    assign magnitude = forward[COORD_W] ? backward : forward[COORD_W-1:0];
-
-    // Square terms: m_i at 2i and m_i m_j at i+j+1 for j > i
-    for (genvar i = 0; i < COORD_W; i++) begin : g_term
-      logic [SQUARE_W-1:0] pattern;
-
-      assign pattern = ((SQUARE_W'(magnitude) >> (i + 1)) << (2 * i + 2)) | (SQUARE_W'(1) << (2 * i));
-      assign terms[i] = {SQUARE_W{magnitude[i]}} & pattern;
-    end
-
-    // Terms i and i + 8 never overlap for i > 0, so they share a row.
-    assign rows[0] = TOTAL_W'(terms[0]);
-    assign rows[8] = TOTAL_W'(terms[8]);
-    for (genvar k = 1; k < 8; k++) begin : g_fold
-      assign rows[k] = TOTAL_W'(terms[k] | terms[k+8]);
-    end
-
-    // Nine rows to three
-    for (genvar g = 0; g < 3; g++) begin : g_level1
-      assign level1[2*g] = csa_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
-      assign level1[2*g+1] = csa_carry(rows[3*g], rows[3*g+1], rows[3*g+2]);
-    end
-
-    assign level2[0] = csa_sum(level1[0], level1[1], level1[2]);
-    assign level2[1] = csa_carry(level1[0], level1[1], level1[2]);
-    assign level2[2] = csa_sum(level1[3], level1[4], level1[5]);
-    assign level2[3] = csa_carry(level1[3], level1[4], level1[5]);
-
-    assign level3[0] = csa_sum(level2[0], level2[1], level2[2]);
-    assign level3[1] = csa_carry(level2[0], level2[1], level2[2]);
-
-    // Every row is non-negative and the rows add up to a square below 2^32,
-    // so dropping the upper bits loses nothing.
-    assign kept_rows[a][0] = level3[0][SQUARE_W-1:0];
-    assign kept_rows[a][1] = level3[1][SQUARE_W-1:0];
-    assign kept_rows[a][2] = level2[3][SQUARE_W-1:0];
+    assign magnitude[a] = forward[COORD_W] ? backward : forward[COORD_W-1:0];
   end
 
-  logic                               stage1_clk;
-  logic [REC_W-1:0]                   s1_rec;
-  logic [2:0][KEPT-1:0][SQUARE_W-1:0] s1_rows;
+  logic                    stage1_clk;
+  logic [REC_W-1:0]        s1_rec;
+  logic [2:0][COORD_W-1:0] s1_magnitude;
 
   fps_clock_gate u_stage1_gate (
     .clk     (clk),
@@ -161,45 +123,80 @@ module fps_distance_unit
 
   always_ff @(posedge stage1_clk) begin
     s1_rec <= in_rec;
-    s1_rows <= kept_rows;
+    s1_magnitude <= magnitude;
   end
 
-  // STAGE 2: COMPRESSION AND SUM
-  logic [8:0][TOTAL_W-1:0] sum_rows;
-  logic [5:0][TOTAL_W-1:0] sum_level1;
-  logic [3:0][TOTAL_W-1:0] sum_level2;
-  logic [2:0][TOTAL_W-1:0] sum_level3;
-  logic [1:0][TOTAL_W-1:0] sum_level4;
-  logic [TOTAL_W-1:0]      distance;
+  // STAGE 2: PARTIAL PRODUCTS AND COMPRESSION
+  logic [3*TERMS-1:0][TOTAL_W-1:0] level0;
+  logic [17:0][TOTAL_W-1:0]        level1;
+  logic [11:0][TOTAL_W-1:0]        level2;
+  logic [7:0][TOTAL_W-1:0]         level3;
+  logic [5:0][TOTAL_W-1:0]         level4;
+  logic [3:0][TOTAL_W-1:0]         level5;
+  logic [2:0][TOTAL_W-1:0]         level6;
+  logic [1:0][TOTAL_W-1:0]         level7;
 
-  for (genvar a = 0; a < 3; a++) begin : g_gather
-    for (genvar k = 0; k < KEPT; k++) begin : g_row
-      assign sum_rows[KEPT*a+k] = TOTAL_W'(s1_rows[a][k]);
+  for (genvar a = 0; a < 3; a++) begin : g_square
+    logic [COORD_W-1:0]              m;
+    logic [COORD_W-1:0][TOTAL_W-1:0] terms;
+
+    assign m = s1_magnitude[a];
+
+    // Square terms, m_i m_j at bit i+j+1 and m_i at bit 2i
+    for (genvar i = 0; i < COORD_W; i++) begin : g_term
+      logic [TOTAL_W-1:0] pattern;
+
+      assign pattern = ((TOTAL_W'(m) >> (i + 1)) << (2 * i + 2)) | (TOTAL_W'(1) << (2 * i));
+      assign terms[i] = {TOTAL_W{m[i]}} & pattern;
+    end
+
+    // Terms i and i + 8 never overlap for i > 0, so they share a row.
+    assign level0[TERMS*a] = terms[0];
+    assign level0[TERMS*a+8] = terms[8];
+    for (genvar k = 1; k < 8; k++) begin : g_fold
+      assign level0[TERMS*a+k] = terms[k] | terms[k+8];
     end
   end
 
-  for (genvar g = 0; g < 3; g++) begin : g_sum_level1
-    assign sum_level1[2*g] = csa_sum(sum_rows[3*g], sum_rows[3*g+1], sum_rows[3*g+2]);
-    assign sum_level1[2*g+1] = csa_carry(sum_rows[3*g], sum_rows[3*g+1], sum_rows[3*g+2]);
+  // 27 rows to 2
+  for (genvar g = 0; g < 9; g++) begin : g_level1
+    assign level1[2*g] = csa_sum(level0[3*g], level0[3*g+1], level0[3*g+2]);
+    assign level1[2*g+1] = csa_carry(level0[3*g], level0[3*g+1], level0[3*g+2]);
   end
 
-  assign sum_level2[0] = csa_sum(sum_level1[0], sum_level1[1], sum_level1[2]);
-  assign sum_level2[1] = csa_carry(sum_level1[0], sum_level1[1], sum_level1[2]);
-  assign sum_level2[2] = csa_sum(sum_level1[3], sum_level1[4], sum_level1[5]);
-  assign sum_level2[3] = csa_carry(sum_level1[3], sum_level1[4], sum_level1[5]);
+  for (genvar g = 0; g < 6; g++) begin : g_level2
+    assign level2[2*g] = csa_sum(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    assign level2[2*g+1] = csa_carry(level1[3*g], level1[3*g+1], level1[3*g+2]);
+  end
 
-  assign sum_level3[0] = csa_sum(sum_level2[0], sum_level2[1], sum_level2[2]);
-  assign sum_level3[1] = csa_carry(sum_level2[0], sum_level2[1], sum_level2[2]);
-  assign sum_level3[2] = sum_level2[3];
+  for (genvar g = 0; g < 4; g++) begin : g_level3
+    assign level3[2*g] = csa_sum(level2[3*g], level2[3*g+1], level2[3*g+2]);
+    assign level3[2*g+1] = csa_carry(level2[3*g], level2[3*g+1], level2[3*g+2]);
+  end
 
-  assign sum_level4[0] = csa_sum(sum_level3[0], sum_level3[1], sum_level3[2]);
-  assign sum_level4[1] = csa_carry(sum_level3[0], sum_level3[1], sum_level3[2]);
+  for (genvar g = 0; g < 2; g++) begin : g_level4
+    assign level4[2*g] = csa_sum(level3[3*g], level3[3*g+1], level3[3*g+2]);
+    assign level4[2*g+1] = csa_carry(level3[3*g], level3[3*g+1], level3[3*g+2]);
+  end
 
-  assign distance = sum_level4[0] + sum_level4[1];
+  assign level4[5:4] = level3[7:6];
+
+  for (genvar g = 0; g < 2; g++) begin : g_level5
+    assign level5[2*g] = csa_sum(level4[3*g], level4[3*g+1], level4[3*g+2]);
+    assign level5[2*g+1] = csa_carry(level4[3*g], level4[3*g+1], level4[3*g+2]);
+  end
+
+  assign level6[0] = csa_sum(level5[0], level5[1], level5[2]);
+  assign level6[1] = csa_carry(level5[0], level5[1], level5[2]);
+  assign level6[2] = level5[3];
+
+  assign level7[0] = csa_sum(level6[0], level6[1], level6[2]);
+  assign level7[1] = csa_carry(level6[0], level6[1], level6[2]);
 
   logic               stage2_clk;
   logic [REC_W-1:0]   s2_rec;
-  logic [TOTAL_W-1:0] s2_distance;
+  logic [TOTAL_W-1:0] s2_sum;
+  logic [TOTAL_W-1:0] s2_carry;
 
   fps_clock_gate u_stage2_gate (
     .clk     (clk),
@@ -210,17 +207,32 @@ module fps_distance_unit
 
   always_ff @(posedge stage2_clk) begin
     s2_rec <= s1_rec;
-    s2_distance <= distance;
+    s2_sum <= level7[0];
+    s2_carry <= level7[1];
   end
 
-  // STAGE 3: MINIMUM
+  // STAGE 3: SUM AND MINIMUM
   logic [DIST_W-1:0] old_dist;
-  logic [DIST_W-1:0] new_dist;
+  logic [DIST_W-1:0] distance;
+  logic [GAP_W-1:0]  gap_a;
+  logic [GAP_W-1:0]  gap_b;
+  logic [GAP_W-1:0]  gap_c;
+  logic [GAP_W-1:0]  gap;
   logic              closer;
+  logic [DIST_W-1:0] new_dist;
 
   assign old_dist = s2_rec[DIST_LSB +: DIST_W];
-  assign closer = apply && (DIST_W'(s2_distance) < old_dist);
-  assign new_dist = closer ? DIST_W'(s2_distance) : old_dist;
+  assign distance = DIST_W'(s2_sum) + DIST_W'(s2_carry);
+
+  // The compare works on the carry-save pair so that it runs beside the sum.
+  // dist + ~sum + ~carry + 1 equals dist - distance - 1, which is negative
+  // exactly when the record is not closer.
+  assign gap_a = GAP_W'(old_dist);
+  assign gap_b = ~GAP_W'(s2_sum);
+  assign gap_c = ~GAP_W'(s2_carry);
+  assign gap = (gap_a ^ gap_b ^ gap_c) + (((gap_a & gap_b) | (gap_a & gap_c) | (gap_b & gap_c)) << 1) + GAP_W'(1);
+  assign closer = apply && !gap[GAP_W-1];
+  assign new_dist = closer ? distance : old_dist;
 
   logic             stage3_clk;
   logic [REC_W-1:0] s3_rec;

@@ -149,11 +149,25 @@ module fps_load_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_count[queue_tail] <= ld_count;
-      queue_first[queue_tail] <= ld_first;
+  for (genvar q = 0; q < 2; q++) begin : g_queue
+    logic              entry_clk;
+    logic [LOAD_W-1:0] entry_count;
+    logic              entry_first;
+
+    fps_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (queue_push && queue_tail == 1'(q)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_count <= ld_count;
+      entry_first <= ld_first;
     end
+
+    assign queue_count[q] = entry_count;
+    assign queue_first[q] = entry_first;
   end
 
   // CURRENT LOAD
@@ -317,9 +331,6 @@ module fps_load_unit
   always_ff @(posedge write_clk) begin
     write_rec <= row_rec;
     write_mask <= row_mask;
-  end
-
-  always_ff @(posedge write_clk) begin
     write_addr <= fill_row;
     write_bank <= fill_bank;
     write_chunk_end <= emit_chunk_end;
@@ -334,7 +345,11 @@ module fps_load_unit
   logic [7:0]            row_addr;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic filled;
+    logic             filled;
+    logic             chunk_clk;
+    logic [7:0]       last_row;
+    logic [LANES-1:0] last_mask;
+    logic             load_end;
 
     assign bank_freeing[b] = row_valid && row_chunk_last && !hold && row_bank == 1'(b);
     assign filled = write_go && write_chunk_end && write_bank == 1'(b);
@@ -348,13 +363,22 @@ module fps_load_unit
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (filled) begin
-        chunk_last_row[b] <= write_addr;
-        chunk_last_mask[b] <= write_mask;
-        chunk_load_end[b] <= write_load_end;
-      end
+    fps_clock_gate u_chunk_gate (
+      .clk     (clk),
+      .enable  (filled),
+      .scan_en (scan_en),
+      .gclk    (chunk_clk)
+    );
+
+    always_ff @(posedge chunk_clk) begin
+      last_row <= write_addr;
+      last_mask <= write_mask;
+      load_end <= write_load_end;
     end
+
+    assign chunk_last_row[b] = last_row;
+    assign chunk_last_mask[b] = last_mask;
+    assign chunk_load_end[b] = load_end;
   end
 
   // PASS READER

@@ -298,6 +298,9 @@ module fps_load_unit_tb;
 
   // Checks on every cycle
   logic last_taken_end = 1'b0;
+  int   reuse_cycles = 0;
+  int   full_queue_cycles = 0;
+  int   held_rows = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -326,6 +329,9 @@ module fps_load_unit_tb;
         errors++;
       end
       last_taken_end <= row_valid && row_last && !hold;
+      reuse_cycles <= reuse_cycles + (row_valid && bank_we[row_bank]);
+      full_queue_cycles <= full_queue_cycles + (job_active && !ld_room);
+      held_rows <= held_rows + (row_valid && hold);
     end
   end
 
@@ -578,7 +584,9 @@ module fps_load_unit_tb;
     run_job("after abort", 200000);
 
     $display("fps_load_unit: %0d rows checked, %0d partial rows, %0d beats across a chunk end", rows_taken, partial_rows, straddles);
-    if (partial_rows == 0 || straddles == 0) begin
+    $display("fps_load_unit: %0d cycles with a held row, %0d bank writes beside the bank's last read, %0d cycles with the load queue full",
+             held_rows, reuse_cycles, full_queue_cycles);
+    if (partial_rows == 0 || straddles == 0 || held_rows == 0 || reuse_cycles == 0 || full_queue_cycles == 0) begin
       $display("ERROR weak coverage");
       errors++;
     end

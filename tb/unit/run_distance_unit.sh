@@ -10,7 +10,7 @@ SOURCES="rtl/fps_pkg.sv rtl/fps_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/
 STATUS=0
 
 iverilog -g2012 -o "$OUT/distance_unit.vvp" -s fps_distance_unit_tb $SOURCES > "$OUT/iverilog_build.log" 2>&1 || STATUS=1
-vvp -n "$OUT/distance_unit.vvp" +segments=40 > "$OUT/iverilog.log" 2>&1 || STATUS=1
+vvp -n "$OUT/distance_unit.vvp" +segments=60 > "$OUT/iverilog.log" 2>&1 || STATUS=1
 grep -E "^(PASS|FAIL|ERROR|fps_)" "$OUT/iverilog.log" | head -n 20
 grep -q "^PASS fps_distance_unit" "$OUT/iverilog.log" || STATUS=1
 
