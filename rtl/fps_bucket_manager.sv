@@ -135,53 +135,22 @@ module fps_bucket_manager
     return idx;
   endfunction
 
-  // Sklansky parallel-prefix adder on 40 bits: {carry out, sum}. Wide adds
-  // and compares use it so that none becomes a ripple chain; unused upper
-  // bits fold away in synthesis.
-  function automatic logic [40:0] padd(input logic [39:0] a, input logic [39:0] b, input logic cin);
-    logic [40:0] g, p, G, P;
-    int j;
-    g = {a & b, cin};
-    p = {a ^ b, 1'b0};
-    G = g;
-    P = p;
-    for (int l = 0; l < 6; l++) begin
-      for (int i = 0; i < 41; i++) begin
-        if (((i >> l) & 1) == 1) begin
-          j    = (i & ~((1 << (l + 1)) - 1)) + (1 << l) - 1;
-          G[i] = G[i] | (P[i] & G[j]);
-          P[i] = P[i] & P[j];
-        end
-      end
-    end
-    return {G[40], p[40:1] ^ G[39:0]};
-  endfunction
-
-  // Unsigned a < b, for operands of up to 40 bits.
-  function automatic logic ult(input logic [39:0] a, input logic [39:0] b);
-    logic [40:0] r;
-    r = padd(a, ~b, 1'b1);
-    return !r[40];
-  endfunction
-
   // Split axis: the widest hi - lo, ties to x, then y.
   function automatic logic [1:0] widest(input logic [3*COORD_W-1:0] lo, input logic [3*COORD_W-1:0] hi);
-    logic [40:0] d;
     logic [16:0] w [3];
     for (int a = 0; a < 3; a++) begin
-      d    = padd({{24{hi[16*a+15]}}, hi[16*a +: 16]}, ~{{24{lo[16*a+15]}}, lo[16*a +: 16]}, 1'b1);
-      w[a] = d[16:0];   // hi - lo >= 0
+      w[a] = {hi[16*a+15], hi[16*a +: 16]} - {lo[16*a+15], lo[16*a +: 16]};   // >= 0
     end
-    if (!ult({23'd0, w[0]}, {23'd0, w[1]}) && !ult({23'd0, w[0]}, {23'd0, w[2]})) return 2'd0;
-    else if (!ult({23'd0, w[1]}, {23'd0, w[2]}))                                    return 2'd1;
-    else                                                                             return 2'd2;
+    if ((w[0] >= w[1]) && (w[0] >= w[2])) return 2'd0;
+    else if (w[1] >= w[2])                return 2'd1;
+    else                                  return 2'd2;
   endfunction
 
   // Distance from a coordinate to an interval, as a magnitude (fits 16 bits).
   function automatic logic [15:0] box_excess(input logic [15:0] s, input logic [15:0] lo, input logic [15:0] hi);
-    logic [40:0] dl, dh;
-    dl = padd({{24{lo[15]}}, lo}, ~{{24{s[15]}}, s}, 1'b1);    // lo - s
-    dh = padd({{24{s[15]}}, s}, ~{{24{hi[15]}}, hi}, 1'b1);    // s - hi
+    logic [16:0] dl, dh;
+    dl = {lo[15], lo} - {s[15], s};   // lo - s
+    dh = {s[15], s} - {hi[15], hi};   // s - hi
     if (!dl[16])      return dl[15:0];
     else if (!dh[16]) return dh[15:0];
     else              return 16'd0;
@@ -296,14 +265,28 @@ module fps_bucket_manager
   logic [15:0]  en_word, en_m, en_gnz, en_gm;
   logic [3:0]   en_mi, en_gi;
 
-  assign en_vec = (m_state == M_SCAN) ? live_q : dirty_q;
+  // The enumerated vector is stable from the cycle before en_start to the
+  // end of the walk (live changes only at a pass end, dirty only in the
+  // scan), so its group flags can be registered.
+  logic         en_live_q;      // enumerating live (scan), else dirty (walk)
+  logic [15:0]  live_gnz_q, dirty_gnz_q;
+
+  assign en_vec = en_live_q ? live_q : dirty_q;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      live_gnz_q[g]  <= |live_q[16*g +: 16];
+      dirty_gnz_q[g] <= |dirty_q[16*g +: 16];
+    end
+    if (en_start) en_live_q <= (m_state == M_WAIT);
+  end
 
   always_comb begin
     en_pg   = en_p[7:4];
     en_pl   = en_p[3:0];
     en_word = en_vec[16*en_pg +: 16];
     en_m    = en_word & (16'hFFFF << en_pl);
-    for (int g = 0; g < 16; g++) en_gnz[g] = |en_vec[16*g +: 16];
+    en_gnz  = en_live_q ? live_gnz_q : dirty_gnz_q;
     en_gm   = en_gnz & (16'hFFFE << en_pg);
     en_mi   = ffs16(en_m);
     en_gi   = ffs16(en_gm);
@@ -382,8 +365,8 @@ module fps_bucket_manager
   logic              d_clean;
   logic [255:0]      scan_wrow;
   logic [31:0]       sq_e, sq_x, sq_y, sq_z;
-  logic [39:0]       t1, t2, t3, t4, cs1_s, cs1_c, cs2_s, cs2_c;
-  logic [40:0]       part_sum, acc_sum;
+  logic [32:0]       part_sum;
+  logic [33:0]       acc_sum;
   logic              fd_lt_best;      // fd_q < best.dist
   logic              fd_eq_best;      // fd_q == best.dist
   logic              fi_lt_best;      // fi_q < best.index
@@ -392,9 +375,9 @@ module fps_bucket_manager
   assign scan_hi_rd = sh[4];
   assign d_v        = sh[7];
   assign scan_hi_wr = d_v && lt_q;
-  assign fd_lt_best = ult({4'd0, fd_q}, {4'd0, best_q[DIST_LSB +: DIST_W]});
+  assign fd_lt_best = (fd_q < best_q[DIST_LSB +: DIST_W]);
   assign fd_eq_best = (fd_q == best_q[DIST_LSB +: DIST_W]);
-  assign fi_lt_best = ult({20'd0, fi_q}, {20'd0, best_q[INDEX_LSB +: INDEX_W]});
+  assign fi_lt_best = (fi_q < best_q[INDEX_LSB +: INDEX_W]);
   assign d_clean    = (pc_q == 2'd0) && !lt_q;
   assign scan_done  = (m_state == M_SCAN) && en_done && !en_cv && (sh == 8'd0);
 
@@ -413,17 +396,9 @@ module fps_bucket_manager
     sq_x = {4'd0, pp_q[2][3], pp_q[0][3], pp_q[0][1], 4'd0};
     sq_y = {8'd0, pp_q[1][3], pp_q[0][2], 8'd0};
     sq_z = {12'd0, pp_q[1][2], 12'd0};
-    // e^2 = E + 2X + 2Y + 2Z: two carry-save levels, then one prefix add
-    t1 = {7'd0, sq_e};
-    t2 = {6'd0, sq_x, 1'b0};
-    t3 = {6'd0, sq_y, 1'b0};
-    t4 = {6'd0, sq_z, 1'b0};
-    cs1_s = t1 ^ t2 ^ t3;
-    cs1_c = ((t1 & t2) | (t1 & t3) | (t2 & t3)) << 1;
-    cs2_s = cs1_s ^ cs1_c ^ t4;
-    cs2_c = ((cs1_s & cs1_c) | (cs1_s & t4) | (cs1_c & t4)) << 1;
-    part_sum = padd(cs2_s, cs2_c, 1'b0);
-    acc_sum  = padd({6'd0, (sh[3] ? 34'd0 : acc_q)}, {7'd0, part_q}, 1'b0);
+    // e^2 = E + 2X + 2Y + 2Z
+    part_sum = {1'b0, sq_e} + {sq_x, 1'b0} + {sq_y, 1'b0} + {sq_z, 1'b0};
+    acc_sum  = acc_q + {1'b0, part_q};
   end
 
   always_ff @(posedge clk) begin
@@ -457,9 +432,12 @@ module fps_bucket_manager
     if (sh[2] || sh[3] || sh[4]) begin
       part_q <= part_sum[32:0];
     end
-    // P3: sum of the three squares
+    // P3: sum of the three squares; cleared after its compare (t0+7),
+    // before the next bucket's first square (t0+8 at the earliest)
     if (sh[3] || sh[4] || sh[5]) begin
       acc_q <= acc_sum[33:0];
+    end else if (sh[6] || !rst_n) begin
+      acc_q <= '0;
     end
     if (sh[3]) i2_idx <= i1_idx;
     // t0+6: far point fields (the list walk uses the same registers)
@@ -470,7 +448,7 @@ module fps_bucket_manager
     end
     // t0+7: compares
     if (sh[6]) begin
-      lt_q <= ult({6'd0, acc_q}, {4'd0, fd_q});
+      lt_q <= ({2'b00, acc_q} < fd_q);
       gt_q <= (!fd_lt_best && !fd_eq_best) || (fd_eq_best && fi_lt_best);
     end
   end
@@ -508,7 +486,13 @@ module fps_bucket_manager
 
   assign w_listed   = (pc_q == 2'(R)) || !best_v_q || !fd_lt_best;
 
-  assign ldreq_free = !ldreq_valid_q || ldreq_ready;
+  // Two-entry output register, so that loading a request never waits on
+  // ldreq_ready in the same cycle.
+  logic        ldq_v1;
+  logic [47:0] ldq_d1;
+  logic [47:0] ldq_new;
+
+  assign ldreq_free = !ldq_v1;
   assign w_issue_ok = (w_state == W_ISSUE) && ldreq_free && ld_room && (fifo_cnt < FIFO_D) &&
                       (!w_first_q || out_empty);
   assign root_push  = (m_state == M_ROOT_REQ) && ldreq_free && ld_room;
@@ -517,18 +501,31 @@ module fps_bucket_manager
   assign ld_push    = root_push || w_issue_ok;
   assign ld_count   = root_push ? n_q : w_count_q;
   assign ld_first   = root_push;
+  assign ldq_new    = root_push ? {20'd1, n_q, 8'd0} : {iter_q, w_count_q, w_b_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ldreq_valid_q <= 1'b0;
-      ldreq_data_q  <= '0;
+      ldq_v1        <= 1'b0;
     end else begin
-      if (ld_push) begin
-        ldreq_valid_q <= 1'b1;
-        ldreq_data_q  <= root_push ? {16'd0, 20'd1, n_q, 8'd0}
-                                   : {16'd0, iter_q, w_count_q, w_b_q};
-      end else if (ldreq_ready) begin
-        ldreq_valid_q <= 1'b0;
+      if (ldreq_valid_q && ldreq_ready) begin
+        // head leaves
+        if (ldq_v1) begin
+          ldreq_data_q <= {16'd0, ldq_d1};
+          ldq_v1       <= ld_push;
+          ldq_d1       <= ldq_new;
+        end else begin
+          ldreq_valid_q <= ld_push;
+          ldreq_data_q  <= {16'd0, ldq_new};
+        end
+      end else if (ld_push) begin
+        if (ldreq_valid_q) begin
+          ldq_v1 <= 1'b1;
+          ldq_d1 <= ldq_new;
+        end else begin
+          ldreq_valid_q <= 1'b1;
+          ldreq_data_q  <= {16'd0, ldq_new};
+        end
       end
     end
   end
@@ -840,7 +837,6 @@ module fps_bucket_manager
             samples_q    <= '0;
             iter_q       <= 20'd1;
             iter1_q      <= 20'd2;
-            km1_q        <= job_samples - 20'd1;
             busy_q       <= 1'b1;
             first_seen_q <= 1'b0;
             live_q       <= 256'd1;
@@ -853,7 +849,10 @@ module fps_bucket_manager
             m_state      <= M_ROOT_REQ;
           end
         end
-        M_ROOT_REQ: if (root_push) m_state <= M_ROOT_WAIT;
+        M_ROOT_REQ: begin
+          km1_q <= k_q - 20'd1;
+          if (root_push) m_state <= M_ROOT_WAIT;
+        end
         M_ROOT_WAIT: begin
           if (first_seen_q || first_rec_valid) begin
             m_state <= M_ROOT_ITER;

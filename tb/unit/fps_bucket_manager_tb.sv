@@ -195,7 +195,8 @@ module fps_bucket_manager_tb;
       end
       if (ld_push) begin
         if (!ld_room) err("ld_push without ld_room");
-        if (ldreq_valid && !ldreq_ready) err("ld_push while the ldreq register is full");
+        // at most two requests wait in the ldreq output register
+        if (n_push - n_req >= 2) err("ld_push while the ldreq register is full");
         n_push++;
         push_cnt.push_back(ld_count);
         push_first.push_back(ld_first);
