@@ -146,6 +146,9 @@ module avellino_fps_tb;
   int           beat_iteration [int];
   bit           beat_ends_iteration [int];
   int           loads_through [int];  // loads of iterations up to the index
+  int           load_iteration [int];
+  bit           load_ends_iteration [int];
+  int           pass_first_beat [int];
 
   // CHECKER STATE
   bit     job_active = 1'b0;
@@ -196,6 +199,9 @@ module avellino_fps_tb;
   int     forced_checks = 0;
   int     forced_held = 0;
   int     samples_in_stall = 0;
+  int     row_stall_target = 0;
+  longint row_stall_since = -1;
+  int     row_checks = 0;
 
   // FIGURE
   int     figure_load = -1;
@@ -414,6 +420,15 @@ module avellino_fps_tb;
           if (figure_first < 0) figure_first = core_cycle;
           figure_last = core_cycle;
         end
+        // A final load of one row with an empty store path cannot raise the
+        // hold before its row has passed the distance units, so its sample
+        // must come while pt_out is held.
+        if (in_ends_load && outstall && job_active && loads_done < case_ldreqs && load_ends_iteration[loads_done] &&
+            load_size <= 4 && beat_seen == pass_first_beat[loads_done] && !pt_out_tvalid) begin
+          row_stall_target = load_iteration[loads_done] + 1;
+          if (row_stall_target > case_samples) row_stall_target = case_samples;
+          row_stall_since = core_cycle;
+        end
         if (in_ends_load) loads_done++;
         in_valid = 1'b0;
       end
@@ -488,6 +503,17 @@ module avellino_fps_tb;
           forced_counted = 1'b1;
         end
       end
+      if (row_stall_since >= 0) begin
+        if (sample_seen >= row_stall_target) begin
+          row_checks++;
+          row_stall_since = -1;
+        end else begin
+          out_go = 1'b0;
+          if (core_cycle - row_stall_since > 200)
+            fail($sformatf("sample %0d not sent within 200 cycles of its iteration's one-row last load while pt_out was held",
+                           row_stall_target - 1));
+        end
+      end
       pt_out_tready <= out_go;
     end
 
@@ -521,8 +547,8 @@ module avellino_fps_tb;
       cfg_cycle++;
       if (!cfg_rst_n) cfg_reset_in_access = 1'b1;
       if (cfg_checks_on) begin
-        if (reg_ack && cfg_rst_history != 3'b111)
-          fail("reg_ack high during a register port reset or its two synchronizer cycles");
+        if (reg_ack && !cfg_rst_history[2])
+          fail($sformatf("reg_ack high with cfg_rst_n low three edges before (reset pin at the last three edges %b)", cfg_rst_history));
         else if (reg_ack && !(prev_reg_req && !prev_reg_ack))
           fail("reg_ack high without a request sampled in the cycle before");
         else if (reg_rdata !== 32'h0 && !(reg_ack && sampled_read))
@@ -636,6 +662,9 @@ module avellino_fps_tb;
     beat_iteration.delete();
     beat_ends_iteration.delete();
     loads_through.delete();
+    load_iteration.delete();
+    load_ends_iteration.delete();
+    pass_first_beat.delete();
     $readmemh(case_path(name, "cfg"), config_words);
     $readmemh(case_path(name, "pts"), sweep);
     $readmemh(case_path(name, "ldreq"), expected_ldreq);
@@ -674,6 +703,9 @@ module avellino_fps_tb;
       count = int'(expected_ldreq[pass][27:8]);
       iteration = int'(expected_ldreq[pass][47:28]);
       for (int it = iteration; it <= case_samples; it++) if (it > 0) loads_through[it] = loads_through[it] + 1;
+      load_iteration[pass] = iteration;
+      load_ends_iteration[pass] = pass == case_ldreqs - 1 || int'(expected_ldreq[pass + 1][47:28]) != iteration;
+      pass_first_beat[pass] = beat;
       index_sum_in = 0;
       if (pass == 0) begin
         if (bucket != 0 || count != case_points || iteration != 1)
@@ -960,7 +992,8 @@ module avellino_fps_tb;
     foreach (names[i]) if (!failed) run_job(names[i]);
   endtask
 
-  task automatic test_outstall(input string name);
+  task automatic test_outstall();
+    string names [4] = '{"quarter", "emptyleft", "clobber", "tiny"};
     profile_clean();
     beat_random = 1'b1;
     set_stall(ST_OUT, 20, 300, 1800);
@@ -968,12 +1001,13 @@ module avellino_fps_tb;
     forced_checks = 0;
     forced_held = 0;
     samples_in_stall = 0;
-    run_job(name);
+    row_checks = 0;
+    foreach (names[i]) if (!failed) run_job(names[i]);
     if (failed) return;
-    $display("outstall: %0d iteration ends checked, %0d of them held on pt_out, %0d samples accepted while pt_out was stalled",
-             forced_checks, forced_held, samples_in_stall);
+    $display("outstall: %0d iteration ends checked, %0d held on pt_out, %0d one-row last loads, %0d samples accepted while pt_out was stalled",
+             forced_checks, forced_held, row_checks, samples_in_stall);
     if (forced_checks == 0) fail("no iteration ended while pt_out was held, so the sample timing was not checked");
-    else if (samples_in_stall == 0) fail("no sample was accepted while pt_out was stalled");
+    else if (row_checks == 0) fail("no one-row last load met an empty store path, so sample timing under a stall was not checked");
   endtask
 
   task automatic test_idle();
@@ -1207,12 +1241,20 @@ module avellino_fps_tb;
     expect_status(6'b001001, 6'b001001, "START while BUSY");
     pause_ldreq = 1'b1;
 
-    // REGISTER PORT RESET WITH A READ IN FLIGHT
+    // REGISTER PORT RESET WITH READS IN FLIGHT
+    // The first read meets the reset while its synchronizer still lets it
+    // through. The second is raised inside the reset and must wait for its end.
     fork
       begin
         reg_read(ADDR_ID, value);
         if (!failed && value !== {16'h4650, 8'h01, 8'(engine_r)})
-          fail($sformatf("the read held across the register port reset returned %h", value));
+          fail($sformatf("the read that met the register port reset returned %h", value));
+        wait_cfg(5);
+        reg_read(ADDR_NUM_SAMPLES, value);
+        if (!failed && value !== 32'h0)
+          fail($sformatf("the read held across the register port reset returned NUM_SAMPLES %h", value));
+        if (!failed && (cfg_rst_n !== 1'b1 || cfg_reset_edges != 0))
+          fail("the read raised during the register port reset was acknowledged before the reset ended");
       end
       begin
         @(posedge cfg_clk);
@@ -1247,7 +1289,6 @@ module avellino_fps_tb;
 
   // MAIN
   initial begin
-    string forced_case;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($value$plusargs("cycles=%d", cycle_limit));
@@ -1268,7 +1309,7 @@ module avellino_fps_tb;
           "stalls": test_stalls();
           "deep": test_deep();
           "edges": test_edges();
-          "outstall": test_outstall($value$plusargs("case=%s", forced_case) ? forced_case : "quarter");
+          "outstall": test_outstall();
           "reset_core": test_reset_core();
           "reset_cfg": test_reset_cfg();
           "regs": test_regs();
