@@ -9,14 +9,14 @@
 // - Enumerator: ascending walk over the set bits of a 256-bit vector (live for
 //   the scan, dirty for the list walk), one 16-bit group at a time, so the
 //   search is a 16:1 mux and two 16-bit priority encoders per cycle.
-// - Prune scan pipeline: low row read, box excess, one pipelined 16-bit
-//   squarer (4x4 digit products) shared by the three axes, accumulation, the
-//   compare with far.dist and the high row write. One bucket every three
-//   cycles; the high row is used straight from the macro's output, which
-//   holds it between its read and the write (see the schedule below).
+// - Prune scan pipeline: low row read, box excess of one axis a cycle, one
+//   pipelined 16-bit squarer (4x4 digit products) shared by the three axes,
+//   accumulation, the compare with far.dist and the high row write. One
+//   bucket every four cycles; the rows are used from the macros' outputs,
+//   which hold them until the next access (see the schedule below).
 // - List walk (w_state): reads both rows of each dirty bucket, decides the
 //   process list (full, far.dist >= best.dist, or no clean bucket), and sends
-//   the load requests in order through a one-entry ldreq register into a
+//   the load requests in order through a two-entry ldreq register, with a
 //   small FIFO of bucket numbers for the passes.
 // - Pass sequencer (p_state): reads the head bucket's rows, sets cfg_*, gives
 //   pass_start, waits for the pass end processing.
@@ -257,7 +257,8 @@ module fps_bucket_manager
   logic         en_start;
   logic         en_take;
   logic [255:0] en_vec;
-  logic [8:0]   en_p;
+  logic [7:0]   en_p;       // search position, or the candidate while en_cv
+  logic         en_excl;    // the search starts after en_p, not at it
   logic         en_cv;      // candidate valid
   logic [7:0]   en_idx;     // candidate
   logic         en_done;
@@ -285,34 +286,36 @@ module fps_bucket_manager
     en_pg   = en_p[7:4];
     en_pl   = en_p[3:0];
     en_word = en_vec[16*en_pg +: 16];
-    en_m    = en_word & (16'hFFFF << en_pl);
+    en_m    = en_word & ((en_excl ? 16'hFFFE : 16'hFFFF) << en_pl);
     en_gnz  = en_live_q ? live_gnz_q : dirty_gnz_q;
     en_gm   = en_gnz & (16'hFFFE << en_pg);
     en_mi   = ffs16(en_m);
     en_gi   = ffs16(en_gm);
   end
 
+  assign en_idx = en_p;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       en_p    <= '0;
+      en_excl <= 1'b0;
       en_cv   <= 1'b0;
-      en_idx  <= '0;
       en_done <= 1'b1;
     end else if (en_start) begin
       en_p    <= '0;
+      en_excl <= 1'b0;
       en_cv   <= 1'b0;
       en_done <= 1'b0;
     end else begin
       if (en_take) en_cv <= 1'b0;
       if (!en_cv && !en_done) begin
-        if (en_p[8]) begin
-          en_done <= 1'b1;
-        end else if (|en_m) begin
-          en_cv  <= 1'b1;
-          en_idx <= {en_pg, en_mi};
-          en_p   <= {1'b0, en_pg, en_mi} + 9'd1;
+        if (|en_m) begin
+          en_cv   <= 1'b1;
+          en_p    <= {en_pg, en_mi};
+          en_excl <= 1'b1;
         end else if (|en_gm) begin
-          en_p   <= {1'b0, en_gi, 4'd0};
+          en_p    <= {en_gi, 4'd0};
+          en_excl <= 1'b0;
         end else begin
           en_done <= 1'b1;
         end
@@ -323,24 +326,32 @@ module fps_bucket_manager
   // ---------------------------------------------------------------------------
   // Prune scan pipeline
   // ---------------------------------------------------------------------------
-  // Schedule of one bucket, from the low row read at t0 (sh[i] marks t0+1+i):
+  // Schedule of one bucket, from the low row read at t0 (sh[i] marks t0+1+i).
+  // The macros' outputs hold a row until the next access of that macro, and
+  // the schedule uses that twice: the low row is taken one axis a cycle, and
+  // the high row is used three cycles after its read.
   //   t0    low row read
-  //   t0+1  box excess e of x, y, z from the low row into the operand
-  //         shift register                                          (sh[0])
-  //   t0+2..t0+4  P1: 4x4 digit products of one axis a cycle       (sh[1..3])
-  //   t0+3..t0+5  P2: e^2 of one axis from its digit products      (sh[2..4])
-  //   t0+4..t0+6  P3: accumulation of the three squares            (sh[3..5])
-  //   t0+5  high row read                                           (sh[4])
-  //   t0+6  far.dist, far.index and pending count registered       (sh[5])
-  //   t0+7  box_dist < far.dist, and far > best clean, registered  (sh[6])
-  //   t0+8  high row write if appended, from the macro's output, which
-  //         still holds the row read at t0+5; dirty bit; best clean
-  //         update from the same output (no write for a clean one) (sh[7])
+  //   t0+1  box of x registered                                     (sh[0])
+  //   t0+2  excess of x; box of y registered                        (sh[1])
+  //   t0+3  excess of y; box of z registered; P1 of x               (sh[2])
+  //   t0+4  excess of z; P1 of y; P2a of x                          (sh[3])
+  //   t0+5  P1 of z; P2a of y; P2b of x                             (sh[4])
+  //   t0+6  P2a of z; P2b of y; P3 of x                             (sh[5])
+  //   t0+7  P2b of z; P3 of y; high row read                        (sh[6])
+  //   t0+8  P3 of z; far.dist, far.index and pending count registered (sh[7])
+  //   t0+9  box_dist < far.dist and far > best clean registered;
+  //         accumulator cleared                                     (sh[8])
+  //   t0+10 high row write if appended, from the macro's output, which
+  //         still holds the row read at t0+7; dirty bit; best clean
+  //         update from the same output (no write for a clean one)  (sh[9])
+  // P1: 4x4 digit products of the excess; P2a/P2b: the square of one axis in
+  // two two-input adds; P3: accumulation of the three squares.
   // A bucket is issued only when none was issued in the three cycles before,
-  // so the high reads (t0+5) and writes (t0+8) of successive buckets never
-  // meet, the high macro is not accessed between a bucket's read and its last
-  // use, and the operand register is reloaded only after its last axis is
-  // used. Every compare runs between registers, away from the macro outputs.
+  // so the low macro is not accessed while a bucket takes its axes, the high
+  // reads (t0+7) and writes (t0+10) of successive buckets never meet and the
+  // high macro is idle between a bucket's read and its last use, and each
+  // register is reloaded only after its last use. Every add and compare runs
+  // between registers, away from the macro outputs.
   //
   // Square of a 16-bit excess e = {d3, d2, d1, d0} (4-bit digits):
   //   e^2 = E + 2 (X + Y + Z), with the digit products p_ij = d_i * d_j and
@@ -350,10 +361,13 @@ module fps_bucket_manager
   logic              scan_hi_rd;
   logic              scan_hi_wr;
   logic              scan_done;
-  logic [7:0]        sh;
-  logic [7:0]        a_idx, i1_idx, i2_idx;
-  logic [15:0]       op_q [3];
+  logic [9:0]        sh;
+  logic [7:0]        a_idx, i2_idx, i3_idx;
+  logic [31:0]       bx_q;            // lo and hi of one axis
+  logic [15:0]       s_ax;            // the sample's coordinate on that axis
+  logic [15:0]       op_q;            // excess of one axis
   logic [7:0]        pp_q [4][4];     // digit products, i <= j used
+  logic [32:0]       pa_q, pb_q;      // E + 2Z, 2(X + Y)
   logic [32:0]       part_q;          // square of one axis
   logic [33:0]       acc_q;
   logic [DIST_W-1:0] fd_q;            // far.dist (scan and list walk)
@@ -365,21 +379,19 @@ module fps_bucket_manager
   logic              d_clean;
   logic [255:0]      scan_wrow;
   logic [31:0]       sq_e, sq_x, sq_y, sq_z;
-  logic [32:0]       part_sum;
-  logic [33:0]       acc_sum;
   logic              fd_lt_best;      // fd_q < best.dist
   logic              fd_eq_best;      // fd_q == best.dist
   logic              fi_lt_best;      // fi_q < best.index
 
   assign scan_issue = (m_state == M_SCAN) && en_cv && !sh[0] && !sh[1] && !sh[2];
-  assign scan_hi_rd = sh[4];
-  assign d_v        = sh[7];
+  assign scan_hi_rd = sh[6];
+  assign d_v        = sh[9];
   assign scan_hi_wr = d_v && lt_q;
   assign fd_lt_best = (fd_q < best_q[DIST_LSB +: DIST_W]);
   assign fd_eq_best = (fd_q == best_q[DIST_LSB +: DIST_W]);
   assign fi_lt_best = (fi_q < best_q[INDEX_LSB +: INDEX_W]);
   assign d_clean    = (pc_q == 2'd0) && !lt_q;
-  assign scan_done  = (m_state == M_SCAN) && en_done && !en_cv && (sh == 8'd0);
+  assign scan_done  = (m_state == M_SCAN) && en_done && !en_cv && (sh == 10'd0);
 
   always_comb begin
     scan_wrow = '0;
@@ -392,62 +404,56 @@ module fps_bucket_manager
   end
 
   always_comb begin
+    if (sh[1])      s_ax = samp_q[15:0];
+    else if (sh[2]) s_ax = samp_q[31:16];
+    else            s_ax = samp_q[47:32];
     sq_e = {pp_q[3][3], pp_q[2][2], pp_q[1][1], pp_q[0][0]};
     sq_x = {4'd0, pp_q[2][3], pp_q[0][3], pp_q[0][1], 4'd0};
     sq_y = {8'd0, pp_q[1][3], pp_q[0][2], 8'd0};
     sq_z = {12'd0, pp_q[1][2], 12'd0};
-    // e^2 = E + 2X + 2Y + 2Z
-    part_sum = {1'b0, sq_e} + {sq_x, 1'b0} + {sq_y, 1'b0} + {sq_z, 1'b0};
-    acc_sum  = acc_q + {1'b0, part_q};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) sh <= '0;
-    else        sh <= {sh[6:0], scan_issue};
+    else        sh <= {sh[8:0], scan_issue};
   end
 
   always_ff @(posedge clk) begin
     if (scan_issue) a_idx <= en_idx;
-    // t0+1: excess of the three axes
-    if (sh[0]) begin
-      i1_idx <= a_idx;
-      for (int a = 0; a < 3; a++) begin
-        op_q[a] <= box_excess(samp_q[16*a +: 16],
-                              tlo_rdata[LO_BLO_LSB + 16*a +: 16],
-                              tlo_rdata[LO_BHI_LSB + 16*a +: 16]);
-      end
-    end else if (sh[1] || sh[2]) begin
-      op_q[0] <= op_q[1];
-      op_q[1] <= op_q[2];
-    end
-    // P1: digit products of op_q[0]
-    if (sh[1] || sh[2] || sh[3]) begin
+    // box of one axis, from the low row on the macro's output (t0+1..t0+3)
+    if (sh[0]) bx_q <= {tlo_rdata[LO_BHI_LSB +: 16], tlo_rdata[LO_BLO_LSB +: 16]};
+    if (sh[1]) bx_q <= {tlo_rdata[LO_BHI_LSB + 16 +: 16], tlo_rdata[LO_BLO_LSB + 16 +: 16]};
+    if (sh[2]) bx_q <= {tlo_rdata[LO_BHI_LSB + 32 +: 16], tlo_rdata[LO_BLO_LSB + 32 +: 16]};
+    // excess of one axis (t0+2..t0+4)
+    if (sh[1] || sh[2] || sh[3]) op_q <= box_excess(s_ax, bx_q[15:0], bx_q[31:16]);
+    // P1: digit products (t0+3..t0+5)
+    if (sh[2] || sh[3] || sh[4]) begin
       for (int i = 0; i < 4; i++) begin
         for (int j = i; j < 4; j++) begin
-          pp_q[i][j] <= op_q[0][4*i +: 4] * op_q[0][4*j +: 4];
+          pp_q[i][j] <= op_q[4*i +: 4] * op_q[4*j +: 4];
         end
       end
     end
-    // P2: square of one axis
-    if (sh[2] || sh[3] || sh[4]) begin
-      part_q <= part_sum[32:0];
-    end
-    // P3: sum of the three squares; cleared after its compare (t0+7),
-    // before the next bucket's first square (t0+8 at the earliest)
+    // P2a, P2b: square of one axis (t0+4..t0+6, t0+5..t0+7)
     if (sh[3] || sh[4] || sh[5]) begin
-      acc_q <= acc_sum[33:0];
-    end else if (sh[6] || !rst_n) begin
-      acc_q <= '0;
+      pa_q <= {1'b0, sq_e} + {sq_z, 1'b0};
+      pb_q <= {sq_x, 1'b0} + {sq_y, 1'b0};
     end
-    if (sh[3]) i2_idx <= i1_idx;
-    // t0+6: far point fields (the list walk uses the same registers)
-    if (sh[5] || (w_state == W_DATA)) begin
+    if (sh[4] || sh[5] || sh[6]) part_q <= pa_q + pb_q;
+    // P3: sum of the three squares (t0+6..t0+8); cleared after its compare
+    // (t0+9), before the next bucket's first square (t0+10 at the earliest)
+    if (!rst_n || sh[8])                     acc_q <= '0;
+    else if (sh[5] || sh[6] || sh[7])        acc_q <= acc_q + {1'b0, part_q};
+    if (sh[3]) i2_idx <= a_idx;
+    if (sh[7]) i3_idx <= i2_idx;
+    // far point fields (the list walk uses the same registers)
+    if (sh[7] || (w_state == W_DATA)) begin
       fd_q <= thi_rdata[HI_FAR_LSB + DIST_LSB +: DIST_W];
       fi_q <= thi_rdata[HI_FAR_LSB + INDEX_LSB +: INDEX_W];
       pc_q <= thi_rdata[HI_PCNT_LSB +: 2];
     end
-    // t0+7: compares
-    if (sh[6]) begin
+    // compares
+    if (sh[8]) begin
       lt_q <= ({2'b00, acc_q} < fd_q);
       gt_q <= (!fd_lt_best && !fd_eq_best) || (fd_eq_best && fi_lt_best);
     end
@@ -699,7 +705,7 @@ module fps_bucket_manager
     if (d_v) begin
       thi_ce    = scan_hi_wr;
       thi_we    = scan_hi_wr;
-      thi_addr  = i2_idx;
+      thi_addr  = i3_idx;
       thi_wdata = scan_wrow;
     end
     // pass setup read, list walk read, pass end writes (mutually exclusive)
@@ -812,7 +818,7 @@ module fps_bucket_manager
 
       // prune scan results
       if (d_v) begin
-        dirty_q[i2_idx] <= !d_clean;
+        dirty_q[i3_idx] <= !d_clean;
         if (d_clean && (!best_v_q || gt_q)) begin
           best_v_q <= 1'b1;
           best_q   <= thi_rdata[HI_FAR_LSB +: REC_W];
