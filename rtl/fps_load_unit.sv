@@ -76,7 +76,7 @@ module fps_load_unit
   logic                        beat_load;
   logic                        skid_load;
   logic                        skid_valid_next;
-  logic                        load_pending;
+  logic                        in_open;
   logic                        beat_clk;
   logic                        skid_clk;
 
@@ -93,7 +93,7 @@ module fps_load_unit
     end else begin
       beat_valid <= skid_valid || accept || (beat_valid && !beat_take);
       skid_valid <= skid_valid_next;
-      pt_in_tready <= !skid_valid_next && (!job_active || load_pending);
+      pt_in_tready <= !skid_valid_next && (!job_active || in_open);
     end
   end
 
@@ -170,6 +170,35 @@ module fps_load_unit
     assign queue_first[q] = entry_first;
   end
 
+  // RECORDS OWED AT THE PORT
+  // The records of a beat are subtracted one cycle after it is accepted to
+  // keep the late tkeep off the counter. Until then they are taken off the
+  // owed count before it is compared with the beat in flight.
+  localparam int OWED_W = LOAD_W + 2;
+
+  logic [OWED_W-1:0] owed;
+  logic [2:0]        owed_pending;
+  logic [OWED_W-1:0] owed_now;
+  logic [4:0]        owed_within;
+
+  assign owed_now = (owed > OWED_W'(owed_pending)) ? owed - OWED_W'(owed_pending) : '0;
+
+  for (genvar n = 0; n <= LANES; n++) begin : g_within
+    assign owed_within[n] = (owed_now <= OWED_W'(n));
+  end
+
+  assign in_open = ld_push || !(accept ? owed_within[in_count] : owed_within[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !job_active) begin
+      owed <= '0;
+      owed_pending <= 3'd0;
+    end else begin
+      owed <= owed_now + (queue_push ? OWED_W'(ld_count) : '0);
+      owed_pending <= accept ? in_count : 3'd0;
+    end
+  end
+
   // CURRENT LOAD
   logic              load_active;
   logic [LOAD_W-1:0] load_left;
@@ -179,7 +208,6 @@ module fps_load_unit
   logic              load_over;
   logic [2:0]        used;
 
-  assign load_pending = load_active || (queue_used != 2'd0) || ld_push;
   assign load_ends = (load_left <= LOAD_W'(beat_count));
   assign load_over = (load_left < LOAD_W'(beat_count));
   assign used = load_ends ? load_left[2:0] : beat_count;

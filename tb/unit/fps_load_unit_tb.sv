@@ -335,6 +335,31 @@ module fps_load_unit_tb;
     end
   end
 
+  // A ready port during a job means that records are still owed.
+  int owed_records = 0;
+  int job_cycle = 0;
+
+  always @(posedge clk) begin
+    job_cycle <= job_active ? job_cycle + 1 : 0;
+  end
+
+  always @(posedge clk) begin
+    int delivered;
+    delivered = 0;
+    for (int j = 0; j < LANES; j++) begin
+      delivered += (pt_in_tkeep[16*j +: 16] == 16'hffff);
+    end
+    if (!job_active) begin
+      owed_records <= 0;
+    end else begin
+      if (check_rows && job_cycle > 0 && pt_in_tready && owed_records <= 0) begin
+        $display("ERROR pt_in_tready high with no record owed, cycle %0d, job cycle %0d", cycle, job_cycle);
+        errors++;
+      end
+      owed_records <= owed_records + (ld_push ? int'(ld_count) : 0) - ((pt_in_tvalid && pt_in_tready) ? delivered : 0);
+    end
+  end
+
   // FIRST RECORD
   int first_seen = 0;
 
