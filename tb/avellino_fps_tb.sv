@@ -159,6 +159,7 @@ module avellino_fps_tb;
   int     last_ldreq_iteration = 0;
   bit     smp_stalled_in_job = 1'b0;
   longint last_progress = 0;
+  real    sample_time [$];  // acceptance time of each sample of the job
   bit     pt_in_window = 1'b0;
 
   // SEQUENCER STATE
@@ -365,6 +366,7 @@ module avellino_fps_tb;
         fail($sformatf("sample %0d: expected %h, got %h", sample_seen, expected_sample[sample_seen], smp_data));
       if (!failed) begin
         if (pt_out_tvalid && !pt_out_tready) samples_in_stall++;
+        sample_time.push_back($realtime);
         sample_seen++;
       end
     end
@@ -778,6 +780,7 @@ module avellino_fps_tb;
     loads_done = 0;
     forced_beat = -1;
     last_progress = core_cycle;
+    sample_time.delete();
   endtask
 
   task automatic program_job();
@@ -816,10 +819,9 @@ module avellino_fps_tb;
       reg_read(ADDR_STATUS, status);
       if (status[CORE_RESET] || status[LOST])
         fail($sformatf("case %s: STATUS %s during the job", case_name, status_text(status)));
-      if (polls % 8 == 0) begin
+      if (polls % 2 == 0) begin
         reg_read(ADDR_SAMPLES_SENT, sent);
-        if (sent < sent_before || sent > case_samples)
-          fail($sformatf("case %s: SAMPLES_SENT reads %0d after %0d, with K = %0d", case_name, sent, sent_before, case_samples));
+        check_samples_sent(sent, sent_before);
         sent_before = sent;
       end
       polls++;
@@ -846,6 +848,17 @@ module avellino_fps_tb;
     job_active = 1'b0;
     $display("case %s passed at core cycle %0d: %0d load requests, %0d samples, %0d store beats",
              case_name, core_cycle, ldreq_seen, sample_seen, beat_seen);
+  endtask
+
+  // SAMPLES_SENT counts selected samples, at most two ahead of those accepted,
+  // and may lag the core by the status crossing, taken here as 1000 ns.
+  task automatic check_samples_sent(input logic [31:0] sent, input logic [31:0] sent_before);
+    int accepted_earlier;
+    accepted_earlier = 0;
+    foreach (sample_time[i]) if (sample_time[i] < $realtime - 1000.0) accepted_earlier++;
+    if (sent < sent_before || sent > case_samples || sent > sample_seen + 2 || sent < accepted_earlier)
+      fail($sformatf("case %s: SAMPLES_SENT reads %0d (before %0d) with %0d samples accepted, %0d of them over 1000 ns ago, K = %0d",
+                     case_name, sent, sent_before, sample_seen, accepted_earlier, case_samples));
   endtask
 
   task automatic clear_status();
