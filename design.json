@@ -21,24 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "avellino_fps_tb",
-    "files": ["tb/avellino_fps_tb.sv"],
+    "files": [
+      "tb/avellino_fps_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=deep",
+      "+test=edges",
+      "+test=outstall",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=regs"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fps_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/avellino_fps_func.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["FuseFPS: Accelerating Farthest Point Sampling with Fusing KD-tree Construction for Point Clouds"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/avellino_fps_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FuseFPS: Accelerating Farthest Point Sampling with Fusing KD-tree Construction for Point Clouds"
+    ]
+  }
 }
