@@ -1,4 +1,3 @@
-// Distance unit check: exact distance and minimum, three-stage latency and hold behaviour.
 `timescale 1ns/1ps
 module fps_distance_unit_tb;
 

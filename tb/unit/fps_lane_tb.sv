@@ -1,4 +1,3 @@
-// Lane check: record after every reference, split side, markers, latency and hold.
 `timescale 1ns/1ps
 module fps_lane_tb;
 

@@ -1,4 +1,3 @@
-// Load unit check with the eight bank macros: realignment, ping-pong, hold, errors and throughput.
 `timescale 1ns/1ps
 module fps_load_unit_tb;
 

@@ -1,4 +1,4 @@
 `verilator_config
-// The kit models and the shared package are checked by their own owners.
+// Only the load unit, the lane and the distance unit are checked here.
 lint_off -file "*tb/models/*"
 lint_off -rule UNUSEDPARAM -file "*rtl/fps_pkg.sv"

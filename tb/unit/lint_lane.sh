@@ -1,5 +1,4 @@
 #!/bin/sh
-# Lint, synthesis and latch check of the load unit, the lane and the distance unit.
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT="$ROOT/build/unit_lane/lint"
 mkdir -p "$OUT"

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Distance unit check under Icarus Verilog and Verilator.
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT="$ROOT/build/unit_lane/distance_unit"

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Lane check for one, two and three references under Icarus Verilog and Verilator.
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT="$ROOT/build/unit_lane/lane"

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Load unit check with the bank macro models under Verilator and Icarus Verilog.
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT="$ROOT/build/unit_lane/load_unit"
