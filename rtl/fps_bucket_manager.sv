@@ -135,25 +135,17 @@ module fps_bucket_manager
     return idx;
   endfunction
 
-  // Split axis: the widest hi - lo, ties to x, then y.
-  function automatic logic [1:0] widest(input logic [3*COORD_W-1:0] lo, input logic [3*COORD_W-1:0] hi);
-    logic [16:0] w [3];
-    for (int a = 0; a < 3; a++) begin
-      w[a] = {hi[16*a+15], hi[16*a +: 16]} - {lo[16*a+15], lo[16*a +: 16]};   // >= 0
-    end
-    if ((w[0] >= w[1]) && (w[0] >= w[2])) return 2'd0;
-    else if (w[1] >= w[2])                return 2'd1;
-    else                                  return 2'd2;
+  // Unsigned a < b on 36 bits as two 18-bit compares side by side (the
+  // flow builds ripple carries, so no compare spans more than 20 bits).
+  function automatic logic lt36(input logic [35:0] a, input logic [35:0] b);
+    return (a[35:18] < b[35:18]) || ((a[35:18] == b[35:18]) && (a[17:0] < b[17:0]));
   endfunction
 
-  // Distance from a coordinate to an interval, as a magnitude (fits 16 bits).
-  function automatic logic [15:0] box_excess(input logic [15:0] s, input logic [15:0] lo, input logic [15:0] hi);
-    logic [16:0] dl, dh;
-    dl = {lo[15], lo} - {s[15], s};   // lo - s
-    dh = {s[15], s} - {hi[15], hi};   // s - hi
-    if (!dl[16])      return dl[15:0];
-    else if (!dh[16]) return dh[15:0];
-    else              return 16'd0;
+  // Split axis from the widths hi - lo: the widest, ties to x, then y.
+  function automatic logic [1:0] widest(input logic [16:0] w0, input logic [16:0] w1, input logic [16:0] w2);
+    if ((w0 >= w1) && (w0 >= w2)) return 2'd0;
+    else if (w1 >= w2)            return 2'd1;
+    else                          return 2'd2;
   endfunction
 
   function automatic logic [255:0] lo_row(
@@ -189,7 +181,7 @@ module fps_bucket_manager
   typedef enum logic [2:0] {W_IDLE, W_SEARCH, W_DATA, W_DEC, W_ISSUE, W_DONE} w_state_t;
   typedef enum logic [2:0] {P_IDLE, P_READ, P_DATA, P_START, P_RUN} p_state_t;
   typedef enum logic [3:0] {
-    PE_IDLE, PE_PREP, PE_DL, PE_DLW, PE_DR, PE_DRW, PE_WL, PE_WR, PE_DONE
+    PE_IDLE, PE_WIDL, PE_AXL, PE_WIDR, PE_AXR, PE_DL, PE_DLW, PE_DR, PE_DRW, PE_WL, PE_WR, PE_DONE
   } pe_state_t;
 
   m_state_t  m_state;
@@ -331,45 +323,51 @@ module fps_bucket_manager
   // the schedule uses that twice: the low row is taken one axis a cycle, and
   // the high row is used three cycles after its read.
   //   t0    low row read
-  //   t0+1  box of x registered                                     (sh[0])
-  //   t0+2  excess of x; box of y registered                        (sh[1])
-  //   t0+3  excess of y; box of z registered; P1 of x               (sh[2])
-  //   t0+4  excess of z; P1 of y; P2a of x                          (sh[3])
-  //   t0+5  P1 of z; P2a of y; P2b of x                             (sh[4])
-  //   t0+6  P2a of z; P2b of y; P3 of x                             (sh[5])
-  //   t0+7  P2b of z; P3 of y; high row read                        (sh[6])
-  //   t0+8  P3 of z; far.dist, far.index and pending count registered (sh[7])
-  //   t0+9  box_dist < far.dist and far > best clean registered;
-  //         accumulator cleared                                     (sh[8])
-  //   t0+10 high row write if appended, from the macro's output, which
-  //         still holds the row read at t0+7; dirty bit; best clean
-  //         update from the same output (no write for a clean one)  (sh[9])
-  // P1: 4x4 digit products of the excess; P2a/P2b: the square of one axis in
-  // two two-input adds; P3: accumulation of the three squares.
+  //   t0+1  box and sample coordinate of x registered              (sh[0])
+  //   t0+2  E1 of x; box of y                                       (sh[1])
+  //   t0+3  P1 of x; E1 of y; box of z                              (sh[2])
+  //   t0+4  P2 of x; P1 of y; E1 of z                               (sh[3])
+  //   t0+5  P3 of x; P2 of y; P1 of z                               (sh[4])
+  //   t0+6  P3 of y; P2 of z                                        (sh[5])
+  //   t0+7  P3 of z: box_dist in carry-save form                    (sh[6])
+  //   t0+8  F1: low half of box_dist; high row read                 (sh[7])
+  //   t0+9  F2: high half of box_dist; far.dist, far.index and the
+  //         pending count registered from the macro's output        (sh[8])
+  //   t0+10 box_dist < far.dist, far > best clean, registered       (sh[9])
+  //   t0+11 high row write if appended, from the macro's output, which
+  //         still holds the row read at t0+8; dirty bit; best clean
+  //         update from the same output (no write for a clean one)  (sh[10])
+  // E1: lo - s and s - hi; P1: the excess e of one axis and its 4x4 digit
+  // products; P2: e^2 as a carry-save pair; P3: carry-save accumulation of
+  // the three squares; F1/F2: the carry-propagate add in two halves.
   // A bucket is issued only when none was issued in the three cycles before,
   // so the low macro is not accessed while a bucket takes its axes, the high
-  // reads (t0+7) and writes (t0+10) of successive buckets never meet and the
+  // reads (t0+8) and writes (t0+11) of successive buckets never meet and the
   // high macro is idle between a bucket's read and its last use, and each
-  // register is reloaded only after its last use. Every add and compare runs
-  // between registers, away from the macro outputs.
+  // register is reloaded only after its last use. No carry chain spans more
+  // than 20 bits, and every add and compare runs between registers.
   //
   // Square of a 16-bit excess e = {d3, d2, d1, d0} (4-bit digits):
   //   e^2 = E + 2 (X + Y + Z), with the digit products p_ij = d_i * d_j and
   //   E = {p33, p22, p11, p00}, X = p01<<4 | p03<<12 | p23<<20,
   //   Y = p02<<8 | p13<<16, Z = p12<<12 (each a concatenation, no overlap).
+  localparam int AW = 35;             // carry-save width (box_dist < 2^34)
   logic              scan_issue;
   logic              scan_hi_rd;
   logic              scan_hi_wr;
   logic              scan_done;
-  logic [9:0]        sh;
+  logic [10:0]       sh;
   logic [7:0]        a_idx, i2_idx, i3_idx;
-  logic [31:0]       bx_q;            // lo and hi of one axis
-  logic [15:0]       s_ax;            // the sample's coordinate on that axis
-  logic [15:0]       op_q;            // excess of one axis
+  logic [47:0]       bx_q;            // lo, hi and sample coordinate of one axis
+  logic [16:0]       dl_q, dh_q;      // lo - s, s - hi
+  logic [15:0]       e_ax;            // excess of one axis
   logic [7:0]        pp_q [4][4];     // digit products, i <= j used
-  logic [32:0]       pa_q, pb_q;      // E + 2Z, 2(X + Y)
-  logic [32:0]       part_q;          // square of one axis
-  logic [33:0]       acc_q;
+  logic [AW-1:0]     ps_q, pc_q2;     // e^2 of one axis, carry-save
+  logic [AW-1:0]     as_q, ac_q;      // sum of the squares, carry-save
+  logic [17:0]       bdl_q;           // box_dist[17:0]
+  logic              bdc_q;           // carry into bit 18
+  logic [AW-19:0]    ash_q, ach_q;    // high halves of the pair
+  logic [35:0]       bd_q;            // box_dist
   logic [DIST_W-1:0] fd_q;            // far.dist (scan and list walk)
   logic [INDEX_W-1:0] fi_q;           // far.index
   logic [1:0]        pc_q;            // pending count (scan and list walk)
@@ -378,20 +376,22 @@ module fps_bucket_manager
   logic              d_v;
   logic              d_clean;
   logic [255:0]      scan_wrow;
-  logic [31:0]       sq_e, sq_x, sq_y, sq_z;
+  logic [AW-1:0]     t_e, t_x, t_y, t_z, c1_s, c1_c, c2_s, c2_c;
+  logic [AW-1:0]     a1_s, a1_c, a2_s, a2_c;
+  logic [18:0]       f1_sum;
   logic              fd_lt_best;      // fd_q < best.dist
   logic              fd_eq_best;      // fd_q == best.dist
   logic              fi_lt_best;      // fi_q < best.index
 
   assign scan_issue = (m_state == M_SCAN) && en_cv && !sh[0] && !sh[1] && !sh[2];
-  assign scan_hi_rd = sh[6];
-  assign d_v        = sh[9];
+  assign scan_hi_rd = sh[7];
+  assign d_v        = sh[10];
   assign scan_hi_wr = d_v && lt_q;
-  assign fd_lt_best = (fd_q < best_q[DIST_LSB +: DIST_W]);
+  assign fd_lt_best = lt36(fd_q, best_q[DIST_LSB +: DIST_W]);
   assign fd_eq_best = (fd_q == best_q[DIST_LSB +: DIST_W]);
   assign fi_lt_best = (fi_q < best_q[INDEX_LSB +: INDEX_W]);
   assign d_clean    = (pc_q == 2'd0) && !lt_q;
-  assign scan_done  = (m_state == M_SCAN) && en_done && !en_cv && (sh == 10'd0);
+  assign scan_done  = (m_state == M_SCAN) && en_done && !en_cv && (sh == 11'd0);
 
   always_comb begin
     scan_wrow = '0;
@@ -404,57 +404,86 @@ module fps_bucket_manager
   end
 
   always_comb begin
-    if (sh[1])      s_ax = samp_q[15:0];
-    else if (sh[2]) s_ax = samp_q[31:16];
-    else            s_ax = samp_q[47:32];
-    sq_e = {pp_q[3][3], pp_q[2][2], pp_q[1][1], pp_q[0][0]};
-    sq_x = {4'd0, pp_q[2][3], pp_q[0][3], pp_q[0][1], 4'd0};
-    sq_y = {8'd0, pp_q[1][3], pp_q[0][2], 8'd0};
-    sq_z = {12'd0, pp_q[1][2], 12'd0};
+    // P1 input: the excess of one axis
+    if (!dl_q[16])      e_ax = dl_q[15:0];
+    else if (!dh_q[16]) e_ax = dh_q[15:0];
+    else                e_ax = 16'd0;
+    // P2: E + 2X + 2Y + 2Z to a carry-save pair
+    t_e  = {3'd0, pp_q[3][3], pp_q[2][2], pp_q[1][1], pp_q[0][0]};
+    t_x  = {6'd0, pp_q[2][3], pp_q[0][3], pp_q[0][1], 5'd0};
+    t_y  = {10'd0, pp_q[1][3], pp_q[0][2], 9'd0};
+    t_z  = {14'd0, pp_q[1][2], 13'd0};
+    c1_s = t_e ^ t_x ^ t_y;
+    c1_c = ((t_e & t_x) | (t_e & t_y) | (t_x & t_y)) << 1;
+    c2_s = c1_s ^ c1_c ^ t_z;
+    c2_c = ((c1_s & c1_c) | (c1_s & t_z) | (c1_c & t_z)) << 1;
+    // P3: (as, ac) + (ps, pc) to a carry-save pair
+    a1_s = as_q ^ ac_q ^ ps_q;
+    a1_c = ((as_q & ac_q) | (as_q & ps_q) | (ac_q & ps_q)) << 1;
+    a2_s = a1_s ^ a1_c ^ pc_q2;
+    a2_c = ((a1_s & a1_c) | (a1_s & pc_q2) | (a1_c & pc_q2)) << 1;
+    // F1: low half
+    f1_sum = {1'b0, as_q[17:0]} + {1'b0, ac_q[17:0]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) sh <= '0;
-    else        sh <= {sh[8:0], scan_issue};
+    else        sh <= {sh[9:0], scan_issue};
   end
 
   always_ff @(posedge clk) begin
     if (scan_issue) a_idx <= en_idx;
-    // box of one axis, from the low row on the macro's output (t0+1..t0+3)
-    if (sh[0]) bx_q <= {tlo_rdata[LO_BHI_LSB +: 16], tlo_rdata[LO_BLO_LSB +: 16]};
-    if (sh[1]) bx_q <= {tlo_rdata[LO_BHI_LSB + 16 +: 16], tlo_rdata[LO_BLO_LSB + 16 +: 16]};
-    if (sh[2]) bx_q <= {tlo_rdata[LO_BHI_LSB + 32 +: 16], tlo_rdata[LO_BLO_LSB + 32 +: 16]};
-    // excess of one axis (t0+2..t0+4)
-    if (sh[1] || sh[2] || sh[3]) op_q <= box_excess(s_ax, bx_q[15:0], bx_q[31:16]);
-    // P1: digit products (t0+3..t0+5)
+    // box and sample coordinate of one axis, the box from the low row on the
+    // macro's output (t0+1..t0+3)
+    if (sh[0]) bx_q <= {samp_q[15:0],  tlo_rdata[LO_BHI_LSB +: 16],      tlo_rdata[LO_BLO_LSB +: 16]};
+    if (sh[1]) bx_q <= {samp_q[31:16], tlo_rdata[LO_BHI_LSB + 16 +: 16], tlo_rdata[LO_BLO_LSB + 16 +: 16]};
+    if (sh[2]) bx_q <= {samp_q[47:32], tlo_rdata[LO_BHI_LSB + 32 +: 16], tlo_rdata[LO_BLO_LSB + 32 +: 16]};
+    // E1 (t0+2..t0+4)
+    if (sh[1] || sh[2] || sh[3]) begin
+      dl_q <= {bx_q[15], bx_q[15:0]} - {bx_q[47], bx_q[47:32]};     // lo - s
+      dh_q <= {bx_q[47], bx_q[47:32]} - {bx_q[31], bx_q[31:16]};    // s - hi
+    end
+    // P1 (t0+3..t0+5)
     if (sh[2] || sh[3] || sh[4]) begin
       for (int i = 0; i < 4; i++) begin
         for (int j = i; j < 4; j++) begin
-          pp_q[i][j] <= op_q[4*i +: 4] * op_q[4*j +: 4];
+          pp_q[i][j] <= e_ax[4*i +: 4] * e_ax[4*j +: 4];
         end
       end
     end
-    // P2a, P2b: square of one axis (t0+4..t0+6, t0+5..t0+7)
+    // P2 (t0+4..t0+6)
     if (sh[3] || sh[4] || sh[5]) begin
-      pa_q <= {1'b0, sq_e} + {sq_z, 1'b0};
-      pb_q <= {sq_x, 1'b0} + {sq_y, 1'b0};
+      ps_q  <= c2_s;
+      pc_q2 <= c2_c;
     end
-    if (sh[4] || sh[5] || sh[6]) part_q <= pa_q + pb_q;
-    // P3: sum of the three squares (t0+6..t0+8); cleared after its compare
-    // (t0+9), before the next bucket's first square (t0+10 at the earliest)
-    if (!rst_n || sh[8])                     acc_q <= '0;
-    else if (sh[5] || sh[6] || sh[7])        acc_q <= acc_q + {1'b0, part_q};
+    // P3 (t0+5..t0+7); cleared once F1 has taken it (t0+8), before the next
+    // bucket's first square (t0+9 at the earliest)
+    if (!rst_n || sh[7]) begin
+      as_q <= '0;
+      ac_q <= '0;
+    end else if (sh[4] || sh[5] || sh[6]) begin
+      as_q <= a2_s;
+      ac_q <= a2_c;
+    end
+    // F1, F2 (t0+8, t0+9)
+    if (sh[7]) begin
+      bdl_q <= f1_sum[17:0];
+      bdc_q <= f1_sum[18];
+      ash_q <= as_q[AW-1:18];
+      ach_q <= ac_q[AW-1:18];
+    end
+    if (sh[8]) bd_q <= {{(36-AW){1'b0}}, ash_q + ach_q + {{(AW-19){1'b0}}, bdc_q}, bdl_q};
     if (sh[3]) i2_idx <= a_idx;
     if (sh[7]) i3_idx <= i2_idx;
     // far point fields (the list walk uses the same registers)
-    if (sh[7] || (w_state == W_DATA)) begin
+    if (sh[8] || (w_state == W_DATA)) begin
       fd_q <= thi_rdata[HI_FAR_LSB + DIST_LSB +: DIST_W];
       fi_q <= thi_rdata[HI_FAR_LSB + INDEX_LSB +: INDEX_W];
       pc_q <= thi_rdata[HI_PCNT_LSB +: 2];
     end
     // compares
-    if (sh[8]) begin
-      lt_q <= ({2'b00, acc_q} < fd_q);
+    if (sh[9]) begin
+      lt_q <= lt36(bd_q, fd_q);
       gt_q <= (!fd_lt_best && !fd_eq_best) || (fd_eq_best && fi_lt_best);
     end
   end
@@ -566,6 +595,7 @@ module fps_bucket_manager
   logic [15:0]        pe_val_l, pe_val_r;
   logic               pe_dl_q, pe_dr_q;    // divided
   logic [3:0]         pe_ch;               // child height
+  logic [16:0]        pe_w [3];            // widths hi - lo of one child
   logic               pe_left;             // left child exists
 
   logic               div_start;
@@ -643,13 +673,25 @@ module fps_bucket_manager
         rhi_q  <= right_hi;
       end
       case (pe_state)
-        PE_IDLE: if (have_far_q && have_stats_q && (p_state == P_RUN)) pe_state <= PE_PREP;
-        PE_PREP: begin
-          pe_axis_l <= widest(llo_q, lhi_q);
-          pe_axis_r <= widest(rlo_q, rhi_q);
-          pe_ch     <= height_q + {3'd0, cfg_split_en};
-          pe_dl_q   <= 1'b0;
-          pe_dr_q   <= 1'b0;
+        PE_IDLE: if (have_far_q && have_stats_q && (p_state == P_RUN)) pe_state <= PE_WIDL;
+        // widths hi - lo of one child, then its split axis
+        PE_WIDL: begin
+          for (int a = 0; a < 3; a++) pe_w[a] <= {lhi_q[16*a+15], lhi_q[16*a +: 16]} - {llo_q[16*a+15], llo_q[16*a +: 16]};
+          pe_ch    <= height_q + {3'd0, cfg_split_en};
+          pe_dl_q  <= 1'b0;
+          pe_dr_q  <= 1'b0;
+          pe_state <= PE_AXL;
+        end
+        PE_AXL: begin
+          pe_axis_l <= widest(pe_w[0], pe_w[1], pe_w[2]);
+          pe_state  <= PE_WIDR;
+        end
+        PE_WIDR: begin
+          for (int a = 0; a < 3; a++) pe_w[a] <= {rhi_q[16*a+15], rhi_q[16*a +: 16]} - {rlo_q[16*a+15], rlo_q[16*a +: 16]};
+          pe_state <= PE_AXR;
+        end
+        PE_AXR: begin
+          pe_axis_r <= widest(pe_w[0], pe_w[1], pe_w[2]);
           pe_state  <= PE_DL;
         end
         PE_DL: pe_state <= div_start ? PE_DLW : PE_DR;
