@@ -53,9 +53,9 @@ module fps_selector
   logic                        pair_iter_last;
   logic [PAIRS-1:0]            pair_left_valid;
   logic [PAIRS-1:0]            pair_right_valid;
-  logic [PAIRS-1:0]            pair_best_left;
   logic [PAIRS-1:0][REC_W-1:0] pair_left;
   logic [PAIRS-1:0][REC_W-1:0] pair_right;
+  logic [PAIRS-1:0][REC_W-1:0] pair_best;
   logic                        pair_gclk;
 
   fps_clock_gate u_pair_gate (
@@ -93,9 +93,9 @@ module fps_selector
     assign right_upper   = lane_right[2*p+1] & (~lane_right[2*p] | upper_greater);
 
     always_ff @(posedge pair_gclk) begin
-      pair_left[p]      <= left_upper ? sel_rec[2*p+1] : sel_rec[2*p];
-      pair_right[p]     <= right_upper ? sel_rec[2*p+1] : sel_rec[2*p];
-      pair_best_left[p] <= upper_wins ? sel_side[2*p+1] : sel_side[2*p];
+      pair_left[p]  <= left_upper ? sel_rec[2*p+1] : sel_rec[2*p];
+      pair_right[p] <= right_upper ? sel_rec[2*p+1] : sel_rec[2*p];
+      pair_best[p]  <= upper_wins ? sel_rec[2*p+1] : sel_rec[2*p];
     end
   end
 
@@ -105,16 +105,12 @@ module fps_selector
   end
 
   // ROW STAGE
-  logic [PAIRS-1:0][REC_W-1:0] pair_best;
-  logic [PAIRS-1:0]            pair_best_valid;
-  logic                        row_left_upper;
-  logic                        row_right_upper;
-  logic                        row_best_upper;
+  logic [PAIRS-1:0] pair_best_valid;
+  logic             row_left_upper;
+  logic             row_right_upper;
+  logic             row_best_upper;
 
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_best
-    assign pair_best[p]       = pair_best_left[p] ? pair_left[p] : pair_right[p];
-    assign pair_best_valid[p] = pair_left_valid[p] | pair_right_valid[p];
-  end
+  assign pair_best_valid = pair_left_valid | pair_right_valid;
 
   assign row_left_upper  = pair_left_valid[1] & (~pair_left_valid[0]
                          | {pair_left[1][DIST_LSB +: DIST_W], ~pair_left[1][INDEX_LSB +: INDEX_W]}

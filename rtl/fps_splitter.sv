@@ -35,82 +35,53 @@ module fps_splitter
 );
 
   localparam int SIDES = 2;           // 0 left, 1 right
-  localparam int HELD = LANES - 1;    // records an align buffer can keep between rows
-  localparam int PAIRS = LANES / 2;
-  localparam int PAIR_SUM_W = COORD_W + 1;
+  localparam int HELD = LANES - 1;    // records an align buffer keeps between rows
   localparam int ROW_SUM_W = COORD_W + 2;
+  localparam int HALF_W = SUM_W / 2;
 
-  // CAPTURE STAGE
-  logic                        take;
-  logic                        cap_valid;
-  logic                        cap_last;
-  logic [LANES-1:0][REC_W-1:0] cap_rec;
-  logic                        cap_gclk;
+  // PASS SEQUENCE
+  // A row is taken straight from the lane output registers. After the last row, the
+  // flush cycle sends the records left over and the settle cycle lets the statistics
+  // finish, so stats_valid always follows the last beat.
+  logic             take;
+  logic             flush;
+  logic             settle;
+  logic             rest_none;
+  logic [SIDES-1:0] beat_full;
+  logic [SIDES-1:0] rest_empty;       // no record held
+  logic [SIDES-1:0] row_rest_empty;   // no record held after the row
 
-  assign take = out_row[0] & ~hold;
-
-  fps_clock_gate u_cap_gate (
-    .clk     (clk),
-    .enable  (take),
-    .scan_en (scan_en),
-    .gclk    (cap_gclk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cap_valid <= 1'b0;
-    end else if (!hold) begin
-      cap_valid <= out_row[0];
-    end
-  end
-
-  always_ff @(posedge cap_gclk) begin
-    cap_rec  <= out_rec;
-    cap_last <= out_last;
-  end
-
-  // END OF PASS
-  // The last row's full beats go first (flush), then the records left over (done).
-  // stats_valid follows the cycle in which the last beat is sent.
-  logic                  flush;
-  logic                  done;
-  logic [SIDES-1:0][1:0] flush_count;
-  logic                  rest_none;
-
-  assign rest_none = flush_count == '0;
+  assign take      = out_row[0] & ~hold;
+  assign rest_none = &rest_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush       <= 1'b0;
-      done        <= 1'b0;
+      settle      <= 1'b0;
       stats_valid <= 1'b0;
     end else begin
-      if (!hold) begin
-        flush <= cap_valid & cap_last;
-        done  <= flush & ~rest_none;
-      end
-      stats_valid <= ~hold & ((flush & rest_none) | done);
+      flush       <= (take & out_last) | (flush & hold & ~rest_none);
+      settle      <= flush & ~(hold & ~rest_none);
+      stats_valid <= settle;
     end
   end
 
   // CHILD COMPACTION
-  logic [SIDES-1:0][LANES-1:0]             side_mask;
-  logic [SIDES-1:0]                        cap_full;
-  logic [SIDES-1:0]                        rest_empty;
-  logic [SIDES-1:0]                        beat_valid;
-  logic [SIDES-1:0]                        beat_last;
-  logic [SIDES-1:0][2:0]                   beat_count;
-  logic [SIDES-1:0][LANES-1:0][REC_W-1:0]  beat_data;
+  // Each child keeps up to three records between rows. A row's records of a child go
+  // behind them in lane order, the first four form a beat and the rest are kept.
+  logic [SIDES-1:0][LANES-1:0]            side_mask;
+  logic [SIDES-1:0]                       beat_valid;
+  logic [SIDES-1:0][2:0]                  beat_count;
+  logic [SIDES-1:0][LANES-1:0][REC_W-1:0] beat_data;
 
   for (genvar s = 0; s < SIDES; s++) begin : g_side
-    // intake: where each record of the row lands behind the records already held
     logic [1:0]                  held_count;
+    logic [HELD-1:0][REC_W-1:0]  held;
     logic [LANES-1:0]            mask;
     logic [LANES-1:0][2:0]       position;
     logic [2:0]                  total;
     logic [LANES-1:0][LANES-1:0] beat_from_lane;  // [slot][lane]
     logic [HELD-1:0][LANES-1:0]  held_from_lane;  // [slot][lane]
-    logic [HELD-1:0]             held_load;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       assign mask[l] = out_row[l] & out_valid[l] & (out_side[l] == (s == 0));
@@ -121,125 +92,41 @@ module fps_splitter
       end
     end
 
-    assign total        = position[LANES-1] + 3'(mask[LANES-1]);
-    assign side_mask[s] = mask;
+    assign total         = position[LANES-1] + 3'(mask[LANES-1]);
+    assign side_mask[s]  = mask;
+    assign beat_full[s]      = total[2];
+    assign rest_empty[s]     = held_count == 2'd0;
+    assign row_rest_empty[s] = total[1:0] == 2'd0;
 
-    for (genvar j = 0; j < LANES; j++) begin : g_beat_slot
-      for (genvar l = 0; l < LANES; l++) begin : g_lane
-        assign beat_from_lane[j][l] = mask[l] & (position[l] == 3'(j));
-      end
-    end
-
-    for (genvar k = 0; k < HELD; k++) begin : g_held_slot
-      for (genvar l = 0; l < LANES; l++) begin : g_lane
-        assign held_from_lane[k][l] = mask[l] & (position[l] == {total[2], 2'(k)});
-      end
-      assign held_load[k] = |held_from_lane[k];
-    end
-
+    // held records
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held_count <= '0;
       end else if (take) begin
-        held_count <= out_last ? 2'd0 : total[1:0];
+        held_count <= total[1:0];
+      end else if (flush && !hold) begin
+        held_count <= '0;
       end
     end
 
-    // capture
-    logic [LANES-1:0][LANES-1:0] cap_beat_from_lane;
-    logic [HELD-1:0]             cap_beat_from_held;
-    logic [HELD-1:0][LANES-1:0]  cap_held_from_lane;
-    logic [HELD-1:0]             cap_held_load;
-    logic                        cap_side_full;
-    logic [1:0]                  cap_rest;
-
-    always_ff @(posedge cap_gclk) begin
-      cap_side_full      <= total[2];
-      cap_rest           <= total[1:0];
-      cap_beat_from_lane <= beat_from_lane;
-      cap_held_from_lane <= held_from_lane;
-      cap_held_load      <= held_load;
-      for (int j = 0; j < HELD; j++) begin
-        cap_beat_from_held[j] <= held_count > 2'(j);
-      end
-    end
-
-    assign cap_full[s]   = cap_side_full;
-    assign rest_empty[s] = cap_rest == 2'd0;
-
-    logic [1:0] rest;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        rest <= '0;
-      end else if (!hold && cap_valid && cap_last) begin
-        rest <= cap_rest;
-      end
-    end
-
-    assign flush_count[s] = rest;
-
-    // beat slots, from the held records or from the captured row
-    logic [HELD-1:0][REC_W-1:0]  held;
-    logic [LANES-1:0][REC_W-1:0] slot;
-    logic                        beat_load;
-    logic                        beat_gclk;
-
-    for (genvar j = 0; j < LANES; j++) begin : g_slot
-      logic [REC_W-1:0] from_lanes;
-
-      always_comb begin
-        from_lanes = '0;
-        for (int l = 0; l < LANES; l++) begin
-          from_lanes = from_lanes | ({REC_W{cap_valid & cap_beat_from_lane[j][l]}} & cap_rec[l]);
-        end
-      end
-
-      if (j < HELD) begin : g_with_held
-        logic from_held;
-
-        assign from_held = cap_valid ? cap_beat_from_held[j] : flush_count[s] > 2'(j);
-        assign slot[j]   = from_lanes | ({REC_W{from_held}} & held[j]);
-      end else begin : g_lanes_only
-        assign slot[j] = from_lanes;
-      end
-    end
-
-    assign beat_load = ~hold & ((cap_valid & cap_full[s]) | (flush & (flush_count[s] != 2'd0)));
-
-    fps_clock_gate u_beat_gate (
-      .clk     (clk),
-      .enable  (beat_load),
-      .scan_en (scan_en),
-      .gclk    (beat_gclk)
-    );
-
-    logic [LANES-1:0][REC_W-1:0] data;
-    logic [2:0]                  count;
-
-    always_ff @(posedge beat_gclk) begin
-      data  <= slot;
-      count <= cap_valid ? 3'd4 : {1'b0, rest};
-    end
-
-    assign beat_data[s]  = data;
-    assign beat_count[s] = count;
-
-    // held records
     for (genvar k = 0; k < HELD; k++) begin : g_held
       logic [REC_W-1:0] from_lanes;
       logic             held_gclk;
 
+      for (genvar l = 0; l < LANES; l++) begin : g_lane
+        assign held_from_lane[k][l] = mask[l] & (position[l] == {total[2], 2'(k)});
+      end
+
       always_comb begin
         from_lanes = '0;
         for (int l = 0; l < LANES; l++) begin
-          from_lanes = from_lanes | ({REC_W{cap_held_from_lane[k][l]}} & cap_rec[l]);
+          from_lanes = from_lanes | ({REC_W{held_from_lane[k][l]}} & out_rec[l]);
         end
       end
 
       fps_clock_gate u_held_gate (
         .clk     (clk),
-        .enable  (~hold & cap_valid & cap_held_load[k]),
+        .enable  (take & (|held_from_lane[k])),
         .scan_en (scan_en),
         .gclk    (held_gclk)
       );
@@ -248,151 +135,223 @@ module fps_splitter
         held[k] <= from_lanes;
       end
     end
+
+    // beat slots, from the held records and then the row
+    for (genvar j = 0; j < LANES; j++) begin : g_slot
+      logic [REC_W-1:0] from_lanes;
+
+      for (genvar l = 0; l < LANES; l++) begin : g_lane
+        assign beat_from_lane[j][l] = mask[l] & (position[l] == 3'(j));
+      end
+
+      always_comb begin
+        from_lanes = '0;
+        for (int l = 0; l < LANES; l++) begin
+          from_lanes = from_lanes | ({REC_W{beat_from_lane[j][l]}} & out_rec[l]);
+        end
+      end
+
+      if (j < HELD) begin : g_with_held
+        assign beat_data[s][j] = from_lanes | ({REC_W{held_count > 2'(j)}} & held[j]);
+      end else begin : g_lanes_only
+        assign beat_data[s][j] = from_lanes;
+      end
+    end
+
+    assign beat_valid[s] = (take & beat_full[s]) | (flush & ~hold & ~rest_empty[s]);
+    assign beat_count[s] = flush ? {1'b0, held_count} : 3'd4;
   end
 
   // BEATS
   // The last beat of a pass is the right child's if it has one, else the left child's.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= '0;
-      beat_last  <= '0;
-    end else if (!hold) begin
-      if (cap_valid) begin
-        beat_valid   <= cap_full;
-        beat_last[0] <= cap_last & ~cap_full[1] & rest_empty[0] & rest_empty[1];
-        beat_last[1] <= cap_last & rest_empty[0] & rest_empty[1];
-      end else begin
-        beat_valid[0] <= flush & (flush_count[0] != 2'd0);
-        beat_valid[1] <= flush & (flush_count[1] != 2'd0);
-        beat_last[0]  <= flush_count[1] == 2'd0;
-        beat_last[1]  <= 1'b1;
-      end
-    end
-  end
-
-  assign beat0_valid = beat_valid[0] & ~hold;
+  assign beat0_valid = beat_valid[0];
   assign beat0_data  = beat_data[0];
   assign beat0_count = beat_count[0];
   assign beat0_dest  = cfg_left_num;
-  assign beat0_last  = beat_last[0];
-  assign beat1_valid = beat_valid[1] & ~hold;
+  assign beat0_last  = flush ? rest_empty[1] : out_last & ~beat_full[1] & (&row_rest_empty);
+  assign beat1_valid = beat_valid[1];
   assign beat1_data  = beat_data[1];
   assign beat1_count = beat_count[1];
   assign beat1_dest  = cfg_right_num;
-  assign beat1_last  = beat_last[1];
+  assign beat1_last  = flush | (out_last & (&row_rest_empty));
 
-  // STATISTICS VALIDS
-  // The statistics take each row once, as it enters the capture stage, and do not stop
-  // under hold after that, so the totals are ready before the last beat is sent.
-  logic pair_valid;
-  logic part_valid;
+  // STATISTICS SEQUENCE
+  // The statistics take each row once, as it is taken, and run free afterwards.
+  logic row_valid;
+  logic total_valid;
   logic fresh;                        // the next row starts a pass
-  logic part_gclk;
+  logic fresh_high;                   // the high sum halves restart with the next carry
+  logic row_gclk;
   logic total_gclk;
+  logic high_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
-      part_valid <= 1'b0;
-      fresh      <= 1'b1;
+      row_valid   <= 1'b0;
+      total_valid <= 1'b0;
+      fresh       <= 1'b1;
     end else begin
-      pair_valid <= take;
-      part_valid <= pair_valid;
+      row_valid   <= take;
+      total_valid <= row_valid;
       if (stats_valid) begin
         fresh <= 1'b1;
-      end else if (part_valid) begin
+      end else if (row_valid) begin
         fresh <= 1'b0;
       end
     end
   end
 
-  fps_clock_gate u_part_gate (
+  fps_clock_gate u_row_gate (
     .clk     (clk),
-    .enable  (pair_valid),
+    .enable  (take),
     .scan_en (scan_en),
-    .gclk    (part_gclk)
+    .gclk    (row_gclk)
   );
 
   fps_clock_gate u_total_gate (
     .clk     (clk),
-    .enable  (part_valid),
+    .enable  (row_valid),
     .scan_en (scan_en),
     .gclk    (total_gclk)
   );
 
+  fps_clock_gate u_high_gate (
+    .clk     (clk),
+    .enable  (total_valid),
+    .scan_en (scan_en),
+    .gclk    (high_gclk)
+  );
+
+  always_ff @(posedge total_gclk) begin
+    fresh_high <= fresh;
+  end
+
   // CHILD STATISTICS
-  // Bounds are kept in offset binary (sign bit inverted) so that every compare is
-  // unsigned. A lane outside the child adds zero to the sums and the neutral value to
-  // the bounds.
+  // Bounds are kept in offset binary (sign bit inverted), so that every compare is
+  // unsigned. A sum is kept in two halves, and the carry and sign of the low half reach
+  // the high half a cycle later.
   logic [SIDES-1:0][COUNT_W-1:0]      total_count;
   logic [SIDES-1:0][2:0][SUM_W-1:0]   total_sum;
   logic [SIDES-1:0][2:0][COORD_W-1:0] total_lo;
   logic [SIDES-1:0][2:0][COORD_W-1:0] total_hi;
 
+  // lane order per axis, shared by both children
+  logic [2:0][LANES-1:0][COORD_W-1:0] offset;
+  logic [2:0][LANES-1:0][LANES-1:0]   below;        // [axis][l][m]: lane l below lane m
+  logic [2:0][LANES-1:0][LANES-1:0]   not_above;    // [axis][l][m]: lane l at most lane m
+
+  for (genvar a = 0; a < 3; a++) begin : g_order
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign offset[a][l] = {~out_rec[l][a*COORD_W + COORD_W - 1], out_rec[l][a*COORD_W +: COORD_W-1]};
+    end
+    for (genvar l = 0; l < LANES; l++) begin : g_first
+      for (genvar m = 0; m < LANES; m++) begin : g_second
+        if (l < m) begin : g_compare
+          assign below[a][l][m]     = offset[a][l] < offset[a][m];
+          assign not_above[a][l][m] = below[a][l][m] | (offset[a][l] == offset[a][m]);
+        end else if (l > m) begin : g_mirror
+          assign below[a][l][m]     = ~not_above[a][m][l];
+          assign not_above[a][l][m] = ~below[a][m][l];
+        end else begin : g_self
+          assign below[a][l][m]     = 1'b0;
+          assign not_above[a][l][m] = 1'b1;
+        end
+      end
+    end
+  end
+
   for (genvar s = 0; s < SIDES; s++) begin : g_stats
-    // counts
-    logic [2:0]         pair_count;
-    logic [2:0]         part_count;
+    logic [LANES-1:0] mask;
+
+    assign mask = side_mask[s];
+
+    // count
+    logic [2:0]         row_count;
     logic [COUNT_W-1:0] count;
 
-    always_ff @(posedge cap_gclk) begin
-      pair_count <= 3'(side_mask[s][0]) + 3'(side_mask[s][1]) + 3'(side_mask[s][2]) + 3'(side_mask[s][3]);
-    end
-
-    always_ff @(posedge part_gclk) begin
-      part_count <= pair_count;
+    always_ff @(posedge row_gclk) begin
+      row_count <= 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
     end
 
     always_ff @(posedge total_gclk) begin
-      count <= (fresh ? '0 : count) + COUNT_W'(part_count);
+      count <= (fresh ? '0 : count) + COUNT_W'(row_count);
     end
 
     assign total_count[s] = count;
 
     for (genvar a = 0; a < 3; a++) begin : g_axis
-      // lane values
-      logic [LANES-1:0][COORD_W-1:0] lane_sum;
-      logic [LANES-1:0][COORD_W-1:0] lane_lo;
-      logic [LANES-1:0][COORD_W-1:0] lane_hi;
+      // row bounds: a lane wins over each other lane of the child, ties to the lower lane
+      logic [LANES-1:0]   low_lane;
+      logic [LANES-1:0]   high_lane;
+      logic [COORD_W-1:0] row_low;
+      logic [COORD_W-1:0] row_high;
 
       for (genvar l = 0; l < LANES; l++) begin : g_lane
-        logic [COORD_W-1:0] coord;
-        logic [COORD_W-1:0] offset;
+        logic [LANES-1:0] low_wins;
+        logic [LANES-1:0] high_wins;
 
-        assign coord       = out_rec[l][a*COORD_W +: COORD_W];
-        assign offset      = {~coord[COORD_W-1], coord[COORD_W-2:0]};
-        assign lane_sum[l] = side_mask[s][l] ? coord : '0;
-        assign lane_lo[l]  = side_mask[s][l] ? offset : '1;
-        assign lane_hi[l]  = side_mask[s][l] ? offset : '0;
+        for (genvar m = 0; m < LANES; m++) begin : g_other
+          if (m < l) begin : g_before
+            assign low_wins[m]  = ~mask[m] | below[a][l][m];
+            assign high_wins[m] = ~mask[m] | below[a][m][l];
+          end else begin : g_after
+            assign low_wins[m]  = ~mask[m] | not_above[a][l][m];
+            assign high_wins[m] = ~mask[m] | not_above[a][m][l];
+          end
+        end
+
+        assign low_lane[l]  = mask[l] & (&low_wins);
+        assign high_lane[l] = mask[l] & (&high_wins);
       end
 
-      // pairs of lanes
-      logic [PAIRS-1:0][PAIR_SUM_W-1:0] pair_sum;
-      logic [PAIRS-1:0][COORD_W-1:0]    pair_lo;
-      logic [PAIRS-1:0][COORD_W-1:0]    pair_hi;
-
-      for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-        always_ff @(posedge cap_gclk) begin
-          pair_sum[p] <= {lane_sum[2*p][COORD_W-1], lane_sum[2*p]}
-                       + {lane_sum[2*p+1][COORD_W-1], lane_sum[2*p+1]};
-          pair_lo[p]  <= (lane_lo[2*p+1] < lane_lo[2*p]) ? lane_lo[2*p+1] : lane_lo[2*p];
-          pair_hi[p]  <= (lane_hi[2*p+1] > lane_hi[2*p]) ? lane_hi[2*p+1] : lane_hi[2*p];
+      always_comb begin
+        row_low  = {COORD_W{~|mask}};
+        row_high = '0;
+        for (int l = 0; l < LANES; l++) begin
+          row_low  = row_low | ({COORD_W{low_lane[l]}} & offset[a][l]);
+          row_high = row_high | ({COORD_W{high_lane[l]}} & offset[a][l]);
         end
       end
 
-      // whole row
+      // row sum: two carry-save steps and one carry-propagate add
+      logic [LANES-1:0][ROW_SUM_W-1:0] addend;
+      logic [ROW_SUM_W-1:0]            save0;
+      logic [ROW_SUM_W-1:0]            carry0;
+      logic [ROW_SUM_W-1:0]            save1;
+      logic [ROW_SUM_W-1:0]            carry1;
+
+      for (genvar l = 0; l < LANES; l++) begin : g_addend
+        logic [COORD_W-1:0] coord;
+
+        assign coord     = out_rec[l][a*COORD_W +: COORD_W];
+        assign addend[l] = {ROW_SUM_W{mask[l]}} & {{(ROW_SUM_W - COORD_W){coord[COORD_W-1]}}, coord};
+      end
+
+      assign save0  = addend[0] ^ addend[1] ^ addend[2];
+      assign carry0 = {(addend[0][ROW_SUM_W-2:0] & addend[1][ROW_SUM_W-2:0])
+                     | (addend[0][ROW_SUM_W-2:0] & addend[2][ROW_SUM_W-2:0])
+                     | (addend[1][ROW_SUM_W-2:0] & addend[2][ROW_SUM_W-2:0]), 1'b0};
+      assign save1  = save0 ^ carry0 ^ addend[3];
+      assign carry1 = {(save0[ROW_SUM_W-2:0] & carry0[ROW_SUM_W-2:0])
+                     | (save0[ROW_SUM_W-2:0] & addend[3][ROW_SUM_W-2:0])
+                     | (carry0[ROW_SUM_W-2:0] & addend[3][ROW_SUM_W-2:0]), 1'b0};
+
+      // row registers
       logic [ROW_SUM_W-1:0] part_sum;
       logic [COORD_W-1:0]   part_lo;
       logic [COORD_W-1:0]   part_hi;
 
-      always_ff @(posedge part_gclk) begin
-        part_sum <= {pair_sum[0][PAIR_SUM_W-1], pair_sum[0]} + {pair_sum[1][PAIR_SUM_W-1], pair_sum[1]};
-        part_lo  <= (pair_lo[1] < pair_lo[0]) ? pair_lo[1] : pair_lo[0];
-        part_hi  <= (pair_hi[1] > pair_hi[0]) ? pair_hi[1] : pair_hi[0];
+      always_ff @(posedge row_gclk) begin
+        part_sum <= save1 + carry1;
+        part_lo  <= row_low;
+        part_hi  <= row_high;
       end
 
       // pass totals
-      logic [SUM_W-1:0]   sum;
+      logic [HALF_W-1:0]  sum_low;
+      logic [HALF_W-1:0]  sum_high;
+      logic               low_carry;
+      logic               low_sign;
       logic [COORD_W-1:0] lo;
       logic [COORD_W-1:0] hi;
       logic [COORD_W-1:0] base_lo;
@@ -402,12 +361,18 @@ module fps_splitter
       assign base_hi = fresh ? '0 : hi;
 
       always_ff @(posedge total_gclk) begin
-        sum <= (fresh ? '0 : sum) + {{(SUM_W - ROW_SUM_W){part_sum[ROW_SUM_W-1]}}, part_sum};
-        lo  <= (part_lo < base_lo) ? part_lo : base_lo;
-        hi  <= (part_hi > base_hi) ? part_hi : base_hi;
+        {low_carry, sum_low} <= {1'b0, fresh ? {HALF_W{1'b0}} : sum_low} + {1'b0, part_sum};
+        low_sign             <= part_sum[ROW_SUM_W-1];
+        lo                   <= (part_lo < base_lo) ? part_lo : base_lo;
+        hi                   <= (part_hi > base_hi) ? part_hi : base_hi;
       end
 
-      assign total_sum[s][a] = sum;
+      // The high half adds the carry and the sign extension of the row sum, -1, 0 or +1.
+      always_ff @(posedge high_gclk) begin
+        sum_high <= (fresh_high ? '0 : sum_high) + {{(HALF_W - 1){low_sign & ~low_carry}}, low_sign ^ low_carry};
+      end
+
+      assign total_sum[s][a] = {sum_high, sum_low};
       assign total_lo[s][a]  = lo;
       assign total_hi[s][a]  = hi;
     end

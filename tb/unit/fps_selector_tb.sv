@@ -1,8 +1,7 @@
-// Random passes and iterations through fps_selector, checked against a record-order model.
 module fps_selector_tb;
   import fps_pkg::*;
 
-  localparam int ITERATIONS = 400;
+  localparam int ITERATIONS = 2000;
   localparam int MAX_LATENCY = 7;
 
   logic clk = 1'b0;

@@ -1,4 +1,3 @@
-// Splitter, store unit and selector behind a lane pipeline model that obeys hold.
 module fps_splitter_tb;
   import fps_pkg::*;
 
@@ -297,8 +296,8 @@ module fps_splitter_tb;
           errors++;
         end
         if (beats_expected_q.size() != 0) void'(beats_expected_q.pop_front());
-        if (last_beat_cycle < 0 || cycle - last_beat_cycle != 1) begin
-          $display("ERROR stats_valid not one cycle after the last beat at cycle %0d", cycle);
+        if (last_beat_cycle < 0 || cycle - last_beat_cycle < 1) begin
+          $display("ERROR stats_valid before the last beat at cycle %0d", cycle);
           errors++;
         end else if (int'(cycle - last_beat_cycle) > worst_stats_gap) begin
           worst_stats_gap = int'(cycle - last_beat_cycle);
