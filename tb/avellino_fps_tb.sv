@@ -173,6 +173,7 @@ module avellino_fps_tb;
   int           load_size = 0;
   int           load_beat = 0;
   longint       in_beats_accepted = 0;
+  longint       job_beats_in = 0;
   bit           in_valid = 1'b0;
   bit           in_ends_load = 1'b0;
   int           in_beat_load = 0;
@@ -260,8 +261,6 @@ module avellino_fps_tb;
   logic [63:0]  prev_out_keep = '0;
   logic         prev_out_last = 1'b0;
   logic [7:0]   prev_out_dest = '0;
-  logic         prev_in_ready = 1'b0;
-  bit           prev_outstanding = 1'b0;
 
   // CORE SIDE: MONITORS, SEQUENCER AND STREAM DRIVERS
   always @(posedge core_clk) begin
@@ -323,7 +322,7 @@ module avellino_fps_tb;
     if (!failed && core_checks_on && !core_reset_recent && smp_valid && !(prev_smp_valid && !prev_smp_ready) && job_active) begin
       int needed;
       needed = (sample_seen == 0) ? 0 : loads_through[(sample_seen < case_samples) ? sample_seen : case_samples - 1];
-      if (sample_seen == 0 && in_beats_accepted == 0)
+      if (sample_seen == 0 && job_beats_in == 0)
         fail("sample 0 shown before the first record of the root's load was accepted");
       if (loads_done < needed)
         fail($sformatf("sample %0d shown after only %0d of the %0d loads of its iterations were delivered",
@@ -401,22 +400,18 @@ module avellino_fps_tb;
     end
 
     // LOAD STREAM READY
-    // A request that is shown counts as outstanding, and the registered ready
-    // gets one cycle to fall after a load is complete.
-    begin
-      bit outstanding;
-      outstanding = loads_queued > loads_done || in_valid || ldreq_valid;
-      if (!failed && core_checks_on && !core_reset_recent && pt_in_window && pt_in_tready && prev_in_ready &&
-          !outstanding && !prev_outstanding)
-        fail($sformatf("pt_in_tready high during a job with no load outstanding (%0d loads requested, %0d delivered)",
-                       loads_queued, loads_done));
-      prev_outstanding = outstanding;
-    end
+    // A request that is shown counts as outstanding, and so does a load whose
+    // last beat is taken in this cycle.
+    if (!failed && core_checks_on && !core_reset_recent && pt_in_window && pt_in_tready &&
+        loads_queued == loads_done && !ldreq_valid)
+      fail($sformatf("pt_in_tready high during a job with no load outstanding (%0d loads requested, %0d delivered)",
+                     loads_queued, loads_done));
 
     // LOAD STREAM DRIVER
     if (!failed) begin
       if (in_valid && pt_in_tready) begin
         in_beats_accepted++;
+        job_beats_in++;
         last_progress = core_cycle;
         if (in_beat_load == figure_load) begin
           if (figure_first < 0) figure_first = core_cycle;
@@ -531,7 +526,6 @@ module avellino_fps_tb;
     prev_out_keep = pt_out_tkeep;
     prev_out_last = pt_out_tlast;
     prev_out_dest = pt_out_tdest;
-    prev_in_ready = pt_in_tready;
   end
 
   // REGISTER PORT MONITOR
@@ -781,6 +775,7 @@ module avellino_fps_tb;
     forced_beat = -1;
     last_progress = core_cycle;
     sample_time.delete();
+    job_beats_in = 0;
   endtask
 
   task automatic program_job();
@@ -906,7 +901,7 @@ module avellino_fps_tb;
     profile_clean();
     set_stall(ST_IN, 150, 1, 12);
     set_stall(ST_LDREQ, 100, 1, 30);
-    set_stall(ST_SMP, 100, 1, 30);
+    set_stall(ST_SMP, 30, 1, 300);
     set_stall(ST_OUT, 100, 1, 40);
     beat_random = 1'b1;
     junk_fill = 1'b1;
