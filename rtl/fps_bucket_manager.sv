@@ -194,6 +194,7 @@ module fps_bucket_manager
   logic [19:0] k_q;
   logic [3:0]  h_q;
   logic [19:0] samples_q;
+  logic        sv_q;
   logic [19:0] iter_q;
   logic [19:0] iter1_q;     // iter_q + 1
   logic [19:0] km1_q;       // K - 1
@@ -811,6 +812,7 @@ module fps_bucket_manager
       k_q           <= '0;
       h_q           <= '0;
       samples_q     <= '0;
+      sv_q          <= 1'b0;
       iter_q        <= '0;
       iter1_q       <= '0;
       km1_q         <= '0;
@@ -845,10 +847,11 @@ module fps_bucket_manager
       job_ignored_q <= job_start && busy_q;
 
       // samples
-      if (busy_q && sample_valid) begin
-        samples_q <= samples_q + 20'd1;
-        samp_q    <= sample_rec[REF_W-1:0];
-      end
+      // The count follows sample_valid one cycle later, which keeps the input
+      // off the incrementer's carry chain; the next sample is many cycles away.
+      sv_q <= busy_q && sample_valid;
+      if (sv_q) samples_q <= samples_q + 20'd1;
+      if (busy_q && sample_valid) samp_q <= sample_rec[REF_W-1:0];
       if (busy_q && first_rec_valid) first_seen_q <= 1'b1;
 
       // live age
