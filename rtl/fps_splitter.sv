@@ -92,8 +92,8 @@ module fps_splitter
       end
     end
 
-    assign total         = position[LANES-1] + 3'(mask[LANES-1]);
-    assign side_mask[s]  = mask;
+    assign total             = position[LANES-1] + 3'(mask[LANES-1]);
+    assign side_mask[s]      = mask;
     assign beat_full[s]      = total[2];
     assign rest_empty[s]     = held_count == 2'd0;
     assign row_rest_empty[s] = total[1:0] == 2'd0;

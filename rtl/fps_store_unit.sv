@@ -55,8 +55,8 @@ module fps_store_unit
   assign pop        = (fill != '0) & ~spare_valid;
   assign fill_next  = fill + arrivals - (PTR_W + 1)'(pop);
 
-  // Two beats can still arrive in the cycle in which hold is computed, so hold rises
-  // while two places are left.
+  // Hold acts from the next cycle, which can still bring two beats, so it rises when
+  // fewer than two places would be left after this cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
