@@ -241,8 +241,8 @@ module fps_splitter_tb;
   int               worst_stats_gap = 0;
   int               beats_out = 0;
   int               hold_cycles = 0;
-  int               free_hold_cycles = 0;  // hold after eight cycles of pt_out_tready high
-  int               ready_streak = 0;
+  int               free_hold_cycles = 0;  // rows held back in a clean run
+  logic             clean_run = 1'b0;      // pt_out_tready high since the store unit was empty
   int               ready_percent = 70;
   int               passes_done = 0;
 
@@ -276,8 +276,8 @@ module fps_splitter_tb;
     logic [REC_W-1:0]     best_seen;
     if (rst_n) begin
       if (hold) hold_cycles++;
-      ready_streak = pt_out_tready ? ready_streak + 1 : 0;
-      if (hold && ready_streak > 8) begin
+      clean_run = pt_out_tready && (clean_run || out_empty);
+      if (hold && clean_run && src_valid) begin
         free_hold_cycles++;
         $display("hold without backpressure at cycle %0d", cycle);
       end
@@ -543,7 +543,7 @@ module fps_splitter_tb;
     $display("fps_splitter_tb: %0d passes, %0d beats, %0d hold cycles, worst sample push %0d cycles after",
              passes_done, beats_out, hold_cycles, worst_latency + 1);
     $display("fps_splitter_tb: stats_valid at most %0d cycles after the last beat", worst_stats_gap);
-    $display("fps_splitter_tb: %0d hold cycles while pt_out_tready stayed high", free_hold_cycles);
+    $display("fps_splitter_tb: %0d rows held back while pt_out_tready stayed high since the store unit was empty", free_hold_cycles);
     if (free_hold_cycles != 0) begin
       $display("ERROR hold raised without backpressure");
       errors++;
