@@ -68,7 +68,9 @@ module fps_splitter
 
   // CHILD COMPACTION
   // Each child keeps up to three records between rows. A row's records of a child go
-  // behind them in lane order, the first four form a beat and the rest are kept.
+  // behind them in lane order, the first four form a beat and the rest are kept. The
+  // new records take consecutive places, so each place modulo four gets at most one
+  // lane, and a kept record stays in its slot.
   logic [SIDES-1:0][LANES-1:0]            side_mask;
   logic [SIDES-1:0]                       beat_valid;
   logic [SIDES-1:0][2:0]                  beat_count;
@@ -80,8 +82,8 @@ module fps_splitter
     logic [LANES-1:0]            mask;
     logic [LANES-1:0][2:0]       position;
     logic [2:0]                  total;
-    logic [LANES-1:0][LANES-1:0] beat_from_lane;  // [slot][lane]
-    logic [HELD-1:0][LANES-1:0]  held_from_lane;  // [slot][lane]
+    logic [LANES-1:0][LANES-1:0] slot_lane;   // [slot][lane]
+    logic [LANES-1:0][REC_W-1:0] rotated;     // the row's records by slot
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       assign mask[l] = out_row[l] & out_valid[l] & (out_side[l] == (s == 0));
@@ -98,6 +100,19 @@ module fps_splitter
     assign rest_empty[s]     = held_count == 2'd0;
     assign row_rest_empty[s] = total[1:0] == 2'd0;
 
+    for (genvar j = 0; j < LANES; j++) begin : g_slot
+      for (genvar l = 0; l < LANES; l++) begin : g_lane
+        assign slot_lane[j][l] = mask[l] & (position[l][1:0] == 2'(j));
+      end
+
+      always_comb begin
+        rotated[j] = '0;
+        for (int l = 0; l < LANES; l++) begin
+          rotated[j] = rotated[j] | ({REC_W{slot_lane[j][l]}} & out_rec[l]);
+        end
+      end
+    end
+
     // held records
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -109,52 +124,29 @@ module fps_splitter
       end
     end
 
+    // A slot may also load a record that goes into the beat, but only beyond the new
+    // held count, where it is never read.
     for (genvar k = 0; k < HELD; k++) begin : g_held
-      logic [REC_W-1:0] from_lanes;
-      logic             held_gclk;
-
-      for (genvar l = 0; l < LANES; l++) begin : g_lane
-        assign held_from_lane[k][l] = mask[l] & (position[l] == {total[2], 2'(k)});
-      end
-
-      always_comb begin
-        from_lanes = '0;
-        for (int l = 0; l < LANES; l++) begin
-          from_lanes = from_lanes | ({REC_W{held_from_lane[k][l]}} & out_rec[l]);
-        end
-      end
+      logic held_gclk;
 
       fps_clock_gate u_held_gate (
         .clk     (clk),
-        .enable  (take & (|held_from_lane[k])),
+        .enable  (take & (|slot_lane[k])),
         .scan_en (scan_en),
         .gclk    (held_gclk)
       );
 
       always_ff @(posedge held_gclk) begin
-        held[k] <= from_lanes;
+        held[k] <= rotated[k];
       end
     end
 
-    // beat slots, from the held records and then the row
-    for (genvar j = 0; j < LANES; j++) begin : g_slot
-      logic [REC_W-1:0] from_lanes;
-
-      for (genvar l = 0; l < LANES; l++) begin : g_lane
-        assign beat_from_lane[j][l] = mask[l] & (position[l] == 3'(j));
-      end
-
-      always_comb begin
-        from_lanes = '0;
-        for (int l = 0; l < LANES; l++) begin
-          from_lanes = from_lanes | ({REC_W{beat_from_lane[j][l]}} & out_rec[l]);
-        end
-      end
-
+    // beat slots: held records first, then the row
+    for (genvar j = 0; j < LANES; j++) begin : g_beat_slot
       if (j < HELD) begin : g_with_held
-        assign beat_data[s][j] = from_lanes | ({REC_W{held_count > 2'(j)}} & held[j]);
+        assign beat_data[s][j] = (held_count > 2'(j)) ? held[j] : rotated[j];
       end else begin : g_lanes_only
-        assign beat_data[s][j] = from_lanes;
+        assign beat_data[s][j] = rotated[j];
       end
     end
 

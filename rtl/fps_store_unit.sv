@@ -72,8 +72,15 @@ module fps_store_unit
   end
 
   // QUEUE ENTRIES
-  // Each entry offers itself to the head when read, with unused record slots at zero.
+  // Two beats of a cycle land in neighbouring entries, so in entries of different
+  // parity. Each parity has one input, the first beat when the write pointer is on it
+  // and beat 1 otherwise, which saves a mux in every entry.
+  logic [1:0][ENTRY_W-1:0]       parity_input;
   logic [DEPTH-1:0][ENTRY_W-1:0] offered;
+
+  for (genvar b = 0; b < 2; b++) begin : g_parity
+    assign parity_input[b] = (beat0_valid && write_ptr[0] == b[0]) ? entry0 : entry1;
+  end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic               write0;
@@ -94,7 +101,7 @@ module fps_store_unit
     );
 
     always_ff @(posedge entry_gclk) begin
-      entry <= write1 ? entry1 : entry0;
+      entry <= parity_input[i % 2];
     end
 
     assign offered[i][ENTRY_W-1:BEAT_W] = {(ENTRY_W - BEAT_W){read}} & entry[ENTRY_W-1:BEAT_W];
