@@ -447,8 +447,8 @@ module fps_bucket_manager
     // P1 (t0+3..t0+5)
     if (sh[2] || sh[3] || sh[4]) begin
       for (int i = 0; i < 4; i++) begin
-        for (int j = i; j < 4; j++) begin
-          pp_q[i][j] <= e_ax[4*i +: 4] * e_ax[4*j +: 4];
+        for (int j = 0; j < 4; j++) begin
+          if (j >= i) pp_q[i][j] <= e_ax[4*i +: 4] * e_ax[4*j +: 4];
         end
       end
     end
@@ -542,6 +542,7 @@ module fps_bucket_manager
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ldreq_valid_q <= 1'b0;
+      ldreq_data_q  <= '0;
       ldq_v1        <= 1'b0;
     end else begin
       if (ldreq_valid_q && ldreq_ready) begin
@@ -695,13 +696,19 @@ module fps_bucket_manager
           pe_axis_r <= widest(pe_w[0], pe_w[1], pe_w[2]);
           pe_state  <= PE_DL;
         end
-        PE_DL: pe_state <= div_start ? PE_DLW : PE_DR;
+        PE_DL: begin
+          if (div_start) pe_state <= PE_DLW;
+          else           pe_state <= PE_DR;
+        end
         PE_DLW: if (div_done) begin
           pe_val_l <= div_quotient;
           pe_dl_q  <= 1'b1;
           pe_state <= PE_DR;
         end
-        PE_DR: pe_state <= div_start ? PE_DRW : PE_WL;
+        PE_DR: begin
+          if (div_start) pe_state <= PE_DRW;
+          else           pe_state <= PE_WL;
+        end
         PE_DRW: if (div_done) begin
           pe_val_r <= div_quotient;
           pe_dr_q  <= 1'b1;
@@ -939,7 +946,8 @@ module fps_bucket_manager
         M_PHASE: begin
           if (phase_idle) begin
             w_state <= W_IDLE;
-            m_state <= w_any_q ? M_WAIT : M_EMPTY;
+            if (w_any_q) m_state <= M_WAIT;
+            else         m_state <= M_EMPTY;
           end
         end
         M_EMPTY: m_state <= M_WAIT;
@@ -980,7 +988,10 @@ module fps_bucket_manager
           w_count_q <= tlo_rdata[LO_CNT_LSB +: 20];
           w_state   <= W_DEC;
         end
-        W_DEC: w_state <= w_listed ? W_ISSUE : W_SEARCH;
+        W_DEC: begin
+          if (w_listed) w_state <= W_ISSUE;
+          else          w_state <= W_SEARCH;
+        end
         W_ISSUE: begin
           if (w_issue_ok) begin
             w_first_q <= 1'b0;

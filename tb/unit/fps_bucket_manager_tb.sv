@@ -111,7 +111,7 @@ module fps_bucket_manager_tb;
   int               iter_no;
 
   // passes
-  typedef struct {
+  typedef struct packed {
     logic [1:0]         refcnt;
     logic [R*REF_W-1:0] refs;
     logic               first;
@@ -272,7 +272,7 @@ module fps_bucket_manager_tb;
     int cnt;
     cnt = recs[b].size();
     if (cnt == 0) err($sformatf("pass over empty bucket %0d", b));
-    foreach (recs[b][i]) begin
+    for (int i = 0; i < cnt; i++) begin
       nr = recs[b][i];
       nd = p.first ? ALL1 : nr[103:68];
       for (int r = 0; r < R; r++) begin
@@ -304,7 +304,7 @@ module fps_bucket_manager_tb;
       far = q.size() ? q[0] : 0;
       lo = far[47:0];
       hi = far[47:0];
-      foreach (q[i]) begin
+      for (int i = 0; i < q.size(); i++) begin
         if (greater(q[i], far)) far = q[i];
         for (int a = 0; a < 3; a++) begin
           acc[a] += longint'(crd(q[i], a));
@@ -433,7 +433,7 @@ module fps_bucket_manager_tb;
       int ign;
       // the sequencer's view of the buckets restarts with the sweep
       for (int b = 0; b < 256; b++) recs[b].delete();
-      foreach (pts[i]) recs[0].push_back(pts[i]);
+      for (int i = 0; i < pts.size(); i++) recs[0].push_back(pts[i]);
       n_samples = 0; iter_no = 0; last_req_iter = 0;
       @(negedge clk);
       #0.1;

@@ -32,7 +32,7 @@ def build(R):
         "rtl/fps_divider.sv" if REAL_DIV else "tb/unit/fps_divider_model.sv", "rtl/fps_bucket_manager.sv",
         "tb/unit/fps_bucket_manager_tb.sv")]
     cmd = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--timescale", "1ns/1ps", "-Wno-TIMESCALEMOD", "--top-module", "fps_bucket_manager_tb", "-GR=%d" % R, "--Mdir", obj,
+           "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique", "-Wno-TIMESCALEMOD", "--top-module", "fps_bucket_manager_tb", "-GR=%d" % R, "--Mdir", obj,
            "-o", "Vfps_bucket_manager_tb"] + srcs
     r = subprocess.run(cmd, capture_output=True, text=True)
     if r.returncode != 0:
@@ -67,7 +67,7 @@ def run_case(exe, name, pts, K, H, R, jobs=1, stall=20, seed=1, ref=None):
                 print("FAIL %s: tb/unit/bm_model.py disagrees with the case files on %s" % (name, kind))
                 return False
     r = subprocess.run([exe, "+points=" + pf, "+out=" + of, "+K=%d" % K, "+H=%d" % H,
-                        "+jobs=%d" % jobs, "+stall=%d" % stall, "+verilator+seed+%d" % seed],
+                        "+jobs=%d" % jobs, "+stall=%d" % stall, "+verilator+seed+%d" % seed, "+verilator+rand+reset+2"],
                        capture_output=True, text=True, timeout=1800)
     log = r.stdout + r.stderr
     with open(os.path.join(d, "sim.log"), "w") as f:
@@ -94,6 +94,26 @@ def run_case(exe, name, pts, K, H, R, jobs=1, stall=20, seed=1, ref=None):
         "PASS" if ok else "FAIL", name, len(pts), K, H, R, jobs, stall,
         info[0].split(":", 1)[1].strip() if info else "", msg))
     sys.stdout.flush()
+    return ok
+
+
+def xcheck():
+    """Four-state check (Icarus): outputs known after reset and through a short job."""
+    d = os.path.join(BUILD, "xcheck")
+    os.makedirs(d, exist_ok=True)
+    vvp = os.path.join(d, "xcheck.vvp")
+    srcs = [os.path.join(ROOT, f) for f in (
+        "rtl/fps_pkg.sv", "tb/models/fakeram7_256x256.v", "rtl/fps_sram_256x256.sv",
+        "rtl/fps_divider.sv", "rtl/fps_bucket_manager.sv", "tb/unit/fps_bucket_manager_xcheck_tb.sv")]
+    r = subprocess.run(["iverilog", "-g2012", "-o", vvp, "-s", "fps_bucket_manager_xcheck_tb"] + srcs,
+                       capture_output=True, text=True)
+    log = r.stdout + r.stderr
+    if r.returncode == 0:
+        r = subprocess.run(["vvp", "-n", vvp], capture_output=True, text=True, timeout=600)
+        log += r.stdout + r.stderr
+    ok = "PASS fps_bucket_manager_xcheck" in log
+    print("%s xcheck (Icarus, four-state)%s" % ("PASS" if ok else "FAIL",
+          "" if ok else "\n  " + "\n  ".join(log.strip().split("\n")[-8:])))
     return ok
 
 
@@ -151,6 +171,10 @@ def main():
         ]
     exes = {}
     npass = nfail = 0
+    if xcheck():
+        npass += 1
+    else:
+        nfail += 1
     for (name, n, span, K, H, R, jobs, stall, seed) in cases:
         if R not in exes:
             exes[R] = build(R)
