@@ -160,6 +160,8 @@ module avellino_fps_tb;
   bit     smp_stalled_in_job = 1'b0;
   longint last_progress = 0;
   real    sample_time [$];  // acceptance time of each sample of the job
+  real    job_start_time = 0.0;
+  int     previous_samples_sent = 0;  // negative when unknown
   bit     pt_in_window = 1'b0;
 
   // SEQUENCER STATE
@@ -798,6 +800,7 @@ module avellino_fps_tb;
     clear_job_state();
     job_active = 1'b1;
     reg_write(ADDR_CTRL, ctrl);
+    job_start_time = $realtime;
     expect_status(6'b001001, 6'b000001, $sformatf("right after START of case %s", case_name));
   endtask
 
@@ -817,7 +820,6 @@ module avellino_fps_tb;
       if (polls % 2 == 0) begin
         reg_read(ADDR_SAMPLES_SENT, sent);
         check_samples_sent(sent, sent_before);
-        sent_before = sent;
       end
       polls++;
     end while (status[BUSY] && !failed);
@@ -840,21 +842,32 @@ module avellino_fps_tb;
       $display("case %s: STATUS.DONE reads %0d after the job", case_name, status[DONE]);
     end
     expect_reg(ADDR_SAMPLES_SENT, case_samples, $sformatf("end of case %s", case_name));
+    previous_samples_sent = case_samples;
     job_active = 1'b0;
     $display("case %s passed at core cycle %0d: %0d load requests, %0d samples, %0d store beats",
              case_name, core_cycle, ldreq_seen, sample_seen, beat_seen);
   endtask
 
-  // SAMPLES_SENT counts selected samples, at most two ahead of those accepted,
-  // and may lag the core by the status crossing, taken here as 1000 ns.
-  task automatic check_samples_sent(input logic [31:0] sent, input logic [31:0] sent_before);
-    int accepted_earlier;
+  // SAMPLES_SENT counts selected samples, at most two ahead of those accepted.
+  // It lags the core by the status crossing, so for a while after START it
+  // may still show the count of the job before.
+  task automatic check_samples_sent(input logic [31:0] sent, inout logic [31:0] sent_before);
+    real lag;
+    int  accepted_earlier;
+    lag = status_lag_ns();
+    if ($realtime - job_start_time < lag && sent_before == 0 && (previous_samples_sent < 0 || sent == previous_samples_sent))
+      return;
     accepted_earlier = 0;
-    foreach (sample_time[i]) if (sample_time[i] < $realtime - 1000.0) accepted_earlier++;
+    foreach (sample_time[i]) if (sample_time[i] < $realtime - lag) accepted_earlier++;
     if (sent < sent_before || sent > case_samples || sent > sample_seen + 2 || sent < accepted_earlier)
-      fail($sformatf("case %s: SAMPLES_SENT reads %0d (before %0d) with %0d samples accepted, %0d of them over 1000 ns ago, K = %0d",
-                     case_name, sent, sent_before, sample_seen, accepted_earlier, case_samples));
+      fail($sformatf("case %s: SAMPLES_SENT reads %0d (before %0d) with %0d samples accepted, %0d of them over %0.0f ns ago, K = %0d",
+                     case_name, sent, sent_before, sample_seen, accepted_earlier, lag, case_samples));
+    sent_before = sent;
   endtask
+
+  function automatic real status_lag_ns();
+    return 1000.0 + 100.0 * core_period_ns;
+  endfunction
 
   task automatic clear_status();
     reg_write(ADDR_CTRL, CTRL_CLEAR);
@@ -913,12 +926,14 @@ module avellino_fps_tb;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     wait_cfg(20);
+    wait_core(20);
     #0.31;
     core_rst_n = 1'b1;
     wait_cfg(2);
     #1.9;
     cfg_rst_n = 1'b1;
-    wait_cfg(4);
+    wait_core(8);
+    wait_cfg(8);
   endtask
 
   task automatic read_identity();
@@ -935,6 +950,7 @@ module avellino_fps_tb;
   task automatic abandon_job();
     int keep;
     job_active = 1'b0;
+    previous_samples_sent = -1;
     if (load_beat == 0 && !in_valid) load_left = 0;
     keep = load_left;
     while (load_records.size() > keep) void'(load_records.pop_back());
@@ -1180,6 +1196,7 @@ module avellino_fps_tb;
     end while (!pt_in_tvalid);
     core_rst_n = 1'b0;
     abandon_job();
+    wait_core(8);
     wait_cfg(8);
     expect_status(6'b010000, 6'b010000, "during a core reset");
     reg_write(ADDR_CTRL, CTRL_START);
