@@ -1,0 +1,119 @@
+# Sourced by the global placement stage once the cells have places.
+# Chain 0 holds the cfg_clk registers alone and chains 1 to 15 share the core_clk
+# registers, so that no chain changes clock. The core registers are cut into 15
+# stripes of equal count from west to east. Each chain runs north through the west
+# half of its stripe and back south through the east half, so both of its ends lie
+# near the south edge, where the scan pins are.
+
+set block [ord::get_db_block]
+
+proc domain_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc flop_x {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+
+proc flop_y {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+
+proc by_x {a b} {
+  return [expr {[flop_x $a] - [flop_x $b]}]
+}
+
+proc by_y {a b} {
+  return [expr {[flop_y $a] - [flop_y $b]}]
+}
+
+proc loop_order {flops} {
+  set flops [lsort -command by_x $flops]
+  set half [expr {[llength $flops] / 2}]
+  set up [lsort -command by_y [lrange $flops 0 [expr {$half - 1}]]]
+  set down [lsort -decreasing -command by_y [lrange $flops $half end]]
+  return [concat $up $down]
+}
+
+# A chain must not end on a synchronizer's first stage, nor on a flop whose output is
+# already a port, so such a flop trades places with the one before it.
+proc bad_end {inst} {
+  if {[regexp {sync\.stage1} [$inst getName]]} {
+    return 1
+  }
+  set net [[$inst findITerm QN] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+proc fix_end {flops} {
+  set last [expr {[llength $flops] - 1}]
+  for {set index $last} {$index > 0 && [bad_end [lindex $flops $last]]} {incr index -1} {
+    set flops [lreplace $flops $index $index [lindex $flops $last]]
+    set flops [lreplace $flops $last $last [lindex $flops $index]]
+  }
+  return $flops
+}
+
+proc connect_chain {index flops} {
+  set previous [[$::block findBTerm "scan_in\[$index\]"] getNet]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $::block "scan_chain_${index}_[$flop getId]"]
+      $output connect $previous
+    }
+  }
+
+  # The RTL ties the scan output low; the tie cell goes and the last flop drives it.
+  set scan_out [$::block findBTerm "scan_out\[$index\]"]
+  set tied [$scan_out getNet]
+  foreach iterm [$tied getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  $scan_out disconnect
+  odb::dbNet_destroy $tied
+  $scan_out connect $previous
+}
+
+set cfg_flops [domain_flops cfg_clk]
+set core_flops [domain_flops core_clk]
+set all_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr all_flops
+  }
+}
+if {[llength $cfg_flops] + [llength $core_flops] != $all_flops} {
+  error "scan flops: [llength $cfg_flops] on cfg_clk and [llength $core_flops] on core_clk, of $all_flops"
+}
+
+set chains($cfg_chain) [fix_end [loop_order $cfg_flops]]
+set core_chains [expr {$chain_count - 1}]
+set core_flops [lsort -command by_x $core_flops]
+set start 0
+set index 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {$chain == $cfg_chain} continue
+  set end [expr {([llength $core_flops] * ($index + 1)) / $core_chains}]
+  set chains($chain) [fix_end [loop_order [lrange $core_flops $start [expr {$end - 1}]]]]
+  set start $end
+  incr index
+}
+
+set report [open $build_dir/reports/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  connect_chain $chain $chains($chain)
+  set clock [expr {$chain == $cfg_chain ? "cfg_clk" : "core_clk"}]
+  puts $report "chain $chain $clock [llength $chains($chain)] flops, [[lindex $chains($chain) 0] getName] to [[lindex $chains($chain) end] getName]"
+}
+close $report
+puts [exec cat $build_dir/reports/scan_chains.txt]
