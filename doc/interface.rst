@@ -197,6 +197,7 @@ b still outstanding                              iteration has been accepted on 
                                                  accepted and discarded.
 Backpressure on ``pt_out``                       The array holds, the sample still leaves on time.
 Backpressure on ``smp_``                         At most two samples wait. The engine starts no further
-                                                 iteration until a sample slot is free.
+                                                 iteration, and sends no job's first load request,
+                                                 until a sample place is free.
 Backpressure on ``ldreq_``                       The request waits; the engine waits for its load.
 ================================================ ==========================================================

@@ -531,7 +531,7 @@ module fps_bucket_manager
   assign ldreq_free = !ldq_v1;
   assign w_issue_ok = (w_state == W_ISSUE) && ldreq_free && ld_room && (fifo_cnt < 3'(FIFO_D)) &&
                       (!w_first_q || out_empty);
-  assign root_push  = (m_state == M_ROOT_REQ) && ldreq_free && ld_room;
+  assign root_push  = (m_state == M_ROOT_REQ) && ldreq_free && ld_room && smp_room;
   assign fifo_push  = w_issue_ok;
 
   assign ld_push    = root_push || w_issue_ok;
