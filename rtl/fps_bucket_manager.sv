@@ -752,6 +752,16 @@ module fps_bucket_manager
       thi_ce   = 1'b1;
       thi_addr = i2_idx;
     end
+    // The macros' output is undefined after a cycle without access, so the scan
+    // reads its row again for as long as it uses the output.
+    if (sh[0] || sh[1]) begin
+      tlo_ce   = 1'b1;
+      tlo_addr = a_idx;
+    end
+    if (sh[8] || sh[9]) begin
+      thi_ce   = 1'b1;
+      thi_addr = i3_idx;
+    end
     if (d_v) begin
       thi_ce    = scan_hi_wr;
       thi_we    = scan_hi_wr;

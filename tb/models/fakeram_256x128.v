@@ -16,6 +16,8 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 
