@@ -194,6 +194,8 @@ module avellino_fps_tb;
   bit          pause_ldreq = 1'b0;
   bit          hold_readies = 1'b0;
   int          bad_last_load = -1;
+  bit          tail_hold = 1'b0;  // hold the last two samples for 3000 cycles
+  int          tail_hold_cycles = 0;
 
   // OUTSTALL STATE
   bit     outstall = 1'b0;
@@ -475,6 +477,10 @@ module avellino_fps_tb;
       bit smp_go;
       ldreq_ready <= !hold_readies && !pause_ldreq && stream_go(ST_LDREQ);
       smp_go = !hold_readies && stream_go(ST_SMP);
+      if (tail_hold && job_active && sample_seen >= case_samples - 2 && tail_hold_cycles < 3000) begin
+        smp_go = 1'b0;
+        tail_hold_cycles++;
+      end
       if (!smp_go && job_active) smp_stalled_in_job = 1'b1;
       smp_ready <= smp_go;
 
@@ -778,6 +784,7 @@ module avellino_fps_tb;
     last_progress = core_cycle;
     sample_time.delete();
     job_beats_in = 0;
+    tail_hold_cycles = 0;
   endtask
 
   task automatic program_job();
@@ -998,10 +1005,18 @@ module avellino_fps_tb;
     run_job("quarter");
   endtask
 
+  // +case=NAME replaces the two cases, to rerun any case under stalls.
   task automatic test_stalls();
+    string name;
     profile_heavy();
-    run_job("mixed");
-    run_job("chunks");
+    if ($value$plusargs("case=%s", name)) begin
+      run_job(name);
+    end else begin
+      run_job("mixed");
+      run_job("chunks");
+      tail_hold = 1'b1;
+      run_job("tiny");
+    end
   endtask
 
   task automatic test_deep();
