@@ -7,6 +7,7 @@ PROGRAM   := $(BUILD)/obj/Vavellino_fps_tb
 PERIOD_NS ?= 1.0
 TEST      ?= workload
 SEED      ?= 1
+ARGS      ?=
 
 # name, then its plusargs with commas for spaces
 RUNS := workload:+test=workload \
@@ -35,7 +36,7 @@ $(PROGRAM): $(RTL) $(MODELS) $(BENCH)
 	  || (grep -m 20 '%Error' $(BUILD)/build.log; exit 1)
 
 run: $(PROGRAM)
-	cd $(ROOT) && $(PROGRAM) +verilator+seed+1 +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS)
+	cd $(ROOT) && $(PROGRAM) +verilator+seed+1 +test=$(TEST) +seed=$(SEED) $(ARGS) +period_ns=$(PERIOD_NS)
 
 selftest: $(PROGRAM)
 	cd $(ROOT) && $(PROGRAM) +test=selftest
@@ -46,7 +47,7 @@ all: $(PROGRAM)
 	  name=$${entry%%:*}; args=$$(echo $${entry#*:} | tr ',' ' '); \
 	  start=$$(date +%s.%N); \
 	  $(PROGRAM) +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) > $(BUILD)/run.$$name.log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  last=$$(grep -v '^- ' $(BUILD)/run.$$name.log | grep -v '^FIGURE' | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(BUILD)/run.$$name.log; then \
 	    passed=$$((passed + 1)); printf '%-11s pass %6.1f s\n' $$name $$seconds; \
@@ -55,7 +56,8 @@ all: $(PROGRAM)
 	  fi; \
 	  grep '^FIGURE' $(BUILD)/run.$$name.log || true; \
 	done; \
-	echo "$$passed passed, $$failed failed"
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)

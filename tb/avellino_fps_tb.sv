@@ -542,7 +542,6 @@ module avellino_fps_tb;
   bit         cfg_checks_on = 1'b0;
   bit         cfg_reset_in_access = 1'b0;
   logic       prev_reg_req = 1'b0;
-  logic       prev_reg_wr = 1'b0;
   logic       prev_reg_ack = 1'b0;
   logic       sampled_read = 1'b0;
 
@@ -563,7 +562,6 @@ module avellino_fps_tb;
       cfg_rst_history = {cfg_rst_history[1:0], cfg_rst_n};
       sampled_read = reg_req && !reg_ack && !reg_wr;
       prev_reg_req = reg_req;
-      prev_reg_wr = reg_wr;
       prev_reg_ack = reg_ack;
     end
   end
