@@ -134,6 +134,8 @@ Signal                       Dir      Meaning
                                       iteration's maximum after ``sel_iter_last`` or
                                       ``iter_empty``. ``sample_rec`` holds it.
 ``smp_room``                 to BM    the skid buffer has a free place for one more sample
+``smp_empty``                to BM    no sample is in the selector or its skid buffer; the
+                                      job ends only then
 ============================ ======== =========================================================
 
 The sample enters the skid buffer at most 7 cycles after ``sel_row`` of the

@@ -101,9 +101,9 @@ sums, count and far point. It does not split. Its iteration maximum is sample 1.
 
 Each following iteration k (k = 2 to K - 1) takes sample k - 1 as the new
 reference point and runs three phases: the prune scan, the passes, and the
-selection of sample k. The job ends when sample K - 1 has been sent, the last
-pass has ended, its children are written to the table, and ``pt_out`` has
-accepted every beat. With K = 1 the root's first pass still runs, so that the
+selection of sample k. The job ends when sample K - 1 has been accepted on ``smp_``, the last pass
+has ended, its children are written to the table, and ``pt_out`` has accepted
+every beat. With K = 1 the root's first pass still runs, so that the
 sequencer gets the load back, and no further sample is sent. Sample 0 then
 carries the last flag.
 

@@ -282,6 +282,7 @@ module avellino_fps
   logic             sample_valid;
   logic [REC_W-1:0] sample_rec;
   logic             smp_room;
+  logic             smp_empty;
 
   fps_selector u_selector (
     .clk             (core_clk),
@@ -308,6 +309,7 @@ module avellino_fps
     .sample_valid    (sample_valid),
     .sample_rec      (sample_rec),
     .smp_room        (smp_room),
+    .smp_empty       (smp_empty),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
     .smp_ready       (smp_ready)
@@ -483,6 +485,7 @@ module avellino_fps
     .sample_valid     (sample_valid),
     .sample_rec       (sample_rec),
     .smp_room         (smp_room),
+    .smp_empty        (smp_empty),
     .stats_valid      (stats_valid),
     .left_count       (left_count),
     .left_sum         (left_sum),

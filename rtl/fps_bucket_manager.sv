@@ -87,6 +87,7 @@ module fps_bucket_manager
   input  logic                 sample_valid,
   input  logic [REC_W-1:0]     sample_rec,
   input  logic                 smp_room,
+  input  logic                 smp_empty,
   input  logic                 stats_valid,
   input  logic [COUNT_W-1:0]   left_count,
   input  logic [3*SUM_W-1:0]   left_sum,
@@ -962,7 +963,7 @@ module fps_bucket_manager
         end
         M_EMPTY: m_state <= M_WAIT;
         M_END: begin
-          if (out_empty) begin
+          if (out_empty && smp_empty) begin
             busy_q    <= 1'b0;
             job_end_q <= 1'b1;
             m_state   <= M_IDLE;

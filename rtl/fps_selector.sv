@@ -26,6 +26,7 @@ module fps_selector
   output logic                        sample_valid,
   output logic [REC_W-1:0]            sample_rec,
   output logic                        smp_room,
+  output logic                        smp_empty,
   output logic                        smp_valid,
   output logic [63:0]                 smp_data,
   input  logic                        smp_ready
@@ -324,5 +325,6 @@ module fps_selector
   assign smp_taken = 3'(smp_head_valid) + 3'(smp_spare_valid) + 3'(pair_valid & pair_iter_last)
                    + 3'(row_iter_last) + 3'(push_pending);
   assign smp_room  = smp_taken < 3'd2;
+  assign smp_empty = smp_taken == 3'd0;
 
 endmodule

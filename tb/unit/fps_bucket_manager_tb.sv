@@ -53,6 +53,7 @@ module fps_bucket_manager_tb;
   logic                 sample_valid = 0;
   logic [REC_W-1:0]     sample_rec = 0;
   logic                 smp_room = 1;
+  logic                 smp_empty = 1;
   logic                 stats_valid = 0;
   logic [COUNT_W-1:0]   left_count = 0, right_count = 0;
   logic [3*SUM_W-1:0]   left_sum = 0, right_sum = 0;
@@ -80,7 +81,7 @@ module fps_bucket_manager_tb;
     .last_sample(last_sample),
     .far_valid(far_valid), .left_far_valid(left_far_valid), .left_far(left_far),
     .right_far_valid(right_far_valid), .right_far(right_far),
-    .sample_valid(sample_valid), .sample_rec(sample_rec), .smp_room(smp_room),
+    .sample_valid(sample_valid), .sample_rec(sample_rec), .smp_room(smp_room), .smp_empty(smp_empty),
     .stats_valid(stats_valid), .left_count(left_count), .left_sum(left_sum), .left_lo(left_lo),
     .left_hi(left_hi), .right_count(right_count), .right_sum(right_sum), .right_lo(right_lo),
     .right_hi(right_hi), .out_empty(out_empty)

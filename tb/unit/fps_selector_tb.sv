@@ -31,6 +31,7 @@ module fps_selector_tb;
   logic                        sample_valid;
   logic [REC_W-1:0]            sample_rec;
   logic                        smp_room;
+  logic                        smp_empty;
   logic                        smp_valid;
   logic [63:0]                 smp_data;
   logic                        smp_ready = 1'b0;
@@ -60,6 +61,7 @@ module fps_selector_tb;
     .sample_valid    (sample_valid),
     .sample_rec      (sample_rec),
     .smp_room        (smp_room),
+    .smp_empty       (smp_empty),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
     .smp_ready       (smp_ready)
