@@ -209,6 +209,11 @@ module avellino_fps_tb;
   longint row_stall_since = -1;
   int     row_checks = 0;
 
+  // SAMPLE LATENCY STATE
+  int     latency_beat = -1;
+  longint latency_since = -1;
+  int     latency_target = 0;
+
   // FIGURE
   int     figure_load = -1;
   longint figure_first = -1;
@@ -331,6 +336,27 @@ module avellino_fps_tb;
       if (loads_done < needed)
         fail($sformatf("sample %0d shown after only %0d of the %0d loads of its iterations were delivered",
                        sample_seen, loads_done, needed));
+    end
+
+    // SAMPLE LATENCY
+    // The last beat of an iteration leaves after its last record has left the
+    // distance units, so the iteration's sample must be shown within 8 cycles
+    // of that beat unless smp_ready has held samples back.
+    if (!failed && core_checks_on && !core_reset_recent && job_active && beat_seen < case_beats) begin
+      if (pt_out_tvalid && beat_ends_iteration[beat_seen] && latency_beat != beat_seen) begin
+        latency_beat = beat_seen;
+        latency_since = core_cycle;
+        latency_target = beat_iteration[beat_seen] + 1;
+        if (latency_target > case_samples) latency_target = case_samples;
+      end
+    end
+    if (!failed && latency_since >= 0 && job_active) begin
+      if (sample_seen + int'(smp_valid) >= latency_target || smp_stalled_in_job) begin
+        latency_since = -1;
+      end else if (core_cycle - latency_since > 8) begin
+        fail($sformatf("sample %0d not shown within 8 cycles of beat %0d, the last of iteration %0d",
+                       latency_target - 1, latency_beat, beat_iteration[latency_beat]));
+      end
     end
 
     // STORE STREAM TRANSFER
@@ -783,6 +809,8 @@ module avellino_fps_tb;
     sample_time.delete();
     job_beats_in = 0;
     tail_hold_cycles = 0;
+    latency_beat = -1;
+    latency_since = -1;
   endtask
 
   task automatic program_job();
