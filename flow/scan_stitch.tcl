@@ -73,15 +73,18 @@ proc connect_chain {index flops} {
     }
   }
 
-  # The RTL ties the scan output low; the tie cell goes and the last flop drives it.
+  # The RTL ties the scan outputs low; the last flop drives the port instead, and the
+  # tie cell goes once no port is left on its net.
   set scan_out [$::block findBTerm "scan_out\[$index\]"]
   set tied [$scan_out getNet]
-  foreach iterm [$tied getITerms] {
-    odb::dbInst_destroy [$iterm getInst]
-  }
   $scan_out disconnect
-  odb::dbNet_destroy $tied
   $scan_out connect $previous
+  if {[llength [$tied getBTerms]] == 0} {
+    foreach iterm [$tied getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tied
+  }
 }
 
 set cfg_flops [domain_flops cfg_clk]
