@@ -2,7 +2,7 @@
 module avellino_fps
   import fps_pkg::*;
 #(
-  parameter int R = 2
+  parameter int R = 1
 ) (
   // CLOCKS AND RESETS
   input  logic                 core_clk,
