@@ -24,7 +24,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/avellino_fps_func.sdc constraints/avellino_fps_shift.sdc
 SETTINGS := flow/settings.tcl $(SDC)
 
-.PHONY: all flow synth floorplan pdn scan place ci-flow signoff-early signoff-layout \
+.PHONY: all flow synth floorplan pdn scan place picture ci-flow signoff-early signoff-layout \
         check-floorplan check-floorplan-bad clean-flow sim bench
 
 all: flow
@@ -61,6 +61,13 @@ $(BUILD)/3_global.odb: $(BUILD)/3_scan.odb flow/global_place.tcl flow/scan_stitc
 
 $(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/place.tcl $(SETTINGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# The layout picture of the placed design.
+picture: runs/placed.png
+
+runs/placed.png: $(BUILD)/3_place.odb flow/layout_picture.tcl flow/layout_picture.py
+	$(OPENROAD) flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
+	klayout -zz -rd boxes_file=$(BUILD)/layout_boxes.txt -rd png_file=$@ -r flow/layout_picture.py
 
 # CHECKS
 # CI runs the flow through global placement and chain stitching, and then sign-off's

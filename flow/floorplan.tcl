@@ -175,6 +175,20 @@ set table_channel_ux [expr {$table_channel_lx + $table_channel}]
 place_block $table_macro(hi) $table_channel_ux $table_y MX
 set table_ux [expr {$table_channel_ux + $table_width}]
 
+# LANE REGIONS
+# Global placement keeps each lane's cells in its channel and other cells out. Without
+# this the placer pulled the south lanes a whole tile east, towards the selector and
+# splitter. The placement stage releases the regions before legalization.
+foreach lane {0 1 2 3} {
+  set bank0 [$bank_macro($lane,0) getBBox]
+  set bank1 [$bank_macro($lane,1) getBBox]
+  set region [odb::dbRegion_create $block lane_$lane]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {[$bank0 xMax] + [dbu $macro_halo]}] [$bank0 yMin] \
+    [expr {[$bank1 xMin] - [dbu $macro_halo]}] [$bank0 yMax]
+  odb::dbGroup_create $region lane_$lane
+}
+
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -217,9 +231,10 @@ $block setMinRoutingLayer [[[$db getTech] findLayer M2] getRoutingLevel]
 $block setMaxRoutingLayer [$m7 getRoutingLevel]
 
 # PINS
-# Streams on the east and west edges in bit order; sequencer streams, register port and
-# cfg_clk on the north edge east of the bucket table; scan on the south edge east of the
-# tiles, with core_clk and core_rst_n at the tiles' east end near the centre.
+# The point streams spread over the whole west and east edges in bit order, so that
+# the skid buffers can line the edges. The sequencer streams, the register port and
+# cfg_clk sit on the north edge east of the bucket table, and scan on the south edge
+# east of the tiles, with core_clk and core_rst_n at the tiles' east end near the centre.
 proc ports {pattern} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -230,22 +245,27 @@ proc ports {pattern} {
   return [lsort -dictionary $names]
 }
 
-set west_pins [ports {^pt_in_}]
-set east_pins [ports {^pt_out_}]
-set north_pins [ports {^(ldreq_|smp_|reg_|cfg_clk$|cfg_rst_n$)}]
-set south_pins [ports {^scan_}]
-set edge_gap 1.0
-set north_lx [expr {$table_ux + $macro_halo + $edge_gap}]
-set south_lx [expr {$tiles_east + 3 * $macro_halo + $edge_gap}]
+proc spread_pins {names x} {
+  set pitch [expr {($::core_uy - $::core_ly) / [llength $names]}]
+  set y [expr {$::core_ly + $pitch / 2}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.5 0.024} -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+}
 
-set_io_pin_constraint -pin_names $west_pins -region left:* -group -order
-set_io_pin_constraint -pin_names $east_pins -region right:* -group -order
-set_io_pin_constraint -pin_names $north_pins -region top:$north_lx-[expr {$core_ux - $edge_gap}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:$south_lx-[expr {$core_ux - $edge_gap}]
+spread_pins [ports {^pt_in_}] 0
+spread_pins [ports {^pt_out_}] $die_ux
 
 set clock_x [expr {$tiles_east + $macro_halo}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.5} -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$clock_x + 0.96}] 0] -pin_size {0.024 0.5} -force_to_die_boundary
+
+set edge_gap 1.0
+set north_lx [expr {$table_ux + $macro_halo + $edge_gap}]
+set south_lx [expr {$tiles_east + 3 * $macro_halo + $edge_gap}]
+set_io_pin_constraint -pin_names [ports {^(ldreq_|smp_|reg_|cfg_clk$|cfg_rst_n$)}] -region top:$north_lx-[expr {$core_ux - $edge_gap}]
+set_io_pin_constraint -pin_names [ports {^scan_}] -region bottom:$south_lx-[expr {$core_ux - $edge_gap}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # FIGURES

@@ -110,6 +110,27 @@ set table_gap [expr {[um [$table_box(hi) xMin]] - [um [$table_box(lo) xMax]]}]
 expect {abs($table_gap - $table_channel) <= 0.1} [format "bucket table channel is %.2f um, not %.0f" $table_gap $table_channel]
 expect {[um [$table_box(lo) xMin]] >= $tiles_east} "bucket table is not east of the lane tiles"
 
+# LANES IN THEIR CHANNELS
+# At least 80% of a lane's cells stand between its two banks.
+foreach lane {0 1 2 3} {
+  set lane_cells($lane) 0
+  set lane_inside($lane) 0
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^g_datapath\[([0-3])\]\.u_lane/} [clean_name $inst] -> lane]} continue
+  lassign [$inst getLocation] x y
+  incr lane_cells($lane)
+  if {$x >= [$bank_box($lane,0) xMax] && $x < [$bank_box($lane,1) xMin] &&
+      $y >= [$bank_box($lane,0) yMin] && $y < [$bank_box($lane,0) yMax]} {
+    incr lane_inside($lane)
+  }
+}
+foreach lane {0 1 2 3} {
+  set share [expr {$lane_cells($lane) ? double($lane_inside($lane)) / $lane_cells($lane) : 0.0}]
+  expect {$share >= 0.8} [format "lane %d has %.0f%% of its cells in its channel" $lane [expr {100 * $share}]]
+  puts [format "lane %d: %.0f%% of %d cells in its channel" $lane [expr {100 * $share}] $lane_cells($lane)]
+}
+
 # KEEP-OUTS
 # A soft blockage covers the open end of each lane channel and of the table channel.
 set channels {}
