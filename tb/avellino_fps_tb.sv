@@ -603,7 +603,7 @@ module avellino_fps_tb;
     reg_wr <= write;
     reg_addr <= addr;
     reg_wdata <= wdata;
-    cfg_reset_in_access = 1'b0;
+    cfg_reset_in_access = cfg_rst_history != 3'b111 || !cfg_rst_n;
     edges = 0;
     do begin
       @(posedge cfg_clk);
@@ -1343,6 +1343,37 @@ module avellino_fps_tb;
     pause_ldreq = 1'b0;
     wait_job_end();
     clear_status();
+
+    // REGISTER PORT RESETS AT SHIFTED PHASES
+    // Short jobs, each paused after its first load while a register port reset
+    // with a read in flight meets the status crossing at another point.
+    for (int shift = 0; shift < 40 && !failed; shift++) begin
+      load_case("clobber");
+      program_job();
+      start_job();
+      while (!failed && loads_done < 1) wait_core(1);
+      pause_ldreq = 1'b1;
+      wait_cfg(shift % 7);
+      fork
+        reg_read(ADDR_ID, value);
+        begin
+          @(posedge cfg_clk);
+          #(0.3 + 0.11 * shift);
+          cfg_rst_n = 1'b0;
+          wait_cfg(20);
+          #1.3;
+          cfg_rst_n = 1'b1;
+        end
+      join
+      waited = 0;
+      do begin
+        reg_read(ADDR_STATUS, value);
+        if (++waited > 100) fail($sformatf("BUSY did not return after register port reset %0d: STATUS %s", shift, status_text(value)));
+      end while (!failed && !value[BUSY]);
+      pause_ldreq = 1'b0;
+      wait_job_end();
+      clear_status();
+    end
     run_job("single");
   endtask
 
