@@ -814,7 +814,6 @@ module avellino_fps_tb;
   endtask
 
   task automatic program_job();
-    logic [31:0] value;
     reg_write(ADDR_NUM_POINTS, case_points);
     reg_write(ADDR_NUM_SAMPLES, case_samples);
     reg_write(ADDR_HEIGHT, case_height);
@@ -837,8 +836,7 @@ module avellino_fps_tb;
     expect_status(6'b001001, 6'b000001, $sformatf("right after START of case %s", case_name));
   endtask
 
-  task automatic wait_job_end(input bit expect_load_error = 1'b0, input bit expect_refused = 1'b0,
-                              input bit check_done = 1'b1);
+  task automatic wait_job_end(input bit expect_load_error = 1'b0, input bit expect_refused = 1'b0);
     logic [31:0] status;
     logic [31:0] sent;
     logic [31:0] sent_before;
@@ -861,19 +859,11 @@ module avellino_fps_tb;
     if (ldreq_seen != case_ldreqs || beat_seen != case_beats || loads_done != case_ldreqs)
       fail($sformatf("case %s: BUSY cleared after %0d of %0d load requests, %0d of %0d loads, %0d of %0d store beats",
                      case_name, ldreq_seen, case_ldreqs, loads_done, case_ldreqs, beat_seen, case_beats));
-    if (sample_seen + int'(smp_valid) < case_samples)
+    else if (sample_seen != case_samples)
       fail($sformatf("case %s: BUSY cleared after %0d of %0d samples", case_name, sample_seen, case_samples));
-    for (int i = 0; i < 1000 && sample_seen < case_samples && !failed; i++) wait_core(1);
-    if (!failed && sample_seen != case_samples)
-      fail($sformatf("case %s: only %0d of %0d samples accepted", case_name, sample_seen, case_samples));
     if (failed) return;
 
-    expect_status(check_done ? 6'b111111 : 6'b111101, {expect_load_error, 1'b0, expect_refused, 1'b0, check_done, 1'b0},
-                  $sformatf("end of case %s", case_name));
-    if (!check_done) begin
-      reg_read(ADDR_STATUS, status);
-      $display("case %s: STATUS.DONE reads %0d after the job", case_name, status[DONE]);
-    end
+    expect_status(6'b111111, {expect_load_error, 1'b0, expect_refused, 1'b0, 1'b1, 1'b0}, $sformatf("end of case %s", case_name));
     expect_reg(ADDR_SAMPLES_SENT, case_samples, $sformatf("end of case %s", case_name));
     previous_samples_sent = case_samples;
     job_active = 1'b0;
