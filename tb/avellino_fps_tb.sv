@@ -1021,7 +1021,7 @@ module avellino_fps_tb;
     run_job("quarter");
   endtask
 
-  // +case=NAME replaces the two cases, to rerun any case under stalls.
+  // +case=NAME runs that case alone under stalls, in place of the usual jobs.
   task automatic test_stalls();
     string name;
     profile_heavy();
