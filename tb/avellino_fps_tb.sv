@@ -1278,6 +1278,34 @@ module avellino_fps_tb;
     clear_status();
     wait_core(200);
     run_job("tiny");
+
+    // CORE RESETS AT SHIFTED POINTS
+    // Short jobs cut at another cycle each with the streams running, each
+    // followed by a job that must come out exact.
+    for (int shift = 0; shift < 12 && !failed; shift++) begin
+      bit finished;
+      load_case((shift % 2 == 0) ? "clobber" : "emptyleft");
+      program_job();
+      start_job();
+      wait_core(20 + 45 * shift);
+      #(core_period_ns * (0.1 + 0.07 * shift));
+      finished = sample_seen == case_samples && beat_seen == case_beats;
+      core_rst_n = 1'b0;
+      abandon_job();
+      wait_core(20);
+      #(core_period_ns * 0.45);
+      core_rst_n = 1'b1;
+      waited = 0;
+      do begin
+        reg_read(ADDR_STATUS, value);
+        if (++waited > 100) fail($sformatf("STATUS %s long after core reset %0d", status_text(value), shift));
+      end while (!failed && (value[BUSY] || value[CORE_RESET]));
+      if (!failed && (value[LOST] || value[REFUSED] || value[LOAD_ERROR] || (value[DONE] && !finished)))
+        fail($sformatf("core reset %0d during a job left STATUS %s", shift, status_text(value)));
+      clear_status();
+      wait_load_drained();
+      run_job("tiny");
+    end
   endtask
 
   task automatic test_reset_cfg();
