@@ -1,0 +1,25 @@
+Runs
+====
+
+Placement runs of the flow in build/flow, at SS with ideal clocks, the 5% and 10%
+derates, 30 ps setup and 8 ps hold uncertainty, and placement parasitics. No run
+has routed yet, so overflow is the global placer's estimate and DRC is not
+counted. Area is the standard-cell area after placement, taps left out.
+
+==========  ======  ========  =========  =========  ========  ====================  =====  ==========
+RTL         R       stage     WNS (ps)   TNS (ps)   hold      overflow              DRC    area (um2)
+==========  ======  ========  =========  =========  ========  ====================  =====  ==========
+dbdff6b     2       place     -17.3      -74.8      +32.7     not read              none   not read
+dbdff6b     2       place     -44.1      -491.7     +40.0     not read              none   not read
+1dd9e94     1       place     -9.8       -78.1      +40.5     552 tiles, 1.044      none   11,403
+==========  ======  ========  =========  =========  ========  ====================  =====  ==========
+
+- The first two rows share one netlist, from dbdff6b with the bucket manager
+  as it stood in the work tree. The second added lane regions and spread the stream pins
+  (lane_regions.rst).
+- The third row is R = 1, as set from the trial synthesis: 76,468 cells of which
+  12,455 scan flops, 22.3% of the cells SLVT. The core is 259.6 x 196.6 um at
+  52.5% utilization at the floorplan and 55.3% after placement, with a 28.6 um
+  band and 18.1 um lane channels.
+- Records: global_place_timing_driven.rst, sdc_port_budgets.rst,
+  lane_regions.rst.
