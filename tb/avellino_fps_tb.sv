@@ -473,10 +473,15 @@ module avellino_fps_tb;
         bit           last;
         stream_random[ST_IN] = next_random(stream_random[ST_IN]);
         records = beat_random ? 1 + int'(stream_random[ST_IN] % 4) : beat_max;
-        if (load_index == bad_last_load && load_beat == 0 && load_left > 1) records = 1;
         if (records > load_left) records = load_left;
+
+        // The malformed load has tlast on its first beat, a beat with no
+        // record next, and no tlast on its last beat.
+        if (load_index == bad_last_load && load_beat == 0 && load_left > 1) records = 1;
+        if (load_index == bad_last_load && load_beat == 1) records = 0;
+
         data = '0;
-        if (junk_fill) for (int w = 0; w < 16; w++) data[32*w +: 32] = fill_word();
+        if (junk_fill || records == 0) for (int w = 0; w < 16; w++) data[32*w +: 32] = fill_word();
         for (int j = 0; j < records; j++) begin
           logic [127:0] record;
           record = load_records.pop_front();
