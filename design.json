@@ -65,7 +65,8 @@
       "+test=outstall",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=regs"
+      "+test=regs",
+      "+test=regs +period_ns=13"
     ]
   },
   "spec": "doc/plan.rst",

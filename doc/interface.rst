@@ -130,8 +130,10 @@ until ``reg_ack`` is high. The port samples a request in a cycle in which
 one cycle in the next cycle, with ``reg_rdata`` valid for a read. The host may
 present the next request in the cycle after the acknowledge, so back-to-back
 accesses take two cycles each. ``reg_rdata`` is zero outside an acknowledge of a
-read. While ``cfg_rst_n`` is low and for the two cycles of its synchronizer,
-``reg_ack`` stays low.
+read. The reset synchronizer delays ``cfg_rst_n`` by two cycles at both edges,
+so ``reg_ack`` stays low from the second rising ``cfg_clk`` edge after the pin
+falls until the second edge after it rises. A request held across the reset is
+acknowledged after it.
 
 Registers
 ~~~~~~~~~

@@ -249,8 +249,8 @@ Ordering rules
 - The first load request of an iteration waits until ``pt_out`` has accepted
   every beat of the iteration before. So a request for a bucket always follows
   that bucket's last store beat.
-- Samples leave in order. A sample of iteration k leaves before any load request
-  of iteration k + 1.
+- Samples leave in order. Sample k is selected before any load request of
+  iteration k + 1 is sent, and may still wait on ``smp_ready`` then.
 - Every output is a function of the job's parameters and the sweep only. Stalls
   on any stream change when things happen, never what is sent.
 

@@ -20,7 +20,8 @@ RUNS := workload:+test=workload \
         outstall:+test=outstall \
         reset_core:+test=reset_core \
         reset_cfg:+test=reset_cfg \
-        regs:+test=regs
+        regs:+test=regs \
+        regs_slow:+test=regs,+period_ns=13
 
 comma := ,
 
