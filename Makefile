@@ -96,6 +96,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # BENCH
-# The bench keeps its own Makefile; these only forward to it.
+# The bench keeps its own Makefile; these only forward to its runs.
 sim bench:
-	@if [ -f tb/Makefile ]; then $(MAKE) -C tb $@; else echo "no tb/Makefile"; exit 1; fi
+	@if [ -f tb/Makefile ]; then $(MAKE) -C tb run; else echo "no tb/Makefile"; exit 1; fi

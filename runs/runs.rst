@@ -22,4 +22,4 @@ dbdff6b     2       place     -44.1      -491.7     +40.0     not read          
   52.5% utilization at the floorplan and 55.3% after placement, with a 28.6 um
   band and 18.1 um lane channels.
 - Records: global_place_timing_driven.rst, sdc_port_budgets.rst,
-  lane_regions.rst.
+  lane_regions.rst, synth_hierarchy.rst.
