@@ -77,15 +77,13 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Cells and macros fill 53% of a 4:3 core. Both dimensions are snapped to the grid
-# that rows (0.27), sites (0.054) and the M4/M5 tracks (0.048) share.
+# Cells and macros fill 53% of a 4:3 core.
 set core_width [expr {sqrt(($cell_area + $macro_area) / $target_utilization / $aspect_ratio)}]
 set core_height [expr {$core_width * $aspect_ratio}]
 
 # LANE TILES
 # Each channel holds its lane at 60% density between the two halos.
 set tile_gap [expr {2 * $macro_halo}]
-set tiles_width 0.0
 foreach lane {0 1 2 3} {
   set usable [expr {$lane_area($lane) / ($lane_density * $macro_height)}]
   set channel($lane) [snap_up [expr {max($usable, 4.0) + 2 * $macro_halo}] 0.432]
@@ -116,6 +114,7 @@ if {$core_width < $needed_width} {
   set core_width $needed_width
   set core_height [expr {$core_width * $aspect_ratio}]
 }
+# The width snaps to sites and M5 tracks (0.432 um), the height to rows and M4 tracks (2.16 um).
 set core_width [snap_up $core_width 0.432]
 set core_height [snap_up $core_height 2.16]
 set band [expr {$core_height - 2 * $macro_height}]
@@ -135,6 +134,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # faces west. The north row is flipped as well, so that every macro's clock, address and
 # enable pins (at the top edge of an unflipped macro) face the band between the rows.
 proc place_block {inst x y orientation} {
+  set x [snap_up $x 0.054]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   # place_macro puts the pins on the M4 tracks. A flipped macro on the north edge can
   # be pushed past the core that way, so it goes one track lower.
@@ -155,11 +155,11 @@ foreach row $tile_rows {
   set x [expr {$core_lx + $west_strip}]
   foreach lane $row {
     place_block $bank_macro($lane,0) $x $y [expr {$north ? "R180" : "MY"}]
-    set channel_lx($lane) [expr {$x + $bank_width}]
-    set channel_ux($lane) [expr {$channel_lx($lane) + $channel($lane)}]
+    set channel_lx($lane) [um [[$bank_macro($lane,0) getBBox] xMax]]
+    place_block $bank_macro($lane,1) [expr {$channel_lx($lane) + $channel($lane)}] $y [expr {$north ? "MX" : "R0"}]
+    set channel_ux($lane) [um [[$bank_macro($lane,1) getBBox] xMin]]
     set channel_north($lane) $north
-    place_block $bank_macro($lane,1) $channel_ux($lane) $y [expr {$north ? "MX" : "R0"}]
-    set x [expr {$channel_ux($lane) + $bank_width + $tile_gap}]
+    set x [expr {[um [[$bank_macro($lane,1) getBBox] xMax]] + $tile_gap}]
   }
   set tiles_east [expr {$x - $tile_gap}]
   incr row_index
@@ -170,10 +170,11 @@ foreach row $tile_rows {
 set table_lx [expr {$tiles_east + $tile_gap}]
 set table_y [expr {$core_uy - $macro_height}]
 place_block $table_macro(lo) $table_lx $table_y R180
-set table_channel_lx [expr {$table_lx + $table_width}]
-set table_channel_ux [expr {$table_channel_lx + $table_channel}]
-place_block $table_macro(hi) $table_channel_ux $table_y MX
-set table_ux [expr {$table_channel_ux + $table_width}]
+set table_lx [um [[$table_macro(lo) getBBox] xMin]]
+set table_channel_lx [um [[$table_macro(lo) getBBox] xMax]]
+place_block $table_macro(hi) [expr {$table_channel_lx + $table_channel}] $table_y MX
+set table_channel_ux [um [[$table_macro(hi) getBBox] xMin]]
+set table_ux [um [[$table_macro(hi) getBBox] xMax]]
 
 # LANE REGIONS
 # Global placement keeps each lane's cells in its channel and other cells out. Without
@@ -275,7 +276,7 @@ puts $report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core
 puts $report [format "cell area %.1f um2, macro area %.1f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "band %.2f um, tile rows %d" $band [llength $tile_rows]]
 foreach lane {0 1 2 3} {
-  puts $report [format "lane %d: area %.1f um2 as scan, channel %.3f um, tile %.3f um" $lane $lane_area($lane) $channel($lane) $tile_width($lane)]
+  puts $report [format "lane %d: area %.1f um2 as scan, channel %.3f um between the banks" $lane $lane_area($lane) [expr {$channel_ux($lane) - $channel_lx($lane)}]]
 }
 puts $report [format "table %.3f to %.3f um, east region %.2f um" $table_lx $table_ux [expr {$core_ux - $table_ux}]]
 close $report
