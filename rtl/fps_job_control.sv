@@ -107,10 +107,12 @@ module fps_job_control (
   // The word keeps its value through a core reset, because the register port
   // may still be capturing it for a few of its cycles after the request falls.
   // It follows the core while the request is low and is loaded from the first
-  // cycle after the reset.
+  // cycle after the reset. The running bit is held through the job's last cycle,
+  // because the count of ended jobs moves a cycle after the bucket manager's
+  // busy falls, and a word with neither would show a job that ended unseen.
   always_ff @(posedge clk) begin
     if (rst_n && !sts_req) begin
-      sts_data <= {2'b00, job_samples_sent, load_error, ignored_count, ended_count, job_busy};
+      sts_data <= {2'b00, job_samples_sent, load_error, ignored_count, ended_count, job_busy || job_end};
     end
   end
 
