@@ -12,6 +12,7 @@ RTL         R       stage     WNS (ps)   TNS (ps)   hold      overflow          
 dbdff6b     2       place     -17.3      -74.8      +32.7     not read              none   not read
 dbdff6b     2       place     -44.1      -491.7     +40.0     not read              none   not read
 1dd9e94     1       place     -9.8       -78.1      +40.5     552 tiles, 1.044      none   11,403
+1213f3a     1       place     -5.5       -45.1      +40.2     1.034                 none   11,417
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -21,5 +22,8 @@ dbdff6b     2       place     -44.1      -491.7     +40.0     not read          
   12,455 scan flops, 22.3% of the cells SLVT. The core is 259.6 x 196.6 um at
   52.5% utilization at the floorplan and 55.3% after placement, with a 28.6 um
   band and 18.1 um lane channels.
+- The fourth row has the macros on the site grid: 76,532 cells, 22.2% SLVT.
+  Of its 35 failing endpoints, 32 are in the bucket manager (-44.5 ps) and 3 in
+  the selector (-0.6 ps).
 - Records: global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst.
