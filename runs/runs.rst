@@ -12,7 +12,7 @@ RTL         R       stage     WNS (ps)   TNS (ps)   hold      overflow          
 dbdff6b     2       place     -17.3      -74.8      +32.7     not read              none   not read
 dbdff6b     2       place     -44.1      -491.7     +40.0     not read              none   not read
 1dd9e94     1       place     -9.8       -78.1      +40.5     552 tiles, 1.044      none   11,403
-1213f3a     1       place     -5.5       -45.1      +40.2     1.034                 none   11,417
+1213f3a     1       place     -5.5       -45.1      +40.2     526 tiles, 1.034      none   11,417
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
