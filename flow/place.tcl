@@ -9,17 +9,27 @@ buffer_ports -buffer_cell $port_buffer
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port_buffer -net_name scan_en_port
 
 # ELECTRICAL REPAIR
+# repair_design leaves alone a net that case analysis holds constant, so the scan_en
+# tree (about 12,500 loads) is built with the functional case lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
-detailed_placement
+# Buffers on long nets can land over a macro, half its 84 um height from the nearest
+# row, so legalization may move a cell up to 60 um.
+set legal_reach {60 60}
+detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_placement -verbose
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
-detailed_placement
+
+# Timing repair can leave slew behind it on the nets it sized around.
+repair_design
+detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 
 # REPORTS

@@ -13,6 +13,8 @@ dbdff6b     2       place     -17.3      -74.8      +32.7     not read          
 dbdff6b     2       place     -44.1      -491.7     +40.0     not read              none   not read
 1dd9e94     1       place     -9.8       -78.1      +40.5     552 tiles, 1.044      none   11,403
 1213f3a     1       place     -5.5       -45.1      +40.2     526 tiles, 1.034      none   11,417
+1213f3a     1       place     -8.5       -100.7     +40.2     526 tiles, 1.034      none   11,493
+cfa5389     1       place     -7.2       -73.8      +40.2     590 tiles, 1.040      none   11,478
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -24,6 +26,13 @@ dbdff6b     2       place     -44.1      -491.7     +40.0     not read          
   band and 18.1 um lane channels.
 - The fourth row has the macros on the site grid: 76,532 cells, 22.2% SLVT.
   Of its 35 failing endpoints, 32 are in the bucket manager (-44.5 ps) and 3 in
-  the selector (-0.6 ps).
+  the selector (-0.6 ps). Its scan_en had no buffer tree.
+- The fifth row builds the scan_en tree (scan_enable_tree.rst).
+- The sixth row is the RTL with the job control's running bit. Its first
+  legalization failed on one repair buffer (``DPL-0034 ... wire5085``) that
+  stood over a macro, farther from a row than the default reach of 27 um, so
+  legalization may now move a cell 60 um. 76,551 cells, 22.1% SLVT, no slew,
+  capacitance or fanout violation; the failing endpoints are 30 in the store
+  unit (-52.4 ps), 5 in the load unit (-16.5 ps) and 1 in the splitter.
 - Records: global_place_timing_driven.rst, sdc_port_budgets.rst,
-  lane_regions.rst, synth_hierarchy.rst.
+  lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.
