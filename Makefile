@@ -99,3 +99,4 @@ clean-flow:
 # The bench keeps its own Makefile; these only forward to its runs.
 sim bench:
 	@if [ -f tb/Makefile ]; then $(MAKE) -C tb run; else echo "no tb/Makefile"; exit 1; fi
+include ci.mk
