@@ -1,0 +1,92 @@
+Avellino-FPS integration notes
+==============================
+
+These notes are for the SoC team that places ``avellino_fps`` and connects it
+to the NoC port, the perception sequencer and the register bus. The ports and
+registers are specified in doc/interface.rst.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` runs at 1.0 GHz. ``cfg_clk`` runs at 200 MHz and is asynchronous
+  to it. The block synchronizes every signal between the two internally, so the
+  SoC needs no relation between them.
+- ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted
+  asynchronously. Each must stay low for at least 16 cycles of its own clock.
+  They are synchronized inside by two flops, so the block leaves reset two
+  cycles after the pin rises.
+- Either reset may be applied alone. The outcome of each is given in the
+  specification under "Clocks, resets and test". After a core reset, the
+  sequencer must finish or cancel the loads of the abandoned job before
+  software starts a new one, because the streams carry no job identifier.
+
+Sequencer duties
+----------------
+
+The perception sequencer owns the point storage in SoC memory. It must:
+
+- answer every load request with exactly the requested number of records of
+  that bucket, in the order in which they left on ``pt_out`` under that
+  ``tdest``, or in sweep order for the root's first load;
+- keep every record of ``pt_out`` under its ``tdest``, replacing a bucket's
+  records when the bucket is loaded again;
+- take samples from ``smp_``. The engine holds at most two samples and waits
+  when both places are taken.
+
+The engine never requests a bucket whose store beats are still outstanding, so
+the sequencer needs no ordering of its own between the two streams.
+
+Timing budgets at the boundary
+------------------------------
+
+============================= =========== =====================================
+Interface                     Budget      Note
+============================= =========== =====================================
+``pt_in_*``, ``pt_out_*``     450 ps      in and out, against ``core_clk``
+``ldreq_*``, ``smp_*``        350 ps      in and out, against ``core_clk``
+``reg_*``                     2.0 ns      in and out, against ``cfg_clk``
+``scan_*``                    3.0 ns      shift mode only
+============================= =========== =====================================
+
+Budgets count from the mean clock arrival at the block's registers. Every
+output comes from a register and every input meets one register stage or the
+enables of the output skid buffers, so the budgets hold at any SoC wire length
+within them. Drivers are taken as BUFx4 and loads as 10 fF on the point
+streams and 5 fF elsewhere.
+
+Placement and pins
+------------------
+
+- The outline is a 4:3 rectangle. The figures of the current layout are in the
+  README.
+- ``pt_in_*`` are on the west edge, ``pt_out_*`` on the east edge, and
+  ``ldreq_*``, ``smp_*``, ``reg_*``, ``cfg_clk`` and ``cfg_rst_n`` on the north
+  edge. ``core_clk`` and ``core_rst_n`` enter at the middle of the south edge,
+  beside the scan ports.
+- Signals use M1 to M7. A third of the M7 tracks over the block are left free
+  for the SoC's camera-to-NPU bus. M8 and M9 carry the supply mesh, whose M9
+  straps are the block's supply pins.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The IR-drop target is 3%
+per rail for the block, and the SoC shares its own drop budget with the block's
+above that. The macros are counted at 5 mW for each 256x128 macro and 8 mW
+for each 256x256 macro. Power figures for the three loads are in the README.
+
+Test
+----
+
+In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. The block
+has 16 chains: chain 0 holds the ``cfg_clk`` registers, chains 1 to 15 the
+``core_clk`` registers. The kit's scan flop has only an inverted output, so a
+chain inverts the data when it has an odd number of flops. ``scan_out`` is tied
+low in the RTL and connected at scan insertion.
+
+SRAM models
+-----------
+
+The ten macros are the kit's fakeram models, which have one typical timing
+view. Their timing is therefore an estimate with a 10% derate, and so is every
+figure that rests on them.
