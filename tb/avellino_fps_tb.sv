@@ -196,6 +196,7 @@ module avellino_fps_tb;
   int          bad_last_load = -1;
   bit          tail_hold = 1'b0;  // hold the last two samples for 3000 cycles
   int          tail_hold_cycles = 0;
+  bit          hold_last_sample = 1'b0;  // hold the job's last sample until cleared
 
   // OUTSTALL STATE
   bit     outstall = 1'b0;
@@ -512,6 +513,7 @@ module avellino_fps_tb;
         smp_go = 1'b0;
         tail_hold_cycles++;
       end
+      if (hold_last_sample && job_active && sample_seen >= case_samples - 1) smp_go = 1'b0;
       if (!smp_go && job_active) smp_stalled_in_job = 1'b1;
       smp_ready <= smp_go;
 
@@ -831,13 +833,16 @@ module avellino_fps_tb;
   endtask
 
   // The bench opens its job window before START, because the core may answer
-  // within a few cycles of the command crossing.
-  task automatic start_job(input logic [31:0] ctrl = CTRL_START);
+  // within a few cycles of the command crossing. A value in points_after is
+  // written to NUM_POINTS in the access right after START, which a slow core
+  // clock lets land before the core takes the command.
+  task automatic start_job(input logic [31:0] ctrl = CTRL_START, input int points_after = -1);
     wait_core(1);
     clear_job_state();
     job_active = 1'b1;
     reg_write(ADDR_CTRL, ctrl);
     job_start_time = $realtime;
+    if (points_after >= 0) reg_write(ADDR_NUM_POINTS, points_after, 1'b1);
     expect_status(6'b001001, 6'b000001, $sformatf("right after START of case %s", case_name));
   endtask
 
@@ -1179,13 +1184,13 @@ module avellino_fps_tb;
     profile_clean();
     pause_ldreq = 1'b1;
     bad_last_load = load_index + 1;
-    start_job(CTRL_START | CTRL_CLEAR);
+    read_case_parameters("single", next_points, next_samples, next_height);
+    start_job(CTRL_START | CTRL_CLEAR, next_points);
     if (failed) return;
 
     // REQUESTS DURING A JOB
     reg_write(ADDR_CTRL, CTRL_START);
     expect_status(6'b001001, 6'b001001, "START while BUSY");
-    read_case_parameters("single", next_points, next_samples, next_height);
     reg_write(ADDR_NUM_POINTS, next_points);
     reg_write(ADDR_NUM_SAMPLES, next_samples);
     reg_write(ADDR_HEIGHT, next_height);
@@ -1316,6 +1321,7 @@ module avellino_fps_tb;
   task automatic test_reset_cfg();
     logic [31:0] value;
     int          waited;
+    int          unseen;
 
     profile_mild();
     load_case("chunks");
@@ -1397,6 +1403,90 @@ module avellino_fps_tb;
       wait_job_end();
       clear_status();
     end
+    if (failed) return;
+
+    // JOB END RIGHT AFTER A REGISTER PORT RESET
+    // The last sample is held until the port has left its reset, so the job
+    // ends after the reset and DONE must be set.
+    load_case("tiny");
+    program_job();
+    hold_last_sample = 1'b1;
+    start_job();
+    waited = 0;
+    while (!failed && !(smp_valid && sample_seen == case_samples - 1 && beat_seen == case_beats)) begin
+      wait_core(1);
+      if (++waited > 50000) fail("the job never stood at its last sample with every beat stored");
+    end
+    wait_core(50);
+    @(posedge cfg_clk);
+    #1.1;
+    cfg_rst_n = 1'b0;
+    wait_cfg(20);
+    #1.3;
+    cfg_rst_n = 1'b1;
+    wait_cfg(2);
+    #0.3;
+    hold_last_sample = 1'b0;
+    wait_job_end();
+    clear_status();
+    if (failed) return;
+
+    // START UNSEEN BY THE REGISTER PORT
+    // A START meets a register port reset, so the port forgets the job that the
+    // core starts. A second START accepted before a status word shows that job
+    // reaches a busy core and must end as REFUSED. Whether the first word after
+    // the reset predates the job depends on the phase of the status crossing,
+    // so the START moves over the cycles and at least one must land there.
+    unseen = 0;
+    for (int shift = 0; shift < 14 && !failed; shift++) begin
+      bit running;
+      load_case("single");
+      program_job();
+      clear_job_state();
+      job_active = 1'b1;
+      pause_ldreq = 1'b1;
+      wait_cfg(shift % 7);
+      fork
+        reg_write(ADDR_CTRL, CTRL_START);
+        begin
+          @(posedge cfg_clk);
+          #2.5;
+          cfg_rst_n = 1'b0;
+          wait_cfg(20);
+          #1.3;
+          cfg_rst_n = 1'b1;
+        end
+      join
+      job_start_time = $realtime;
+
+      // A forgotten job shows its root request, held by pause_ldreq. If the
+      // core missed the first START, the second one runs the job instead. The
+      // first write is raised while the port is still in reset and the rest
+      // are chained, so the second START lands a few cycles after the reset.
+      running = ldreq_valid;
+      reg_write(ADDR_NUM_POINTS, case_points);
+      reg_write(ADDR_NUM_SAMPLES, case_samples, 1'b1);
+      reg_write(ADDR_CTRL, CTRL_START, 1'b1);
+      reg_read(ADDR_STATUS, value, 1'b1);
+      if (!failed && !value[BUSY])
+        fail($sformatf("START %0d after a register port reset left STATUS %s", shift, status_text(value)));
+      if (!failed && running && !value[REFUSED]) begin
+        unseen++;
+        waited = 0;
+        do begin
+          reg_read(ADDR_STATUS, value);
+          if (++waited > 40)
+            fail($sformatf("START %0d reached the core during a job unknown to the register port and was never refused: STATUS %s",
+                           shift, status_text(value)));
+        end while (!failed && !value[REFUSED]);
+      end
+      pause_ldreq = 1'b0;
+      wait_job_end(1'b0, running);
+      clear_status();
+    end
+    if (failed) return;
+    $display("reset_cfg: %0d of 14 starts reached the core while it ran a job unknown to the register port", unseen);
+    if (unseen == 0) fail("no START was accepted while the core ran a job unknown to the register port, so its refusal was not checked");
     run_job("single");
   endtask
 
