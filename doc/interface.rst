@@ -191,7 +191,14 @@ START while the core is in reset                 Refused, REFUSED set.
 Core reset while a start is pending              The start is dropped, LOST set, BUSY cleared.
 Core reset while a job runs                      The job is abandoned. BUSY clears with the next status,
                                                  DONE is not set.
-Register port reset while a job runs             The job runs to its end. BUSY follows the core's status.
+Register port reset while a job runs             The job runs to its end. BUSY follows the core's status
+                                                 from the first status transfer after the reset. DONE is
+                                                 set only for a job that ends after that transfer.
+Register port reset with a START in flight       The start may or may not reach the core. If it does, the
+                                                 job runs, and BUSY shows it from the first status transfer
+                                                 that follows its start. A START accepted before that
+                                                 transfer is ignored by the core and then reported as
+                                                 REFUSED.
 START and CLEAR in one write                     CLEAR acts first, then START (so REFUSED may be set again).
 Load request for bucket b and a store beat of    The request waits until every store beat of the previous
 b still outstanding                              iteration has been accepted on ``pt_out``.
