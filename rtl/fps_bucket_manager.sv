@@ -1,32 +1,4 @@
 // Bucket table, prune scan, process list, free list, pass sequencing and load requests.
-//
-// Structure (see doc/plan.rst and doc/microarchitecture.rst):
-//
-// - Main sequencer (m_state): job start, the root's first pass, then for each
-//   iteration k = 2 .. K-1: prune scan over the live buckets, iter_start with
-//   the best clean far point, the process-list walk with the passes, and the
-//   job end.
-// - Enumerator: ascending walk over the set bits of a 256-bit vector (live for
-//   the scan, dirty for the list walk), one 16-bit group at a time, so the
-//   search is a 16:1 mux and two 16-bit priority encoders per cycle.
-// - Prune scan pipeline: low row read, box excess of one axis a cycle, one
-//   pipelined 16-bit squarer (4x4 digit products) shared by the three axes,
-//   accumulation, the compare with far.dist and the high row write. One
-//   bucket every four cycles; the rows are used from the macros' outputs,
-//   which hold them until the next access (see the schedule below).
-// - List walk (w_state): reads both rows of each dirty bucket, decides the
-//   process list (full, far.dist >= best.dist, or no clean bucket), and sends
-//   the load requests in order through a two-entry ldreq register, with a
-//   small FIFO of bucket numbers for the passes.
-// - Pass sequencer (p_state): reads the head bucket's rows, sets cfg_*, gives
-//   pass_start, waits for the pass end processing.
-// - Pass end (pe_state): captures far points and child statistics, runs the
-//   divider for each child below H, writes the low and high rows once, and
-//   marks a non-empty left child live. The next pass starts after the rows
-//   of the previous pass are written.
-// - Table ports: one access per macro per cycle. The scan runs alone; during
-//   the passes the pass end writes and the pass setup reads exclude each
-//   other by construction, and the list walk reads only in free cycles.
 module fps_bucket_manager
   import fps_pkg::*;
 #(
@@ -100,9 +72,7 @@ module fps_bucket_manager
   input  logic                 out_empty
 );
 
-  // ---------------------------------------------------------------------------
-  // Bucket record layout (doc/plan.rst "Bucket record")
-  // ---------------------------------------------------------------------------
+  // BUCKET RECORD LAYOUT
   localparam int LO_BLO_LSB  = 0;    // box low x, y, z
   localparam int LO_BHI_LSB  = 48;   // box high x, y, z
   localparam int LO_SUM_LSB  = 96;   // sums x, y, z (36 bits each)
@@ -117,9 +87,7 @@ module fps_bucket_manager
 
   localparam int FIFO_D = 4;
 
-  // ---------------------------------------------------------------------------
-  // Helpers
-  // ---------------------------------------------------------------------------
+  // HELPERS
   // Index of the lowest set bit of a 16-bit word (0 when none), log depth.
   function automatic logic [3:0] ffs16(input logic [15:0] v);
     logic [7:0] w8;
@@ -171,9 +139,7 @@ module fps_bucket_manager
     return row;
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // State
-  // ---------------------------------------------------------------------------
+  // STATE
   typedef enum logic [3:0] {
     M_IDLE, M_ROOT_REQ, M_ROOT_WAIT, M_ROOT_ITER, M_ROOT_PASS,
     M_WAIT, M_SCAN, M_ITER, M_PHASE, M_EMPTY, M_END
@@ -220,9 +186,7 @@ module fps_bucket_manager
   logic        ldreq_valid_q;
   logic [63:0] ldreq_data_q;
 
-  // ---------------------------------------------------------------------------
-  // Lowest free bucket number: two-stage search over ~live
-  // ---------------------------------------------------------------------------
+  // LOWEST FREE BUCKET NUMBER: TWO-STAGE SEARCH OVER ~LIVE
   logic [15:0] gfull_q;
   logic [7:0]  free_q;
   logic [15:0] gnotfull;
@@ -245,9 +209,7 @@ module fps_bucket_manager
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Enumerator over a 256-bit vector, ascending
-  // ---------------------------------------------------------------------------
+  // ENUMERATOR OVER A 256-BIT VECTOR, ASCENDING
   logic         en_start;
   logic         en_take;
   logic [255:0] en_vec;
@@ -317,9 +279,7 @@ module fps_bucket_manager
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Prune scan pipeline
-  // ---------------------------------------------------------------------------
+  // PRUNE SCAN PIPELINE
   // Schedule of one bucket, from the low row read at t0 (sh[i] marks t0+1+i).
   // The macros' outputs hold a row until the next access of that macro, and
   // the schedule uses that twice: the low row is taken one axis a cycle, and
@@ -490,9 +450,7 @@ module fps_bucket_manager
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Pass FIFO (bucket numbers whose load request has been sent)
-  // ---------------------------------------------------------------------------
+  // PASS FIFO
   logic [7:0] fifo_mem [FIFO_D];
   logic [1:0] fifo_rp, fifo_wp;
   logic [2:0] fifo_cnt;
@@ -501,9 +459,7 @@ module fps_bucket_manager
 
   assign fifo_head = fifo_mem[fifo_rp];
 
-  // ---------------------------------------------------------------------------
-  // List walk
-  // ---------------------------------------------------------------------------
+  // LIST WALK
   logic        walk_rd;
   logic        w_first_q;     // next request is the iteration's first
   logic        w_any_q;       // some bucket listed in this iteration
@@ -571,9 +527,7 @@ module fps_bucket_manager
   assign ldreq_valid = ldreq_valid_q;
   assign ldreq_data  = ldreq_data_q;
 
-  // ---------------------------------------------------------------------------
-  // Pass sequencer state
-  // ---------------------------------------------------------------------------
+  // PASS SEQUENCER STATE
   logic [3:0] height_q;    // height of the bucket of the running pass
   logic       pass_go;
   logic       pe_done;
@@ -586,9 +540,7 @@ module fps_bucket_manager
   assign pass_iter_last = (m_state == M_ROOT_PASS) ? (k_q > 20'd1)
                                                    : ((w_state == W_DONE) && (fifo_cnt == 3'd1));
 
-  // ---------------------------------------------------------------------------
-  // Pass end
-  // ---------------------------------------------------------------------------
+  // PASS END
   logic               have_far_q, have_stats_q;
   logic [REC_W-1:0]   lfar_q, rfar_q;
   logic [COUNT_W-1:0] lcnt_q, rcnt_q;
@@ -732,9 +684,7 @@ module fps_bucket_manager
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Table ports
-  // ---------------------------------------------------------------------------
+  // TABLE PORTS
   always_comb begin
     tlo_ce    = 1'b0;
     tlo_we    = 1'b0;
@@ -800,9 +750,7 @@ module fps_bucket_manager
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Main sequencer, list walk, pass sequencer
-  // ---------------------------------------------------------------------------
+  // MAIN SEQUENCER, LIST WALK, PASS SEQUENCER
   logic root_iter_go;
   logic iter_go;
   logic phase_idle;
@@ -896,7 +844,7 @@ module fps_bucket_manager
       if (fifo_pop) fifo_rp <= fifo_rp + 2'd1;
       fifo_cnt <= fifo_cnt + {2'd0, fifo_push} - {2'd0, fifo_pop};
 
-      // ---- main sequencer
+      // MAIN SEQUENCER
       case (m_state)
         M_IDLE: begin
           if (job_start) begin
@@ -985,7 +933,7 @@ module fps_bucket_manager
         height_q        <= 4'd0;
       end
 
-      // ---- list walk
+      // LIST WALK
       case (w_state)
         W_SEARCH: begin
           if (walk_rd) begin
@@ -1013,7 +961,7 @@ module fps_bucket_manager
         default: ;
       endcase
 
-      // ---- pass sequencer
+      // PASS SEQUENCER
       case (p_state)
         P_IDLE: if (pass_go) p_state <= P_READ;
         P_READ: p_state <= P_DATA;
