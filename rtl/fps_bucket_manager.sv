@@ -281,9 +281,9 @@ module fps_bucket_manager
 
   // PRUNE SCAN PIPELINE
   // Schedule of one bucket, from the low row read at t0 (sh[i] marks t0+1+i).
-  // The macros' outputs hold a row until the next access of that macro, and
-  // the schedule uses that twice: the low row is taken one axis a cycle, and
-  // the high row is used three cycles after its read.
+  // The macros' output is undefined after a cycle without access, so each row
+  // is read again for as long as the scan uses it: the low row at t0+1 and t0+2
+  // while its axes are taken, the high row at t0+9 and t0+10 until the write.
   //   t0    low row read
   //   t0+1  box and sample coordinate of x registered              (sh[0])
   //   t0+2  E1 of x; box of y                                       (sh[1])
@@ -296,17 +296,16 @@ module fps_bucket_manager
   //   t0+9  F2: high half of box_dist; far.dist, far.index and the
   //         pending count registered from the macro's output        (sh[8])
   //   t0+10 box_dist < far.dist, far > best clean, registered       (sh[9])
-  //   t0+11 high row write if appended, from the macro's output, which
-  //         still holds the row read at t0+8; dirty bit; best clean
-  //         update from the same output (no write for a clean one)  (sh[10])
+  //   t0+11 high row write if appended, from the macro's output of the
+  //         row read again at t0+10; dirty bit; best clean update from
+  //         the same output (no write for a clean one)              (sh[10])
   // E1: lo - s and s - hi; P1: the excess e of one axis and its 4x4 digit
   // products; P2: e^2 as a carry-save pair; P3: carry-save accumulation of
   // the three squares; F1/F2: the carry-propagate add in two halves.
   // A bucket is issued only when none was issued in the three cycles before,
-  // so the low macro is not accessed while a bucket takes its axes, the high
-  // reads (t0+8) and writes (t0+11) of successive buckets never meet and the
-  // high macro is idle between a bucket's read and its last use, and each
-  // register is reloaded only after its last use. No carry chain spans more
+  // so the low macro serves one bucket at a time, the high accesses of
+  // successive buckets (t0+8 to t0+11) never meet, and each register is
+  // reloaded only after its last use. No carry chain spans more
   // than 20 bits, and every add and compare runs between registers.
   //
   // Square of a 16-bit excess e = {d3, d2, d1, d0} (4-bit digits):
