@@ -1,0 +1,84 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# PATHS
+# Names carry a CHECKS_ prefix so that this file can be included from the top level.
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_PLACED := $(CHECKS_ROOT)/build/flow/3_place.odb
+CHECKS_SYNTH := $(CHECKS_ROOT)/build/flow/1_synth.v
+CHECKS_OPENROAD := taskset -c 12-14 openroad -no_init -exit -threads 3
+
+# Each check reads the placed database unless its variable names another.
+SCAN_ODB ?= $(CHECKS_PLACED)
+POWER_ODB ?= $(CHECKS_PLACED)
+SHARES_NETLIST ?= $(CHECKS_PLACED)
+export SCAN_ODB POWER_ODB SHARES_NETLIST
+
+.PHONY: checks checks-bad check-xcheck check-xcheck-bad check-scan-flush check-scan-flush-bad \
+        check-power check-power-bad check-shares check-shares-bad
+
+checks: check-xcheck check-scan-flush check-shares
+
+checks-bad: check-xcheck-bad check-scan-flush-bad check-shares-bad check-power-bad
+
+check-xcheck:
+	$(CHECKS_ROOT)/tests/xcheck/run.sh
+
+check-scan-flush:
+	$(CHECKS_ROOT)/tests/scan_flush/run.sh
+
+check-power:
+	$(CHECKS_ROOT)/tests/power/run.sh
+
+check-shares:
+	$(CHECKS_ROOT)/tests/shares/run.sh
+
+# BAD INPUTS
+# Each check must fail on a broken copy of its input, and say why.
+
+# The store unit's head register no longer loads during reset, so pt_out_tdest, tlast and
+# tkeep stay unknown until the first beat.
+check-xcheck-bad:
+	rm -rf $(CHECKS_BUILD)/xcheck_bad
+	mkdir -p $(CHECKS_BUILD)/xcheck_bad
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/xcheck_bad/rtl
+	sed -i 's/(head_load | ~rst_n)/(head_load)/' $(CHECKS_BUILD)/xcheck_bad/rtl/fps_store_unit.sv
+	! grep -q 'head_load | ~rst_n' $(CHECKS_BUILD)/xcheck_bad/rtl/fps_store_unit.sv
+	if XCHECK_RTL=$(CHECKS_BUILD)/xcheck_bad/rtl XCHECK_BUILD=$(CHECKS_BUILD)/xcheck_bad \
+	  $(CHECKS_ROOT)/tests/xcheck/run.sh > $(CHECKS_BUILD)/xcheck_bad.log 2>&1; then \
+	  echo "xcheck passed a store unit whose outputs are unknown after reset"; exit 1; fi
+	grep -m 1 'unknown at core_clk .* pt_out_tdest' $(CHECKS_BUILD)/xcheck_bad.log
+	tail -n 1 $(CHECKS_BUILD)/xcheck_bad.log
+
+# One scan flop has its scan enable tied low.
+check-scan-flush-bad:
+	mkdir -p $(CHECKS_BUILD)/scan_flush_bad
+	cd $(CHECKS_ROOT) && SCAN_BAD_ODB=$(CHECKS_BUILD)/scan_flush_bad/bad.odb \
+	  $(CHECKS_OPENROAD) tests/scan_flush/bad_scan_enable.tcl > $(CHECKS_BUILD)/scan_flush_bad/break.log 2>&1
+	if SCAN_ODB=$(CHECKS_BUILD)/scan_flush_bad/bad.odb SCAN_BUILD=$(CHECKS_BUILD)/scan_flush_bad \
+	  $(CHECKS_ROOT)/tests/scan_flush/run.sh > $(CHECKS_BUILD)/scan_flush_bad.log 2>&1; then \
+	  echo "scan_flush passed a chain with a flop out of shift mode"; exit 1; fi
+	grep -E ' [1-9][0-9]* wrong$$' $(CHECKS_BUILD)/scan_flush_bad.log
+	tail -n 1 $(CHECKS_BUILD)/scan_flush_bad.log
+
+# Every cell of the synthesized netlist is renamed to its SLVT twin.
+check-shares-bad:
+	mkdir -p $(CHECKS_BUILD)/shares_bad
+	sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|R) /\1SL /' $(CHECKS_SYNTH) > $(CHECKS_BUILD)/shares_bad/all_slvt.v
+	if SHARES_NETLIST=$(CHECKS_BUILD)/shares_bad/all_slvt.v SHARES_BUILD=$(CHECKS_BUILD)/shares_bad \
+	  $(CHECKS_ROOT)/tests/shares/run.sh > $(CHECKS_BUILD)/shares_bad.log 2>&1; then \
+	  echo "shares passed a netlist of SLVT cells only"; exit 1; fi
+	grep 'FAIL SLVT share' $(CHECKS_BUILD)/shares_bad.log
+	tail -n 1 $(CHECKS_BUILD)/shares_bad.log
+
+# Every clock gate is held open through its test enable. The replay or a ratio must fail.
+check-power-bad:
+	mkdir -p $(CHECKS_BUILD)/power_bad
+	cd $(CHECKS_ROOT) && POWER_BAD_ODB=$(CHECKS_BUILD)/power_bad/open_gates.odb \
+	  $(CHECKS_OPENROAD) tests/power/bad_open_gates.tcl > $(CHECKS_BUILD)/power_bad/break.log 2>&1
+	if POWER_ODB=$(CHECKS_BUILD)/power_bad/open_gates.odb POWER_BUILD=$(CHECKS_BUILD)/power_bad \
+	  POWER_SUMMARY=$(CHECKS_BUILD)/power_bad/power.txt $(CHECKS_ROOT)/tests/power/run.sh \
+	  > $(CHECKS_BUILD)/power_bad.log 2>&1; then \
+	  echo "power passed a design whose clock gates never close"; exit 1; fi
+	grep -e '^FAIL' -e '^POWER FAIL' $(CHECKS_BUILD)/power_bad.log
