@@ -72,7 +72,7 @@ check-shares-bad:
 	grep 'FAIL SLVT share' $(CHECKS_BUILD)/shares_bad.log
 	tail -n 1 $(CHECKS_BUILD)/shares_bad.log
 
-# Every clock gate is held open through its test enable. The replay or a ratio must fail.
+# The clock gates of the lane pipelines are held open, which raises the idle and quarter-load power.
 check-power-bad:
 	mkdir -p $(CHECKS_BUILD)/power_bad
 	cd $(CHECKS_ROOT) && POWER_BAD_ODB=$(CHECKS_BUILD)/power_bad/open_gates.odb \

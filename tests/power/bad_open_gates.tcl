@@ -1,5 +1,6 @@
-# A copy of the design in which every clock gate is held open through its test enable, so
-# every gated flop is clocked in every cycle. The power check must fail on it.
+# A copy of the design in which the clock gates of the lane pipelines are held open through
+# their test enables, so the lanes are clocked in every cycle. Without stalls on pt_out the
+# lanes still pass the same records, so the replay holds and the ratios must fail.
 read_db $::env(POWER_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -9,7 +10,7 @@ set high [odb::dbNet_create $block open_gates]
 [$tie findITerm H] connect $high
 set gates 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_lane/* [$inst getName]]} {
     [$inst findITerm SE] disconnect
     [$inst findITerm SE] connect $high
     incr gates

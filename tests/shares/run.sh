@@ -25,7 +25,7 @@ echo "database $odb, written $(date -r "$odb" '+%Y-%m-%d %H:%M')"
 SHARES_NETLIST=$netlist SHARES_ODB=$odb PLATFORM_DIR=$platform_dir \
   taskset -c "${CHECK_CORES:-12-14}" openroad -no_init -exit -threads 3 tests/shares/shares.tcl > "$build/shares.log" 2>&1
 status=$?
-grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' -e '^\[INFO ORD-0030\]' "$build/shares.log" | grep -v '^SHARES'
+grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' -e '^\[INFO' -e '^\[WARNING ORD-2011\]' -e '^SHARES' "$build/shares.log"
 verdict=$(grep '^SHARES' "$build/shares.log" | tail -n 1)
 [ $status -eq 0 ] && [ "$verdict" = "SHARES PASS" ] || fail "${verdict:+${verdict#SHARES FAIL: }, }see $build/shares.log"
 echo "SHARES PASS"
