@@ -80,5 +80,5 @@ check-power-bad:
 	if POWER_ODB=$(CHECKS_BUILD)/power_bad/open_gates.odb POWER_BUILD=$(CHECKS_BUILD)/power_bad \
 	  POWER_SUMMARY=$(CHECKS_BUILD)/power_bad/power.txt $(CHECKS_ROOT)/tests/power/run.sh \
 	  > $(CHECKS_BUILD)/power_bad.log 2>&1; then \
-	  echo "power passed a design whose clock gates never close"; exit 1; fi
+	  echo "power passed a design whose lane clock gates never close"; exit 1; fi
 	grep -e '^FAIL' -e '^POWER FAIL' $(CHECKS_BUILD)/power_bad.log

@@ -2,7 +2,6 @@
 set -uo pipefail
 odb=$1
 out=$2
-root=$(cd "$(dirname "$0")/.." && pwd)
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
@@ -10,6 +9,7 @@ mkdir -p "$out"
 [ -d "$kit" ] || { echo "no cell models in $kit"; exit 1; }
 
 # NETLIST
+rm -f "$out/netlist.v"
 printf 'read_db %s\nwrite_verilog %s\n' "$odb" "$out/netlist.v" > "$out/write_netlist.tcl"
 taskset -c "${CHECK_CORES:-12-14}" openroad -no_init -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
   && [ -s "$out/netlist.v" ] || { tail -n 5 "$out/write_netlist.log"; echo "netlist not written from $odb"; exit 1; }

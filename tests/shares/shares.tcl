@@ -1,6 +1,6 @@
 set platform_dir $::env(PLATFORM_DIR)
 set netlist $::env(SHARES_NETLIST)
-set floorplan_odb $::env(SHARES_ODB)
+set area_odb $::env(SHARES_ODB)
 set slvt_limit 35.0
 set gated_limit 90.0
 set failures 0
@@ -109,7 +109,7 @@ set gated_pct [expr {100.0 * $gated / $flops}]
 
 # UTILIZATION
 # Cells and macros over the core area, without taps and fill, as the floorplan figure.
-set util_db [odb::read_db [odb::dbDatabase_create] $floorplan_odb]
+set util_db [odb::read_db [odb::dbDatabase_create] $area_odb]
 set util_block [[$util_db getChip] getBlock]
 set dbu [$util_block getDbUnitsPerMicron]
 set core [$util_block getCoreArea]
@@ -127,7 +127,7 @@ foreach inst [$util_block getInsts] {
   }
 }
 if {$core_area <= 0} {
-  puts "SHARES FAIL: $floorplan_odb has no core area"
+  puts "SHARES FAIL: $area_odb has no core area"
   exit 1
 }
 set util_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -144,7 +144,7 @@ if {[dict size $free_running]} {
   puts "free-running flops by unit: [join $units {, }]"
 }
 puts [format "utilization of %s: core %.1f um2, cells %.1f um2, macros %.1f um2" \
-  $floorplan_odb $core_area $cell_area $macro_area]
+  $area_odb $core_area $cell_area $macro_area]
 puts [format "FIGURE slvt_share_pct %.2f" $slvt_pct]
 puts [format "FIGURE gated_flops_pct %.2f" $gated_pct]
 puts [format "FIGURE utilization_pct %.2f" $util_pct]
@@ -164,7 +164,7 @@ if {$gated_pct >= $gated_limit} {
 puts [format "utilization %.2f%% has no limit after the floorplan" $util_pct]
 
 if {$failures} {
-  puts "SHARES FAIL: $failures targets missed"
+  puts "SHARES FAIL: $failures of the checks failed"
   exit 1
 }
 puts "SHARES PASS"
