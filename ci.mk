@@ -27,7 +27,7 @@ ci-signoff:
 
 # The flop shares are left out until the gated share meets its target; that
 # miss stands in signoff/pending.
-ci-checks: ci-flow
+ci-checks: $(BUILD)/3_global.odb
 	tests/latency/run.sh
 	$(MAKE) --no-print-directory -C tests check-xcheck
 	$(MAKE) --no-print-directory -C tests check-scan-flush SCAN_ODB=$(CURDIR)/build/flow/3_global.odb
