@@ -167,7 +167,8 @@ Job control and bucket manager
 ``job_ignored`` for one cycle. ``job_busy`` is high from the start to the end of
 a job, ``job_end`` is one cycle at its end, and ``job_samples_sent`` counts the
 samples selected by the current or last job. ``job_active`` to the load unit is
-``job_busy``.
+``job_busy``, and ``job_start`` goes to the load unit too, because a ``pt_in``
+beat taken in that cycle belongs to the job.
 
 The status word from the core (``sts_data``) is:
 

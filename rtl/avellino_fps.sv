@@ -186,6 +186,7 @@ module avellino_fps
     .pt_in_tlast     (pt_in_tlast),
     .pt_in_tready    (pt_in_tready),
     .job_active      (job_active),
+    .job_start       (job_start),
     .ld_push         (ld_push),
     .ld_count        (ld_count),
     .ld_first        (ld_first),

@@ -13,6 +13,7 @@ module fps_load_unit
   input  logic                     pt_in_tlast,
   output logic                     pt_in_tready,
   input  logic                     job_active,
+  input  logic                     job_start,
   input  logic                     ld_push,
   input  logic [19:0]              ld_count,
   input  logic                     ld_first,
@@ -73,17 +74,15 @@ module fps_load_unit
   logic                        skid_last;
   logic                        beat_take;
   logic                        accept;
-  logic                        beat_load;
-  logic                        skid_load;
+  logic                        beat_open;
+  logic                        skid_open;
   logic                        skid_valid_next;
   logic                        in_open;
   logic                        beat_clk;
   logic                        skid_clk;
 
   assign accept = pt_in_tvalid && pt_in_tready;
-  assign beat_load = skid_valid ? beat_take : accept && (!beat_valid || beat_take);
-  assign skid_load = accept && beat_valid && !beat_take;
-  assign skid_valid_next = skid_valid ? !beat_take : skid_load;
+  assign skid_valid_next = skid_valid ? !beat_take : accept && beat_valid && !beat_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,32 +96,48 @@ module fps_load_unit
     end
   end
 
+  // The gates open on registered terms only, because a gate's clock arrives well
+  // ahead of its flops' and leaves no room for a port. pt_in_tvalid picks the new
+  // beat at the D pins instead. A beat taken with no job is dropped unread and is
+  // not captured, except in the job_start cycle, after which the job keeps it.
+  assign beat_open = skid_valid ? beat_take : pt_in_tready && (!beat_valid || beat_take) && (job_active || job_start);
+  assign skid_open = pt_in_tready && beat_valid && !beat_take;
+
   fps_clock_gate u_beat_gate (
     .clk     (clk),
-    .enable  (beat_load),
+    .enable  (beat_open),
     .scan_en (scan_en),
     .gclk    (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_rec <= skid_valid ? skid_rec : in_rec;
-    beat_count <= skid_valid ? skid_count : in_count;
-    beat_bad <= skid_valid ? skid_bad : in_bad;
-    beat_last <= skid_valid ? skid_last : pt_in_tlast;
+    if (skid_valid) begin
+      beat_rec <= skid_rec;
+      beat_count <= skid_count;
+      beat_bad <= skid_bad;
+      beat_last <= skid_last;
+    end else if (pt_in_tvalid) begin
+      beat_rec <= in_rec;
+      beat_count <= in_count;
+      beat_bad <= in_bad;
+      beat_last <= pt_in_tlast;
+    end
   end
 
   fps_clock_gate u_skid_gate (
     .clk     (clk),
-    .enable  (skid_load),
+    .enable  (skid_open),
     .scan_en (scan_en),
     .gclk    (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_rec <= in_rec;
-    skid_count <= in_count;
-    skid_bad <= in_bad;
-    skid_last <= pt_in_tlast;
+    if (pt_in_tvalid) begin
+      skid_rec <= in_rec;
+      skid_count <= in_count;
+      skid_bad <= in_bad;
+      skid_last <= pt_in_tlast;
+    end
   end
 
   // LOAD QUEUE

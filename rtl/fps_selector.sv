@@ -266,39 +266,40 @@ module fps_selector
   assign push_data    = {last_sample, sample_rec[DIST_LSB +: DIST_W], sample_rec[INDEX_LSB +: INDEX_W]};
 
   // SAMPLE SKID BUFFER
+  // Both gates open on registered terms, because their clocks arrive too early for
+  // smp_ready, which only selects the head's next value at its D pins. A spare
+  // loaded in the cycle that the push goes straight to the head stays invalid.
   logic             smp_head_valid;
   logic             smp_spare_valid;
   logic [SMP_W-1:0] smp_head;
   logic [SMP_W-1:0] smp_spare;
+  logic [SMP_W-1:0] head_if_ready;
+  logic [SMP_W-1:0] head_if_stalled;
   logic             smp_pop;
-  logic             head_from_spare;
-  logic             head_from_push;
-  logic             spare_load;
   logic             head_gclk;
   logic             spare_gclk;
 
   assign smp_pop         = smp_head_valid & smp_ready;
-  assign head_from_spare = smp_pop & smp_spare_valid;
-  assign head_from_push  = push & ~head_from_spare & (~smp_head_valid | smp_pop);
-  assign spare_load      = push & smp_head_valid & ~(smp_pop & ~smp_spare_valid);
+  assign head_if_ready   = !rst_n ? '0 : smp_spare_valid ? smp_spare : push_data;
+  assign head_if_stalled = !rst_n ? '0 : smp_head_valid ? smp_head : push_data;
 
   // The head register also loads during reset, so that smp_data leaves reset at zero.
   fps_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (head_from_spare | head_from_push | ~rst_n),
+    .enable  (smp_spare_valid | push | ~rst_n),
     .scan_en (scan_en),
     .gclk    (head_gclk)
   );
 
   fps_clock_gate u_spare_gate (
     .clk     (clk),
-    .enable  (spare_load),
+    .enable  (push & smp_head_valid),
     .scan_en (scan_en),
     .gclk    (spare_gclk)
   );
 
   always_ff @(posedge head_gclk) begin
-    smp_head <= ({SMP_W{head_from_spare}} & smp_spare) | ({SMP_W{head_from_push}} & push_data);
+    smp_head <= smp_ready ? head_if_ready : head_if_stalled;
   end
 
   always_ff @(posedge spare_gclk) begin

@@ -123,19 +123,23 @@ module fps_store_unit
   end
 
   // SKID BUFFER
-  // pt_out_tready reaches only the head gate and the two valid bits.
+  // The head gate opens whenever a beat is ready to move up, because its clock arrives
+  // too early for pt_out_tready. The port selects between the new and the held beat
+  // at the D pins and reaches nothing else but the two valid bits.
   logic [ENTRY_W-1:0] head;
   logic [ENTRY_W-1:0] spare;
-  logic               head_load;
+  logic               head_open;
+  logic               head_free;
   logic               head_gclk;
   logic               spare_gclk;
 
-  assign head_load = (~head_valid | pt_out_tready) & (spare_valid | pop);
+  assign head_open = spare_valid | pop | ~rst_n;
+  assign head_free = ~head_valid | ~rst_n | pt_out_tready;
 
   // The head register also loads during reset, so that pt_out leaves reset at zero.
   fps_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (head_load | ~rst_n),
+    .enable  (head_open),
     .scan_en (scan_en),
     .gclk    (head_gclk)
   );
@@ -148,7 +152,9 @@ module fps_store_unit
   );
 
   always_ff @(posedge head_gclk) begin
-    head <= ({ENTRY_W{spare_valid}} & spare) | queue_head;
+    if (head_free) begin
+      head <= ({ENTRY_W{spare_valid}} & spare) | queue_head;
+    end
   end
 
   always_ff @(posedge spare_gclk) begin

@@ -13,6 +13,7 @@ module fps_load_unit_tb;
   logic                     pt_in_tlast = 1'b0;
   logic                     pt_in_tready;
   logic                     job_active = 1'b0;
+  logic                     job_start = 1'b0;
   logic                     ld_push = 1'b0;
   logic [19:0]              ld_count = '0;
   logic                     ld_first = 1'b0;
@@ -47,6 +48,7 @@ module fps_load_unit_tb;
     .pt_in_tlast     (pt_in_tlast),
     .pt_in_tready    (pt_in_tready),
     .job_active      (job_active),
+    .job_start       (job_start),
     .ld_push         (ld_push),
     .ld_count        (ld_count),
     .ld_first        (ld_first),
@@ -395,6 +397,9 @@ module fps_load_unit_tb;
     beats_accepted = 0;
     pass_waiting = 1'b0;
     push_wait = 0;
+    job_start = 1'b1;
+    @(negedge clk);
+    job_start = 1'b0;
     job_active = 1'b1;
   endtask
 
@@ -458,6 +463,9 @@ module fps_load_unit_tb;
     job++;
     check_rows = 1'b0;
     @(negedge clk);
+    job_start = 1'b1;
+    @(negedge clk);
+    job_start = 1'b0;
     job_active = 1'b1;
     @(negedge clk);
     if (load_error) begin
@@ -488,6 +496,48 @@ module fps_load_unit_tb;
       $display("ERROR %s: load_error not kept after the job", name);
       errors++;
     end
+    check_rows = 1'b1;
+  endtask
+
+  // A beat taken in the cycle of job_start belongs to the job.
+  task automatic start_beat_case();
+    logic [127:0] expected;
+    int waited;
+    job++;
+    check_rows = 1'b0;
+    expected = make_rec(0, 77);
+    @(negedge clk);
+    if (!pt_in_tready) begin
+      $display("ERROR start beat: pt_in_tready low with no job");
+      errors++;
+    end
+    pt_in_tvalid = 1'b1;
+    pt_in_tkeep = 64'h0000_0000_0000_ffff;
+    pt_in_tlast = 1'b1;
+    pt_in_tdata = {384'd0, expected};
+    job_start = 1'b1;
+    @(negedge clk);
+    pt_in_tvalid = 1'b0;
+    pt_in_tdata = '0;
+    job_start = 1'b0;
+    job_active = 1'b1;
+    push_raw(1);
+    waited = 0;
+    while (bank_we == 2'b00 && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bank_we == 2'b00 || lane_wdata[0] !== {24'd0, expected[REC_W-1:0]}) begin
+      $display("ERROR start beat: bank write %b of %h", bank_we, lane_wdata[0]);
+      errors++;
+    end
+    repeat (6) @(negedge clk);
+    if (load_error) begin
+      $display("ERROR start beat: load_error");
+      errors++;
+    end
+    job_active = 1'b0;
+    repeat (3) @(negedge clk);
     check_rows = 1'b1;
   endtask
 
@@ -590,6 +640,7 @@ module fps_load_unit_tb;
     error_case("early tlast", 2, 5);
     error_case("no record", 2, 6);
     error_case("clean again", 2, 0);
+    start_beat_case();
 
     // Job dropped in mid-load with both banks full, then a clean job
     num_loads = 2;
