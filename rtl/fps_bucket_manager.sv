@@ -199,13 +199,30 @@ module fps_bucket_manager
     free_word = ~live_q[16*free_g +: 16];
   end
 
-  always_ff @(posedge clk) begin
+  // The flags follow live_q and dirty_q, so their gate opens for the two cycles after
+  // live_q changes (free_q is two stages behind it) and the cycle after dirty_q changes.
+  logic        dirty_moved_q;
+  logic [15:0] live_gnz_q, dirty_gnz_q;
+  logic        flags_gclk;
+
+  fps_clock_gate u_flags_gate (
+    .clk     (clk),
+    .enable  ((live_age_q != 2'd2) | dirty_moved_q | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (flags_gclk)
+  );
+
+  always_ff @(posedge flags_gclk) begin
     if (!rst_n) begin
       gfull_q <= '0;
       free_q  <= '0;
     end else begin
       for (int g = 0; g < 16; g++) gfull_q[g] <= &live_q[16*g +: 16];
       free_q <= {free_g, ffs16(free_word)};
+    end
+    for (int g = 0; g < 16; g++) begin
+      live_gnz_q[g]  <= |live_q[16*g +: 16];
+      dirty_gnz_q[g] <= |dirty_q[16*g +: 16];
     end
   end
 
@@ -226,15 +243,10 @@ module fps_bucket_manager
   // end of the walk (live changes only at a pass end, dirty only in the
   // scan), so its group flags can be registered.
   logic         en_live_q;      // enumerating live (scan), else dirty (walk)
-  logic [15:0]  live_gnz_q, dirty_gnz_q;
 
   assign en_vec = en_live_q ? live_q : dirty_q;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 16; g++) begin
-      live_gnz_q[g]  <= |live_q[16*g +: 16];
-      dirty_gnz_q[g] <= |dirty_q[16*g +: 16];
-    end
     if (en_start) en_live_q <= (m_state == M_WAIT);
   end
 
@@ -392,61 +404,160 @@ module fps_bucket_manager
     else        sh <= {sh[9:0], scan_issue};
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_issue) a_idx <= en_idx;
-    // box and sample coordinate of one axis, the box from the low row on the
-    // macro's output (t0+1..t0+3)
-    if (sh[0]) bx_q <= {samp_q[15:0],  tlo_rdata[LO_BHI_LSB +: 16],      tlo_rdata[LO_BLO_LSB +: 16]};
-    if (sh[1]) bx_q <= {samp_q[31:16], tlo_rdata[LO_BHI_LSB + 16 +: 16], tlo_rdata[LO_BLO_LSB + 16 +: 16]};
-    if (sh[2]) bx_q <= {samp_q[47:32], tlo_rdata[LO_BHI_LSB + 32 +: 16], tlo_rdata[LO_BLO_LSB + 32 +: 16]};
-    // E1 (t0+2..t0+4)
-    if (sh[1] || sh[2] || sh[3]) begin
-      dl_q <= {bx_q[15], bx_q[15:0]} - {bx_q[47], bx_q[47:32]};     // lo - s
-      dh_q <= {bx_q[47], bx_q[47:32]} - {bx_q[31], bx_q[31:16]};    // s - hi
-    end
-    // P1 (t0+3..t0+5)
-    if (sh[2] || sh[3] || sh[4]) begin
-      for (int i = 0; i < 4; i++) begin
-        for (int j = 0; j < 4; j++) begin
-          if (j >= i) pp_q[i][j] <= e_ax[4*i +: 4] * e_ax[4*j +: 4];
-        end
+  // SCAN STAGE GATES
+  logic issue_gclk, box_gclk, edge_gclk, product_gclk, square_gclk, accum_gclk;
+  logic half_gclk, index_gclk, dist_gclk, far_gclk, compare_gclk;
+
+  fps_clock_gate u_issue_gate (
+    .clk     (clk),
+    .enable  (scan_issue),
+    .scan_en (scan_en),
+    .gclk    (issue_gclk)
+  );
+
+  fps_clock_gate u_box_gate (
+    .clk     (clk),
+    .enable  (sh[0] | sh[1] | sh[2]),
+    .scan_en (scan_en),
+    .gclk    (box_gclk)
+  );
+
+  fps_clock_gate u_edge_gate (
+    .clk     (clk),
+    .enable  (sh[1] | sh[2] | sh[3]),
+    .scan_en (scan_en),
+    .gclk    (edge_gclk)
+  );
+
+  fps_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (sh[2] | sh[3] | sh[4]),
+    .scan_en (scan_en),
+    .gclk    (product_gclk)
+  );
+
+  fps_clock_gate u_square_gate (
+    .clk     (clk),
+    .enable  (sh[3] | sh[4] | sh[5]),
+    .scan_en (scan_en),
+    .gclk    (square_gclk)
+  );
+
+  fps_clock_gate u_accum_gate (
+    .clk     (clk),
+    .enable  (sh[4] | sh[5] | sh[6] | sh[7] | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (accum_gclk)
+  );
+
+  fps_clock_gate u_half_gate (
+    .clk     (clk),
+    .enable  (sh[7]),
+    .scan_en (scan_en),
+    .gclk    (half_gclk)
+  );
+
+  fps_clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  (sh[3]),
+    .scan_en (scan_en),
+    .gclk    (index_gclk)
+  );
+
+  fps_clock_gate u_dist_gate (
+    .clk     (clk),
+    .enable  (sh[8]),
+    .scan_en (scan_en),
+    .gclk    (dist_gclk)
+  );
+
+  fps_clock_gate u_far_gate (
+    .clk     (clk),
+    .enable  (sh[8] | (w_state == W_DATA)),
+    .scan_en (scan_en),
+    .gclk    (far_gclk)
+  );
+
+  fps_clock_gate u_compare_gate (
+    .clk     (clk),
+    .enable  (sh[9]),
+    .scan_en (scan_en),
+    .gclk    (compare_gclk)
+  );
+
+  always_ff @(posedge issue_gclk) begin
+    a_idx <= en_idx;
+  end
+
+  // box and sample coordinate of one axis, the box from the low row on the
+  // macro's output (t0+1..t0+3)
+  always_ff @(posedge box_gclk) begin
+    if (sh[2])      bx_q <= {samp_q[47:32], tlo_rdata[LO_BHI_LSB + 32 +: 16], tlo_rdata[LO_BLO_LSB + 32 +: 16]};
+    else if (sh[1]) bx_q <= {samp_q[31:16], tlo_rdata[LO_BHI_LSB + 16 +: 16], tlo_rdata[LO_BLO_LSB + 16 +: 16]};
+    else            bx_q <= {samp_q[15:0],  tlo_rdata[LO_BHI_LSB +: 16],      tlo_rdata[LO_BLO_LSB +: 16]};
+  end
+
+  // E1 (t0+2..t0+4)
+  always_ff @(posedge edge_gclk) begin
+    dl_q <= {bx_q[15], bx_q[15:0]} - {bx_q[47], bx_q[47:32]};     // lo - s
+    dh_q <= {bx_q[47], bx_q[47:32]} - {bx_q[31], bx_q[31:16]};    // s - hi
+  end
+
+  // P1 (t0+3..t0+5)
+  always_ff @(posedge product_gclk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j >= i) pp_q[i][j] <= e_ax[4*i +: 4] * e_ax[4*j +: 4];
       end
     end
-    // P2 (t0+4..t0+6)
-    if (sh[3] || sh[4] || sh[5]) begin
-      ps_q  <= c2_s;
-      pc_q2 <= c2_c;
-    end
-    // P3 (t0+5..t0+7); cleared once F1 has taken it (t0+8), before the next
-    // bucket's first square (t0+9 at the earliest)
+  end
+
+  // P2 (t0+4..t0+6)
+  always_ff @(posedge square_gclk) begin
+    ps_q  <= c2_s;
+    pc_q2 <= c2_c;
+  end
+
+  // P3 (t0+5..t0+7); cleared once F1 has taken it (t0+8), before the next
+  // bucket's first square (t0+9 at the earliest)
+  always_ff @(posedge accum_gclk) begin
     if (!rst_n || sh[7]) begin
       as_q <= '0;
       ac_q <= '0;
-    end else if (sh[4] || sh[5] || sh[6]) begin
+    end else begin
       as_q <= a2_s;
       ac_q <= a2_c;
     end
-    // F1, F2 (t0+8, t0+9)
-    if (sh[7]) begin
-      bdl_q <= f1_sum[17:0];
-      bdc_q <= f1_sum[18];
-      ash_q <= as_q[AW-1:18];
-      ach_q <= ac_q[AW-1:18];
-    end
-    if (sh[8]) bd_q <= {{(36-AW){1'b0}}, ash_q + ach_q + {{(AW-19){1'b0}}, bdc_q}, bdl_q};
-    if (sh[3]) i2_idx <= a_idx;
-    if (sh[7]) i3_idx <= i2_idx;
-    // far point fields (the list walk uses the same registers)
-    if (sh[8] || (w_state == W_DATA)) begin
-      fd_q <= thi_rdata[HI_FAR_LSB + DIST_LSB +: DIST_W];
-      fi_q <= thi_rdata[HI_FAR_LSB + INDEX_LSB +: INDEX_W];
-      pc_q <= thi_rdata[HI_PCNT_LSB +: 2];
-    end
-    // compares
-    if (sh[9]) begin
-      lt_q <= lt36(bd_q, fd_q);
-      gt_q <= (!fd_lt_best && !fd_eq_best) || (fd_eq_best && fi_lt_best);
-    end
+  end
+
+  // F1, F2 (t0+8, t0+9)
+  always_ff @(posedge half_gclk) begin
+    bdl_q  <= f1_sum[17:0];
+    bdc_q  <= f1_sum[18];
+    ash_q  <= as_q[AW-1:18];
+    ach_q  <= ac_q[AW-1:18];
+    i3_idx <= i2_idx;
+  end
+
+  always_ff @(posedge dist_gclk) begin
+    bd_q <= {{(36-AW){1'b0}}, ash_q + ach_q + {{(AW-19){1'b0}}, bdc_q}, bdl_q};
+  end
+
+  always_ff @(posedge index_gclk) begin
+    i2_idx <= a_idx;
+  end
+
+  // far point fields (the list walk uses the same registers)
+  always_ff @(posedge far_gclk) begin
+    fd_q <= thi_rdata[HI_FAR_LSB + DIST_LSB +: DIST_W];
+    fi_q <= thi_rdata[HI_FAR_LSB + INDEX_LSB +: INDEX_W];
+    pc_q <= thi_rdata[HI_PCNT_LSB +: 2];
+  end
+
+  // compares
+  always_ff @(posedge compare_gclk) begin
+    lt_q <= lt36(bd_q, fd_q);
+    gt_q <= (!fd_lt_best && !fd_eq_best) || (fd_eq_best && fi_lt_best);
   end
 
   // PASS FIFO
@@ -498,28 +609,43 @@ module fps_bucket_manager
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ldreq_valid_q <= 1'b0;
-      ldreq_data_q  <= '0;
       ldq_v1        <= 1'b0;
     end else begin
       if (ldreq_valid_q && ldreq_ready) begin
         // head leaves
-        if (ldq_v1) begin
-          ldreq_data_q <= {16'd0, ldq_d1};
-          ldq_v1       <= ld_push;
-          ldq_d1       <= ldq_new;
-        end else begin
-          ldreq_valid_q <= ld_push;
-          ldreq_data_q  <= {16'd0, ldq_new};
-        end
+        if (ldq_v1) ldq_v1        <= ld_push;
+        else        ldreq_valid_q <= ld_push;
       end else if (ld_push) begin
-        if (ldreq_valid_q) begin
-          ldq_v1 <= 1'b1;
-          ldq_d1 <= ldq_new;
-        end else begin
-          ldreq_valid_q <= 1'b1;
-          ldreq_data_q  <= {16'd0, ldq_new};
-        end
+        if (ldreq_valid_q) ldq_v1        <= 1'b1;
+        else               ldreq_valid_q <= 1'b1;
       end
+    end
+  end
+
+  // The data gate opens on a push or while a request waits, because its clock arrives
+  // too early for ldreq_ready. The port selects at the D pins only.
+  logic ldreq_gclk;
+
+  fps_clock_gate u_ldreq_gate (
+    .clk     (clk),
+    .enable  (ldreq_valid_q | ld_push | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (ldreq_gclk)
+  );
+
+  always_ff @(posedge ldreq_gclk) begin
+    if (!rst_n) begin
+      ldreq_data_q <= '0;
+    end else if (ldreq_valid_q && ldreq_ready) begin
+      if (ldq_v1) begin
+        ldreq_data_q <= {16'd0, ldq_d1};
+        ldq_d1       <= ldq_new;
+      end else begin
+        ldreq_data_q <= {16'd0, ldq_new};
+      end
+    end else if (ld_push) begin
+      if (ldreq_valid_q) ldq_d1       <= ldq_new;
+      else               ldreq_data_q <= {16'd0, ldq_new};
     end
   end
 
@@ -610,50 +736,23 @@ module fps_bucket_manager
       pe_dl_q      <= 1'b0;
       pe_dr_q      <= 1'b0;
     end else begin
-      if (busy_q && far_valid) begin
-        have_far_q <= 1'b1;
-        lfar_q     <= left_far;
-        rfar_q     <= right_far;
-      end
-      if (busy_q && stats_valid) begin
-        have_stats_q <= 1'b1;
-        lcnt_q <= left_count;
-        lsum_q <= left_sum;
-        llo_q  <= left_lo;
-        lhi_q  <= left_hi;
-        rcnt_q <= right_count;
-        rsum_q <= right_sum;
-        rlo_q  <= right_lo;
-        rhi_q  <= right_hi;
-      end
+      if (busy_q && far_valid) have_far_q <= 1'b1;
+      if (busy_q && stats_valid) have_stats_q <= 1'b1;
       case (pe_state)
         PE_IDLE: if (have_far_q && have_stats_q && (p_state == P_RUN)) pe_state <= PE_WIDL;
-        // widths hi - lo of one child, then its split axis
         PE_WIDL: begin
-          for (int a = 0; a < 3; a++) pe_w[a] <= {lhi_q[16*a+15], lhi_q[16*a +: 16]} - {llo_q[16*a+15], llo_q[16*a +: 16]};
-          pe_ch    <= height_q + {3'd0, cfg_split_en};
           pe_dl_q  <= 1'b0;
           pe_dr_q  <= 1'b0;
           pe_state <= PE_AXL;
         end
-        PE_AXL: begin
-          pe_axis_l <= widest(pe_w[0], pe_w[1], pe_w[2]);
-          pe_state  <= PE_WIDR;
-        end
-        PE_WIDR: begin
-          for (int a = 0; a < 3; a++) pe_w[a] <= {rhi_q[16*a+15], rhi_q[16*a +: 16]} - {rlo_q[16*a+15], rlo_q[16*a +: 16]};
-          pe_state <= PE_AXR;
-        end
-        PE_AXR: begin
-          pe_axis_r <= widest(pe_w[0], pe_w[1], pe_w[2]);
-          pe_state  <= PE_DL;
-        end
+        PE_AXL:  pe_state <= PE_WIDR;
+        PE_WIDR: pe_state <= PE_AXR;
+        PE_AXR:  pe_state <= PE_DL;
         PE_DL: begin
           if (div_start) pe_state <= PE_DLW;
           else           pe_state <= PE_DR;
         end
         PE_DLW: if (div_done) begin
-          pe_val_l <= div_quotient;
           pe_dl_q  <= 1'b1;
           pe_state <= PE_DR;
         end
@@ -662,7 +761,6 @@ module fps_bucket_manager
           else           pe_state <= PE_WL;
         end
         PE_DRW: if (div_done) begin
-          pe_val_r <= div_quotient;
           pe_dr_q  <= 1'b1;
           pe_state <= PE_WL;
         end
@@ -681,6 +779,78 @@ module fps_bucket_manager
         have_stats_q <= 1'b0;
       end
     end
+  end
+
+  // PASS END GATES
+  logic child_far_gclk, stats_gclk, shape_gclk, quotient_gclk;
+  logic shape_step;
+  logic quotient_take;
+
+  assign shape_step    = (pe_state == PE_WIDL) || (pe_state == PE_AXL) ||
+                         (pe_state == PE_WIDR) || (pe_state == PE_AXR);
+  assign quotient_take = ((pe_state == PE_DLW) || (pe_state == PE_DRW)) && div_done;
+
+  fps_clock_gate u_child_far_gate (
+    .clk     (clk),
+    .enable  (busy_q & far_valid),
+    .scan_en (scan_en),
+    .gclk    (child_far_gclk)
+  );
+
+  fps_clock_gate u_stats_gate (
+    .clk     (clk),
+    .enable  (busy_q & stats_valid),
+    .scan_en (scan_en),
+    .gclk    (stats_gclk)
+  );
+
+  fps_clock_gate u_shape_gate (
+    .clk     (clk),
+    .enable  (shape_step),
+    .scan_en (scan_en),
+    .gclk    (shape_gclk)
+  );
+
+  fps_clock_gate u_quotient_gate (
+    .clk     (clk),
+    .enable  (quotient_take),
+    .scan_en (scan_en),
+    .gclk    (quotient_gclk)
+  );
+
+  always_ff @(posedge child_far_gclk) begin
+    lfar_q <= left_far;
+    rfar_q <= right_far;
+  end
+
+  always_ff @(posedge stats_gclk) begin
+    lcnt_q <= left_count;
+    lsum_q <= left_sum;
+    llo_q  <= left_lo;
+    lhi_q  <= left_hi;
+    rcnt_q <= right_count;
+    rsum_q <= right_sum;
+    rlo_q  <= right_lo;
+    rhi_q  <= right_hi;
+  end
+
+  // widths hi - lo of one child, then its split axis
+  always_ff @(posedge shape_gclk) begin
+    case (pe_state)
+      PE_WIDL: begin
+        for (int a = 0; a < 3; a++) pe_w[a] <= {lhi_q[16*a+15], lhi_q[16*a +: 16]} - {llo_q[16*a+15], llo_q[16*a +: 16]};
+        pe_ch <= height_q + {3'd0, cfg_split_en};
+      end
+      PE_AXL:  pe_axis_l <= widest(pe_w[0], pe_w[1], pe_w[2]);
+      PE_WIDR: for (int a = 0; a < 3; a++) pe_w[a] <= {rhi_q[16*a+15], rhi_q[16*a +: 16]} - {rlo_q[16*a+15], rlo_q[16*a +: 16]};
+      PE_AXR:  pe_axis_r <= widest(pe_w[0], pe_w[1], pe_w[2]);
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge quotient_gclk) begin
+    if (pe_state == PE_DLW) pe_val_l <= div_quotient;
+    else                    pe_val_r <= div_quotient;
   end
 
   // TABLE PORTS
@@ -753,6 +923,13 @@ module fps_bucket_manager
   logic root_iter_go;
   logic iter_go;
   logic phase_idle;
+  logic job_go;
+  logic iter_next;
+  logic live_set;
+  logic live_open;
+  logic dirty_open;
+  logic best_take;
+  logic root_settings;
 
   assign root_iter_go = (m_state == M_ROOT_ITER) && smp_room;
   assign iter_go      = (m_state == M_ITER) && smp_room;
@@ -765,48 +942,37 @@ module fps_bucket_manager
   assign phase_idle = (w_state == W_DONE) && (fifo_cnt == 3'd0) && (p_state == P_IDLE) &&
                       (pe_state == PE_IDLE);
 
-  assign en_start = ((m_state == M_WAIT) && (p_state == P_IDLE) && (pe_state == PE_IDLE) &&
-                     (samples_q != k_q) && (samples_q == iter1_q)) || iter_go;
+  assign job_go        = (m_state == M_IDLE) && job_start;
+  assign iter_next     = (m_state == M_WAIT) && (p_state == P_IDLE) && (pe_state == PE_IDLE) &&
+                         (samples_q != k_q) && (samples_q == iter1_q);
+  assign en_start      = iter_next || iter_go;
+  assign live_set      = (pe_state == PE_WL) && pe_left;
+  assign live_open     = job_go || live_set || !rst_n;
+  assign dirty_open    = job_go || iter_next || d_v || !rst_n;
+  assign best_take     = d_v && d_clean && (!best_v_q || gt_q);
+  assign root_settings = busy_q && first_rec_valid && !first_seen_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_state       <= M_IDLE;
       w_state       <= W_IDLE;
       p_state       <= P_IDLE;
-      n_q           <= '0;
-      k_q           <= '0;
-      h_q           <= '0;
       samples_q     <= '0;
       sv_q          <= 1'b0;
       iter_q        <= '0;
       iter1_q       <= '0;
-      km1_q         <= '0;
       busy_q        <= 1'b0;
       job_end_q     <= 1'b0;
       job_ignored_q <= 1'b0;
       first_seen_q  <= 1'b0;
-      samp_q        <= '0;
-      live_q        <= '0;
-      dirty_q       <= '0;
       live_age_q    <= '0;
       best_v_q      <= 1'b0;
-      best_q        <= '0;
       w_first_q     <= 1'b0;
       w_any_q       <= 1'b0;
-      w_b_q         <= '0;
-      w_count_q     <= '0;
       fifo_rp       <= '0;
       fifo_wp       <= '0;
       fifo_cnt      <= '0;
-      height_q      <= '0;
-      cfg_ref_count   <= '0;
-      cfg_refs        <= '0;
-      cfg_first_pass  <= 1'b0;
-      cfg_split_en    <= 1'b0;
-      cfg_split_axis  <= '0;
-      cfg_split_value <= '0;
-      cfg_left_num    <= '0;
-      cfg_right_num   <= '0;
+      dirty_moved_q <= 1'b1;
     end else begin
       job_end_q     <= 1'b0;
       job_ignored_q <= job_start && busy_q;
@@ -816,30 +982,18 @@ module fps_bucket_manager
       // off the incrementer's carry chain; the next sample is many cycles away.
       sv_q <= busy_q && sample_valid;
       if (sv_q) samples_q <= samples_q + 20'd1;
-      if (busy_q && sample_valid) samp_q <= sample_rec[REF_W-1:0];
       if (busy_q && first_rec_valid) first_seen_q <= 1'b1;
 
       // live age
       if (live_age_q != 2'd2) live_age_q <= live_age_q + 2'd1;
-      if ((pe_state == PE_WL) && pe_left) begin
-        live_q[cfg_left_num] <= 1'b1;
-        live_age_q           <= 2'd0;
-      end
+      if (live_set) live_age_q <= 2'd0;
+      dirty_moved_q <= dirty_open;
 
       // prune scan results
-      if (d_v) begin
-        dirty_q[i3_idx] <= !d_clean;
-        if (d_clean && (!best_v_q || gt_q)) begin
-          best_v_q <= 1'b1;
-          best_q   <= thi_rdata[HI_FAR_LSB +: REC_W];
-        end
-      end
+      if (best_take) best_v_q <= 1'b1;
 
       // pass FIFO
-      if (fifo_push) begin
-        fifo_mem[fifo_wp] <= w_b_q;
-        fifo_wp           <= fifo_wp + 2'd1;
-      end
+      if (fifo_push) fifo_wp <= fifo_wp + 2'd1;
       if (fifo_pop) fifo_rp <= fifo_rp + 2'd1;
       fifo_cnt <= fifo_cnt + {2'd0, fifo_push} - {2'd0, fifo_pop};
 
@@ -847,17 +1001,12 @@ module fps_bucket_manager
       case (m_state)
         M_IDLE: begin
           if (job_start) begin
-            n_q          <= job_points;
-            k_q          <= job_samples;
-            h_q          <= job_height;
             samples_q    <= '0;
             iter_q       <= 20'd1;
             iter1_q      <= 20'd2;
             busy_q       <= 1'b1;
             first_seen_q <= 1'b0;
-            live_q       <= 256'd1;
             live_age_q   <= '0;
-            dirty_q      <= '0;
             best_v_q     <= 1'b0;
             fifo_rp      <= '0;
             fifo_wp      <= '0;
@@ -865,10 +1014,7 @@ module fps_bucket_manager
             m_state      <= M_ROOT_REQ;
           end
         end
-        M_ROOT_REQ: begin
-          km1_q <= k_q - 20'd1;
-          if (root_push) m_state <= M_ROOT_WAIT;
-        end
+        M_ROOT_REQ: if (root_push) m_state <= M_ROOT_WAIT;
         M_ROOT_WAIT: begin
           if (first_seen_q || first_rec_valid) begin
             m_state <= M_ROOT_ITER;
@@ -886,7 +1032,6 @@ module fps_bucket_manager
             end else if (samples_q == iter1_q) begin
               iter_q   <= iter1_q;
               iter1_q  <= iter1_q + 20'd1;
-              dirty_q  <= '0;
               best_v_q <= 1'b0;
               m_state  <= M_SCAN;
             end
@@ -919,33 +1064,16 @@ module fps_bucket_manager
         default: m_state <= M_IDLE;
       endcase
 
-      // root pass settings, from the first record
-      if (busy_q && first_rec_valid && !first_seen_q) begin
-        cfg_refs        <= {{(R-1)*REF_W{1'b0}}, first_rec[REF_W-1:0]};
-        cfg_ref_count   <= 2'd1;
-        cfg_first_pass  <= 1'b1;
-        cfg_split_en    <= 1'b0;
-        cfg_split_axis  <= 2'd0;
-        cfg_split_value <= 16'd0;
-        cfg_left_num    <= 8'd0;
-        cfg_right_num   <= 8'd0;
-        height_q        <= 4'd0;
-      end
-
       // LIST WALK
       case (w_state)
         W_SEARCH: begin
           if (walk_rd) begin
-            w_b_q   <= en_idx;
             w_state <= W_DATA;
           end else if (en_done && !en_cv) begin
             w_state <= W_DONE;
           end
         end
-        W_DATA: begin
-          w_count_q <= tlo_rdata[LO_CNT_LSB +: 20];
-          w_state   <= W_DEC;
-        end
+        W_DATA:  w_state <= W_DEC;
         W_DEC: begin
           if (w_listed) w_state <= W_ISSUE;
           else          w_state <= W_SEARCH;
@@ -964,18 +1092,7 @@ module fps_bucket_manager
       case (p_state)
         P_IDLE: if (pass_go) p_state <= P_READ;
         P_READ: p_state <= P_DATA;
-        P_DATA: begin
-          cfg_refs        <= thi_rdata[HI_REF_LSB +: R*REF_W];
-          cfg_ref_count   <= thi_rdata[HI_PCNT_LSB +: 2];
-          cfg_first_pass  <= 1'b0;
-          cfg_split_en    <= (tlo_rdata[LO_HGT_LSB +: 4] < h_q);
-          cfg_split_axis  <= tlo_rdata[LO_AXIS_LSB +: 2];
-          cfg_split_value <= tlo_rdata[LO_VAL_LSB +: 16];
-          cfg_left_num    <= free_q;
-          cfg_right_num   <= fifo_head;
-          height_q        <= tlo_rdata[LO_HGT_LSB +: 4];
-          p_state         <= P_START;
-        end
+        P_DATA:  p_state <= P_START;
         P_START: p_state <= P_RUN;
         P_RUN: if (pe_done) p_state <= P_IDLE;
         default: p_state <= P_IDLE;
@@ -985,6 +1102,165 @@ module fps_bucket_manager
         w_state <= W_IDLE;
         p_state <= P_IDLE;
       end
+    end
+  end
+
+  // DATA REGISTER GATES
+  logic job_gclk, limit_gclk, sample_gclk, live_gclk, dirty_gclk, best_gclk;
+  logic fifo_gclk, walk_gclk, settings_gclk;
+
+  fps_clock_gate u_job_gate (
+    .clk     (clk),
+    .enable  (job_go | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (job_gclk)
+  );
+
+  fps_clock_gate u_limit_gate (
+    .clk     (clk),
+    .enable  ((m_state == M_ROOT_REQ) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (limit_gclk)
+  );
+
+  fps_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  ((busy_q & sample_valid) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (sample_gclk)
+  );
+
+  fps_clock_gate u_live_gate (
+    .clk     (clk),
+    .enable  (live_open),
+    .scan_en (scan_en),
+    .gclk    (live_gclk)
+  );
+
+  fps_clock_gate u_dirty_gate (
+    .clk     (clk),
+    .enable  (dirty_open),
+    .scan_en (scan_en),
+    .gclk    (dirty_gclk)
+  );
+
+  fps_clock_gate u_best_gate (
+    .clk     (clk),
+    .enable  (best_take | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (best_gclk)
+  );
+
+  fps_clock_gate u_fifo_gate (
+    .clk     (clk),
+    .enable  (fifo_push),
+    .scan_en (scan_en),
+    .gclk    (fifo_gclk)
+  );
+
+  fps_clock_gate u_walk_gate (
+    .clk     (clk),
+    .enable  (walk_rd | (w_state == W_DATA) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (walk_gclk)
+  );
+
+  fps_clock_gate u_settings_gate (
+    .clk     (clk),
+    .enable  (root_settings | (p_state == P_DATA) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (settings_gclk)
+  );
+
+  // job parameters
+  always_ff @(posedge job_gclk) begin
+    if (!rst_n) begin
+      n_q <= '0;
+      k_q <= '0;
+      h_q <= '0;
+    end else begin
+      n_q <= job_points;
+      k_q <= job_samples;
+      h_q <= job_height;
+    end
+  end
+
+  always_ff @(posedge limit_gclk) begin
+    if (!rst_n) km1_q <= '0;
+    else        km1_q <= k_q - 20'd1;
+  end
+
+  always_ff @(posedge sample_gclk) begin
+    if (!rst_n) samp_q <= '0;
+    else        samp_q <= sample_rec[REF_W-1:0];
+  end
+
+  // live and dirty vectors
+  always_ff @(posedge live_gclk) begin
+    if (!rst_n)      live_q               <= '0;
+    else if (job_go) live_q               <= 256'd1;
+    else             live_q[cfg_left_num] <= 1'b1;
+  end
+
+  always_ff @(posedge dirty_gclk) begin
+    if (!rst_n || job_go || iter_next) dirty_q         <= '0;
+    else                               dirty_q[i3_idx] <= !d_clean;
+  end
+
+  // best clean far point
+  always_ff @(posedge best_gclk) begin
+    if (!rst_n) best_q <= '0;
+    else        best_q <= thi_rdata[HI_FAR_LSB +: REC_W];
+  end
+
+  // pass FIFO entries and list walk bucket
+  always_ff @(posedge fifo_gclk) begin
+    fifo_mem[fifo_wp] <= w_b_q;
+  end
+
+  always_ff @(posedge walk_gclk) begin
+    if (!rst_n) begin
+      w_b_q     <= '0;
+      w_count_q <= '0;
+    end else if (walk_rd) begin
+      w_b_q     <= en_idx;
+    end else begin
+      w_count_q <= tlo_rdata[LO_CNT_LSB +: 20];
+    end
+  end
+
+  // pass settings, from the first record for the root pass, else from the bucket's rows
+  always_ff @(posedge settings_gclk) begin
+    if (!rst_n) begin
+      cfg_ref_count   <= '0;
+      cfg_refs        <= '0;
+      cfg_first_pass  <= 1'b0;
+      cfg_split_en    <= 1'b0;
+      cfg_split_axis  <= '0;
+      cfg_split_value <= '0;
+      cfg_left_num    <= '0;
+      cfg_right_num   <= '0;
+      height_q        <= '0;
+    end else if (p_state == P_DATA) begin
+      cfg_refs        <= thi_rdata[HI_REF_LSB +: R*REF_W];
+      cfg_ref_count   <= thi_rdata[HI_PCNT_LSB +: 2];
+      cfg_first_pass  <= 1'b0;
+      cfg_split_en    <= (tlo_rdata[LO_HGT_LSB +: 4] < h_q);
+      cfg_split_axis  <= tlo_rdata[LO_AXIS_LSB +: 2];
+      cfg_split_value <= tlo_rdata[LO_VAL_LSB +: 16];
+      cfg_left_num    <= free_q;
+      cfg_right_num   <= fifo_head;
+      height_q        <= tlo_rdata[LO_HGT_LSB +: 4];
+    end else begin
+      cfg_refs        <= {{(R-1)*REF_W{1'b0}}, first_rec[REF_W-1:0]};
+      cfg_ref_count   <= 2'd1;
+      cfg_first_pass  <= 1'b1;
+      cfg_split_en    <= 1'b0;
+      cfg_split_axis  <= 2'd0;
+      cfg_split_value <= 16'd0;
+      cfg_left_num    <= 8'd0;
+      cfg_right_num   <= 8'd0;
+      height_q        <= 4'd0;
     end
   end
 

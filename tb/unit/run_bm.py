@@ -28,7 +28,8 @@ def build(R):
     os.makedirs(obj, exist_ok=True)
     exe = os.path.join(obj, "Vfps_bucket_manager_tb")
     srcs = [os.path.join(ROOT, f) for f in (
-        "rtl/fps_pkg.sv", "tb/models/fakeram7_256x256.v", "rtl/fps_sram_256x256.sv",
+        "rtl/fps_pkg.sv", "rtl/fps_clock_gate.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_256x256.v",
+        "rtl/fps_sram_256x256.sv",
         "rtl/fps_divider.sv" if REAL_DIV else "tb/unit/fps_divider_model.sv", "rtl/fps_bucket_manager.sv",
         "tb/unit/fps_bucket_manager_tb.sv")]
     cmd = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -103,7 +104,8 @@ def xcheck():
     os.makedirs(d, exist_ok=True)
     vvp = os.path.join(d, "xcheck.vvp")
     srcs = [os.path.join(ROOT, f) for f in (
-        "rtl/fps_pkg.sv", "tb/models/fakeram7_256x256.v", "rtl/fps_sram_256x256.sv",
+        "rtl/fps_pkg.sv", "rtl/fps_clock_gate.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_256x256.v",
+        "rtl/fps_sram_256x256.sv",
         "rtl/fps_divider.sv", "rtl/fps_bucket_manager.sv", "tb/unit/fps_bucket_manager_xcheck_tb.sv")]
     r = subprocess.run(["iverilog", "-g2012", "-o", vvp, "-s", "fps_bucket_manager_xcheck_tb"] + srcs,
                        capture_output=True, text=True)
