@@ -25,9 +25,8 @@ ci-model:
 ci-signoff:
 	signoff run signoff/avellino_fps.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
 
-# The flop shares are left out until the gated share meets its target; that
-# miss stands in signoff/pending.
 ci-checks: $(BUILD)/3_global.odb
 	tests/latency/run.sh
 	$(MAKE) --no-print-directory -C tests check-xcheck
-	$(MAKE) --no-print-directory -C tests check-scan-flush SCAN_ODB=$(CURDIR)/build/flow/3_global.odb
+	$(MAKE) --no-print-directory -C tests check-scan-flush SCAN_ODB=$(CURDIR)/$(BUILD)/3_global.odb
+	$(MAKE) --no-print-directory -C tests check-shares SHARES_NETLIST=$(CURDIR)/$(BUILD)/3_global.odb
