@@ -97,3 +97,8 @@ The phase sweep for mutant 102 relies on the status crossing's timing at a
 1 ns core period. A change of the crossing that leaves no phase with a stale
 first word would fail reset_cfg through its count check, not through a wrong
 STATUS.
+
+After the clock gating of the bucket manager (e901374) the RTL text moved, so
+the draw changed. That run caught 29 of 30 and 19 of 20, with one survivor,
+number 103: ``have_far_q`` inverted, the same mutant as number 100 above. The
+mutant of ``pe_state[2]`` was not drawn.
