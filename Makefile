@@ -99,4 +99,5 @@ clean-flow:
 # The bench keeps its own Makefile; these only forward to its runs.
 sim bench:
 	@if [ -f tb/Makefile ]; then $(MAKE) -C tb run; else echo "no tb/Makefile"; exit 1; fi
+include flow/backend.mk
 include ci.mk

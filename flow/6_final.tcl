@@ -1,0 +1,27 @@
+source flow/settings.tcl
+source flow/corners.tcl
+
+load_routed_stage $build_dir/5_route.odb
+set block [ord::get_db_block]
+global_connect
+
+save_stage 6_final
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build_dir/6_final.v
+
+# STREAM DEF
+# The SoC bus obstructions on M7 stay in the database; KLayout would stream them
+# as shapes, so the DEF for the GDS leaves them out.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $build_dir/6_final.def
+
+# EXTRACTION
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+report_stage_timing $build_dir/reports/6_final.txt

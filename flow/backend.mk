@@ -1,0 +1,67 @@
+# CLOCK TREE, ROUTING AND HAND-OFF
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CORNERS_TCL := flow/corners.tcl $(SETTINGS)
+VIEWS := $(BUILD)/views
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+PYTHON_EXE ?= python3
+
+.PHONY: cts route final views eco
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds
+eco: $(BUILD)/7_eco.gds
+views: $(VIEWS)/avellino_fps.lef $(VIEWS)/avellino_fps_slow.lib $(VIEWS)/avellino_fps_fast.lib \
+       $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps_func.sdc $(VIEWS)/avellino_fps_shift.sdc
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/4_cts.tcl $(CORNERS_TCL)
+	$(OPENROAD) flow/4_cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/5_route.tcl $(CORNERS_TCL)
+	$(OPENROAD) flow/5_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb flow/6_final.tcl $(CORNERS_TCL)
+	$(OPENROAD) flow/6_final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/7_eco.tcl $(CORNERS_TCL)
+	$(OPENROAD) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
+# GDS
+# KLayout reads the LEF paths of the .lyt from the DEF's folder, so the copy of the
+# platform's .lyt is written for build/flow. The SRAMs have no layout in the kit and
+# stay empty cells.
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=avellino_fps -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/$*_gds.log
+
+# VIEWS
+# The timing models come from an SDC without set_driving_cell, which would count the
+# clock port's driver into every arc, and from the last routed database.
+VIEW_ODB := $(lastword $(BUILD)/6_final.odb $(wildcard $(BUILD)/7_eco.odb))
+VIEW_NETLIST := $(VIEW_ODB:.odb=.v)
+
+$(VIEWS)/avellino_fps_views.sdc: constraints/avellino_fps_func.sdc
+	mkdir -p $(VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/avellino_fps_slow.lib $(VIEWS)/avellino_fps_slow.spef $(VIEWS)/avellino_fps.lef &: $(VIEW_ODB) $(VIEWS)/avellino_fps_views.sdc flow/views.tcl $(CORNERS_TCL)
+	VIEW_CORNER=slow VIEW_ODB=$(VIEW_ODB) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+
+$(VIEWS)/avellino_fps_fast.lib $(VIEWS)/avellino_fps_fast.spef &: $(VIEW_ODB) $(VIEWS)/avellino_fps_views.sdc flow/views.tcl $(CORNERS_TCL)
+	VIEW_CORNER=fast VIEW_ODB=$(VIEW_ODB) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+
+$(VIEWS)/avellino_fps.v: $(VIEW_NETLIST)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/avellino_fps_%.sdc: constraints/avellino_fps_%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
