@@ -30,8 +30,8 @@ open item stands in signoff/pending. Placed figures come from commit cfa5389
 | Placed cells (R = 1) | about 50,000 | 76,551 | runs/trial_synthesis_r.rst |
 | Utilization at floorplan | 53% | 52.4% | runs/runs.rst |
 | Outline | 4:3, wider than tall | 264.0 x 200.9 um (1.32) | runs/runs.rst |
-| SLVT share | at most 35% | 22.1% | tests/shares |
-| Flops behind clock gates | at least 90% | 76.3% (miss) | tests/shares |
+| SLVT share | at most 35% | 20.9% (e901374) | tests/shares |
+| Flops behind clock gates | at least 90% | 94.2% (e901374) | tests/shares |
 | Idle power against back-to-back passes | at most 15% | 10.4% (placed, estimate) | tests/power |
 | Quarter-load power against back-to-back | at most 45% | 18.6% (placed, estimate) | tests/power |
 | Setup and hold after routing | no violation | not run yet | |
