@@ -15,6 +15,7 @@ dbdff6b     2       place     -44.1      -491.7     +40.0     not read          
 1213f3a     1       place     -5.5       -45.1      +40.2     526 tiles, 1.034      none   11,417
 1213f3a     1       place     -8.5       -100.7     +40.2     526 tiles, 1.034      none   11,493
 cfa5389     1       place     -7.2       -73.8      +40.2     590 tiles, 1.040      none   11,478
+89b6e71     1       place     -2.1       -10.3      +38.2     not read              none   11,450
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -34,5 +35,11 @@ cfa5389     1       place     -7.2       -73.8      +40.2     590 tiles, 1.040  
   legalization may now move a cell 60 um. 76,551 cells, 22.1% SLVT, no slew,
   capacitance or fanout violation; the failing endpoints are 30 in the store
   unit (-52.4 ps), 5 in the load unit (-16.5 ps) and 1 in the splitter.
+- The seventh row is the RTL with register-only clock-gate enables at the
+  stream edges and the bucket manager's data registers behind clock gates,
+  placed in a clean clone with the committed flow: 73,096 cells, 52.8%
+  utilization at the floorplan on a 258.3 x 194.4 um core, 94.2% of the flops
+  behind clock gates and 20.9% of the cells SLVT at global placement. The
+  failing endpoints are four load unit registers (-2.1 ps).
 - Records: global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

@@ -13,10 +13,10 @@ doc/interface.rst.
 
 **Status: trial netlist placed, first routing under way. Not signed off.**
 The RTL passes its bench under the sign-off command, with mutants and coverage,
-and the placed design misses setup by 7.2 ps at SS with ideal clocks. The
+and the placed design misses setup by 2.1 ps at SS with ideal clocks. The
 clock tree, routing, GDS and the full sign-off run are the next work, and every
-open item stands in signoff/pending. Placed figures come from commit cfa5389
-(runs/runs.rst); bench, mutant and own-check figures from commit 77194ec.
+open item stands in signoff/pending. Placed figures come from commit 89b6e71
+(runs/runs.rst), as do the bench, mutant and own-check figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,13 +25,13 @@ open item stands in signoff/pending. Placed figures come from commit cfa5389
 | Line and branch coverage | 90% | pass | `signoff run --only coverage` |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Placed setup WNS, SS, 1.0 GHz, ideal clocks | within 50 ps | -7.2 ps (TNS -73.8 ps) | runs/runs.rst |
-| Placed hold WNS | met | +40.2 ps | runs/runs.rst |
-| Placed cells (R = 1) | about 50,000 | 76,551 | runs/trial_synthesis_r.rst |
-| Utilization at floorplan | 53% | 52.4% | runs/runs.rst |
-| Outline | 4:3, wider than tall | 264.0 x 200.9 um (1.32) | runs/runs.rst |
-| SLVT share | at most 35% | 20.9% (e901374) | tests/shares |
-| Flops behind clock gates | at least 90% | 94.2% (e901374) | tests/shares |
+| Placed setup WNS, SS, 1.0 GHz, ideal clocks | within 50 ps | -2.1 ps (TNS -10.3 ps) | runs/runs.rst |
+| Placed hold WNS | met | +38.2 ps | runs/runs.rst |
+| Placed cells (R = 1) | about 50,000 | 73,096 | runs/trial_synthesis_r.rst |
+| Utilization at floorplan | 53% | 52.8% | runs/runs.rst |
+| Outline (die) | 4:3, wider than tall | 262.7 x 198.7 um (1.32) | runs/runs.rst |
+| SLVT share | at most 35% | 20.9% | tests/shares |
+| Flops behind clock gates | at least 90% | 94.2% | tests/shares |
 | Idle power against back-to-back passes | at most 15% | 10.4% (placed, estimate) | tests/power |
 | Quarter-load power against back-to-back | at most 45% | 18.6% (placed, estimate) | tests/power |
 | Setup and hold after routing | no violation | not run yet | |
