@@ -11,12 +11,18 @@ doc/interface.rst.
 
 ![Placed layout](runs/placed.png)
 
-**Status: trial netlist placed, first routing under way. Not signed off.**
-The RTL passes its bench under the sign-off command, with mutants and coverage,
-and the placed design misses setup by 2.1 ps at SS with ideal clocks. The
-clock tree, routing, GDS and the full sign-off run are the next work, and every
-open item stands in signoff/pending. Placed figures come from commit 89b6e71
-(runs/runs.rst), as do the bench, mutant and own-check figures.
+**Status: trial netlist placed, first clock tree and routing pass run. Not
+signed off.** The RTL passes its bench under the sign-off command, with mutants
+and coverage, and the placed design misses setup by 2.1 ps at SS with ideal
+clocks. Placed figures come from commit 89b6e71 (runs/runs.rst), as do the
+bench, mutant and own-check figures.
+
+The first clock tree and routing pass ran on the netlist of 1213f3a
+(runs/clock_tree_and_route.rst). It routed globally without overflow, at
+-82.4 ps of setup slack after repair, with the stream skid buffers' clock-gate
+enables as the worst paths. The RTL now drives every clock-gate enable from
+registers (77194ec), and the tree, routing, GDS and the full sign-off run are to
+be repeated on it. Every open item stands in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,6 +75,8 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 | `make ci` | the CI test: model tests, bench, mutants, flow through global placement, early sign-off, own checks |
 | `make -C tb all` | every bench run, with a pass/fail summary |
 | `make place` | synthesis, floorplan, grid, scan, placement |
+| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage |
+| `make -C tests checks` | the own checks: four-state run, scan flush, shares (power: `check-power`) |
 | `python3 model/gen_cases.py` | rebuilds tests/cases/ |
 
 `build/` holds every generated file and is never committed.
