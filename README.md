@@ -48,6 +48,17 @@ The power figures are standard-cell power at TT with placement parasitics and
 no clock tree, and they rest on the macros' typical-only models, so they are
 estimates until the routed netlist is measured.
 
+## Sign-off
+
+The block is signed off by the machine's `signoff` command with
+signoff/avellino_fps.toml, which includes the locked limits; only SIGNOFF PASS
+counts. The block has one level, so there is no flat timing across a hierarchy
+to run. The project's own scripts cover what the command doesn't measure: the
+sample latency (tests/latency), a four-state run (tests/xcheck), the scan flush
+(tests/scan_flush), the power ratios of the three loads (tests/power), the SLVT
+and gated-flop shares (tests/shares) and the floorplan and scan plan
+(tests/check_floorplan.tcl).
+
 ## Layout of the repository
 
 | Folder | Content |
