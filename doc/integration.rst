@@ -3,7 +3,7 @@ Avellino-FPS integration notes
 
 These notes are for the SoC team that places ``avellino_fps`` and connects it
 to the NoC port, the perception sequencer and the register bus. The ports and
-registers are specified in doc/interface.rst.
+registers are specified in the Avellino-FPS interface note.
 
 Clocks and resets
 -----------------

@@ -3,7 +3,7 @@ Avellino-FPS interface
 
 This note gives what is seen at the ports and registers of ``avellino_fps``,
 with every rule that a test of the block needs. The algorithm and the meaning of
-the samples are in the specification (doc/plan.rst).
+the samples are in the Avellino-FPS specification.
 
 Ports
 -----

@@ -12,12 +12,12 @@ back with updated distances, sorted into the child buckets.
 
 R, the number of pending references that a pass applies, is a parameter of the
 top from 1 to 3. The trial synthesis set it to 1, the size nearest the planned
-cell count (runs/trial_synthesis_r.rst).
+cell count (run record "Trial synthesis and the choice of R").
 
 The block is one flat ASAP7 level, ``avellino_fps``, clocked by ``core_clk`` at
 1.0 GHz (SS corner) and by ``cfg_clk`` at 200 MHz for the register port. It
 holds ten SRAM macros and about 50,000 placed cells. The ports and registers are
-specified in doc/interface.rst.
+specified in the Avellino-FPS interface note.
 
 Data formats
 ------------

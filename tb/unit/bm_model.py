@@ -1,6 +1,6 @@
 """Reference of the bucket manager's visible behaviour, for the unit test.
 
-Runs the bucket-based FPS of doc/plan.rst on a list of points and returns the
+Runs the bucket-based FPS of the Avellino-FPS specification on a list of points and returns the
 lines that tb/unit/fps_bucket_manager_tb.sv prints: load requests, pass
 settings, samples and the final table rows of the live buckets.
 """

@@ -1,5 +1,5 @@
 // Behavioural stand-in for fps_divider, for the bucket manager unit test only.
-// Follows the contract of doc/microarchitecture.rst "Divider" with a random
+// Follows the divider contract of the unit boundary note ("Divider") with a random
 // latency of 1 to 20 cycles.
 module fps_divider
   import fps_pkg::*;
