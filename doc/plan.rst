@@ -288,8 +288,8 @@ Row pipeline
 A pass reads one row of the bank each cycle, one record per lane. The stages
 are the SRAM read, the read register, three stages for each distance unit
 (absolute differences, squares compressed to two rows, final sum and minimum),
-and the lane output register, followed by the splitter. With R = 2 a record reaches the lane
-output register 9 cycles after its read.
+and the lane output register, followed by the splitter. A record reaches the lane output
+register 3R + 3 cycles after its read, 6 cycles with R = 1.
 
 - The read register takes the selected bank's row. On the root's first pass it
   replaces ``dist`` by all ones. It also computes the split side.
