@@ -59,7 +59,8 @@ First review
      - The bucket record is split between the two macros by writer, and a child
        row is written once, after its division.
      - ``test_table_word_case`` in the model, ``test=edges`` (clobber, N = 8,
-       H = 1, R = 2)
+       H = 1, at the top's R = 1), and the bucket manager's unit test on the
+       clobber case for R = 1, 2 and 3
    * - 6
      - A core reset alone clears the command acknowledge 1 to 3 ns after it
        rose, so the register port may run the same command twice.
