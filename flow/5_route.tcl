@@ -11,9 +11,12 @@ proc route_changed_nets {congestion_report} {
 }
 
 # GLOBAL ROUTE
-# The M7 obstructions of the SoC bus already take a third of that layer, so every
-# layer keeps the platform's adjustment.
-set_global_routing_layer_adjustment M2-M7 0.25
+# The first detailed route left most of its markers on M2 (end-of-line keep-outs) and
+# M3 (spacing) while M4 to M7 stayed under 21% used, so M2 and M3 give up more of
+# their tracks to the pins. M7 keeps the platform's 0.25 on top of the SoC bus.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.25
 pin_access
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt -verbose} message]} {
   write_db $build_dir/5_global_failed.odb
@@ -34,6 +37,7 @@ route_changed_nets $reports/5_congestion_timing.rpt
 
 estimate_parasitics -global_routing
 report_stage_timing $reports/5_global.txt
+write_db $build_dir/5_1_global.odb
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules and the kit no diode, so this only
@@ -44,9 +48,16 @@ check_antennas -report_file $reports/5_antennas.txt
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $build_dir/logs/5_maze.log \
   -drc_report_iter_step 10 -verbose 1
 
+write_db $build_dir/5_2_detail.odb
+
 # FILL
 # Filler cells only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The rows take the implant of each Vt, so every flavour is offered.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -6,7 +6,11 @@ set block [ord::get_db_block]
 global_connect
 
 save_stage 6_final
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build_dir/6_final.v
+set physical_cells TAPCELL_ASAP7_75t_L
+foreach vt {L R SL} {
+  lappend physical_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $physical_cells $build_dir/6_final.v
 
 # STREAM DEF
 # The SoC bus obstructions on M7 stay in the database; KLayout would stream them

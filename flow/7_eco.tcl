@@ -19,7 +19,8 @@ proc violations {} {
   return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# A net's pins with their cells' masters, so that a resized cell changes it too.
+# A net's pins with their cells' masters and places, so that a resized or moved
+# cell changes it too.
 proc net_pins {} {
   set pins {}
   foreach net [$::block getNets] {
@@ -27,7 +28,7 @@ proc net_pins {} {
     set names {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
     }
     dict set pins [$net getName] [lsort $names]
   }
@@ -48,10 +49,9 @@ if {[violations] == 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 5 -verbose
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
   # The detailed router keeps wires that still exist, so the wires of every net on a
-  # new or resized cell are removed and those nets are routed again.
+  # new, resized or moved cell are removed and those nets are routed again.
   set touched 0
   dict for {name pins} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
@@ -62,15 +62,24 @@ if {[violations] == 0} {
     incr touched
   }
   puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
   detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  set fillers {}
+  foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
   global_connect
   check_placement -verbose
 }
 
 save_stage 7_eco
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build_dir/7_eco.v
+set physical_cells TAPCELL_ASAP7_75t_L
+foreach vt {L R SL} {
+  lappend physical_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $physical_cells $build_dir/7_eco.v
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }

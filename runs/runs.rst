@@ -16,6 +16,7 @@ dbdff6b     2       place     -44.1      -491.7     +40.0     not read          
 1213f3a     1       place     -8.5       -100.7     +40.2     526 tiles, 1.034      none   11,493
 cfa5389     1       place     -7.2       -73.8      +40.2     590 tiles, 1.040      none   11,478
 89b6e71     1       place     -2.1       -10.3      +38.2     not read              none   11,450
+cfa5389     1       route     -82.4      -222       +8.6      0 at global route     0      12,978
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -41,5 +42,9 @@ cfa5389     1       place     -7.2       -73.8      +40.2     590 tiles, 1.040  
   utilization at the floorplan on a 258.3 x 194.4 um core, 94.2% of the flops
   behind clock gates and 20.9% of the cells SLVT at global placement. The
   failing endpoints are four load unit registers (-2.1 ps).
+- The eighth row is the clock tree and routing of the cfa5389 placement:
+  slack after repair at global route, DRC as the detailed router's markers
+  at its last iteration. The fill then failed, so the route was not saved
+  (clock_tree_and_route.rst).
 - Records: global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

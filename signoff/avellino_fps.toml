@@ -7,7 +7,7 @@ layout = "6_final"
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$layout.odb"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/$layout.gds"
 
 [[mode]]
 name = "func"
