@@ -17,10 +17,11 @@ and coverage, and the placed design misses setup by 2.1 ps at SS with ideal
 clocks. Placed figures come from commit 89b6e71 (runs/runs.rst), as do the
 bench, mutant and own-check figures.
 
-The first clock tree and routing pass ran on the netlist of 1213f3a
-(runs/clock_tree_and_route.rst). It routed globally without overflow, at
--82.4 ps of setup slack after repair, with the stream skid buffers' clock-gate
-enables as the worst paths. The RTL now drives every clock-gate enable from
+The first clock tree and routing passes ran on the netlist of cfa5389
+(runs/clock_tree_and_route.rst). Global routing found no overflow, at -82.4 ps
+of setup slack after repair, with the stream skid buffers' clock-gate enables
+as the worst paths. Detailed routing converged to no marker, but the fill
+failed and the route was not saved, so no GDS exists yet. The RTL now drives every clock-gate enable from
 registers (77194ec), and the tree, routing, GDS and the full sign-off run are to
 be repeated on it. Every open item stands in signoff/pending.
 
