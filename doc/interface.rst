@@ -153,7 +153,10 @@ Address  Name           Access Content
 other             ignored       reads as zero, writes ignored, always acknowledged
 ======== ============== ====== ===============================================================
 
-Unused bits read as zero and writes to them are ignored.
+Unused bits read as zero and writes to them are ignored. The registers are
+32-bit words and ``reg_addr[1:0]`` is not decoded, so any address within a word
+selects that word's register (0x05 is CTRL), and "other" means the words above
+0x18.
 
 ========= ================ ==================================================================
 Bit       Name             Meaning

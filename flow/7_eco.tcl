@@ -38,12 +38,12 @@ proc net_pins {} {
 if {[violations] == 0} {
   puts "ECO: no setup, hold, slew or capacitance violation; the routed design is written as it is"
 } else {
-  set cells_before [llength [$block getInsts]]
   set before [net_pins]
 
   # REPAIR
   # The fillers make room for the new buffers and come back after legalization.
   remove_fillers
+  set cells_before [llength [$block getInsts]]
   global_route -start_incremental
   repair_design_with_scan_enable
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose

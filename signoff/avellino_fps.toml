@@ -87,3 +87,80 @@ input_ns = [0.0, 0.5]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+[[allow]]
+what = "constant_output"
+names = ["ldreq_data[63]", "ldreq_data[62]", "ldreq_data[61]", "ldreq_data[60]", "ldreq_data[59]", "ldreq_data[58]",
+         "ldreq_data[57]", "ldreq_data[56]", "ldreq_data[55]", "ldreq_data[54]", "ldreq_data[53]", "ldreq_data[52]",
+         "ldreq_data[51]", "ldreq_data[50]", "ldreq_data[49]", "ldreq_data[48]",
+         "smp_data[63]", "smp_data[62]", "smp_data[61]", "smp_data[60]", "smp_data[59]", "smp_data[58]", "smp_data[57]"]
+reason = "the zero fields of the load request and sample words"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "pt_out_tdata[104]", "pt_out_tdata[105]", "pt_out_tdata[106]", "pt_out_tdata[107]", "pt_out_tdata[108]", "pt_out_tdata[109]",
+  "pt_out_tdata[110]", "pt_out_tdata[111]", "pt_out_tdata[112]", "pt_out_tdata[113]", "pt_out_tdata[114]", "pt_out_tdata[115]",
+  "pt_out_tdata[116]", "pt_out_tdata[117]", "pt_out_tdata[118]", "pt_out_tdata[119]", "pt_out_tdata[120]", "pt_out_tdata[121]",
+  "pt_out_tdata[122]", "pt_out_tdata[123]", "pt_out_tdata[124]", "pt_out_tdata[125]", "pt_out_tdata[126]", "pt_out_tdata[127]",
+  "pt_out_tdata[232]", "pt_out_tdata[233]", "pt_out_tdata[234]", "pt_out_tdata[235]", "pt_out_tdata[236]", "pt_out_tdata[237]",
+  "pt_out_tdata[238]", "pt_out_tdata[239]", "pt_out_tdata[240]", "pt_out_tdata[241]", "pt_out_tdata[242]", "pt_out_tdata[243]",
+  "pt_out_tdata[244]", "pt_out_tdata[245]", "pt_out_tdata[246]", "pt_out_tdata[247]", "pt_out_tdata[248]", "pt_out_tdata[249]",
+  "pt_out_tdata[250]", "pt_out_tdata[251]", "pt_out_tdata[252]", "pt_out_tdata[253]", "pt_out_tdata[254]", "pt_out_tdata[255]",
+  "pt_out_tdata[360]", "pt_out_tdata[361]", "pt_out_tdata[362]", "pt_out_tdata[363]", "pt_out_tdata[364]", "pt_out_tdata[365]",
+  "pt_out_tdata[366]", "pt_out_tdata[367]", "pt_out_tdata[368]", "pt_out_tdata[369]", "pt_out_tdata[370]", "pt_out_tdata[371]",
+  "pt_out_tdata[372]", "pt_out_tdata[373]", "pt_out_tdata[374]", "pt_out_tdata[375]", "pt_out_tdata[376]", "pt_out_tdata[377]",
+  "pt_out_tdata[378]", "pt_out_tdata[379]", "pt_out_tdata[380]", "pt_out_tdata[381]", "pt_out_tdata[382]", "pt_out_tdata[383]",
+  "pt_out_tdata[488]", "pt_out_tdata[489]", "pt_out_tdata[490]", "pt_out_tdata[491]", "pt_out_tdata[492]", "pt_out_tdata[493]",
+  "pt_out_tdata[494]", "pt_out_tdata[495]", "pt_out_tdata[496]", "pt_out_tdata[497]", "pt_out_tdata[498]", "pt_out_tdata[499]",
+  "pt_out_tdata[500]", "pt_out_tdata[501]", "pt_out_tdata[502]", "pt_out_tdata[503]", "pt_out_tdata[504]", "pt_out_tdata[505]",
+  "pt_out_tdata[506]", "pt_out_tdata[507]", "pt_out_tdata[508]", "pt_out_tdata[509]", "pt_out_tdata[510]", "pt_out_tdata[511]",
+]
+reason = "bits 127:104 of every record are reserved and leave as zero"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "pt_out_tkeep[0]", "pt_out_tkeep[1]", "pt_out_tkeep[2]", "pt_out_tkeep[3]", "pt_out_tkeep[4]", "pt_out_tkeep[5]",
+  "pt_out_tkeep[6]", "pt_out_tkeep[7]", "pt_out_tkeep[8]", "pt_out_tkeep[9]", "pt_out_tkeep[10]", "pt_out_tkeep[11]",
+  "pt_out_tkeep[12]", "pt_out_tkeep[13]", "pt_out_tkeep[14]", "pt_out_tkeep[15]",
+]
+reason = "every store beat carries record 0, so its byte group is always kept"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register has these bits, and the ID value has zeros there"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "pt_in_tdata[104]", "pt_in_tdata[105]", "pt_in_tdata[106]", "pt_in_tdata[107]", "pt_in_tdata[108]", "pt_in_tdata[109]",
+  "pt_in_tdata[110]", "pt_in_tdata[111]", "pt_in_tdata[112]", "pt_in_tdata[113]", "pt_in_tdata[114]", "pt_in_tdata[115]",
+  "pt_in_tdata[116]", "pt_in_tdata[117]", "pt_in_tdata[118]", "pt_in_tdata[119]", "pt_in_tdata[120]", "pt_in_tdata[121]",
+  "pt_in_tdata[122]", "pt_in_tdata[123]", "pt_in_tdata[124]", "pt_in_tdata[125]", "pt_in_tdata[126]", "pt_in_tdata[127]",
+  "pt_in_tdata[232]", "pt_in_tdata[233]", "pt_in_tdata[234]", "pt_in_tdata[235]", "pt_in_tdata[236]", "pt_in_tdata[237]",
+  "pt_in_tdata[238]", "pt_in_tdata[239]", "pt_in_tdata[240]", "pt_in_tdata[241]", "pt_in_tdata[242]", "pt_in_tdata[243]",
+  "pt_in_tdata[244]", "pt_in_tdata[245]", "pt_in_tdata[246]", "pt_in_tdata[247]", "pt_in_tdata[248]", "pt_in_tdata[249]",
+  "pt_in_tdata[250]", "pt_in_tdata[251]", "pt_in_tdata[252]", "pt_in_tdata[253]", "pt_in_tdata[254]", "pt_in_tdata[255]",
+  "pt_in_tdata[360]", "pt_in_tdata[361]", "pt_in_tdata[362]", "pt_in_tdata[363]", "pt_in_tdata[364]", "pt_in_tdata[365]",
+  "pt_in_tdata[366]", "pt_in_tdata[367]", "pt_in_tdata[368]", "pt_in_tdata[369]", "pt_in_tdata[370]", "pt_in_tdata[371]",
+  "pt_in_tdata[372]", "pt_in_tdata[373]", "pt_in_tdata[374]", "pt_in_tdata[375]", "pt_in_tdata[376]", "pt_in_tdata[377]",
+  "pt_in_tdata[378]", "pt_in_tdata[379]", "pt_in_tdata[380]", "pt_in_tdata[381]", "pt_in_tdata[382]", "pt_in_tdata[383]",
+  "pt_in_tdata[488]", "pt_in_tdata[489]", "pt_in_tdata[490]", "pt_in_tdata[491]", "pt_in_tdata[492]", "pt_in_tdata[493]",
+  "pt_in_tdata[494]", "pt_in_tdata[495]", "pt_in_tdata[496]", "pt_in_tdata[497]", "pt_in_tdata[498]", "pt_in_tdata[499]",
+  "pt_in_tdata[500]", "pt_in_tdata[501]", "pt_in_tdata[502]", "pt_in_tdata[503]", "pt_in_tdata[504]", "pt_in_tdata[505]",
+  "pt_in_tdata[506]", "pt_in_tdata[507]", "pt_in_tdata[508]", "pt_in_tdata[509]", "pt_in_tdata[510]", "pt_in_tdata[511]",
+]
+reason = "bits 127:104 of every record are reserved and ignored on input"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[1]", "reg_addr[0]"]
+reason = "registers are 32-bit words, decoded on address bits 7:2"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]",
+         "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]"]
+reason = "no writable field reaches above bit 19"
