@@ -23,7 +23,7 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 ci-signoff:
-	signoff run signoff/avellino_fps.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/avellino_fps.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 
 ci-checks: $(BUILD)/3_global.odb
 	tests/latency/run.sh

@@ -22,6 +22,7 @@ write_def $build_dir/6_final.def
 
 # EXTRACTION
 # The kit has one set of extraction rules, so both corners read the same SPEF.
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef

@@ -4,10 +4,22 @@ source flow/corners.tcl
 load_routed_stage $build_dir/6_final.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_final.spef
+
+# PARASITICS
+# The routed wires are extracted again here, with the cuts' resistance, so that the
+# repair sees the slews that the final extraction will give.
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build_dir/$name.spef
+  }
+  report_stage_timing $::reports/$name.txt
 }
-report_stage_timing $reports/7_eco_before.txt
+
+set_cut_resistance
+define_process_corner -ext_model_index 0 X
+extract 7_eco_before
 
 proc violations {} {
   set count 0
@@ -35,36 +47,121 @@ proc net_pins {} {
   return $pins
 }
 
-if {[violations] == 0} {
-  puts "ECO: no setup, hold, slew or capacitance violation; the routed design is written as it is"
-} else {
-  set before [net_pins]
+# The next larger drive of a cell's function and threshold voltage, or nothing.
+proc larger_master {master} {
+  if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> function drive fast vt]} {
+    return ""
+  }
+  set current [string map {p .} $drive]
+  set best ""
+  set best_drive 1e9
+  foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> other size]} continue
+    if {$other ne $function || [string match *p* $size]} continue
+    set value [string map {p .} $size]
+    if {$value > $current && $value < $best_drive} {
+      set best $name
+      set best_drive $value
+    }
+  }
+  return $best
+}
 
-  # REPAIR
-  # The fillers make room for the new buffers and come back after legalization.
-  remove_fillers
-  set cells_before [llength [$block getInsts]]
-  global_route -start_incremental
-  repair_design_with_scan_enable
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
-  detailed_placement
+# SLEW REPAIR ON THE EXTRACTED WIRES
+# repair_design estimates its own wires, and on a routed database without estimates
+# it sees pins only, so it found 33 of the 183 slew misses that sign-off's extraction
+# shows. Here the driver of each net with a slew or capacitance miss in the
+# extracted timing is given the next larger drive of its cell, in up to three rounds.
+proc upsize_slew_drivers {} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -format end}
+    foreach line [split $report \n] {
+      if {![string match *VIOLATED* $line]} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    puts "ECO: slew round $round, [dict size $drivers] drivers"
+    if {[dict size $drivers] == 0} break
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+      set master [get_property $cell ref_name]
+      set larger [larger_master $master]
+      if {$larger eq ""} {
+        # the largest drive: a faster threshold voltage, RVT to LVT to SLVT
+        set larger [string map {_75t_L _75t_SL _75t_R _75t_L} $master]
+        if {$larger eq $master || [get_lib_cells -quiet */$larger] eq ""} {
+          puts "ECO: no larger or faster cell than $master for $name"
+          continue
+        }
+      }
+      replace_cell $cell $larger
+      incr resized
+    }
+    if {$resized == 0} break
+  }
+}
 
-  # The detailed router keeps wires that still exist, so the wires of every net on a
-  # new, resized or moved cell are removed and those nets are routed again.
+proc route_changed_nets {before} {
   set touched 0
   dict for {name pins} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
+    set net [$::block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     incr touched
   }
-  puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+  puts "ECO: $touched nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/7_eco_drc.rpt -verbose 1
+}
 
-  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+if {[violations] == 0} {
+  puts "ECO: no setup, hold, slew or capacitance violation; the routed design is written as it is"
+} else {
+  # The fillers make room for the new buffers and come back after the last route.
+  remove_fillers
+  set cells_before [llength [$block getInsts]]
+
+  # LANE OUTPUT CLOCK
+  # The lane output valid and side registers drive the splitter's compaction into
+  # the output queue entries, the longest paths of the block, and the entries' gated
+  # clock arrives about 40 ps before theirs. Their own inputs have more than 90 ps to
+  # spare, so these eight registers take their clock from the input of their leaf
+  # buffer, about 60 ps earlier. The moved nets are routed and extracted before any
+  # repair, so that the repair reads real wires.
+  set before [net_pins]
+  global_route -start_incremental
+  foreach cell [get_cells -hierarchical *] {
+    if {![regexp {u_lane/out_(valid|side)\$} [get_full_name $cell]]} continue
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    set leaf_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
+    set upper_net [get_nets -of_objects [get_pins -of_objects $leaf_buffer -filter "direction==input"]]
+    disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
+    connect_pin $upper_net $clock_pin
+    puts "ECO: [get_full_name $cell] clocked from [get_full_name $upper_net]"
+  }
+  route_changed_nets $before
+  extract 7_eco_edit
+
+  # REPAIR
+  set before [net_pins]
+  global_route -start_incremental
+  upsize_slew_drivers
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 8 -verbose
+  detailed_placement
+  puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+  route_changed_nets $before
+
   set fillers {}
   foreach vt {L R SL} {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
@@ -85,10 +182,4 @@ foreach obstruction [$block getObstructions] {
 }
 write_def $build_dir/7_eco.def
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/7_eco.spef
-}
-report_stage_timing $reports/7_eco.txt
+extract 7_eco

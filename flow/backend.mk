@@ -14,7 +14,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds
 eco: $(BUILD)/7_eco.gds
-views: $(VIEWS)/avellino_fps.lef $(VIEWS)/avellino_fps_slow.lib $(VIEWS)/avellino_fps_fast.lib \
+views: $(VIEWS)/avellino_fps.gds $(VIEWS)/avellino_fps.lef $(VIEWS)/avellino_fps_slow.lib $(VIEWS)/avellino_fps_fast.lib \
        $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps_func.sdc $(VIEWS)/avellino_fps_shift.sdc
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/4_cts.tcl $(CORNERS_TCL)
@@ -26,7 +26,7 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/5_route.tcl $(CORNERS_TCL)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb flow/6_final.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/6_final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
-$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/7_eco.tcl $(CORNERS_TCL)
+$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef &: $(BUILD)/6_final.odb flow/7_eco.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
 # GDS
@@ -45,7 +45,7 @@ $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 # VIEWS
 # The timing models come from an SDC without set_driving_cell, which would count the
 # clock port's driver into every arc, and from the last routed database.
-VIEW_ODB := $(lastword $(BUILD)/6_final.odb $(wildcard $(BUILD)/7_eco.odb))
+VIEW_ODB := $(BUILD)/7_eco.odb
 VIEW_NETLIST := $(VIEW_ODB:.odb=.v)
 
 $(VIEWS)/avellino_fps_views.sdc: constraints/avellino_fps_func.sdc
@@ -58,6 +58,10 @@ $(VIEWS)/avellino_fps_slow.lib $(VIEWS)/avellino_fps_slow.spef $(VIEWS)/avellino
 $(VIEWS)/avellino_fps_fast.lib $(VIEWS)/avellino_fps_fast.spef &: $(VIEW_ODB) $(VIEWS)/avellino_fps_views.sdc flow/views.tcl $(CORNERS_TCL)
 	VIEW_CORNER=fast VIEW_ODB=$(VIEW_ODB) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
 
+$(VIEWS)/avellino_fps.gds: $(BUILD)/7_eco.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
 $(VIEWS)/avellino_fps.v: $(VIEW_NETLIST)
 	mkdir -p $(VIEWS)
 	cp $< $@
@@ -65,3 +69,22 @@ $(VIEWS)/avellino_fps.v: $(VIEW_NETLIST)
 $(VIEWS)/avellino_fps_%.sdc: constraints/avellino_fps_%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# SIGN-OFF
+# The block from its checkout to the ECO's GDS and the hand-off views, the sign-off
+# command on the ECO's database, and the project's own checks on its netlist.
+FINAL := $(BUILD)/7_eco
+CHECK_FINAL := SCAN_ODB=$(CURDIR)/$(FINAL).odb SHARES_NETLIST=$(CURDIR)/$(FINAL).odb \
+               POWER_ODB=$(CURDIR)/$(FINAL).odb POWER_SPEF=$(CURDIR)/$(FINAL).spef \
+               CLOCKS_ODB=$(CURDIR)/$(FINAL).odb CLOCKS_SPEF=$(CURDIR)/$(FINAL).spef
+
+.PHONY: signoff signoff-command signoff-checks
+
+signoff: signoff-command signoff-checks
+
+signoff-command: eco views
+	signoff run signoff/avellino_fps.toml -j 8 -D layout=$(notdir $(FINAL)) --out build/signoff/avellino_fps
+
+signoff-checks: eco
+	tests/latency/run.sh
+	$(MAKE) --no-print-directory -C tests checks check-power check-clocks $(CHECK_FINAL)

@@ -33,23 +33,42 @@ proc read_corner_libraries {corners} {
 
 # Every stage after the tree reads the func constraints with the tree built, so that
 # the port budgets count from the registers' mean clock arrival at each corner.
+# The SDC takes its port budgets from the register nearest the mean clock arrival,
+# so the wires are estimated before it is read. Read without them, the chosen register
+# sat 33 ps from the mean that sign-off measures.
 proc load_routed_stage {odb {corners {slow fast}}} {
   read_corner_libraries $corners
   read_db $odb
-  set ::clock_tree_built 1
-  read_constraints $::func_sdc
-  set_propagated_clock [all_clocks]
   set_parasitics_model
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints $::func_sdc
+  set_propagated_clock [all_clocks]
+}
+
+# CLOCK GATES
+# The resizer once cloned a stream clock gate and hung the clone on an earlier leaf,
+# which put its registers 80 ps ahead of the others. The gates stay as the tree
+# builder placed and clocked them.
+proc protect_clock_gates {} {
+  set gates 0
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set_dont_touch $cell
+      incr gates
+    }
+  }
+  puts "$gates clock gates kept as they are"
 }
 
 # ELECTRICAL REPAIR
 # The resizer leaves nets under case analysis alone, so scan_en, which reaches every
 # scan flop and clock gate, is released for the repair. Shift mode times its slew.
-proc repair_design_with_scan_enable {} {
+proc repair_design_with_scan_enable {args} {
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -73,4 +92,20 @@ proc report_stage_timing {report} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_design_area >> $report
   puts [exec head -2 $report]
+}
+
+# EXTRACTION
+# The technology LEF gives the cut layers no resistance, so a via stack counted for
+# nothing in the extracted slews. Each cut gets the platform's value from its RC
+# settings (kilohms there, ohms in the database) before extraction.
+proc set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set file [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+      puts "cut $layer: [expr {$kilohms * 1000.0}] ohm"
+    }
+  }
+  close $file
 }

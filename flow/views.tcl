@@ -13,6 +13,7 @@ read_constraints $views/avellino_fps_views.sdc
 set_propagated_clock [all_clocks]
 set_parasitics_model
 
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/avellino_fps_$corner.spef

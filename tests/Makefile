@@ -13,14 +13,16 @@ CHECKS_OPENROAD := taskset -c 12-14 openroad -no_init -exit -threads 3
 SCAN_ODB ?= $(CHECKS_PLACED)
 POWER_ODB ?= $(CHECKS_PLACED)
 SHARES_NETLIST ?= $(CHECKS_PLACED)
+CLOCKS_ODB ?= $(CHECKS_ROOT)/build/flow/7_eco.odb
+CLOCKS_SPEF ?= $(CHECKS_ROOT)/build/flow/7_eco.spef
 export SCAN_ODB POWER_ODB SHARES_NETLIST
 
 .PHONY: checks checks-bad check-xcheck check-xcheck-bad check-scan-flush check-scan-flush-bad \
-        check-power check-power-bad check-shares check-shares-bad
+        check-power check-power-bad check-shares check-shares-bad check-clocks check-clocks-bad
 
 checks: check-xcheck check-scan-flush check-shares
 
-checks-bad: check-xcheck-bad check-scan-flush-bad check-shares-bad check-power-bad
+checks-bad: check-xcheck-bad check-scan-flush-bad check-shares-bad check-power-bad check-clocks-bad
 
 check-xcheck:
 	$(CHECKS_ROOT)/tests/xcheck/run.sh
@@ -33,6 +35,14 @@ check-power:
 
 check-shares:
 	$(CHECKS_ROOT)/tests/shares/run.sh
+
+# Clock insertion delay, skew and utilization of a routed database.
+check-clocks:
+	mkdir -p $(CHECKS_BUILD)
+	cd $(CHECKS_ROOT) && CLOCKS_ODB=$(CLOCKS_ODB) CLOCKS_SPEF=$(CLOCKS_SPEF) CLOCKS_SUMMARY=$(CHECKS_BUILD)/clocks.txt \
+	  $(CHECKS_OPENROAD) tests/clocks/clocks.tcl > $(CHECKS_BUILD)/clocks.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_BUILD)/clocks.log; exit 1; }
+	cat $(CHECKS_BUILD)/clocks.txt
 
 # BAD INPUTS
 # Each check must fail on a broken copy of its input, and say why.
@@ -82,3 +92,14 @@ check-power-bad:
 	  > $(CHECKS_BUILD)/power_bad.log 2>&1; then \
 	  echo "power passed a design whose lane clock gates never close"; exit 1; fi
 	grep -e '^FAIL' -e '^POWER FAIL' $(CHECKS_BUILD)/power_bad.log
+
+# One register of the output queue has no clock net.
+check-clocks-bad:
+	mkdir -p $(CHECKS_BUILD)/clocks_bad
+	cd $(CHECKS_ROOT) && CLOCKS_ODB=$(CLOCKS_ODB) CLOCKS_BAD_ODB=$(CHECKS_BUILD)/clocks_bad/bad.odb \
+	  $(CHECKS_OPENROAD) tests/clocks/bad_clock.tcl > $(CHECKS_BUILD)/clocks_bad/break.log 2>&1
+	if cd $(CHECKS_ROOT) && CLOCKS_ODB=$(CHECKS_BUILD)/clocks_bad/bad.odb CLOCKS_SPEF=$(CLOCKS_SPEF) \
+	  CLOCKS_SUMMARY=$(CHECKS_BUILD)/clocks_bad/clocks.txt $(CHECKS_OPENROAD) tests/clocks/clocks.tcl \
+	  > $(CHECKS_BUILD)/clocks_bad.log 2>&1; then \
+	  echo "clocks passed a register without a clock"; exit 1; fi
+	grep '^FAIL .* clock pins without a clock arrival' $(CHECKS_BUILD)/clocks_bad.log
