@@ -231,7 +231,6 @@ report_stage_timing $build_dir/reports/4_cts_clock_edits.txt
 # TIMING REPAIR
 # Hold is repaired with 10 ps to spare at both corners. The SRAM inputs need about
 # 50 ps of hold whatever the corner.
-protect_clock_gates
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose

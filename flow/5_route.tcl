@@ -30,7 +30,6 @@ report_stage_timing $reports/5_global_before_repair.txt
 # The extracted routes gave slews up to a third above these estimates (0.43 ns on
 # the selector's inputs against 0.32), so slew and capacitance are repaired with that
 # much to spare, and setup and hold with 10 and 15 ps.
-protect_clock_gates
 repair_design_with_scan_enable -slew_margin 30 -cap_margin 20
 route_changed_nets $reports/5_congestion_design.rpt
 

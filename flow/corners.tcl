@@ -48,21 +48,6 @@ proc load_routed_stage {odb {corners {slow fast}}} {
   set_propagated_clock [all_clocks]
 }
 
-# CLOCK GATES
-# The resizer once cloned a stream clock gate and hung the clone on an earlier leaf,
-# which put its registers 80 ps ahead of the others. The gates stay as the tree
-# builder placed and clocked them.
-proc protect_clock_gates {} {
-  set gates 0
-  foreach cell [get_cells -hierarchical *] {
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      set_dont_touch $cell
-      incr gates
-    }
-  }
-  puts "$gates clock gates kept as they are"
-}
-
 # ELECTRICAL REPAIR
 # The resizer leaves nets under case analysis alone, so scan_en, which reaches every
 # scan flop and clock gate, is released for the repair. Shift mode times its slew.

@@ -74,8 +74,8 @@ The tree and everything after it are built again (flow/4_cts.tcl,
 flow/5_route.tcl): leaves of at most 12 sinks within 15 um, a buffer of its own
 for each lane's output valid and side pair on the input net of its leaf buffer,
 delay buffers on the clock pins of clock gates whose port registers arrive more
-than 20 ps early, clock gates kept from resizing and cloning, and slew and
-capacitance repaired at global route with 30% and 20% to spare. The routed
+than 20 ps early, and slew and capacitance repaired at global route with 30% and
+20% to spare. The routed
 stages estimate the wires before they read the SDC, so that the port budgets
 refer to the register that sign-off finds nearest the mean.
 
