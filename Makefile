@@ -62,11 +62,15 @@ $(BUILD)/3_global.odb: $(BUILD)/3_scan.odb flow/global_place.tcl flow/scan_stitc
 $(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/place.tcl $(SETTINGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
-# The layout picture of the placed design.
-picture: runs/placed.png
+# The layout pictures of the placed and the final design, fillers left out.
+picture: runs/placed.png runs/final.png
 
 runs/placed.png: $(BUILD)/3_place.odb flow/layout_picture.tcl flow/layout_picture.py
-	$(OPENROAD) flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
+	PICTURE_ODB=$< $(OPENROAD) flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
+	klayout -zz -rd boxes_file=$(BUILD)/layout_boxes.txt -rd png_file=$@ -r flow/layout_picture.py
+
+runs/final.png: $(BUILD)/7_eco.odb flow/layout_picture.tcl flow/layout_picture.py
+	PICTURE_ODB=$< $(OPENROAD) flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 	klayout -zz -rd boxes_file=$(BUILD)/layout_boxes.txt -rd png_file=$@ -r flow/layout_picture.py
 
 # CHECKS

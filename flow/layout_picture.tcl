@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     box $out macro [$inst getBBox]
-  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
     box $out cell [$inst getBBox]
   }
 }

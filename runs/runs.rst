@@ -1,10 +1,11 @@
 Runs
 ====
 
-Placement runs of the flow in build/flow, at SS with ideal clocks, the 5% and 10%
-derates, 30 ps setup and 8 ps hold uncertainty, and placement parasitics. No run
-has routed yet, so overflow is the global placer's estimate and DRC is not
-counted. Area is the standard-cell area after placement, taps left out.
+Runs of the flow in build/flow at SS with the 5% and 10% derates and 30 ps setup
+and 8 ps hold uncertainty. Place rows have ideal clocks and placement parasitics,
+with the global placer's overflow and no DRC count; route rows have the slack
+after repair at global route; final rows have the sign-off command's figures on
+the extracted layout. Area is the standard-cell area, taps left out.
 
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 RTL         R       stage     WNS (ps)   TNS (ps)   hold      overflow              DRC    area (um2)
@@ -17,6 +18,7 @@ dbdff6b     2       place     -44.1      -491.7     +40.0     not read          
 cfa5389     1       place     -7.2       -73.8      +40.2     590 tiles, 1.040      none   11,478
 89b6e71     1       place     -2.1       -10.3      +38.2     not read              none   11,450
 cfa5389     1       route     -82.4      -222       +8.6      0 at global route     0      12,978
+e901374     1       final     -32.7      -3,647     -10.4     0 at global route     0      12,460
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -46,5 +48,12 @@ cfa5389     1       route     -82.4      -222       +8.6      0 at global route 
   slack after repair at global route, DRC as the detailed router's markers
   at its last iteration. The fill then failed, so the route was not saved
   (clock_tree_and_route.rst).
+- The ninth row is the first routed database of the current RTL (flow of
+  831af5b), figures from the full sign-off run on it (first_signoff.rst):
+  86,985 cells, 58.7% utilization, no DRC violation, static IR drop 1.63%. Own
+  checks on its netlist: all 16 chains flush, 17.8% SLVT, 94.2% of the flops
+  gated, idle 5.8% and quarter load 16.4% of the workload's standard-cell power
+  (43.7 mW at TT, macros left out), core_clk insertion 332 to 504 ps with
+  172 ps of skew over all registers.
 - Records: global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

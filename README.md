@@ -9,45 +9,65 @@ Construction for Point Clouds". The block is one flat ASAP7 level,
 corner. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst.
 
-![Placed layout](runs/placed.png)
+![Layout of the first routed database](runs/final.png)
 
-**Status: trial netlist placed, first clock tree and routing pass run. Not
-signed off.** The RTL passes its bench under the sign-off command, with mutants
-and coverage, and the placed design misses setup by 2.1 ps at SS with ideal
-clocks. Placed figures come from commit 89b6e71 (runs/runs.rst), as do the
-bench, mutant and own-check figures.
+Layout of the first routed database (e901374): SRAM macros in red, standard
+cells in blue, fillers left out, the M7 stripes of the SoC bus hatched.
 
-The first clock tree and routing passes ran on the netlist of cfa5389
-(runs/clock_tree_and_route.rst). Global routing found no overflow, at -82.4 ps
-of setup slack after repair, with the stream skid buffers' clock-gate enables
-as the worst paths. Detailed routing converged to no marker, but the fill
-failed and the route was not saved, so no GDS exists yet. The RTL now drives every clock-gate enable from
-registers (77194ec), and the tree, routing, GDS and the full sign-off run are to
-be repeated on it. Every open item stands in signoff/pending.
+**Status: routed to GDS, full sign-off run made, not signed off.** The first
+routed database of the current RTL (e901374, flow of 831af5b) went through
+`signoff run` in full, both modes, at SS, TT and FF (runs/first_signoff.rst).
+25 checks pass, among them bench, coverage, mutants, equivalence, crossings,
+DRC, LVS, routing, the power grid and IR drop. Four do not:
+
+- slack: setup -32.7 ps at SS (380 endpoints, the lane output registers through
+  the splitter into the output queue), hold -10.4 ps at SS on two scan inputs;
+- electrical: slew up to 0.43 ns against 0.32 ns on 183 pins at SS;
+- clocks: the load unit's skid and beat registers 73 ps from the mean clock
+  arrival against 50 ps, and clock-pin slew up to 93 ps at TT against 60 ps;
+- record: runs/signoff.csv has no row yet.
+
+A second clock tree and routing pass with the fixes for these (smaller leaves,
+the lane output registers a leaf ahead, delayed clock gates for the port
+registers, slew repair with margin) is described in runs/first_signoff.rst.
+Every open item stands in signoff/pending.
+
+**RTL freeze** is declared at e901374, the last change to rtl/. The runs since
+called for no RTL change. Coverage at freeze is 99.5% of lines and 98.6% of
+branches, and CI runs it from now on. The die outline at 53% starting
+utilization and 4:3 is 262.656 x 198.720 um (52,195 um2), with a core of
+258.336 x 194.400 um (50,221 um2) at 52.8% utilization at the floorplan, as
+measured by the floorplan stage of e901374 and read again by the sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, 12 bench runs with the kit's models | BENCH PASS | pass | `signoff run --only bench` |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `signoff run --only mutants`, runs/mutants.rst |
-| Line and branch coverage | 90% | pass | `signoff run --only coverage` |
+| Function, 12 bench runs with the kit's models | BENCH PASS | pass | first sign-off run |
+| Gate-level bench on the routed netlist | pass | pass | first sign-off run |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | first sign-off run, runs/mutants.rst |
+| Line and branch coverage | 90% | 99.5% and 98.6% | first sign-off run |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Placed setup WNS, SS, 1.0 GHz, ideal clocks | within 50 ps | -2.1 ps (TNS -10.3 ps) | runs/runs.rst |
-| Placed hold WNS | met | +38.2 ps | runs/runs.rst |
-| Placed cells (R = 1) | about 50,000 | 73,096 | runs/trial_synthesis_r.rst |
+| Setup, SS, 1.0 GHz | no violation | -32.7 ps, 380 endpoints | first sign-off run |
+| Hold, all corners | no violation | -10.4 ps at SS, 2 endpoints | first sign-off run |
+| Slew, capacitance | Liberty limits | 183 pins and 1 pin over | first sign-off run |
+| Port register skew | 50 ps | 73 ps | first sign-off run |
+| Clock-pin slew at TT | 60 ps | 93 ps | first sign-off run |
+| Static IR drop | 3% per rail | 1.63% | first sign-off run |
+| DRC, LVS | clean | clean | first sign-off run |
+| Placed cells (R = 1) | about 50,000 (at most 100,000) | 86,985 | first sign-off run |
 | Utilization at floorplan | 53% | 52.8% | runs/runs.rst |
 | Outline (die) | 4:3, wider than tall | 262.7 x 198.7 um (1.32) | runs/runs.rst |
-| SLVT share | at most 35% | 20.9% | tests/shares |
-| Flops behind clock gates | at least 90% | 94.2% | tests/shares |
-| Idle power against back-to-back passes | at most 15% | 10.4% (placed, estimate) | tests/power |
-| Quarter-load power against back-to-back | at most 45% | 18.6% (placed, estimate) | tests/power |
-| Setup and hold after routing | no violation | not run yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| SLVT share | at most 35% | 17.8% | tests/shares on the routed netlist |
+| Flops behind clock gates | at least 90% | 94.2% | tests/shares on the routed netlist |
+| Idle power against back-to-back passes | at most 15% | 5.8% | tests/power on the routed netlist |
+| Quarter-load power against back-to-back | at most 45% | 16.4% | tests/power on the routed netlist |
+| Scan flush, 16 chains | every bit | 12,456 flops, 0 wrong | tests/scan_flush on the routed netlist |
 
-The power figures are standard-cell power at TT with placement parasitics and
-no clock tree, and they rest on the macros' typical-only models, so they are
-estimates until the routed netlist is measured.
+The own checks on the routed netlist ran on the database of the first sign-off
+run (runs/runs.rst). The power figures are standard-cell power at TT, 0.7 V,
+25 C with the bench's activity and the flow's extracted wires (43.7 mW for
+back-to-back passes), with the macros left out, and the macros' timing views
+are typical only, so both rest on estimates.
 
 ## Sign-off
 
