@@ -1,9 +1,12 @@
 # Sourced by the global placement stage once the cells have places.
 # Chain 0 holds the cfg_clk registers alone and chains 1 to 15 share the core_clk
-# registers, so that no chain changes clock. The core registers are cut into 15
-# stripes of equal count from west to east. Each chain runs north through the west
-# half of its stripe and back south through the east half, so both of its ends lie
-# near the south edge, where the scan pins are.
+# registers, so that no chain changes clock. The registers of one clock gate share a
+# subtree of the clock tree, and two subtrees can arrive 100 ps apart, so every hop
+# between them needs hold buffers: 9,570 of them after the tree of d2a8bba, most on
+# the output queue entries' scan inputs, with chains cut by location alone. The core
+# registers are therefore ordered by clock net, the nets from west to east by the
+# mean place of their registers and each net's registers in a loop of their own, and
+# the order is cut into 15 chains of equal count.
 
 set block [ord::get_db_block]
 
@@ -32,6 +35,31 @@ proc by_x {a b} {
 
 proc by_y {a b} {
   return [expr {[flop_y $a] - [flop_y $b]}]
+}
+
+proc clock_net {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc clock_order {flops} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [clock_net $flop] $flop
+  }
+  set ranked {}
+  dict for {net members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [flop_x $flop]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $members]}] $net]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lappend order {*}[loop_order [dict get $groups [lindex $entry 1]]]
+  }
+  puts "[dict size $groups] core_clk clock nets in the chain order"
+  return $order
 }
 
 proc loop_order {flops} {
@@ -101,13 +129,13 @@ if {[llength $cfg_flops] + [llength $core_flops] != $all_flops} {
 
 set chains($cfg_chain) [fix_end [loop_order $cfg_flops]]
 set core_chains [expr {$chain_count - 1}]
-set core_flops [lsort -command by_x $core_flops]
+set core_flops [clock_order $core_flops]
 set start 0
 set index 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$chain == $cfg_chain} continue
   set end [expr {([llength $core_flops] * ($index + 1)) / $core_chains}]
-  set chains($chain) [fix_end [loop_order [lrange $core_flops $start [expr {$end - 1}]]]]
+  set chains($chain) [fix_end [lrange $core_flops $start [expr {$end - 1}]]]
   set start $end
   incr index
 }
@@ -116,7 +144,13 @@ set report [open $build_dir/reports/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   connect_chain $chain $chains($chain)
   set clock [expr {$chain == $cfg_chain ? "cfg_clk" : "core_clk"}]
-  puts $report "chain $chain $clock [llength $chains($chain)] flops, [[lindex $chains($chain) 0] getName] to [[lindex $chains($chain) end] getName]"
+  set hops 0
+  for {set position 1} {$position < [llength $chains($chain)]} {incr position} {
+    if {[clock_net [lindex $chains($chain) $position]] ne [clock_net [lindex $chains($chain) [expr {$position - 1}]]]} {
+      incr hops
+    }
+  }
+  puts $report "chain $chain $clock [llength $chains($chain)] flops, $hops changes of clock net, [[lindex $chains($chain) 0] getName] to [[lindex $chains($chain) end] getName]"
 }
 close $report
 puts [exec cat $build_dir/reports/scan_chains.txt]
