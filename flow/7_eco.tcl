@@ -109,18 +109,27 @@ proc upsize_slew_drivers {} {
   }
 }
 
+# The detailed router takes every net that has guides, and global routing leaves
+# guides on all of them, so with the old wires still in place it reassigned every
+# net's tracks and met about a million markers. Only the changed nets keep their
+# guides, and the others keep their wires.
 proc route_changed_nets {before} {
-  set touched 0
+  set touched {}
   dict for {name pins} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$::block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr touched
+    dict set touched $name 1
   }
-  puts "ECO: $touched nets routed again"
+  puts "ECO: [dict size $touched] nets routed again"
   global_route -end_incremental
+  foreach net [$::block getNets] {
+    if {![dict exists $touched [$net getName]]} {
+      $net clearGuides
+    }
+  }
   detailed_route -output_drc $::reports/7_eco_drc.rpt -verbose 1
 }
 
@@ -130,27 +139,6 @@ if {[violations] == 0} {
   # The fillers make room for the new buffers and come back after the last route.
   remove_fillers
   set cells_before [llength [$block getInsts]]
-
-  # LANE OUTPUT CLOCK
-  # The lane output valid and side registers drive the splitter's compaction into
-  # the output queue entries, the longest paths of the block, and the entries' gated
-  # clock arrives about 40 ps before theirs. Their own inputs have more than 90 ps to
-  # spare, so these eight registers take their clock from the input of their leaf
-  # buffer, about 60 ps earlier. The moved nets are routed and extracted before any
-  # repair, so that the repair reads real wires.
-  set before [net_pins]
-  global_route -start_incremental
-  foreach cell [get_cells -hierarchical *] {
-    if {![regexp {u_lane/out_(valid|side)\$} [get_full_name $cell]]} continue
-    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
-    set leaf_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
-    set upper_net [get_nets -of_objects [get_pins -of_objects $leaf_buffer -filter "direction==input"]]
-    disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
-    connect_pin $upper_net $clock_pin
-    puts "ECO: [get_full_name $cell] clocked from [get_full_name $upper_net]"
-  }
-  route_changed_nets $before
-  extract 7_eco_edit
 
   # REPAIR
   set before [net_pins]
