@@ -370,11 +370,37 @@ Reset of the register port alone (``cfg_rst_n``):
   raises a new request.
 
 In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. Sixteen
-chains are stitched by location after global placement. The ``cfg_clk``
-registers form one chain of their own and the ``core_clk`` registers are
-balanced over the other 15, so no chain changes clock. The kit's scan flop has
-only an inverted output, so chains invert. The scan ports are declared in the
-RTL and ``scan_out`` is tied low until insertion.
+chains are stitched after global placement. The ``cfg_clk`` registers form one
+chain of their own and the ``core_clk`` registers are balanced over the other
+15, so no chain changes clock. Within ``core_clk`` the registers are ordered by
+clock net and, within a net, by place, so that a chain seldom passes between two
+clock gates' subtrees, whose arrivals can differ by 100 ps and would each need
+hold buffers. The kit's scan flop has only an inverted output, so chains invert.
+The scan ports are declared in the RTL and ``scan_out`` is tied low until
+insertion.
+
+Clock tree
+----------
+
+We build each tree with the tool, BUFx12 throughout, with double spacing on the
+trunks. A leaf drives at most 12 sinks within 15 um, which keeps the slew at the
+clock pins under 60 ps at TT. The ten SRAMs are taken off the root before the
+tree is built and then hung on the nearest leaf of the ungated register tree, so
+they are clocked with the registers around them rather than ahead of them.
+
+Three adjustments follow the tree, each from a routed run:
+
+- The port budgets count from the mean clock arrival of the registers, and every
+  register on a port path must lie within 50 ps of it. A clock gate whose port
+  registers arrive more than 20 ps early gets buffers on its clock pin until they
+  are within 20 ps. This applies to the ``pt_in`` skid and beat registers.
+- Each lane's output valid and side registers take their clock from a buffer of
+  their own on the input net of their leaf buffer, about 60 ps ahead of the
+  other registers. They select the splitter's compaction into the output queue,
+  the longest paths of the block, while their own inputs have about 90 ps to
+  spare.
+- The SDC is read again once the tree exists, so that the port budgets follow
+  the tree.
 
 Memories
 --------
