@@ -29,13 +29,14 @@ report_stage_timing $reports/5_global_before_repair.txt
 # REPAIR ON GLOBAL ROUTES
 # The extracted routes gave slews up to a third above these estimates (0.43 ns on
 # the selector's inputs against 0.32), so slew and capacitance are repaired with that
-# much to spare, and setup and hold with 10 and 15 ps.
+# much to spare, and setup with 10 ps. Hold keeps 10 ps: at 15 the repair stalled at
+# +2.3 ps on the SRAM write data for over 2,000 rounds.
 repair_design_with_scan_enable -slew_margin 30 -cap_margin 20
 route_changed_nets $reports/5_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 route_changed_nets $reports/5_congestion_timing.rpt
 
 estimate_parasitics -global_routing
