@@ -4,10 +4,13 @@ source flow/corners.tcl
 load_routed_stage $build_dir/4_cts.odb
 set reports $build_dir/reports
 
+# The incremental route after timing repair once ended with congestion (GRT-0116)
+# where the full route had none, so it may leave some for the detailed router,
+# and its report says where.
 proc route_changed_nets {congestion_report} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 }
 
 # GLOBAL ROUTE
