@@ -19,6 +19,8 @@ cfa5389     1       place     -7.2       -73.8      +40.2     590 tiles, 1.040  
 89b6e71     1       place     -2.1       -10.3      +38.2     not read              none   11,450
 cfa5389     1       route     -82.4      -222       +8.6      0 at global route     0      12,978
 e901374     1       final     -32.7      -3,647     -10.4     0 at global route     0      12,460
+e901374     1       cts       -30.4      -108.4     -3.7      not read              none   not read
+e901374     1       cts       -31.5      -488.2     -4.0      not read              none   not read
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -55,5 +57,13 @@ e901374     1       final     -32.7      -3,647     -10.4     0 at global route 
   gated, idle 5.8% and quarter load 16.4% of the workload's standard-cell power
   (43.7 mW at TT, macros left out), core_clk insertion 332 to 504 ps with
   172 ps of skew over all registers.
-- Records: global_place_timing_driven.rst, sdc_port_budgets.rst,
+- The tenth row is the clock tree of the flow of d2a8bba on the same placement:
+  leaves of 12 sinks, the lane output and port register clock edits. Its hold
+  repair inserted 9,570 buffers, most on scan inputs between clock gates'
+  subtrees, so it was stopped at global route.
+- The eleventh row is the clock tree of the flow of b9887d5, with the chains
+  ordered by clock net: 1,652 hold buffers (second_clock_tree.rst). Its route
+  stopped once in the incremental route after repair and runs again.
+- Records: first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+  global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.
