@@ -27,10 +27,14 @@ DRC, LVS, routing, the power grid and IR drop. Four do not:
   arrival against 50 ps, and clock-pin slew up to 93 ps at TT against 60 ps;
 - record: runs/signoff.csv has no row yet.
 
-A second clock tree and routing pass with the fixes for these (smaller leaves,
-the lane output registers a leaf ahead, delayed clock gates for the port
-registers, slew repair with margin) is described in runs/first_signoff.rst.
-Every open item stands in signoff/pending.
+A second clock tree and routing pass carries the fixes for these: leaves of 12
+sinks, the lane output registers a leaf ahead, delay buffers on the port
+registers' clock gates, slew repair with 30% to spare, and scan chains ordered
+by clock net, which took the tree's hold buffers from 9,570 back to 1,652
+(runs/second_clock_tree.rst). Its route had not finished when these figures
+were written, so every figure below is from the first routed database. Every
+open item stands in signoff/pending. The ECO stage is scripted but a routed ECO
+costs a full detailed route here (runs/eco_detailed_route.rst).
 
 **RTL freeze** is declared at e901374, the last change to rtl/. The runs since
 called for no RTL change. Coverage at freeze is 99.5% of lines and 98.6% of
@@ -77,8 +81,9 @@ counts. The block has one level, so there is no flat timing across a hierarchy
 to run. The project's own scripts cover what the command doesn't measure: the
 sample latency (tests/latency), a four-state run (tests/xcheck), the scan flush
 (tests/scan_flush), the power ratios of the three loads (tests/power), the SLVT
-and gated-flop shares (tests/shares) and the floorplan and scan plan
-(tests/check_floorplan.tcl).
+and gated-flop shares and utilization (tests/shares), clock insertion delay and
+skew (tests/clocks) and the floorplan and scan plan (tests/check_floorplan.tcl).
+Each of them is seen to fail on a broken input (`make -C tests checks-bad`).
 
 ## Layout of the repository
 
@@ -108,7 +113,9 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 | `make -C tb all` | every bench run, with a pass/fail summary |
 | `make place` | synthesis, floorplan, grid, scan, placement |
 | `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage |
-| `make -C tests checks` | the own checks: four-state run, scan flush, shares (power: `check-power`) |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SDC |
+| `make signoff` | everything to GDS, the sign-off command and the own checks on the final netlist |
+| `make -C tests checks` | the own checks: four-state run, scan flush, shares, clocks (power: `check-power`) |
 | `python3 model/gen_cases.py` | rebuilds tests/cases/ |
 
 `build/` holds every generated file and is never committed.
