@@ -66,6 +66,7 @@ measured by the floorplan stage of e901374 and read again by the sign-off run.
 | Idle power against back-to-back passes | at most 15% | 5.8% | tests/power on the routed netlist |
 | Quarter-load power against back-to-back | at most 45% | 16.4% | tests/power on the routed netlist |
 | Scan flush, 16 chains | every bit | 12,456 flops, 0 wrong | tests/scan_flush on the routed netlist |
+| core_clk insertion delay and skew, SS | no limit | 332 to 504 ps, 172 ps over all registers | tests/clocks on the routed netlist |
 
 The own checks on the routed netlist ran on the database of the first sign-off
 run (runs/runs.rst). The power figures are standard-cell power at TT, 0.7 V,
