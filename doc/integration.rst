@@ -84,6 +84,30 @@ has 16 chains: chain 0 holds the ``cfg_clk`` registers, chains 1 to 15 the
 chain inverts the data when it has an odd number of flops. ``scan_out`` is tied
 low in the RTL and connected at scan insertion.
 
+Hand-off views
+--------------
+
+``make views`` writes them to build/flow/views from the final database:
+
+============================== ==================================================
+File                           Content
+============================== ==================================================
+``avellino_fps.gds``           layout; the SRAMs are empty cells named as the kit's
+``avellino_fps.lef``           abstract with pins and obstructions
+``avellino_fps_slow.lib``      timing model at SS, 0.63 V, 100 C
+``avellino_fps_fast.lib``      timing model at FF
+``avellino_fps.v``             netlist, fillers and taps left out
+``avellino_fps_slow.spef``     extracted parasitics (one set of rules serves both)
+``avellino_fps_func.sdc``      constraints of the ``func`` mode
+``avellino_fps_shift.sdc``     constraints of the ``shift`` mode
+============================== ==================================================
+
+Each timing model is written in a session of its own, so that the fast model
+does not take the slow clock-to-output, and from the SDC without its driving
+cell, which would otherwise count into every arc. The mean ``core_clk`` arrival
+at the registers was 0.41 ns at SS, 0.30 ns at TT and 0.24 ns at FF in the first
+routed database, which the SoC's tree must allow for.
+
 SRAM models
 -----------
 
