@@ -21,6 +21,7 @@ cfa5389     1       route     -82.4      -222       +8.6      0 at global route 
 e901374     1       final     -32.7      -3,647     -10.4     0 at global route     0      12,460
 e901374     1       cts       -30.4      -108.4     -3.7      not read              none   not read
 e901374     1       cts       -31.5      -488.2     -4.0      not read              none   not read
+e901374     1       route     -10.3      -13.2      +2.5      0 at global route     none   not read
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -63,7 +64,8 @@ e901374     1       cts       -31.5      -488.2     -4.0      not read          
   subtrees, so it was stopped at global route.
 - The eleventh row is the clock tree of the flow of b9887d5, with the chains
   ordered by clock net: 1,652 hold buffers (second_clock_tree.rst). Its route
-  stopped once in the incremental route after repair and runs again.
+  stopped once in the incremental route after repair and ran again; the twelfth
+  row is that route's slack after repair at global route, 81,685 cells.
 - Records: first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

@@ -68,4 +68,13 @@ keeps 10 ps. The next try stopped in the incremental route after repair:
   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The incremental route now leaves such congestion to the detailed router and
-writes where it is. That run was still in progress when this record was written.
+writes where it is. In the third try it left none. Hold repair found 674
+endpoints and inserted 191 buffers, and the stage's figures at global route were:
+
+::
+
+  slow  setup WNS    -10.3 ps  TNS      -13.2 ps  hold WNS     10.0 ps
+  fast  setup WNS    168.4 ps  TNS        0.0 ps  hold WNS      2.5 ps
+
+with 81,685 cells placed, against 86,985 in the first routed database. Detailed
+routing was in progress when this record was written.
