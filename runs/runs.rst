@@ -22,6 +22,7 @@ e901374     1       final     -32.7      -3,647     -10.4     0 at global route 
 e901374     1       cts       -30.4      -108.4     -3.7      not read              none   not read
 e901374     1       cts       -31.5      -488.2     -4.0      not read              none   not read
 e901374     1       route     -10.3      -13.2      +2.5      0 at global route     none   not read
+e901374     1       final     -42.3      -1,324     -8.3      0 at global route     0      12,174
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -65,7 +66,12 @@ e901374     1       route     -10.3      -13.2      +2.5      0 at global route 
 - The eleventh row is the clock tree of the flow of b9887d5, with the chains
   ordered by clock net: 1,652 hold buffers (second_clock_tree.rst). Its route
   stopped once in the incremental route after repair and ran again; the twelfth
-  row is that route's slack after repair at global route, 81,685 cells.
+  row is that route's slack after repair at global route, 81,685 cells. The
+  thirteenth row is its final database under the full sign-off run (flow of
+  85ac045): SIGNOFF OPEN, 58.2% utilization, no DRC violation, IR drop 1.63%.
+  Own checks on its netlist: all 16 chains flush, 19.0% SLVT, 94.2% gated,
+  idle 6.2% and quarter load 17.0% of 45.2 mW, core_clk insertion 321 to
+  519 ps.
 - Records: first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

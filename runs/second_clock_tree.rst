@@ -76,5 +76,44 @@ endpoints and inserted 191 buffers, and the stage's figures at global route were
   slow  setup WNS    -10.3 ps  TNS      -13.2 ps  hold WNS     10.0 ps
   fast  setup WNS    168.4 ps  TNS        0.0 ps  hold WNS      2.5 ps
 
-with 81,685 cells placed, against 86,985 in the first routed database. Detailed
-routing was in progress when this record was written.
+with 81,685 cells placed, against 86,985 in the first routed database.
+Detailed routing converged to no marker in five passes (about 85 minutes).
+
+Sign-off
+--------
+
+``signoff run signoff/avellino_fps.toml -j 8 -D layout=6_final --record`` on
+the final database took 31 minutes and ended ``SIGNOFF OPEN``: 25 checks pass
+and slack, clocks and electrical stand on pending rows.
+
+::
+
+  OPEN  electrical   11 of 13 items passed, 752 s
+          fail slew/func/FF: 21 pins over; worst u_bucket_manager/_20053_/C 0.3274 ns (at most 0.32)
+  OPEN  slack        29 of 36 items passed, 755 s
+          fail setup/func/SS: -0.042301 ns (at least 0), u_core_reset_sync.rst_n$_DFF_P_/QN to g_datapath[0].u_lane/read_side[0]$_SDFFE_PN0N_/D; 161 of 26318 endpoints miss, by 1.324 ns in all
+          fail hold/func/SS: -0.008282 ns (at least 0), scan_in[10] to u_splitter/g_stats[1].g_axis[1].part_hi[1]$_DFF_P_/SI; 1 of 26316 endpoints miss
+  OPEN  clocks       13 of 16 items passed, 1867 s
+          fail port_skew/func/SS/core_clk: 0.069947 ns (at most 0.05), u_load_unit/skid_rec[72]$_DFFE_PP_/CLK at 0.3234, mean 0.3933; 8 of 1461 port registers over
+          fail slew/func/TT: 124.16 ps (at most 60), g_datapath[0].u_lane/read_side[0]$_SDFFE_PN0N_/CLK; 63 of 12456 pins over
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+======================  ====================  ====================
+figure                  first database        second database
+======================  ====================  ====================
+setup WNS, SS           -32.7 ps              -42.3 ps
+setup TNS, SS           -3.65 ns (380)        -1.32 ns (161)
+hold WNS                -10.4 ps (2)          -8.3 ps (1)
+slew misses             183 at SS             21 at FF
+port registers over     842                   8
+clock-pin slew at TT    93 ps (94 pins)       124 ps (63 pins)
+placed cells            86,985                81,685
+wire length             667 mm                720 mm
+======================  ====================  ====================
+
+The slew repair with margin, the port register gates and the chains by clock
+net did what they were for. The setup misses moved: the output queue entries
+are clean, and the worst paths now start at the core reset synchronizer and at
+``pt_in`` on the load unit, whose register gates sit on early branches. The
+clock-pin slew is now worst on single registers that the tree builder hung on
+long branches, not on whole leaves. These are the next items, in the tree stage.
