@@ -30,7 +30,7 @@ miss stands in signoff/pending:
 - clocks: 8 of 1,461 port registers up to 70 ps from the mean arrival against
   50 ps, and clock-pin slew up to 124 ps at TT against 60 ps on 63 pins.
 
-runs/signoff.csv holds that run's main figures for the record check. The ECO
+runs/signoff.csv, written by that run with `--record`, holds its main figures for the record check. The ECO
 stage is scripted, but a routed ECO costs a full detailed route here
 (runs/eco_detailed_route.rst), so the remaining misses go to the stages before
 routing first.
