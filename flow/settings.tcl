@@ -1,6 +1,10 @@
 # PATHS
 set platform_dir /opt/orfs/flow/platforms/asap7
+# FLOW_BUILD moves a trial run's databases out of build/flow.
 set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
 set func_sdc constraints/avellino_fps_func.sdc
 set shift_sdc constraints/avellino_fps_shift.sdc
 file mkdir $build_dir/reports

@@ -94,3 +94,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_pass_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 52200
