@@ -18,11 +18,13 @@ CLOCKS_SPEF ?= $(CHECKS_ROOT)/build/flow/7_eco.spef
 export SCAN_ODB POWER_ODB SHARES_NETLIST
 
 .PHONY: checks checks-bad check-xcheck check-xcheck-bad check-scan-flush check-scan-flush-bad \
-        check-power check-power-bad check-shares check-shares-bad check-clocks check-clocks-bad
+        check-power check-power-bad check-shares check-shares-bad check-clocks check-clocks-bad \
+        check-held-operands check-held-operands-bad
 
-checks: check-xcheck check-scan-flush check-shares
+checks: check-xcheck check-scan-flush check-shares check-held-operands
 
-checks-bad: check-xcheck-bad check-scan-flush-bad check-shares-bad check-power-bad check-clocks-bad
+checks-bad: check-xcheck-bad check-scan-flush-bad check-shares-bad check-power-bad check-clocks-bad \
+            check-held-operands-bad
 
 check-xcheck:
 	$(CHECKS_ROOT)/tests/xcheck/run.sh
@@ -35,6 +37,9 @@ check-power:
 
 check-shares:
 	$(CHECKS_ROOT)/tests/shares/run.sh
+
+check-held-operands:
+	$(CHECKS_ROOT)/tests/held_operands/run.sh
 
 # Clock insertion delay, skew and utilization of a routed database.
 check-clocks:
@@ -60,6 +65,20 @@ check-xcheck-bad:
 	  echo "xcheck passed a store unit whose outputs are unknown after reset"; exit 1; fi
 	grep -m 1 'unknown at core_clk .* pt_out_tdest' $(CHECKS_BUILD)/xcheck_bad.log
 	tail -n 1 $(CHECKS_BUILD)/xcheck_bad.log
+
+# The clock gate of every lane's read register is held open, so the register loads the bank
+# output in rows that carry no record for its lane.
+check-held-operands-bad:
+	rm -rf $(CHECKS_BUILD)/held_bad
+	mkdir -p $(CHECKS_BUILD)/held_bad
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/held_bad/rtl
+	sed -i 's/\.enable  (lane_take \&\& !hold)/.enable  (1'"'"'b1)/' $(CHECKS_BUILD)/held_bad/rtl/fps_lane.sv
+	! grep -q 'enable  (lane_take' $(CHECKS_BUILD)/held_bad/rtl/fps_lane.sv
+	if HELD_RTL=$(CHECKS_BUILD)/held_bad/rtl HELD_BUILD=$(CHECKS_BUILD)/held_bad \
+	  $(CHECKS_ROOT)/tests/held_operands/run.sh > $(CHECKS_BUILD)/held_bad.log 2>&1; then \
+	  echo "held_operands passed a lane whose read register loads in every cycle"; exit 1; fi
+	grep -E ' [1-9][0-9]* toggles while idle$$' $(CHECKS_BUILD)/held_bad.log
+	tail -n 1 $(CHECKS_BUILD)/held_bad.log
 
 # One scan flop has its scan enable tied low.
 check-scan-flush-bad:
