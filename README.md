@@ -67,6 +67,7 @@ database unless the run column says otherwise.
 | Flops behind clock gates | at least 90% | 94.2% | tests/shares |
 | Idle power against back-to-back passes | at most 15% | 6.2% | tests/power |
 | Quarter-load power against back-to-back | at most 45% | 17.0% | tests/power |
+| Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands |
 | Scan flush, 16 chains | every bit | 12,456 flops, 0 wrong | tests/scan_flush |
 | core_clk insertion delay and skew, SS | no limit | 321 to 519 ps, 198 ps over all registers | tests/clocks |
 
