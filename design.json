@@ -4,6 +4,7 @@
     "rtl/fps_pkg.sv",
     "rtl/fps_sync.sv",
     "rtl/fps_reset_sync.sv",
+    "rtl/fps_register_copy.sv",
     "rtl/fps_clock_gate.sv",
     "rtl/fps_sram_256x128.sv",
     "rtl/fps_sram_256x256.sv",

@@ -71,7 +71,11 @@ set. Bits 127:104 of each record are ignored.
 - While no job is active, beats are accepted and discarded.
 - During a job, ``pt_in_tready`` is low when no requested load is outstanding
   or when both banks are full.
-- While the core is in reset, ``pt_in_tready`` is low.
+- While the core is in reset, ``pt_in_tready`` is low. The core's reset takes
+  three cycles to reach its units (two synchronizer flops and a registered copy
+  for each unit), so the stream outputs are cleared from the fourth rising
+  ``core_clk`` edge after ``core_rst_n`` falls, and the core leaves reset
+  on the fourth edge after it rises.
 
 Store stream (``pt_out_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -280,6 +280,7 @@ Unit                         Content                                            
 ``fps_clock_gate``           the kit's integrated clock gate                     both
 ``fps_sync``                 two-flop synchronizer                               both
 ``fps_reset_sync``           reset synchronizer                                  both
+``fps_register_copy``        register copy kept apart by synthesis               core
 ============================ =================================================== =========
 
 Row pipeline
@@ -341,6 +342,16 @@ repeated continuously, with the status word held while the request is up.
 Each reset pin is asynchronous at the pin and synchronized in its own domain by
 two flops, and every register uses the synchronized reset synchronously. A reset
 must be held for at least 16 cycles of its own clock.
+
+In the core, the synchronized reset is registered once more for each unit (the
+job control, the load unit, each lane, the selector, the splitter, the store
+unit and the bucket manager). Each copy is placed among its unit's registers,
+so the reset has a whole cycle to spread within a unit, and every unit enters
+and leaves reset on the same edge. A single flop driving every resettable
+register of the die missed setup at SS by 42 ps on the routed block. The
+register port still synchronizes the core's reset state from the synchronizer's
+output, one core cycle ahead of the units, which its own two-flop synchronizer
+at 200 MHz covers several times over.
 
 Reset of the core alone (``core_rst_n``):
 

@@ -59,6 +59,61 @@ module avellino_fps
     .rst_n    (core_rst_sync_n)
   );
 
+  // Each unit of the core takes its own copy of the synchronized reset, placed among
+  // its registers, so that the reset reaches the far units within one cycle and every
+  // unit leaves reset in the same cycle. Synthesis keeps the copies apart.
+  logic             core_rst_job_n;
+  logic             core_rst_load_n;
+  logic [LANES-1:0] core_rst_lane_n;
+  logic             core_rst_select_n;
+  logic             core_rst_split_n;
+  logic             core_rst_store_n;
+  logic             core_rst_bucket_n;
+
+  fps_register_copy u_core_reset_job (
+    .clk      (core_clk),
+    .d        (core_rst_sync_n),
+    .q        (core_rst_job_n)
+  );
+
+  fps_register_copy u_core_reset_load (
+    .clk      (core_clk),
+    .d        (core_rst_sync_n),
+    .q        (core_rst_load_n)
+  );
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_reset
+    fps_register_copy u_core_reset_lane (
+      .clk      (core_clk),
+      .d        (core_rst_sync_n),
+      .q        (core_rst_lane_n[l])
+    );
+  end
+
+  fps_register_copy u_core_reset_select (
+    .clk      (core_clk),
+    .d        (core_rst_sync_n),
+    .q        (core_rst_select_n)
+  );
+
+  fps_register_copy u_core_reset_split (
+    .clk      (core_clk),
+    .d        (core_rst_sync_n),
+    .q        (core_rst_split_n)
+  );
+
+  fps_register_copy u_core_reset_store (
+    .clk      (core_clk),
+    .d        (core_rst_sync_n),
+    .q        (core_rst_store_n)
+  );
+
+  fps_register_copy u_core_reset_bucket (
+    .clk      (core_clk),
+    .d        (core_rst_sync_n),
+    .q        (core_rst_bucket_n)
+  );
+
   fps_reset_sync u_cfg_reset_sync (
     .clk      (cfg_clk),
     .rst_in_n (cfg_rst_n),
@@ -109,7 +164,7 @@ module avellino_fps
 
   fps_job_control u_job_control (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_rst_job_n),
     .cmd_req_in       (cmd_req),
     .cmd_points       (cmd_points),
     .cmd_samples      (cmd_samples),
@@ -178,7 +233,7 @@ module avellino_fps
 
   fps_load_unit u_load_unit (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_rst_load_n),
     .scan_en         (scan_en),
     .pt_in_tvalid    (pt_in_tvalid),
     .pt_in_tdata     (pt_in_tdata),
@@ -238,7 +293,7 @@ module avellino_fps
       .R (R)
     ) u_lane (
       .clk             (core_clk),
-      .rst_n           (core_rst_sync_n),
+      .rst_n           (core_rst_lane_n[l]),
       .scan_en         (scan_en),
       .hold            (hold),
       .row_valid       (row_valid),
@@ -287,7 +342,7 @@ module avellino_fps
 
   fps_selector u_selector (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_rst_select_n),
     .scan_en         (scan_en),
     .sel_row         (sel_row),
     .sel_valid       (sel_valid),
@@ -339,7 +394,7 @@ module avellino_fps
 
   fps_splitter u_splitter (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_rst_split_n),
     .scan_en      (scan_en),
     .hold         (hold),
     .out_row      (out_row),
@@ -375,7 +430,7 @@ module avellino_fps
 
   fps_store_unit u_store_unit (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_rst_store_n),
     .scan_en       (scan_en),
     .beat0_valid   (beat0_valid),
     .beat0_data    (beat0_data),
@@ -432,7 +487,7 @@ module avellino_fps
     .R (R)
   ) u_bucket_manager (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_rst_bucket_n),
     .scan_en          (scan_en),
     .job_start        (job_start),
     .job_points       (job_points),

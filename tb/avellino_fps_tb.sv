@@ -253,7 +253,7 @@ module avellino_fps_tb;
   endfunction
 
   // CORE RESET HISTORY
-  logic [3:0] core_rst_history = 4'hF;
+  logic [4:0] core_rst_history = 5'h1F;
   int         core_reset_edges = 0;
   bit         core_checks_on = 1'b0;
   bit         core_reset_recent;
@@ -281,15 +281,15 @@ module avellino_fps_tb;
         fail($sformatf("watchdog: no transfer on any stream for 50000 cycles (ldreq %0d/%0d, samples %0d/%0d, beats %0d/%0d, loads sent %0d/%0d)",
                        ldreq_seen, case_ldreqs, sample_seen, case_samples, beat_seen, case_beats, loads_done, loads_queued));
 
-      core_rst_history = {core_rst_history[2:0], core_rst_n};
+      core_rst_history = {core_rst_history[3:0], core_rst_n};
       core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
       if (core_reset_edges >= 6) core_checks_on = 1'b1;
-      core_reset_recent = core_rst_history != 4'hF;
+      core_reset_recent = core_rst_history != 5'h1F;
       pt_in_window = job_active && ldreq_seen > 0 && beat_seen < case_beats;
     end
 
     // OUTPUTS IN CORE RESET
-    if (!failed && core_checks_on && core_rst_history == 4'h0) begin
+    if (!failed && core_checks_on && core_rst_history == 5'h0) begin
       if (pt_in_tready || pt_out_tvalid || ldreq_valid || smp_valid)
         fail($sformatf("core in reset but pt_in_tready %0d pt_out_tvalid %0d ldreq_valid %0d smp_valid %0d",
                        pt_in_tready, pt_out_tvalid, ldreq_valid, smp_valid));

@@ -5,7 +5,7 @@ OUT="$ROOT/build/unit_lane/load_unit"
 mkdir -p "$OUT"
 cd "$ROOT"
 
-SOURCES="rtl/fps_pkg.sv rtl/fps_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
+SOURCES="rtl/fps_pkg.sv rtl/fps_clock_gate.sv rtl/fps_register_copy.sv tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
   rtl/fps_sram_256x128.sv rtl/fps_load_unit.sv tb/unit/fps_load_unit_tb.sv"
 STATUS=0
 

@@ -5,7 +5,7 @@ OUT="$ROOT/build/unit_regs/xcheck"
 mkdir -p "$OUT"
 cd "$ROOT"
 
-iverilog -g2012 -o "$OUT/xcheck.vvp" -s fps_xcheck_tb rtl/fps_pkg.sv rtl/fps_sync.sv rtl/fps_reset_sync.sv \
+iverilog -g2012 -o "$OUT/xcheck.vvp" -s fps_xcheck_tb rtl/fps_pkg.sv rtl/fps_sync.sv rtl/fps_reset_sync.sv rtl/fps_register_copy.sv \
   rtl/fps_reg_port.sv rtl/fps_job_control.sv rtl/fps_divider.sv tb/unit/fps_xcheck_tb.sv
 vvp -n "$OUT/xcheck.vvp" | tee "$OUT/iverilog.log"
 grep -q "^PASS fps_xcheck" "$OUT/iverilog.log"

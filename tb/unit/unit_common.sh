@@ -1,5 +1,5 @@
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
-base_sources=("$root/rtl/fps_pkg.sv" "$root/rtl/fps_clock_gate.sv")
+base_sources=("$root/rtl/fps_pkg.sv" "$root/rtl/fps_clock_gate.sv" "$root/rtl/fps_register_copy.sv")
 icg_model=$root/tb/models/ICGx1_ASAP7_75t_R.v
 
 # Lint, then synthesis with the clock gate cell as a black box and no latch allowed.
