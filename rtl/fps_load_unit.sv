@@ -110,14 +110,34 @@ module fps_load_unit
     .gclk    (beat_clk)
   );
 
+  // The select between the skid and the port reaches about 600 D pins, so each
+  // record group and the beat's control take a copy of skid_valid of their own.
+  logic [LANES:0] skid_select;
+
+  for (genvar j = 0; j <= LANES; j++) begin : g_skid_select
+    fps_register_copy u_skid_select (
+      .clk (clk),
+      .d   (rst_n && skid_valid_next),
+      .q   (skid_select[j])
+    );
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_beat_rec
+    always_ff @(posedge beat_clk) begin
+      if (skid_select[j]) begin
+        beat_rec[j] <= skid_rec[j];
+      end else if (pt_in_tvalid) begin
+        beat_rec[j] <= in_rec[j];
+      end
+    end
+  end
+
   always_ff @(posedge beat_clk) begin
-    if (skid_valid) begin
-      beat_rec <= skid_rec;
+    if (skid_select[LANES]) begin
       beat_count <= skid_count;
       beat_bad <= skid_bad;
       beat_last <= skid_last;
     end else if (pt_in_tvalid) begin
-      beat_rec <= in_rec;
       beat_count <= in_count;
       beat_bad <= in_bad;
       beat_last <= pt_in_tlast;
