@@ -77,9 +77,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Cells and macros fill 53% of a 4:3 core.
-set core_width [expr {sqrt(($cell_area + $macro_area) / $target_utilization / $aspect_ratio)}]
-set core_height [expr {$core_width * $aspect_ratio}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 
 # LANE TILES
 # Each channel holds its lane at 60% density between the two halos.
@@ -110,14 +109,8 @@ foreach row $tile_rows {
 set east_region_min 20.0
 set needed_width [expr {$west_strip + $row_width + $tile_gap + 2 * $table_width + $table_channel + $east_region_min}]
 if {$core_width < $needed_width} {
-  puts "core widened from [format %.1f $core_width] to [format %.1f $needed_width] um so that the macros fit"
-  set core_width $needed_width
-  set core_height [expr {$core_width * $aspect_ratio}]
+  error [format "the tiles and the table need a core %.1f um wide, the frozen outline has %.1f" $needed_width $core_width]
 }
-# The width snaps to sites and M5 tracks (0.432 um), the height to rows and M4 tracks (2.16 um).
-set core_width [snap_up $core_width 0.432]
-set core_height [snap_up $core_height 2.16]
-set band [expr {$core_height - 2 * $macro_height}]
 
 set margin 2.16
 set core_lx $margin

@@ -32,8 +32,12 @@ set clock_layers M4-M7
 set top_routing_layer M7
 
 # FLOORPLAN TARGETS
+# The outline was frozen with the RTL at 53% and 4:3 (die 262.656 x 198.720 um), and
+# later netlists are placed in it as they come.
 set target_utilization 0.53
 set aspect_ratio [expr {3.0 / 4.0}]
+set frozen_core_width 258.336
+set frozen_core_height 194.400
 set lane_density 0.60
 set macro_halo 2.0
 set west_strip 12.0

@@ -38,6 +38,8 @@ expect {abs($utilization - $target_utilization) <= 0.02} \
   [format "utilization at the floorplan is %.1f%%, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 expect {abs($core_height / $core_width - $aspect_ratio) <= 0.01} \
   [format "core is %.1f x %.1f um, not 4:3 wider than tall" $core_width $core_height]
+expect {abs($core_width - $frozen_core_width) < 0.001 && abs($core_height - $frozen_core_height) < 0.001} \
+  [format "core is %.3f x %.3f um, not the frozen %.3f x %.3f um" $core_width $core_height $frozen_core_width $frozen_core_height]
 puts [format "floorplan: core %.1f x %.1f um, utilization %.1f%%" $core_width $core_height [expr {100 * $utilization}]]
 
 # PLACED DESIGN
