@@ -24,8 +24,14 @@ optimize_mirroring
 check_placement -verbose
 
 # TIMING REPAIR
+# Gate cloning copied the load unit's beat and skid clock gates and split their
+# registers between the copies, so the port registers hung on short subtrees
+# 70 ps ahead of the others. The gates are held while timing is repaired.
+set clock_gates [get_cells -hierarchical -filter "ref_name=~ICG*"]
+set_dont_touch $clock_gates
 estimate_parasitics -placement
 repair_timing -setup
+unset_dont_touch $clock_gates
 
 # Timing repair can leave slew behind it on the nets it sized around.
 repair_design
