@@ -243,8 +243,13 @@ module fps_load_unit
   logic              load_over;
   logic [2:0]        used;
 
-  assign load_ends = (load_left <= LOAD_W'(beat_count));
-  assign load_over = (load_left < LOAD_W'(beat_count));
+  // load_high keeps the zero test of the count's upper bits off the row assembly.
+  logic              load_high;
+  logic [LOAD_W-1:0] load_next;
+  logic [LOAD_W-1:0] load_queued;
+
+  assign load_ends = !load_high && (load_left[2:0] <= beat_count);
+  assign load_over = !load_high && (load_left[2:0] < beat_count);
   assign used = load_ends ? load_left[2:0] : beat_count;
 
   // ROW ASSEMBLY
@@ -329,20 +334,26 @@ module fps_load_unit
   // LOAD BOOKKEEPING
   assign queue_pop = (queue_used != 2'd0) && (!load_active || (take && job_active && load_ends));
 
+  assign load_next = load_left - LOAD_W'(used);
+  assign load_queued = queue_count[queue_head];
+
   always_ff @(posedge clk) begin
     if (!rst_n || !job_active) begin
       load_active <= 1'b0;
       load_left <= '0;
+      load_high <= 1'b0;
       load_first <= 1'b0;
       load_fresh <= 1'b0;
     end else if (queue_pop) begin
       load_active <= 1'b1;
-      load_left <= queue_count[queue_head];
+      load_left <= load_queued;
+      load_high <= load_queued[LOAD_W-1:3] != '0;
       load_first <= queue_first[queue_head];
       load_fresh <= 1'b1;
     end else if (take) begin
       load_active <= !load_ends;
-      load_left <= load_left - LOAD_W'(used);
+      load_left <= load_next;
+      load_high <= load_next[LOAD_W-1:3] != '0;
       load_fresh <= load_fresh && used == 3'd0;
     end
   end
