@@ -43,30 +43,36 @@ $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/$*_gds.log
 
 # VIEWS
-# The timing models come from an SDC without set_driving_cell, which would count the
-# clock port's driver into every arc, and from the last routed database.
+# The hand-off views of the final database. The GDS is the flow's own, with filler
+# cells and taps: neither the kit nor the flow's ASAP7 platform has a metal fill.
+# Each timing model is written in a session of its own corner, from the func SDC
+# without set_driving_cell, which would count the clock port's driver into every arc.
 VIEW_ODB := $(BUILD)/7_eco.odb
-VIEW_NETLIST := $(VIEW_ODB:.odb=.v)
+VIEW_GDS := $(VIEW_ODB:.odb=.gds)
+VIEW_WORK = $(VIEWS)/work
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SESSION = VIEWS=$(VIEWS) VIEW_ODB=$(VIEW_ODB) $(OPENROAD) flow/views.tcl
 
-$(VIEWS)/avellino_fps_views.sdc: constraints/avellino_fps_func.sdc
-	mkdir -p $(VIEWS)
+views: $(VIEWS)/avellino_fps.gds $(VIEWS)/avellino_fps.lef $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps_physical.v \
+       $(VIEWS)/avellino_fps.spef $(VIEW_CORNERS:%=$(VIEWS)/avellino_fps_%.lib) $(VIEW_MODES:%=$(VIEWS)/avellino_fps_%.sdc)
+
+$(VIEWS)/avellino_fps.lef $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps_physical.v $(VIEWS)/avellino_fps.spef &: \
+    $(VIEW_ODB) flow/views.tcl $(CORNERS_TCL)
+	mkdir -p $(VIEW_WORK)
+	VIEW_STEP=layout $(VIEW_SESSION) 2>&1 | tee $(VIEW_WORK)/layout.log
+
+$(VIEW_WORK)/model.sdc: constraints/avellino_fps_func.sdc
+	mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/avellino_fps_slow.lib $(VIEWS)/avellino_fps_slow.spef $(VIEWS)/avellino_fps.lef &: $(VIEW_ODB) $(VIEWS)/avellino_fps_views.sdc flow/views.tcl $(CORNERS_TCL)
-	VIEW_CORNER=slow VIEW_ODB=$(VIEW_ODB) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+$(VIEWS)/avellino_fps_%.lib: $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps.spef $(VIEW_WORK)/model.sdc flow/views.tcl $(CORNERS_TCL)
+	VIEW_STEP=model VIEW_CORNER=$* $(VIEW_SESSION) 2>&1 | tee $(VIEW_WORK)/model_$*.log
 
-$(VIEWS)/avellino_fps_fast.lib $(VIEWS)/avellino_fps_fast.spef &: $(VIEW_ODB) $(VIEWS)/avellino_fps_views.sdc flow/views.tcl $(CORNERS_TCL)
-	VIEW_CORNER=fast VIEW_ODB=$(VIEW_ODB) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+$(VIEWS)/avellino_fps_%.sdc: constraints/avellino_fps_%.sdc $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps.spef flow/views.tcl $(CORNERS_TCL)
+	VIEW_STEP=sdc VIEW_MODE=$* $(VIEW_SESSION) 2>&1 | tee $(VIEW_WORK)/sdc_$*.log
 
-$(VIEWS)/avellino_fps.gds: $(BUILD)/7_eco.gds
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/avellino_fps.v: $(VIEW_NETLIST)
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/avellino_fps_%.sdc: constraints/avellino_fps_%.sdc
+$(VIEWS)/avellino_fps.gds: $(VIEW_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
