@@ -92,14 +92,26 @@ Hand-off views
 ============================== ==================================================
 File                           Content
 ============================== ==================================================
-``avellino_fps.gds``           layout; the SRAMs are empty cells named as the kit's
-``avellino_fps.lef``           abstract with pins and obstructions
+``avellino_fps.gds``           layout with filler and tap cells, and no metal
+                               fill, which neither the kit nor the flow offers
+                               for ASAP7. The SRAMs are empty cells named as the
+                               kit's.
+``avellino_fps.lef``           abstract with pins, and obstructions over the
+                               whole die on every layer that the block uses.
+                               M7 leaves a stripe of 7.168 um in every
+                               21.504 um open for the SoC bus.
 ``avellino_fps_slow.lib``      timing model at SS, 0.63 V, 100 C
-``avellino_fps_fast.lib``      timing model at FF
+``avellino_fps_typical.lib``   timing model at TT, 0.70 V, 25 C
+``avellino_fps_fast.lib``      timing model at FF, 0.77 V, 0 C
 ``avellino_fps.v``             netlist, fillers and taps left out
-``avellino_fps_slow.spef``     extracted parasitics (one set of rules serves both)
-``avellino_fps_func.sdc``      constraints of the ``func`` mode
-``avellino_fps_shift.sdc``     constraints of the ``shift`` mode
+``avellino_fps_physical.v``    netlist with fillers and taps
+``avellino_fps.spef``          parasitics from the kit's one set of extraction
+                               rules, with via resistance, for every corner
+``avellino_fps_func.sdc``      constraints of the ``func`` mode, which stand
+                               alone. Port delays count from the clock edge at
+                               the port and include the mean clock arrival at
+                               SS in ``-max`` and at FF in ``-min``.
+``avellino_fps_shift.sdc``     constraints of the ``shift`` mode, written alike
 ============================== ==================================================
 
 Each timing model is written in a session of its own, so that the fast model
