@@ -19,11 +19,12 @@ POWER_ODB ?= $(CHECKS_PLACED)
 SHARES_NETLIST ?= $(CHECKS_PLACED)
 CLOCKS_ODB ?= $(CHECKS_ROOT)/build/flow/7_eco.odb
 CLOCKS_SPEF ?= $(CHECKS_ROOT)/build/flow/7_eco.spef
+VIEWS ?= $(CHECKS_ROOT)/build/flow/views
 export SCAN_ODB POWER_ODB SHARES_NETLIST CHECK_CORES
 
 .PHONY: checks checks-bad check-xcheck check-xcheck-bad check-scan-flush check-scan-flush-bad \
         check-power check-power-bad check-shares check-shares-bad check-clocks check-clocks-bad \
-        check-held-operands check-held-operands-bad
+        check-held-operands check-held-operands-bad check-views check-views-bad
 
 checks: check-xcheck check-scan-flush check-shares check-held-operands
 
@@ -52,6 +53,13 @@ check-clocks:
 	  $(CHECKS_OPENROAD) tests/clocks/clocks.tcl > $(CHECKS_BUILD)/clocks.log 2>&1 \
 	  || { tail -n 5 $(CHECKS_BUILD)/clocks.log; exit 1; }
 	cat $(CHECKS_BUILD)/clocks.txt
+
+# Hand-off views read back: LEF against GDS, each SDC on the netlist, each timing model
+# against the routed netlist and SPEF at its corner.
+check-views:
+	mkdir -p $(CHECKS_BUILD)/views
+	cd $(CHECKS_ROOT) && VIEWS=$(VIEWS) VIEWS_BUILD=$(CHECKS_BUILD)/views tests/views/run.sh 2>&1 \
+	  | tee $(CHECKS_BUILD)/views.log
 
 # BAD INPUTS
 # Each check must fail on a broken copy of its input, and say why.
@@ -127,3 +135,24 @@ check-clocks-bad:
 	  > $(CHECKS_BUILD)/clocks_bad.log 2>&1; then \
 	  echo "clocks passed a register without a clock"; exit 1; fi
 	grep '^FAIL .* clock pins without a clock arrival' $(CHECKS_BUILD)/clocks_bad.log
+
+# A copy of the views whose LEF has pt_in_tvalid 1 um off its GDS pin and M7 closed
+# over the SoC bus, and whose func SDC names a port that the netlist lacks.
+check-views-bad:
+	rm -rf $(CHECKS_BUILD)/views_bad
+	mkdir -p $(CHECKS_BUILD)/views_bad/views
+	for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $(CHECKS_BUILD)/views_bad/views/; done
+	rm $(CHECKS_BUILD)/views_bad/views/avellino_fps.lef $(CHECKS_BUILD)/views_bad/views/avellino_fps_func.sdc
+	awk '/^  PIN pt_in_tvalid$$/ { moved = 1 } moved && /^ *RECT/ { $$2 += 1; $$4 += 1; moved = 0 } \
+	  /^  OBS/ { obs = 1 } obs && /LAYER M7 ;/ { print; print "     RECT  0 0 262.656 198.72 ;"; skip = 1; next } \
+	  skip && /RECT/ { next } /LAYER/ { skip = 0 } { print }' \
+	  $(VIEWS)/avellino_fps.lef > $(CHECKS_BUILD)/views_bad/views/avellino_fps.lef
+	sed 's/get_ports {pt_in_tvalid}/get_ports {pt_in_tvalid_q}/' $(VIEWS)/avellino_fps_func.sdc \
+	  > $(CHECKS_BUILD)/views_bad/views/avellino_fps_func.sdc
+	if cd $(CHECKS_ROOT) && VIEWS=$(CHECKS_BUILD)/views_bad/views VIEWS_BUILD=$(CHECKS_BUILD)/views_bad VIEWS_PARTS="layout sdc" \
+	  tests/views/run.sh > $(CHECKS_BUILD)/views_bad.log 2>&1; then \
+	  echo "check-views passed a moved pin, a closed bus stripe and an unmatched port"; exit 1; fi
+	grep '^FAIL pin pt_in_tvalid: LEF M' $(CHECKS_BUILD)/views_bad.log
+	grep '^FAIL the LEF obstructs all of M7' $(CHECKS_BUILD)/views_bad.log
+	grep '^FAIL func SDC: [1-9][0-9]* warnings' $(CHECKS_BUILD)/views_bad.log
+	tail -n 1 $(CHECKS_BUILD)/views_bad.log
