@@ -32,73 +32,248 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 15 \
   -apply_ndr root_only -repair_clock_nets
 
-# SRAMS ON THE REGISTER TREE
-# Each macro takes the nearest leaf net of the ungated core_clk tree, so it is clocked
-# with the registers around it.
-proc clock_source {net} {
-  while {1} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master [[$driver getInst] getMaster]
-    if {![string match BUF* [$master getName]]} {
-      return [$master getName]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+# BUILDER'S DELAY BUFFERS
+# The builder delays gated subtrees and the register tree against each other by its own
+# delay model, and missed by up to 165 ps at SS. Its delay buffers are taken out, and
+# the tree is balanced on the timer's arrivals below.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![regexp {(^|/)delaybuf_[0-9]+_} [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
   }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "$removed delay buffers of the builder removed"
+
+# CLOCK TREE WALK
+# Each net below core_clk, top down, with the input pin of the clock cell that drives
+# it, the register and macro clock pins on it and the input pins of the clock cells it
+# feeds. The builder's dummy loads have no output net and are left out.
+proc walk_clock_tree {} {
+  set tree {}
+  set pending [list [[[ord::get_db_block] findBTerm core_clk] getNet] NULL]
+  while {[llength $pending]} {
+    set pending [lassign $pending net entry]
+    set sinks {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match BUF* [$master getName]] || ([string match ICG* [$master getName]] && $pin eq "CLK")} {
+        set out [[lindex [lmap o [$inst getITerms] {expr {[$o isOutputSignal] ? $o : [continue]}}] 0] getNet]
+        if {$out eq "NULL"} continue
+        lappend cells $iterm
+        lappend pending $out $iterm
+      } elseif {[$master isBlock] || ($pin eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]])} {
+        lappend sinks $iterm
+      }
+    }
+    dict set tree [$net getName] [list $net $entry $sinks $cells]
+  }
+  return $tree
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 proc pin_center {iterm} {
-  set box [$iterm getBBox]
+  set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set leaf_nets {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
-    }
+proc microns {point} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value $point {expr {$value / double($units)}}]
+}
+
+proc registers_of {sinks} {
+  return [lmap iterm $sinks {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
+}
+
+# Halves a group of pins across its longer side until each part fits.
+proc split_pins {pins size reach} {
+  set xs [lmap pin $pins {lindex [pin_center $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_center $pin] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $reach} {
+    return [list $pins]
   }
-  if {$flops && [clock_source $net] eq "core_clk"} {
-    lappend leaf_nets $net [pin_center $driver]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap pin $pins {list [lindex [pin_center $pin] $axis] $pin}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lmap item [lrange $sorted 0 $half-1] {lindex $item 1}] $size $reach] \
+                 [split_pins [lmap item [lrange $sorted $half end] {lindex $item 1}] $size $reach]]
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# LEAVES
+# The builder clusters only nets of some 200 sinks or more. Below that it stops its
+# H-tree at 15 sinks a branch, and spread gated nets (the iteration and best-point
+# registers, about 100 each over 60 um) came to 20 or more registers and 25 fF on a
+# buffer, 180 ps of slew at SS. It also leaves registers on buffers that drive further
+# buffers. The registers of such a net, or of a leaf whose clock pins see more than
+# 45 ps at SS, are regrouped under leaf buffers of their own, at most 8 within 20 um.
+set leaf_slew 45.0
+set leaf_count 0
+dict for {name node} [walk_clock_tree] {
+  lassign $node net entry sinks cells
+  set registers [registers_of $sinks]
+  if {[llength $registers] == 0} continue
+  set worst [tcl::mathfunc::max {*}[lmap iterm $registers {get_property [sta_pin $iterm] slew_max_rise}]]
+  if {[llength $cells] == 0 && $worst <= $leaf_slew} continue
+  foreach group [split_pins $registers 8 [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]] {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [pin_center $iterm] pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $group])}]
+      set y [expr {$y + $pin_y / double([llength $group])}]
+    }
+    insert_buffer -buffer_cell $clock_buffer -load_pins [lmap iterm $group {sta_pin $iterm}] \
+      -location [microns [list $x $y]] -buffer_name clock_leaf_$leaf_count -net_name clock_leaf_$leaf_count
+    incr leaf_count
   }
 }
-puts "[expr {[llength $leaf_nets] / 2}] ungated core_clk leaf nets"
+puts "$leaf_count leaf buffers added"
+estimate_parasitics -placement
+
+# SRAMS ON THE REGISTER TREE
+# Each macro gets a leaf buffer of its own on the net above the nearest leaf of the
+# ungated core_clk tree, so it is clocked with the registers around it. Hung on the
+# nearest net with registers instead, two macros and five buffers took one net to 80 fF.
+proc gated {tree entry} {
+  for {} {$entry ne "NULL"} {set entry [lindex [dict get $tree [[$entry getNet] getName]] 1]} {
+    if {[string match ICG* [[[$entry getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set tree [walk_clock_tree]
+set leaves {}
+dict for {name node} $tree {
+  lassign $node net entry sinks cells
+  if {[llength $cells] || [llength [registers_of $sinks]] == 0 || $entry eq "NULL" || [gated $tree $entry]} continue
+  lappend leaves $entry [pin_center $entry]
+}
+puts "[expr {[llength $leaves] / 2}] ungated core_clk leaves"
 
 foreach {pin root} $macro_clock_pins {
   if {[$root getName] ne "core_clk"} {
     error "[[$pin getInst] getName] was clocked by [$root getName]"
   }
-  lassign [pin_center $pin] pin_x pin_y
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach {net place} $leaf_nets {
+  foreach {entry place} $leaves {
     set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $entry
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "%s clk on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  $pin connect [$best getNet]
+  set macro [[$pin getInst] getName]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $clock_buffer -load_pins [sta_pin $pin] -location [microns [list $pin_x $pin_y]] \
+    -buffer_name [string map {/ _ \\ {} [ {} ] {}} $macro]_clock -net_name [string map {/ _ \\ {} [ {} ] {}} $macro]_clk
+  puts [format "%s clk from %s, %.1f um away" $macro [[$best getNet] getName] [microns $best_distance]]
 }
-
-# CONSTRAINTS WITH THE TREE
-# The port budgets now count from the registers' mean arrival at each corner.
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-report_cts -out_file $build_dir/reports/4_cts_tree.txt
-report_stage_timing $build_dir/reports/4_cts_before_repair.txt
+
+# LEGAL PLACES
+# The builder moves each clock gate to the middle of its sinks, over a macro at times,
+# and the new leaf buffers stand on other cells. Legalized only after timing repair,
+# three bucket and selector gates moved by 17 um, and their balanced registers by up to
+# 30 ps, so the tree is legalized before it is balanced.
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+# With the builder's delays, the gates' mean register arrivals spread from 355 to
+# 519 ps at SS, while most gates' own registers lay within 10 ps. Each group of
+# sinks on one net is brought to within 8 ps of the latest group's mean arrival, less
+# up to three quarters of a delay buffer (about 27 ps). The buffers stand as high in
+# the tree as every group below allows, so that one chain serves a whole subtree.
+# Without the 8 ps, leaves were delayed one at a time, 700 buffers for no less skew.
+set delay_cell BUFx2_ASAP7_75t_L
+set delay_step 25.0
+set delay_tolerance 8.0
+set delay_count 0
+for {set round 0} {$round < 8} {incr round} {
+  set tree [walk_clock_tree]
+  set means {}
+  dict for {name node} $tree {
+    lassign $node net entry sinks cells
+    if {[llength $sinks] == 0} continue
+    set arrivals [lmap iterm $sinks {get_property [sta_pin $iterm] arrival_max_rise}]
+    dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    puts "latest group: [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]"
+  }
+  puts [format "balance round %d: group means %.1f to %.1f ps, target %.1f, step %.1f" $round \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target $delay_step]
+
+  # the delay each net can take: its own sinks' and every net below it
+  set spare {}
+  foreach name [lreverse [dict keys $tree]] {
+    lassign [dict get $tree $name] net entry sinks cells
+    set margin [expr {[dict exists $means $name] ? $target - $delay_tolerance - [dict get $means $name] : 1e9}]
+    foreach cell $cells {
+      set below [[lindex [lmap o [[$cell getInst] getITerms] {expr {[$o isOutputSignal] ? $o : [continue]}}] 0] getNet]
+      set margin [expr {min($margin, [dict get $spare [$below getName]])}]
+    }
+    dict set spare $name $margin
+  }
+
+  # top down, so that what a net can't use as a whole buffer passes to the nets below
+  set added {}
+  set applied {}
+  dict for {name node} $tree {
+    lassign $node net entry sinks cells
+    if {$entry eq "NULL"} {
+      dict set applied $name 0.0
+      continue
+    }
+    set above [dict get $applied [[$entry getNet] getName]]
+    if {[dict get $spare $name] > 1e8} {
+      puts "clock net $name reaches no sink, left as it is"
+      dict set applied $name $above
+      continue
+    }
+    set count [expr {max(0, min(4, int(([dict get $spare $name] - $above) / $delay_step + 0.25)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $entry] \
+        -location [microns [pin_center $entry]] -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
+      lappend added [[[$entry getNet] getFirstOutput] getInst]
+      incr delay_count
+    }
+    dict set applied $name [expr {$above + $count * $delay_step}]
+  }
+  if {[llength $added] == 0} break
+  estimate_parasitics -placement
+  set delays [lmap inst $added {expr {[get_property [sta_pin [$inst findITerm Y]] arrival_max_rise] - [get_property [sta_pin [$inst findITerm A]] arrival_max_rise]}}]
+  set delay_step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+puts "$delay_count delay buffers in the tree"
 
 # LANE OUTPUT CLOCK
 # The lane output valid and side registers select the splitter's compaction into the
@@ -134,99 +309,14 @@ dict for {lane pins} $lane_pins {
   puts "lane $lane output registers on lane${lane}_output_clock from [get_full_name $upper_net]"
 }
 
-# PORT REGISTER CLOCKS
-# Sign-off holds every register on a port path within 50 ps of the mean clock arrival.
-# The stream skid and beat registers sit behind clock gates with short subtrees, and
-# arrived 45 to 90 ps ahead of the mean after the first route. A gate whose port
-# registers arrive more than 20 ps early gets a buffer on its clock pin, one a round.
-proc clock_gate_of {pin} {
-  while {1} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {$driver eq ""} {
-      return ""
-    }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master]} {
-      return $cell
-    }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      return ""
-    }
-    set pin [get_pins -of_objects $cell -filter "direction==input"]
-  }
-}
-
-proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {![regexp {^(core_clk|cfg_clk|core_rst_n|cfg_rst_n|scan_)} [get_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_name $port]]} {
-      lappend outputs $port
-    }
-  }
-  set registers {}
-  foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
-                       [get_fanin -to $outputs -startpoints_only -flat -only_cells]] {
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
-    if {$clock_pin eq ""} continue
-    set clocks [get_property $clock_pin clocks]
-    if {[llength $clocks] && [get_name [lindex $clocks 0]] eq "core_clk"} {
-      dict set registers [get_full_name $cell] $clock_pin
-    }
-  }
-  return [dict values $registers]
-}
-
-proc mean_register_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "core_clk"} continue
-    if {[get_property $pin lib_pin_name] ne "CLK" || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
+# CONSTRAINTS WITH THE TREE
+# The port budgets now count from the registers' mean arrival at each corner.
 estimate_parasitics -placement
-set port_clock_pins [port_registers]
-puts "[llength $port_clock_pins] core_clk registers on port paths"
-for {set round 0} {$round < 4} {incr round} {
-  set mean [mean_register_arrival]
-  set groups {}
-  foreach pin $port_clock_pins {
-    set gate [clock_gate_of $pin]
-    if {$gate eq ""} continue
-    dict lappend groups [get_full_name $gate] [get_property $pin arrival_max_rise]
-  }
-  set early {}
-  dict for {gate arrivals} $groups {
-    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-    puts [format "round %d: %s, %d port registers, %.1f ps from the mean" $round $gate [llength $arrivals] $offset]
-    if {$offset < -20.0} {
-      lappend early $gate
-    }
-  }
-  if {[llength $early] == 0} break
-  foreach gate $early {
-    set cell [get_cells [string map {[ \\[ ] \\]} $gate]]
-    set index [lsearch [dict keys $groups] $gate]
-    lassign [[sta::sta_to_db_inst $cell] getLocation] gate_x gate_y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins -of_objects $cell -filter "lib_pin_name==CLK"] \
-      -location [list [expr {$gate_x / double([$block getDbUnitsPerMicron])}] [expr {$gate_y / double([$block getDbUnitsPerMicron])}]] \
-      -buffer_name port_clock_delay_${index}_$round -net_name port_clock_${index}_$round
-  }
-  estimate_parasitics -placement
-}
-report_stage_timing $build_dir/reports/4_cts_clock_edits.txt
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+report_cts -out_file $build_dir/reports/4_cts_tree.txt
+report_stage_timing $build_dir/reports/4_cts_before_repair.txt
 
 # TIMING REPAIR
 # Hold is repaired with 10 ps to spare at both corners. The SRAM inputs need about
