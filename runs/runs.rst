@@ -23,6 +23,7 @@ e901374     1       cts       -30.4      -108.4     -3.7      not read          
 e901374     1       cts       -31.5      -488.2     -4.0      not read              none   not read
 e901374     1       route     -10.3      -13.2      +2.5      0 at global route     none   not read
 e901374     1       final     -42.3      -1,324     -8.3      0 at global route     0      12,174
+e901374     1       cts       -16.2      -97.9      +5.8      not read              none   not read
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -72,6 +73,10 @@ e901374     1       final     -42.3      -1,324     -8.3      0 at global route 
   Own checks on its netlist: all 16 chains flush, 19.0% SLVT, 94.2% gated,
   idle 6.2% and quarter load 17.0% of 45.2 mW, core_clk insertion 321 to
   519 ps.
+- The fourteenth row is the third clock tree (flow of 3be0b44) on the same
+  placement, balanced on the timer's arrivals: 35 ps of skew over all
+  registers, no clock pin over 60 ps at SS and 2,756 hold buffers, with
+  placement wires (run record "Third clock tree"). It has not been routed.
 - Records: first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.
