@@ -13,8 +13,10 @@ Clocks and resets
   SoC needs no relation between them.
 - ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted
   asynchronously. Each must stay low for at least 16 cycles of its own clock.
-  They are synchronized inside by two flops, so the block leaves reset two
-  cycles after the pin rises.
+  They are synchronized inside by two flops, and the core's reset is
+  registered once more in each unit, so the register port leaves reset two
+  ``cfg_clk`` cycles and the core three ``core_clk`` cycles after its pin
+  rises.
 - Either reset may be applied alone. The outcome of each is given in the
   specification under "Clocks, resets and test". After a core reset, the
   sequencer must finish or cancel the loads of the abandoned job before
