@@ -37,7 +37,10 @@ gates' means spread far wider:
   u_bucket_manager/u_shape_gate.u_icg      59        514.1  518.7  520.6
 
 The gates' means spread from 355 to 519 ps, and the ungated registers alone over
-105 ps. Three further causes stood out:
+105 ps. Placement repair had cloned the load unit's skid and beat gates. Each
+clone drives 417 registers in the west strip from 31 um off their middle, and
+each original the 4 registers left near the north edge. Three further causes
+stood out:
 
 - The builder clusters the sinks of a net only from about 200 sinks up. Nets of
   100 to 170 registers (lane stages, the iteration and best-point registers) get
@@ -46,12 +49,13 @@ The gates' means spread from 355 to 519 ps, and the ungated registers alone over
   clock pin saw 181 ps at SS (144 pins over 60 ps).
 - Registers hung on buffers that also drive buffers, one level short of their
   neighbours, and the SRAMs were hung on such nets too.
-  ``clknet_3_2_0_core_clk_regs`` drove five buffers, two registers and two SRAM
-  clock pins, 79 fF.
+  ``clknet_3_2_0_core_clk_regs`` drove four buffers, two SRAM clock pins and two
+  registers, one of them lane 2's ``read_side[0]``, 79 fF. Lane 0's
+  ``read_side[0]`` had the worst clock-pin slew at sign-off (124 ps at TT).
 - The builder moves each clock gate to the middle of its sinks, at times over a
-  macro. Legalization after timing repair moved the iteration, best-point and
-  far-point gates by 17 um, which shifted their registers by up to 30 ps after
-  the tree had been balanced.
+  macro, and only the legalization after timing repair puts it on a legal site.
+  In a trial of the new balance, that moved the iteration, best-point and
+  far-point gates by 17 um and their registers by up to 30 ps.
 
 Fixes
 -----
@@ -62,8 +66,8 @@ All are in the tree stage and find their objects by query:
   timer's arrivals. Each net's sinks form a group, and the delay each net can
   take is the least that its groups below can take, less 8 ps. BUFx2 delay
   buffers go where that figure grows by three quarters of a buffer or more, so a
-  chain ahead of a clock gate serves its whole subtree. Up to eight rounds, with
-  the buffer's delay measured after each (24 to 29 ps at SS).
+  chain ahead of a clock gate serves its whole subtree. The balance runs up to
+  eight rounds and measures the buffer's delay after each (24 to 29 ps at SS).
 - Registers on a net that also drives clock cells, or on a leaf whose clock pins
   see more than 45 ps, get leaf buffers of their own, at most 8 within 20 um
   (50 buffers).
@@ -73,8 +77,9 @@ All are in the tree stage and find their objects by query:
   lie within 17 ps of the mean, and no gate would have taken one.
 
 Balancing every leaf to the nearest buffer, without the 8 ps, put 646 to 706 delay
-buffers in and left more skew after repair (65 ps against 35), because the leaves
-of large gated subtrees were delayed one at a time and overshot.
+buffers in, against 430, because the leaves of large gated subtrees were delayed
+one at a time and overshot the target. Setting the builder's own delay buffer
+derate to 0 left its tree unchanged.
 
 Results
 -------
