@@ -89,6 +89,7 @@ figure (tree stage, SS, placement)      second tree       third tree
 ======================================  ================  ================
 register insertion min / mean / max     337 / 433 / 521   414 / 433 / 449
 register skew                           184 ps            35 ps
+register skew at FF (own session)       98 ps             30 ps
 gate means                              355 to 519 ps     417 to 446 ps
 SRAM clock arrival                      391 to 500 ps     430 to 445 ps
 worst register clock-pin slew           181 ps            38.5 ps
@@ -109,6 +110,13 @@ stage on the same placement, also after repair and legalization, with 85,852
 cells against 87,697. Insertion and skew are over all 12,285 ``core_clk``
 register clock pins, and the port registers are the 1,435 that the stage itself
 finds on port paths.
+
+The tree is balanced on the slow corner's arrivals. Timed with the fast
+libraries alone, the registers arrive between 238 and 268 ps, so the delay
+buffers' chains keep the balance there too. With both corners in one session,
+a hold check at FF still sees 40 ps or more between launch and capture clocks
+with no common path (the SRAMs' clock pins), most of it the 5% early and late
+derates on some 230 ps of insertion.
 
 The worst setup paths now run from ``pt_in`` into the load unit (-16.2 ps at
 ``u_load_unit/pt_in_tready``), and the SRAM write data has the worst hold before
