@@ -115,7 +115,7 @@ The tree is balanced on the slow corner's arrivals. Timed with the fast
 libraries alone, the registers arrive between 238 and 268 ps, so the delay
 buffers' chains keep the balance there too. With both corners in one session,
 a hold check at FF still sees 40 ps or more between launch and capture clocks
-with no common path (the SRAMs' clock pins), most of it the 5% early and late
+with no common path (the SRAMs' clock pins), about half of it the 5% early and late
 derates on some 230 ps of insertion.
 
 The worst setup paths now run from ``pt_in`` into the load unit (-16.2 ps at
