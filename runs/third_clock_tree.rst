@@ -115,8 +115,8 @@ The tree is balanced on the slow corner's arrivals. Timed with the fast
 libraries alone, the registers arrive between 238 and 268 ps, so the delay
 buffers' chains keep the balance there too. With both corners in one session,
 a hold check at FF still sees 40 ps or more between launch and capture clocks
-with no common path (the SRAMs' clock pins), about half of it the 5% early and late
-derates on some 230 ps of insertion.
+with no common path (the SRAMs' clock pins), about half of it the 5% early and
+late derates on some 230 ps of insertion.
 
 The worst setup paths now run from ``pt_in`` into the load unit (-16.2 ps at
 ``u_load_unit/pt_in_tready``), and the SRAM write data has the worst hold before
@@ -129,9 +129,11 @@ Open items
 ----------
 
 - The hold buffers were not brought under the 1,652 that the run record
-  "Second clock tree and routing pass" gives for its tree stage. That figure does not appear in the tree stage's log, which reports
-  5,049 (``RSZ-0032``), and its database holds as many cells named ``hold*``. Most of the remaining buffers serve the ``pt_in`` input hold and the
-  SRAM inputs' 50 ps of hold.
+  "Second clock tree and routing pass" gives for its tree stage. That figure
+  does not appear in the tree stage's log, which reports 5,049
+  (``RSZ-0032``), and its database holds as many cells named ``hold*``. Most
+  of the remaining buffers serve the ``pt_in`` input hold and the SRAM inputs'
+  50 ps of hold.
 - The lane output registers, on their buffer of their own, arrive 3 ps ahead of
   their neighbours at this stage, not a leaf delay. The edit was left as it was.
 - The tree has not been routed or signed off, so the slew at TT and the port
