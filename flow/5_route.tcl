@@ -9,7 +9,9 @@ set reports $build_dir/reports
 # and its report says where.
 proc route_changed_nets {congestion_report} {
   global_route -start_incremental
-  detailed_placement
+  # A repair buffer on a long net can land over a macro, up to 60 um from a row
+  # (DPL-0036 on wire10385 at the default reach).
+  detailed_placement -max_displacement {60 60}
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 }
 
