@@ -23,6 +23,103 @@ proc load_views_netlist {corners} {
   set ::clock_tree_built 1
 }
 
+# Arrivals at the outputs with their loads, required times at the inputs and clock
+# tree latencies, by port, side and transition. The required time at an input is taken
+# from its slack and arrival, so that the port budget, which counts from a register's
+# clock pin and moves with the derates, drops out.
+proc block_timing {} {
+  set timing {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        set slack [get_property $port slack_${side}_$rf]
+        set arrival [get_property $pin arrival_${side}_$rf]
+        if {[string is double -strict $slack] && abs($slack) < 1e20 && abs($arrival) < 1e20} {
+          dict set timing required $name $side $rf [expr {$side eq "max" ? $slack + $arrival : $arrival - $slack}]
+        }
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        dict set timing arrival $name $side $rf [get_property $pin arrival_${side}_$rf]
+      }
+    }
+    dict set timing load $name [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+  }
+  foreach clock [all_clocks] {
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock
+    set report [sta::redirect_string_end]
+    set transition ""
+    foreach line [split $report \n] {
+      if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        if {[dict exists $timing latency [get_name $clock] $to]} {
+          error "[get_name $clock]: two clock tree latencies for the $to edge at the registers"
+        }
+        set transition $to
+      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+        dict set timing latency [get_name $clock] $transition [dict create min $early max $late]
+      }
+    }
+    foreach port [get_property $clock sources] {
+      dict set timing clock_port [get_full_name $port] [get_name $clock]
+    }
+  }
+  return $timing
+}
+
+# Linear between the index points and beyond the last two, as OpenSTA looks up a table
+proc table_value {index values x} {
+  set last [expr {[llength $index] - 2}]
+  set i 0
+  while {$i < $last && $x > [lindex $index $i+1]} {
+    incr i
+  }
+  lassign [lrange $index $i $i+1] x0 x1
+  lassign [lrange $values $i $i+1] y0 y1
+  return [expr {$y0 + ($x - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+}
+
+# The shift of one table of the written model, or "" for a table that stays
+proc model_shift {pin capacitance type table side index values} {
+  upvar derated derated plain plain
+  if {$table ni {rise_constraint fall_constraint cell_rise cell_fall}} {
+    return ""
+  }
+  set rf [lindex [split [string map {_constraint "" cell_ ""} $table] _] 0]
+  switch $type {
+    setup_rising - hold_rising {
+      set check [expr {$type eq "setup_rising" ? "max" : "min"}]
+      if {![dict exists $derated required $pin $check $rf] || ![dict exists $plain required $pin $check $rf]} {
+        error "$pin: $type arc in the written model and no required time at the input"
+      }
+      set change [expr {[dict get $plain required $pin $check $rf] - [dict get $derated required $pin $check $rf]}]
+      return [expr {$check eq "max" ? $change : -$change}]
+    }
+    rising_edge {
+      set arrival [dict get $derated arrival $pin $side $rf]
+      if {abs($arrival) > 1e20} {
+        error "$pin: clock-to-output arc in the written model and no $side arrival at the output"
+      }
+      return [expr {$arrival - [table_value $index $values [expr {[dict get $derated load $pin] + $capacitance}]]}]
+    }
+    min_clock_tree_path - max_clock_tree_path {
+      set clock [dict get $derated clock_port $pin]
+      set tree [expr {$type eq "min_clock_tree_path" ? "min" : "max"}]
+      return [expr {[dict get $derated latency $clock $rf $tree] - [dict get $plain latency $clock $rf $tree]}]
+    }
+    default {
+      error "$pin: $type arc in the written model, which the views do not adjust"
+    }
+  }
+}
+
 switch $::env(VIEW_STEP) {
   layout {
     read_corner_libraries {slow}
@@ -115,7 +212,68 @@ switch $::env(VIEW_STEP) {
     set_propagated_clock [all_clocks]
     report_checks -path_delay max -format end
     report_checks -path_delay min -format end
-    write_timing_model -library_name avellino_fps_$corner -cell_name avellino_fps $views/avellino_fps_$corner.lib
+
+    # BLOCK TIMING
+    # The block's own timing with its derates, and the required times at the inputs and
+    # the clock tree latencies without them, as write_timing_model sees the block.
+    set derated [block_timing]
+    unset_timing_derate
+    set plain [block_timing]
+
+    # WRITTEN MODEL
+    # write_timing_model leaves the SDC's derates out and writes one clock-to-output table
+    # for each output, the late one, so its model is written to the work folder and both
+    # hand-off models are made from it.
+    write_timing_model -library_name avellino_fps_$corner -cell_name avellino_fps $work/avellino_fps_$corner.written.lib
+    set file [open $work/avellino_fps_$corner.written.lib]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+
+    # LATE AND EARLY MODELS
+    # Setup and hold constraints move by the derates' change in the required time at the
+    # input, and the clock tree arcs by that in the latency. Each clock-to-output table is
+    # moved to pass through the late or the early arrival at the port's load in the SDC,
+    # to which OpenSTA adds the capacitance of the model's pin.
+    # Without derates, the written tables were still 7.5 to 15.5 ps later than the block's
+    # own late arrival there at SS.
+    foreach {kind library} [list late avellino_fps_$corner early avellino_fps_${corner}_early] {
+      set side [expr {$kind eq "late" ? "max" : "min"}]
+      set output {}
+      set moves {}
+      set pin ""
+      foreach line $lines {
+        if {[regexp {^library \(} $line]} {
+          set line "library ($library) \{"
+        } elseif {[regexp {^    pin\("(.+)"\) \{} $line -> pin]} {
+          set capacitance 0.0
+        } elseif {[regexp {^      capacitance : (\S+);} $line -> capacitance]} {
+        } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
+        } elseif {[regexp {^\s*(\w+)\((\w+)\) \{} $line -> table]} {
+          set index {}
+        } elseif {[regexp {^(\s*)index_1\("([^"]*)"\);} $line -> indent numbers]} {
+          set index [split [string map {" " ""} $numbers] ,]
+        } elseif {[regexp {^(\s*)values\("([^"]*)"\);} $line -> indent numbers]} {
+          set values [split [string map {" " ""} $numbers] ,]
+          set shift [model_shift $pin $capacitance $type $table $side $index $values]
+          if {$shift ne ""} {
+            lappend moves [list $type $shift]
+            set values [lmap value $values { format %.5f [expr {$value + $shift}] }]
+            set line "${indent}values(\"[join $values ,]\");"
+          }
+        }
+        lappend output $line
+      }
+      set file [open $views/$library.lib w]
+      puts $file [join $output \n]
+      close $file
+      foreach group {setup_rising hold_rising rising_edge clock_tree_path} {
+        set shifts [lmap move $moves { if {![string match *$group [lindex $move 0]]} continue; lindex $move 1 }]
+        if {[llength $shifts]} {
+          puts [format "%s %s model: %d %s tables moved by %.2f to %.2f ps" $corner $kind [llength $shifts] $group \
+            [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+        }
+      }
+    }
   }
 
   sdc {
