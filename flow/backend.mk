@@ -45,17 +45,20 @@ $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 # VIEWS
 # The hand-off views of the final database. The GDS is the flow's own, with filler
 # cells and taps: neither the kit nor the flow's ASAP7 platform has a metal fill.
-# Each timing model is written in a session of its own corner, from the func SDC
-# without set_driving_cell, which would count the clock port's driver into every arc.
+# Each corner's late and early timing models are written in a session of its own,
+# from the func SDC without set_driving_cell, which would count the clock port's
+# driver into every arc.
 VIEW_ODB := $(BUILD)/7_eco.odb
 VIEW_GDS := $(VIEW_ODB:.odb=.gds)
 VIEW_WORK = $(VIEWS)/work
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_SESSION = VIEWS=$(VIEWS) VIEW_ODB=$(VIEW_ODB) $(OPENROAD) flow/views.tcl
+VIEW_MODELS := $(VIEW_CORNERS:%=$(VIEWS)/avellino_fps_%.lib)
+VIEW_EARLY_MODELS := $(VIEW_CORNERS:%=$(VIEWS)/avellino_fps_%_early.lib)
 
 views: $(VIEWS)/avellino_fps.gds $(VIEWS)/avellino_fps.lef $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps_physical.v \
-       $(VIEWS)/avellino_fps.spef $(VIEW_CORNERS:%=$(VIEWS)/avellino_fps_%.lib) $(VIEW_MODES:%=$(VIEWS)/avellino_fps_%.sdc)
+       $(VIEWS)/avellino_fps.spef $(VIEW_MODELS) $(VIEW_EARLY_MODELS) $(VIEW_MODES:%=$(VIEWS)/avellino_fps_%.sdc)
 
 $(VIEWS)/avellino_fps.lef $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps_physical.v $(VIEWS)/avellino_fps.spef &: \
     $(VIEW_ODB) flow/views.tcl $(CORNERS_TCL)
@@ -66,8 +69,13 @@ $(VIEW_WORK)/model.sdc: constraints/avellino_fps_func.sdc
 	mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/avellino_fps_%.lib: $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps.spef $(VIEW_WORK)/model.sdc flow/views.tcl $(CORNERS_TCL)
+# Static patterns, since avellino_fps_%.lib would also match an early model.
+$(VIEW_MODELS): $(VIEWS)/avellino_fps_%.lib: $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps.spef $(VIEW_WORK)/model.sdc \
+    flow/views.tcl $(CORNERS_TCL)
 	VIEW_STEP=model VIEW_CORNER=$* $(VIEW_SESSION) 2>&1 | tee $(VIEW_WORK)/model_$*.log
+
+$(VIEW_EARLY_MODELS): $(VIEWS)/avellino_fps_%_early.lib: $(VIEWS)/avellino_fps_%.lib
+	@test $@ -nt $(VIEW_WORK)/avellino_fps_$*.written.lib || { echo "$@ was not written with $<"; exit 1; }
 
 $(VIEWS)/avellino_fps_%.sdc: constraints/avellino_fps_%.sdc $(VIEWS)/avellino_fps.v $(VIEWS)/avellino_fps.spef flow/views.tcl $(CORNERS_TCL)
 	VIEW_STEP=sdc VIEW_MODE=$* $(VIEW_SESSION) 2>&1 | tee $(VIEW_WORK)/sdc_$*.log
