@@ -91,36 +91,69 @@ Hand-off views
 
 ``make views`` writes them to build/flow/views from the final database:
 
-============================== ==================================================
-File                           Content
-============================== ==================================================
-``avellino_fps.gds``           layout with filler and tap cells, and no metal
-                               fill, which neither the kit nor the flow offers
-                               for ASAP7. The SRAMs are empty cells named as the
-                               kit's.
-``avellino_fps.lef``           abstract with pins, and obstructions over the
-                               whole die on every layer that the block uses.
-                               M7 leaves a stripe of 7.168 um in every
-                               21.504 um open for the SoC bus.
-``avellino_fps_slow.lib``      timing model at SS, 0.63 V, 100 C
-``avellino_fps_typical.lib``   timing model at TT, 0.70 V, 25 C
-``avellino_fps_fast.lib``      timing model at FF, 0.77 V, 0 C
-``avellino_fps.v``             netlist, fillers and taps left out
-``avellino_fps_physical.v``    netlist with fillers and taps
-``avellino_fps.spef``          parasitics from the kit's one set of extraction
-                               rules, with via resistance, for every corner
-``avellino_fps_func.sdc``      constraints of the ``func`` mode, which stand
-                               alone. Port delays count from the clock edge at
-                               the port and include the mean clock arrival at
-                               SS in ``-max`` and at FF in ``-min``.
-``avellino_fps_shift.sdc``     constraints of the ``shift`` mode, written alike
-============================== ==================================================
+==================================== ============================================
+File                                 Content
+==================================== ============================================
+``avellino_fps.gds``                 layout with filler and tap cells, and no
+                                     metal fill, which neither the kit nor the
+                                     flow offers for ASAP7. The SRAMs are empty
+                                     cells named as the kit's.
+``avellino_fps.lef``                 abstract with pins, and obstructions over
+                                     the whole die on every layer that the block
+                                     uses. M7 leaves a stripe of 7.168 um in
+                                     every 21.504 um open for the SoC bus.
+``avellino_fps_slow.lib``            late timing model at SS, 0.63 V, 100 C
+``avellino_fps_slow_early.lib``      early timing model at SS
+``avellino_fps_typical.lib``         late timing model at TT, 0.70 V, 25 C
+``avellino_fps_typical_early.lib``   early timing model at TT
+``avellino_fps_fast.lib``            late timing model at FF, 0.77 V, 0 C
+``avellino_fps_fast_early.lib``      early timing model at FF
+``avellino_fps.v``                   netlist, fillers and taps left out
+``avellino_fps_physical.v``          netlist with fillers and taps
+``avellino_fps.spef``                parasitics from the kit's one set of
+                                     extraction rules, with via resistance, for
+                                     every corner
+``avellino_fps_func.sdc``            constraints of the ``func`` mode, which
+                                     stand alone. Port delays count from the
+                                     clock edge at the port and include the mean
+                                     clock arrival at SS in ``-max`` and at FF
+                                     in ``-min``.
+``avellino_fps_shift.sdc``           constraints of the ``shift`` mode, written
+                                     alike
+==================================== ============================================
 
-Each timing model is written in a session of its own, so that the fast model
-does not take the slow clock-to-output, and from the SDC without its driving
-cell, which would otherwise count into every arc. The mean ``core_clk`` arrival
-at the registers was 0.41 ns at SS, 0.30 ns at TT and 0.24 ns at FF in the first
-routed database, which the SoC's tree must allow for.
+Each corner has a late and an early model. The late model gives the latest
+clock-to-output change of every output and is read for setup. The early model
+gives the earliest change and is read for hold, for example with
+``read_liberty -max`` and ``read_liberty -min`` in OpenSTA. Their setup and hold
+constraints and clock tree arcs are the same. OpenSTA's ``write_timing_model``
+writes a single clock-to-output table per output, the late one, and has no
+option for the early values. We therefore take its model for the structure and
+the load tables, and move every clock-to-output table so that it passes through
+the block's own late or early arrival at the port's load in the SDC (10 fF on
+the stream ports, 5 fF elsewhere). Its own late tables had also been 7.5 to
+15.5 ps later than the block's arrival there at SS. At other loads the tables
+follow the output driver's own delay table.
+
+The models carry the block's OCV derates, which are 5% on cells and nets and
+10% on the SRAMs, early and late. A setup or hold arc folds the block's clock
+path and data path into one value, and a derate that the top applies to that
+value cannot recover the block's late data against its early clock. Without its
+derates, the SS model was 33 ps optimistic on the setup of ``pt_in_tvalid`` and
+19 ps on its hold. The models thus reproduce the block's signed-off timing, and
+the top must not derate their arcs again. In OpenSTA this means
+``set_timing_derate`` of 1.0 on the cell ``avellino_fps`` for cell delays and
+checks. Because ``write_timing_model`` leaves ``set_timing_derate`` out, each
+arc of its model is moved by the derates' effect measured in the same session.
+The check of the views compares both models of each corner with the routed
+netlist and SPEF under the func SDC with its derates, on the setup, hold and
+clock-to-output of eight ports, and allows 5 ps.
+
+Each corner's models are written in a session of their own, so that the fast
+models do not take the slow clock-to-output, and from the SDC without its
+driving cell, which would otherwise count into every arc. The mean ``core_clk``
+arrival at the registers was 0.41 ns at SS, 0.30 ns at TT and 0.24 ns at FF in
+the first routed database, which the SoC's tree must allow for.
 
 SRAM models
 -----------
