@@ -137,18 +137,23 @@ check-clocks-bad:
 	grep '^FAIL .* clock pins without a clock arrival' $(CHECKS_BUILD)/clocks_bad.log
 
 # A copy of the views whose LEF has pt_in_tvalid 1 um off its GDS pin and M7 closed
-# over the SoC bus, and whose func SDC names a port that the netlist lacks.
+# over the SoC bus, and whose func SDC names a port that the netlist lacks. A second
+# copy has the late model at SS in place of the early one.
 check-views-bad:
-	rm -rf $(CHECKS_BUILD)/views_bad
-	mkdir -p $(CHECKS_BUILD)/views_bad/views
+	rm -rf $(CHECKS_BUILD)/views_bad $(CHECKS_BUILD)/views_bad_model
+	mkdir -p $(CHECKS_BUILD)/views_bad/views $(CHECKS_BUILD)/views_bad_model/views
 	for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $(CHECKS_BUILD)/views_bad/views/; done
-	rm $(CHECKS_BUILD)/views_bad/views/avellino_fps.lef $(CHECKS_BUILD)/views_bad/views/avellino_fps_func.sdc
+	for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $(CHECKS_BUILD)/views_bad_model/views/; done
+	rm $(CHECKS_BUILD)/views_bad/views/avellino_fps.lef $(CHECKS_BUILD)/views_bad/views/avellino_fps_func.sdc \
+	  $(CHECKS_BUILD)/views_bad_model/views/avellino_fps_slow_early.lib
 	awk '/^  PIN pt_in_tvalid$$/ { moved = 1 } moved && /^ *RECT/ { $$2 += 1; $$4 += 1; moved = 0 } \
 	  /^  OBS/ { obs = 1 } obs && /LAYER M7 ;/ { print; print "     RECT  0 0 262.656 198.72 ;"; skip = 1; next } \
 	  skip && /RECT/ { next } /LAYER/ { skip = 0 } { print }' \
 	  $(VIEWS)/avellino_fps.lef > $(CHECKS_BUILD)/views_bad/views/avellino_fps.lef
 	sed 's/get_ports {pt_in_tvalid}/get_ports {pt_in_tvalid_q}/' $(VIEWS)/avellino_fps_func.sdc \
 	  > $(CHECKS_BUILD)/views_bad/views/avellino_fps_func.sdc
+	sed 's/^library (avellino_fps_slow)/library (avellino_fps_slow_early)/' $(VIEWS)/avellino_fps_slow.lib \
+	  > $(CHECKS_BUILD)/views_bad_model/views/avellino_fps_slow_early.lib
 	if cd $(CHECKS_ROOT) && VIEWS=$(CHECKS_BUILD)/views_bad/views VIEWS_BUILD=$(CHECKS_BUILD)/views_bad VIEWS_PARTS="layout sdc" \
 	  tests/views/run.sh > $(CHECKS_BUILD)/views_bad.log 2>&1; then \
 	  echo "check-views passed a moved pin, a closed bus stripe and an unmatched port"; exit 1; fi
@@ -156,3 +161,9 @@ check-views-bad:
 	grep '^FAIL the LEF obstructs all of M7' $(CHECKS_BUILD)/views_bad.log
 	grep '^FAIL func SDC: [1-9][0-9]* warnings' $(CHECKS_BUILD)/views_bad.log
 	tail -n 1 $(CHECKS_BUILD)/views_bad.log
+	if cd $(CHECKS_ROOT) && VIEWS=$(CHECKS_BUILD)/views_bad_model/views VIEWS_BUILD=$(CHECKS_BUILD)/views_bad_model \
+	  VIEWS_PARTS=models VIEWS_CORNERS=slow tests/views/run.sh > $(CHECKS_BUILD)/views_bad_model.log 2>&1; then \
+	  echo "check-views passed a late model in place of the early one"; exit 1; fi
+	grep '^slow  *pt_in_tready hold .* FAIL$$' $(CHECKS_BUILD)/views_bad_model.log
+	grep '^FAIL model at slow: arcs beyond the tolerance' $(CHECKS_BUILD)/views_bad_model.log
+	tail -n 1 $(CHECKS_BUILD)/views_bad_model.log

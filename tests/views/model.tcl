@@ -3,9 +3,11 @@ set views $::env(VIEWS)
 set corner $::env(VIEW_CORNER)
 set build $::env(VIEW_BUILD)
 
-# MODEL IN A PROBE
+# MODELS IN A PROBE
+# The late model times setup and the early model hold, as a SoC reads them.
 puts "MODEL READ BEGIN"
-read_liberty $views/avellino_fps_$corner.lib
+read_liberty -max $views/avellino_fps_$corner.lib
+read_liberty -min $views/avellino_fps_${corner}_early.lib
 puts "MODEL READ END"
 set ports [concat core_clk cfg_clk [dict keys $probe_inputs] [dict keys $probe_outputs]]
 set file [open $build/probe.v w]

@@ -4,8 +4,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 views=${VIEWS:-$root/build/flow/views}
 build=${VIEWS_BUILD:-$root/build/checks/views}
 parts=${VIEWS_PARTS:-layout sdc models}
-cores=12-13
-corners=(slow typical fast)
+cores=${CHECK_CORES:-12-13}
+all_corners=(slow typical fast)
+corners=(${VIEWS_CORNERS:-${all_corners[*]}})
 modes=(func shift)
 openroad_command=(taskset -c $cores timeout 1200 openroad -no_init -exit -threads 2)
 sta_command=(taskset -c $cores timeout 600 sta -no_init -exit -threads 2)
@@ -27,8 +28,8 @@ python3 -c 'import klayout.db' 2> /dev/null || { echo "VIEWS FAIL: no klayout Py
 
 # FILES
 files=(avellino_fps.gds avellino_fps.lef avellino_fps.v avellino_fps_physical.v avellino_fps.spef)
-for corner in "${corners[@]}"; do
-  files+=(avellino_fps_$corner.lib)
+for corner in "${all_corners[@]}"; do
+  files+=(avellino_fps_$corner.lib avellino_fps_${corner}_early.lib)
 done
 for mode in "${modes[@]}"; do
   files+=(avellino_fps_$mode.sdc)
@@ -85,7 +86,8 @@ else
 fi
 
 # TIMING MODELS
-# The routed design's slacks at each corner against those of its model in a probe.
+# The routed design's slacks at each corner, with the SDC's derates, against those of
+# its late and early models in a probe.
 if [[ " $parts " == *" models "* ]]; then
   for corner in "${corners[@]}"; do
     figures=$build/design_$corner.txt
@@ -117,7 +119,12 @@ if [[ " $parts " == *" models "* ]]; then
     elif ! grep -q "^MODEL $corner PASS" "$log"; then
       fail "model at $corner: arcs beyond the tolerance"
     else
-      read_back+=("$corner model against the routed netlist and SPEF")
+      read_back+=("$corner late and early models against the routed netlist and SPEF")
+    fi
+  done
+  for corner in "${all_corners[@]}"; do
+    if [[ " ${corners[*]} " != *" $corner "* ]]; then
+      not_read+=("$corner models (VIEWS_CORNERS=${corners[*]})")
     fi
   done
 else
