@@ -318,6 +318,12 @@ the splitter has finished the previous one and handed over the child
 statistics. The load unit may fill the free bank with the next pass's first
 chunk meanwhile.
 
+The pass end leaves its idle state in the cycle after ``stats_valid``, because
+the far points always arrive first. A hold only stops the pipeline, and every
+sequencer waits for events rather than for a phase of the clock, so one more
+cycle of backpressure on ``pt_out`` delays each later transfer by at most one
+cycle and brings none forward.
+
 Clock gating
 ~~~~~~~~~~~~
 

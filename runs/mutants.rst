@@ -87,8 +87,9 @@ delays the splitter's flush by an odd number of cycles. Every request, sample
 and store beat keeps its content and order. Only the timing changes, which the
 interface leaves open, and the ``pass_cycles`` figure is taken with ``pt_out``
 never stalled. In the bench, the stalls run with seed 2 ends its jobs up to 330
-cycles later, and every other run gives the same log. No test written from the
-specification can catch it.
+cycles later, and every other run gives the same log. The specification of that
+time left this timing open, so no test could catch it. It is caught since the
+pass end timing was specified (see "Pass end timing" below).
 
 Unchecked
 ---------
@@ -102,3 +103,66 @@ After the clock gating of the bucket manager (e901374) the RTL text moved, so
 the draw changed. That run caught 29 of 30 and 19 of 20, with one survivor,
 number 103: ``have_far_q`` inverted, the same mutant as number 100 above. The
 mutant of ``pe_state[2]`` was not drawn.
+
+Pass end timing
+---------------
+
+The specification now states the timing that the ``have_far_q`` mutant breaks
+(Avellino-FPS specification, "Row pipeline"). The pass end leaves its idle
+state in the cycle after ``stats_valid``. Since a hold only stops the pipeline
+and the sequencers wait for events, one more cycle of backpressure on
+``pt_out`` delays each later transfer by at most one cycle and brings none
+forward.
+
+With the mutant, the flop toggles after ``far_valid``, and the pass end waits
+for its phase as well. A hold that keeps the splitter's last row for an odd
+number of cycles after the selector has taken it then costs the pass end two
+cycles instead of one, and an even hold costs it none.
+
+The outstall run now ends with stall steps on the chunks case. In every pass,
+``pt_out`` is held from the cycle that shows the beat six beats before the
+pass's last, for 1, 2 and 3 cycles in three jobs, and then from eight beats
+before in three more. Each load request, sample and store beat is timed from
+the root's request. Against the job with every hold one cycle shorter, none may
+come earlier, and none later by more than the number of holds started before
+it. The six jobs take the outstall run from 120,858 to 164,238 core cycles, and
+all twelve runs still take about 6 s. ``make -C tb stall-steps-bad`` builds the
+bench on a copy of the RTL with ``have_far_q`` inverted at its two loads and
+expects this failure.
+
+Before the offsets were chosen, the rule was swept on the RTL of 9816cf0 with
+the holds 0 to 12 beats before each pass's last and 0 to 8 cycles long, on
+chunks, quarter, mixed and workload, and on the small cases wherever a pass is
+long enough (63 settings of nine jobs). A single hold at one pass per job was
+swept over the 20 passes of chunks (2,860 jobs) and the first 30 of mixed
+(5,707 jobs). The RTL met the rule in every job. The mutant broke it in 181 of
+the 2,860 chunks jobs, at offsets of six to nine beats.
+
+============================= ============================== =====================================
+Run                           RTL                            Result
+============================= ============================== =====================================
+``make -C tb all``            5737641                        12 passed, 0 failed
+outstall                      5737641, ``have_far_q``        BENCH FAIL, load request 1 at cycle
+                              inverted                       942 after 1 hold, at 940 with the
+                                                             hold one cycle shorter
+sign-off mutants              5737641                        30 of 30 and 20 of 20, 254 s
+============================= ============================== =====================================
+
+The draw on 5737641 numbers the mutant 104, in the control draw. The sign-off
+run printed::
+
+    PASS  mutants      2 of 2 items passed, 254 s
+
+Its report and mutants.csv give the two draws and the mutant's row::
+
+    all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    104,control,caught,test=outstall,rtl/fps_bucket_manager.sv:731: u_bucket_manager.have_far_q inverted
+
+The mutant of ``pe_state[2]`` (number 30 above) was not drawn.
+
+Only ``pt_out`` backpressure is checked against the rule. Stalls on ``pt_in``,
+``ldreq_ready`` and ``smp_ready`` are not. The offsets of six and eight beats
+follow the pipeline's depth from the last distance-unit stage to the splitter,
+so a change there can move the offsets that catch the mutant, although the rule
+itself still holds.

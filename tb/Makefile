@@ -25,7 +25,7 @@ RUNS := workload:+test=workload \
 
 comma := ,
 
-.PHONY: build run all selftest clean
+.PHONY: build run all selftest stall-steps-bad clean
 
 build: $(PROGRAM)
 
@@ -59,6 +59,28 @@ all: $(PROGRAM)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# BAD INPUT
+# The bucket manager reads have_far_q inverted at its hold and at the pass end's wait, so
+# the flop toggles and the pass end starts one cycle late after an odd hold. The outstall
+# run must fail on its stall steps.
+BAD       := $(BUILD)/stall_steps_bad
+BAD_BM    := $(BAD)/rtl/fps_bucket_manager.sv
+
+stall-steps-bad:
+	rm -rf $(BAD)
+	mkdir -p $(BAD)/rtl
+	cp $(RTL) $(BAD)/rtl/
+	sed -i -e "s/^\( *\)\(if (busy_q \&\& far_valid) have_far_q <= 1'b1;\)/\1have_far_q <= ~have_far_q;\n\1\2/" \
+	  -e "s/PE_IDLE: if (have_far_q \&\& have_stats_q/PE_IDLE: if (~have_far_q \&\& have_stats_q/" $(BAD_BM)
+	grep -q '^ *have_far_q <= ~have_far_q;$$' $(BAD_BM)
+	grep -q 'PE_IDLE: if (~have_far_q && have_stats_q' $(BAD_BM)
+	$(MAKE) --no-print-directory build BUILD=$(BAD) RTL="$(addprefix $(BAD)/rtl/,$(notdir $(RTL)))"
+	cd $(ROOT) && $(BAD)/obj/Vavellino_fps_tb +verilator+seed+1 +test=outstall +period_ns=$(PERIOD_NS) \
+	  > $(BAD)/run.outstall.log 2>&1 || true
+	if ! grep -q '^BENCH FAIL' $(BAD)/run.outstall.log; then \
+	  echo "outstall passed a bucket manager whose pass end waits for a phase of the clock"; exit 1; fi
+	grep -m 1 'BENCH FAIL .* with each hold one cycle shorter' $(BAD)/run.outstall.log
 
 clean:
 	rm -rf $(BUILD)

@@ -215,6 +215,16 @@ module avellino_fps_tb;
   longint latency_since = -1;
   int     latency_target = 0;
 
+  // STALL STEP STATE
+  int     step_cycles = 0;      // length of each pt_out hold
+  int     step_beats [$];       // beats whose showing starts a hold
+  longint step_since = -1;
+  longint step_starts [$];      // job cycles at which the holds started
+  longint job_origin = 0;       // cycle the root's request is shown
+  longint ldreq_times [$];
+  longint sample_times [$];
+  longint beat_times [$];
+
   // FIGURE
   int     figure_load = -1;
   longint figure_first = -1;
@@ -317,6 +327,7 @@ module avellino_fps_tb;
     if (!failed && core_checks_on && !core_reset_recent && ldreq_valid && !(prev_ldreq_valid && !prev_ldreq_ready)) begin
       int iteration;
       iteration = int'(ldreq_data[47:28]);
+      if (ldreq_seen == 0) job_origin = core_cycle;
       if (iteration != last_ldreq_iteration && ldreq_seen > 0 && (passes_done != ldreq_seen || pt_out_tvalid))
         fail($sformatf("load request %0d of iteration %0d shown while store beats of earlier passes are outstanding (%0d of %0d passes ended, pt_out_tvalid %0d)",
                        ldreq_seen, iteration, passes_done, ldreq_seen, pt_out_tvalid));
@@ -360,6 +371,13 @@ module avellino_fps_tb;
       end
     end
 
+    // STALL STEP START
+    if (!failed && job_active && step_beats.size() > 0 && pt_out_tvalid && beat_seen == step_beats[0]) begin
+      void'(step_beats.pop_front());
+      step_since = core_cycle;
+      step_starts.push_back(core_cycle - job_origin);
+    end
+
     // STORE STREAM TRANSFER
     if (!failed && core_checks_on && !core_reset_recent && pt_out_tvalid && pt_out_tready) begin
       logic [527:0] expected;
@@ -382,6 +400,7 @@ module avellino_fps_tb;
         if (!failed) begin
           for (int j = 0; j < records; j++) bucket_store[pt_out_tdest].push_back(pt_out_tdata[128*j +: 128]);
           if (pt_out_tlast) passes_done++;
+          beat_times.push_back(core_cycle - job_origin);
           beat_seen++;
         end
       end
@@ -397,6 +416,7 @@ module avellino_fps_tb;
       if (!failed) begin
         if (pt_out_tvalid && !pt_out_tready) samples_in_stall++;
         sample_time.push_back($realtime);
+        sample_times.push_back(core_cycle - job_origin);
         sample_seen++;
       end
     end
@@ -425,6 +445,7 @@ module avellino_fps_tb;
       end
       if (!failed) begin
         loads_queued++;
+        ldreq_times.push_back(core_cycle - job_origin);
         last_ldreq_iteration = int'(ldreq_data[47:28]);
         ldreq_seen++;
       end
@@ -552,6 +573,7 @@ module avellino_fps_tb;
                            row_stall_target - 1));
         end
       end
+      if (step_since >= 0 && core_cycle - step_since < step_cycles) out_go = 1'b0;
       pt_out_tready <= out_go;
     end
 
@@ -818,6 +840,12 @@ module avellino_fps_tb;
     tail_hold_cycles = 0;
     latency_beat = -1;
     latency_since = -1;
+    step_since = -1;
+    step_starts.delete();
+    job_origin = 0;
+    ldreq_times.delete();
+    sample_times.delete();
+    beat_times.delete();
   endtask
 
   task automatic program_job();
@@ -1073,6 +1101,71 @@ module avellino_fps_tb;
              forced_checks, forced_held, row_checks, samples_in_stall);
     if (forced_checks == 0) fail("no iteration ended while pt_out was held, so the sample timing was not checked");
     else if (row_checks == 0) fail("no one-row last load met an empty store path, so sample timing under a stall was not checked");
+    if (failed) return;
+
+    // Holds over the splitter's last rows of every pass, one cycle longer at
+    // each job
+    check_stall_steps("chunks", 6, 1, 3);
+    check_stall_steps("chunks", 8, 1, 3);
+  endtask
+
+  // STALL STEPS
+  // Transfer times of a job against the same job with every pt_out hold one
+  // cycle shorter: no transfer comes earlier, and none comes later by more
+  // than the number of holds started before it.
+  task automatic compare_step(input string stream, input longint shorter [$], input longint longer [$],
+                              input string setting);
+    for (int i = 0; i < longer.size() && i < shorter.size() && !failed; i++) begin
+      int holds;
+      holds = 0;
+      foreach (step_starts[j]) if (step_starts[j] < longer[i]) holds++;
+      if (longer[i] < shorter[i] || longer[i] > shorter[i] + holds)
+        fail($sformatf("case %s, %s: %s %0d at cycle %0d of the job after %0d holds, at %0d with each hold one cycle shorter",
+                       case_name, setting, stream, i, longer[i], holds, shorter[i]));
+    end
+  endtask
+
+  // One job for each hold length from first to last. In every pass, pt_out is
+  // held from the cycle that shows the beat lying back beats before the pass's
+  // last.
+  task automatic check_stall_steps(input string name, input int back, input int first, input int last);
+    longint ldreq_shorter [$];
+    longint sample_shorter [$];
+    longint beat_shorter [$];
+    profile_clean();
+    outstall = 1'b0;
+    for (int cycles = first; cycles <= last && !failed; cycles++) begin
+      string setting;
+      load_case(name);
+      if (failed) return;
+      for (int pass = 0; pass < case_ldreqs; pass++) begin
+        int end_beat;
+        end_beat = (pass + 1 < case_ldreqs) ? pass_first_beat[pass + 1] - 1 : case_beats - 1;
+        if (end_beat - back >= pass_first_beat[pass]) step_beats.push_back(end_beat - back);
+      end
+      step_cycles = cycles;
+      program_job();
+      start_job();
+      wait_job_end();
+      clear_status();
+      if (!failed && step_beats.size() > 0)
+        fail($sformatf("case %s: beat %0d never shown on pt_out, so its hold did not start", name, step_beats[0]));
+      else if (!failed && step_starts.size() == 0)
+        fail($sformatf("case %s has no pass of more than %0d beats, so pt_out was never held", name, back));
+      if (failed) return;
+      setting = $sformatf("pt_out held %0d cycles from %0d beats before each pass's last", cycles, back);
+      if (cycles > first) begin
+        compare_step("load request", ldreq_shorter, ldreq_times, setting);
+        compare_step("sample", sample_shorter, sample_times, setting);
+        compare_step("store beat", beat_shorter, beat_times, setting);
+      end
+      ldreq_shorter = ldreq_times;
+      sample_shorter = sample_times;
+      beat_shorter = beat_times;
+    end
+    if (!failed)
+      $display("stall steps: case %s, %0d holds a job from %0d beats before each pass's last, %0d to %0d cycles long",
+               name, step_starts.size(), back, first, last);
   endtask
 
   task automatic test_idle();
