@@ -25,11 +25,15 @@ foreach inst [$block getInsts] {
 # TREE
 # BUFx12 throughout: the trunks cross the 260 um core on M5 to M7. A leaf takes at
 # most 12 sinks within 15 um: with 24 sinks within 30 um, the leaf wires alone came to
-# about 55 fF and the slew at the clock pins to 93 ps at TT, against 60. The trunk
-# nets get the tool's double-spacing rule.
+# about 55 fF and the slew at the clock pins to 93 ps at TT, against 60. The clock
+# gates' tree becomes the common trunk below, so its leaves take at most 4 gates
+# within 40 um. With the builder's 176 um, the trunk's leaf nets were long and the
+# latest gate's registers came 29 ps later. The trunk nets get the tool's
+# double-spacing rule.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 15 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 40 \
   -apply_ndr root_only -repair_clock_nets
 
 # BUILDER'S DELAY BUFFERS
@@ -148,6 +152,142 @@ dict for {name node} [walk_clock_tree] {
   }
 }
 puts "$leaf_count leaf buffers added"
+estimate_parasitics -placement
+
+# COMMON TRUNK
+# The builder gives the clock gates a tree of their own and the ungated registers
+# another, and the two part at the port. A path between a gated and an ungated
+# register then had no common clock path, and the derates cost it 58 ps at SS.
+# The gates' tree is kept as the trunk of both. Each register leaf of the other tree
+# is hung on the latest trunk net within reach, and the rest of that tree is removed.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc output_net {inst} {
+  return [[lindex [lmap o [$inst getITerms] {expr {[$o isOutputSignal] ? $o : [continue]}}] 0] getNet]
+}
+
+set tree [walk_clock_tree]
+set port_net [[$block findBTerm core_clk] getNet]
+set branch {}
+dict for {name node} $tree {
+  lassign $node net entry sinks cells
+  if {$entry eq "NULL"} continue
+  set above [$entry getNet]
+  if {[string match ICG* [[[$entry getInst] getMaster] getName]]} {
+    dict set branch $name gated
+  } elseif {$above eq $port_net} {
+    dict set branch $name [expr {[string match *_regs $name] ? "registers" : "trunk"}]
+  } else {
+    dict set branch $name [dict get $branch [$above getName]]
+  }
+}
+set kinds [lsort -unique [dict values $branch]]
+if {"registers" ni $kinds || "trunk" ni $kinds} {
+  error "core_clk: the builder made no separate register tree and gate tree ($kinds)"
+}
+
+# trunk nets with their arrival and pin places
+set trunk {}
+set gated_arrivals {}
+dict for {name node} $tree {
+  if {![dict exists $branch $name]} continue
+  lassign $node net entry sinks cells
+  switch [dict get $branch $name] {
+    trunk {
+      dict set trunk $name [list $net [get_property [sta_pin [$net getFirstOutput]] arrival_max_rise] \
+        [lmap iterm [$net getITerms] {pin_center $iterm}]]
+    }
+    gated {
+      lappend gated_arrivals {*}[lmap iterm [registers_of $sinks] {get_property [sta_pin $iterm] arrival_max_rise}]
+    }
+  }
+}
+set target [mean $gated_arrivals]
+
+# leaves onto the trunk
+set units [$block getDbUnitsPerMicron]
+set upper_cells {}
+set grafts {}
+dict for {name node} $tree {
+  if {![dict exists $branch $name] || [dict get $branch $name] ne "registers"} continue
+  lassign $node net entry sinks cells
+  set registers [registers_of $sinks]
+  if {[llength $registers] == 0} {
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in {A Y}} {
+        dict set upper_cells [[$iterm getInst] getName] 1
+      }
+    }
+    continue
+  }
+  set leaf_delay [expr {[mean [lmap iterm $registers {get_property [sta_pin $iterm] arrival_max_rise}]] - [get_property [sta_pin $entry] arrival_max_rise]}]
+  lassign [pin_center $entry] entry_x entry_y
+  set best ""
+  foreach reach {15 25 40 60 100 400} {
+    dict for {trunk_name place} $trunk {
+      lassign $place trunk_net arrival pins
+      if {$arrival + $leaf_delay > $target} continue
+      set distances [lmap pin $pins {expr {abs([lindex $pin 0] - $entry_x) + abs([lindex $pin 1] - $entry_y)}}]
+      set distance [tcl::mathfunc::min {*}$distances]
+      if {$distance > $reach * $units} continue
+      if {$best eq "" || $arrival > $best_arrival} {
+        set best $trunk_net
+        set best_arrival $arrival
+        set best_distance $distance
+        set best_place [lindex $pins [lsearch -exact $distances $distance]]
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    error "register leaf $name finds no trunk net"
+  }
+  lappend grafts $entry $best $best_place
+  puts [format "%s: %d registers, %.1f ps deep, on %s at %.1f ps, %.1f um away" $name [llength $registers] \
+    $leaf_delay [$best getName] $best_arrival [expr {$best_distance / double($units)}]]
+}
+foreach {entry net place} $grafts {
+  $entry disconnect
+  $entry connect $net
+  dict unset upper_cells [[$entry getInst] getName]
+}
+
+# the register tree above its leaves, and its dummy loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach name [dict keys $upper_cells] {
+    set inst [$block findInst $name]
+    set output [output_net $inst]
+    if {$output ne "NULL" && [llength [lmap iterm [$output getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]]} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    dict unset upper_cells $name
+    incr removed
+    set found 1
+  }
+}
+if {[dict size $upper_cells]} {
+  error "register tree cells still driving loads: [dict keys $upper_cells]"
+}
+puts "[expr {[llength $grafts] / 3}] register leaves on the trunk, $removed cells of the register tree removed"
+
+# TRUNK TAPS
+# Each hung leaf takes a delay buffer beside the trunk pin nearest to it, which drives
+# the branch wire. Without them 17 leaf wires loaded one trunk net, and the latest
+# gate's registers came 15 ps later. The balance below would delay these leaves anyway.
+estimate_parasitics -placement
+set tap_count 0
+foreach {entry net place} $grafts {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pin $entry] -location [microns $place] \
+    -buffer_name clock_tap_$tap_count -net_name clock_tap_$tap_count
+  incr tap_count
+}
 estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
