@@ -140,3 +140,134 @@ Open items
   register spread after routing are unchecked. The placement stage now holds
   the clock gates during repair, so the next placement will have no cloned load
   unit gates, and their 417-register subtrees set the target of this balance.
+
+Common trunk
+------------
+
+The builder splits ``core_clk`` at the port into a tree for the clock gates,
+which it treats as macros, and a tree for the ungated registers:
+
+::
+
+  [INFO CTS-0011]  Clock net "core_clk" for macros has 77 sinks.
+  [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 572 sinks.
+  [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 176.0 um.
+
+The balance then put five BUFx2 between the port and the register tree's root,
+and the two trees shared nothing but the port. The SDC derates cells and nets
+by 0.95 early and 1.05 late, so on a path between an ungated and a gated
+register the whole insertion delay counts against it. This is the worst
+register-to-register path before repair on the placement of 5737641 (SS,
+placement wires), from a lane output register into a store unit entry:
+
+::
+
+  59.6   59.6 ^ core_clk (in)
+  36.5   96.1 ^ clock_delay_1786326/Y (BUFx2_ASAP7_75t_L)
+  24.4  198.7 ^ clkbuf_regs_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+  29.8  453.3 ^ lane0_output_clock6631/Y (BUFx12_ASAP7_75t_L)
+  ...
+  53.7 1053.7 ^ core_clk (in)
+  48.3 1102.0 ^ clkbuf_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+  27.0 1278.9 ^ u_store_unit/g_entry[0].u_entry_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   0.3 1379.8 ^ u_store_unit/g_entry[0].entry[261]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+ -30.0 1349.8   clock uncertainty
+   0.0 1349.8   clock reconvergence pessimism
+       -73.1   slack (VIOLATED)
+
+The entry's clock pin arrives at 439.2 ps late and 381.1 ps early. All 288
+register-to-register setup misses among the report's worst paths had no
+common path credit, and neither had the 150 worst hold misses.
+
+We keep the gates' tree as the trunk of both. After the leaf regrouping, each
+of the 72 register leaves of the other tree is hung on the latest trunk net
+whose pins lie within 15 um of its buffer (25, 40 and more when there is none),
+through a BUFx2 beside the nearest trunk pin that drives the branch wire. The
+register tree above the leaves, 20 cells with the builder's dummy loads, is
+removed, and the balance delays the leaves as before. The trunk's leaves take
+at most 4 gates within 40 um (24 clusters instead of 20), since with 176 um its
+long leaf nets set the balance target. The same path then shares the trunk's
+root buffer:
+
+::
+
+  60.2   60.2 ^ core_clk (in)
+  53.4  113.6 ^ clkbuf_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+  31.5  385.4 ^ clock_tap_666204/Y (BUFx2_ASAP7_75t_L)
+  ...
+  47.9 1101.6 ^ clkbuf_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+  12.0 1357.4   clock reconvergence pessimism
+       -30.1   slack (VIOLATED)
+
+Both stage runs started from build/flow/3_place.odb. Times in ps at SS with
+placement wires. "Before repair" is the tree after the balance, "after repair"
+the stage's end. The second setup line after repair is read in a new session
+as the route stage loads the database, with the port budgets taken from the
+final mean arrival.
+
+===========================================  =====================================  =====================================
+figure                                       third tree                             common trunk
+===========================================  =====================================  =====================================
+latest group at the start of the balance     478.9                                  455.0
+register insertion before repair (1)         434.5 / 439.3 / 447.9 / 455.5 / 461.9  414.9 / 417.9 / 428.6 / 436.8 / 441.8
+register insertion after repair (1)          433.0 / 438.0 / 446.5 / 455.1 / 461.1  413.4 / 416.2 / 426.6 / 435.9 / 450.9
+register skew before / after repair          27.4 / 28.1                            26.9 / 37.5
+worst register clock-pin slew, pins over 60  41.5, 0                                41.5, 0
+port registers from the mean, after repair   -10.6 to +12.3                         -10.2 to +11.5
+entry[419] late / early arrival              439.2 / 381.1                          433.3 / 376.7
+lane 0 ``out_valid`` late / early arrival    453.4 / 398.3                          417.8 / 366.7
+credit on register-to-register setup misses  0.0                                    12.0 to 22.2
+worst register-to-register setup             -73.1                                  -48.5
+setup before repair, WNS / TNS               -295.7 / -47,400                       -287.2 / -29,921
+setup endpoints found by repair              1,880                                  1,515
+hold before repair, SS / FF                  -34.2 / -55.3                          +0.2 / -28.5
+hold endpoints found by repair               2,066                                  1,127
+hold buffers inserted (``RSZ-0032``)         3,378                                  1,531
+setup after repair, WNS / TNS                -22.0 / -22.0                          -20.2 / -20.2
+same, new session                            -23.5 / -23.5                          -18.2 / -18.2
+hold after repair, SS / FF                   +7.4 / +4.6                            +1.7 / +6.4
+delay buffers in the tree                    483                                    787 and 72 taps
+design area                                  28,982 um2                             28,873 um2
+===========================================  =====================================  =====================================
+
+(1) min / 5% / median / 95% / max over the 12,301 ``core_clk`` register clock
+pins.
+
+The worst setup path after repair is the ``pt_in`` input into
+``u_load_unit/pt_in_tready`` in both, which no clock credit can help. The
+credit is the late minus early delay of the root buffer and the port wire
+(12 ps) for most pairs, since the lanes and the store unit lie on opposite
+sides of the trunk's first split. The rest of the gain comes from the lower
+insertion delay.
+
+Other trials on the same placement, all judged the same way:
+
+===============================================  ==========  =================  ==================  =============
+trial                                            latest      setup before       setup after         hold buffers
+                                                 group       repair, WNS / TNS  repair, WNS / TNS
+===============================================  ==========  =================  ==================  =============
+gates hung on the register tree                  575.7       not run            not run             not run
+leaves on the trunk, no taps, 176 um             502.4       -285.7 / -43,901   -24.8 / -37.7       2,301
+leaves on the trunk with taps, 176 um            487.0       -286.3 / -32,320   -27.5 / -50.5       2,638
+as above, 2 gates within 25 um                   469.0       -275.3 / -31,448   -37.2 / -39.7       2,041
+6 leaves a trunk net at most, 70 um subtrees     520.7       -282.9 / -54,125   -44.0 / -67.7       2,798
+4 gates within 40 um without the trunk           453.7       -298.1 / -51,580   not run             not run
+common trunk, balance legalized every round      455.0       -271.4 / -31,652   -33.0 / -91.2       1,561
+===============================================  ==========  =================  ==================  =============
+
+Hanging the gates on the register tree failed because that tree had only 12
+nets without registers. Of the 77 gates, 53 were 40 to 114 um from them, and
+19 went on one net. Without the taps, 17 leaf wires loaded one trunk net.
+
+Open items:
+
+- The register skew after repair rose from 28.1 to 37.5 ps. Three register
+  leaves (36 registers) came up to 17 ps later after repair. The latest,
+  ``clknet_leaf_33_core_clk_regs``, is delayed by a tap and six BUFx2 that
+  stood on one spot until the legalization after repair spread them.
+  Legalizing each balance round made the skew worse (42.4 ps).
+- The credit stops at the trunk's root for registers on opposite halves. A
+  longer common trunk, with the delay ahead of the first split instead of on
+  the leaves, was not tried.
+- Hold at SS after repair is +1.7 ps, against the repair's 10 ps margin, from
+  the same legalization. The tree has not been routed or signed off.
