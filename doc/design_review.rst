@@ -5,20 +5,24 @@ The plan was reviewed twice before the RTL was written, each time by readers who
 had no part in it and who worked concrete cases through it. Each finding below
 was fixed in the specification, and each names the bench run, model test or
 flow run that covers it. Bench runs are named by their plusargs
-(``test=NAME``), model tests by their function in model/test_model.py.
+(``test=NAME``), model tests by their function in model/test_model.py. The
+results are those of the fourth pass: the sign-off command's bench (16 of 16
+items) and gate-level bench on its final database, the model tests and the
+floorplan check in CI, and tests/latency.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 30 22
+   :widths: 4 32 8 26 18 12
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - 1
      - ``pt_out_tready`` falls as the iteration's last row enters the lane
        output registers. If the lane max tree obeyed the store hold, the sample
@@ -28,6 +32,7 @@ First review
        that stage's own valid. Only the store path obeys the hold.
      - ``test=outstall``, and the sample latency test of the project's own
        (tests/latency)
+     - pass, and 4 cycles in tests/latency
    * - 2
      - The iteration's last pass writes bucket b, which holds the new sample,
        while ``pt_out`` is still draining. The short prune scan requests b
@@ -37,6 +42,7 @@ First review
        accepted every beat of the iteration before.
      - Port check in every bench run, with random ``pt_out`` stalls in
        ``test=stalls`` and ``test=outstall``
+     - pass
    * - 3
      - A load of one-record beats puts every record in lane 0, and record 257
        of a chunk has no row.
@@ -44,6 +50,7 @@ First review
      - The load unit realigns: record k of a chunk goes to lane k mod 4, row
        k div 4, for any mix of one- to four-record beats.
      - ``test=quarter`` (one-record beats), ``test=stalls`` (mixed beats)
+     - pass
    * - 4
      - Two points at x = 10 and 11 split at 10, so nothing goes left, and the
        parent's number leaks until the table runs out at H = 8.
@@ -52,6 +59,7 @@ First review
        lowest free number, released at the pass end if empty.
      - ``test_empty_left_child`` and ``test_deep_reaches_256_buckets`` in the
        model, ``test=edges`` (emptyleft) and ``test=deep`` in the bench
+     - pass (model tests in CI, bench)
    * - 5
      - The divider's split-value write carries a whole table word and erases a
        reference that the prune scan has just added.
@@ -61,6 +69,7 @@ First review
      - ``test_table_word_case`` in the model, ``test=edges`` (clobber, N = 8,
        H = 1, at the top's R = 1), and the bucket manager's unit test on the
        clobber case for R = 1, 2 and 3
+     - pass
    * - 6
      - A core reset alone clears the command acknowledge 1 to 3 ns after it
        rose, so the register port may run the same command twice.
@@ -70,6 +79,7 @@ First review
        The core's request detector leaves reset as "request seen". A reset
        lasts at least 16 cycles.
      - ``test=reset_core``, ``test=reset_cfg``
+     - pass
    * - 7
      - At the estimate the 4:3 outline is 249.9 x 187.4 um, but two 84 um
        macro rows and a 20 um band need 188 um.
@@ -78,6 +88,7 @@ First review
        is the core height less 168 um. Under 10 um the tiles form one row on
        the south edge.
      - Floorplan record in runs/, and the floorplan check in CI
+     - band 26.4 um; floorplan check passes in CI
    * - 8
      - A lane of about 1,700 flops and 800 um2 does not fit a 14 um channel.
      - medium
@@ -85,6 +96,7 @@ First review
        density.
      - Floorplan record in runs/ with the density and congestion of the
        lane channels
+     - channels 18.2 um, no global-route overflow
    * - 9
      - A full bank split 513 and 511 needs 257 store beats, so back-to-back
        passes grow the output queue.
@@ -93,19 +105,22 @@ First review
        raises the hold from its queue occupancy.
      - ``FIGURE pass_cycles`` of ``test=workload``, and ``test=deep`` with
        many back-to-back split passes
+     - ``pass_cycles`` 256; ``test=deep`` passes
+
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 30 22
+   :widths: 4 32 8 26 18 12
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - 1
      - Under a store hold the sample leaves and the next prune scan starts
        before the last pass has written its children, so neither child ever
@@ -114,12 +129,14 @@ Second review
      - The prune scan starts only when every child row of the previous
        iteration has been written to both macros.
      - ``test=outstall``
+     - pass
    * - 2
      - A row held in the last distance stage is taken again by the max tree,
        so a finished bucket's far point leaks into the next one.
      - high
      - The tree takes a row only in the cycle in which it enters that stage.
      - ``test=outstall``
+     - pass
    * - 3
      - An output queue sized for one extra beat per split bucket can exceed
        the whole cell budget, and a smaller one overflows with ``pt_out``
@@ -128,6 +145,7 @@ Second review
      - The hold is raised from the queue's occupancy, and the queue covers the
        hold latency only.
      - ``test=deep``, ``test=workload``
+     - pass
    * - 4
      - When every remaining distance is zero the process list is empty and no
        pass ends the iteration, so the job hangs.
@@ -135,12 +153,14 @@ Second review
      - With an empty process list the bucket manager ends the iteration at
        once and the best clean far point is the sample.
      - ``test_all_distances_zero`` in the model, ``test=edges`` (zero)
+     - pass (model tests in CI, bench)
    * - 5
      - The distance field of a raw sweep is undefined, and zeros would make
        every far point zero.
      - medium
      - The root's first pass ignores the incoming distance and uses all ones.
      - Case files carry random distances in the sweep, in every bench run
+     - pass
    * - 6
      - After a core reset in mid-load, the rest of the old load is taken as
        the next job's first records.
@@ -148,3 +168,5 @@ Second review
      - With no job active, ``pt_in`` beats are accepted and discarded, and the
        sequencer must end the old loads before a new job starts.
      - ``test=reset_core``
+     - pass
+

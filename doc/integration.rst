@@ -59,31 +59,44 @@ streams and 5 fF elsewhere.
 Placement and pins
 ------------------
 
-- The outline is a 4:3 rectangle. The figures of the current layout are in the
-  README.
-- ``pt_in_*`` are on the west edge, ``pt_out_*`` on the east edge, and
-  ``ldreq_*``, ``smp_*``, ``reg_*``, ``cfg_clk`` and ``cfg_rst_n`` on the north
-  edge. ``core_clk`` and ``core_rst_n`` enter at the middle of the south edge,
-  beside the scan ports.
-- Signals use M1 to M7. A third of the M7 tracks over the block are left free
-  for the SoC's camera-to-NPU bus. M8 and M9 carry the supply mesh, whose M9
-  straps are the block's supply pins.
+The die is 262.656 x 198.720 um, with a core of 258.336 x 194.400 um. Pin
+places below are the abstract's (fourth pass):
+
+======================================== ======= ===== ==================================
+Pins                                     Edge    Layer Span
+======================================== ======= ===== ==================================
+``pt_in_*`` (579)                        west    M4    y = 2.3 to 196.4 um
+``pt_out_*`` (587)                       east    M4    y = 2.3 to 196.4 um
+``ldreq_*``, ``smp_*``, ``reg_*``,       north   M5    x = 209.0 to 259.5 um
+``cfg_clk``, ``cfg_rst_n``
+``core_clk``, ``core_rst_n``             south   M5    x = 123.4 and 124.4 um
+``scan_*`` (33)                          south   M5    x = 128.5 to 132.1 um
+``VDD``, ``VSS``                         top     M9    12 straps each across the die
+======================================== ======= ===== ==================================
+
+Signals use M1 to M7. On M7 the abstract leaves a stripe of 7.168 um in every
+21.504 um open for the SoC's camera-to-NPU bus, a third of the tracks. M8 and
+M9 carry the supply mesh, whose M9 straps are the block's supply pins.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. The IR-drop target is 3%
-per rail for the block, and the SoC shares its own drop budget with the block's
-above that. The macros are counted at 5 mW for each 256x128 macro and 8 mW
-for each 256x256 macro. Power figures for the three loads are in the README.
+per rail for the block. The sign-off analysis feeds each rail over the whole
+length of its twelve M9 straps, because no bump map of the SoC exists yet,
+and gives 1.61% on ``VDD`` and 1.24% on ``VSS`` in the fourth pass. Fed at
+bumps instead, the drop will be higher, and the SoC's own drop adds to it.
+The macros are counted at 5 mW for each 256x128 macro and 8 mW for each
+256x256 macro.
 
 Test
 ----
 
 In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. The block
-has 16 chains: chain 0 holds the ``cfg_clk`` registers, chains 1 to 15 the
-``core_clk`` registers. The kit's scan flop has only an inverted output, so a
-chain inverts the data when it has an odd number of flops. ``scan_out`` is tied
+has 16 chains: chain 0 holds the 171 ``cfg_clk`` registers, chains 1 to 15 the
+``core_clk`` registers, 820 each and 821 in chain 15 (12,472 flops in all). The
+kit's scan flop has only an inverted output, so a chain inverts the data when
+it has an odd number of flops, which chains 0 and 15 do. ``scan_out`` is tied
 low in the RTL and connected at scan insertion.
 
 Hand-off views
@@ -152,8 +165,8 @@ clock-to-output of eight ports, and allows 5 ps.
 Each corner's models are written in a session of their own, so that the fast
 models do not take the slow clock-to-output, and from the SDC without its
 driving cell, which would otherwise count into every arc. The mean ``core_clk``
-arrival at the registers was 0.41 ns at SS, 0.30 ns at TT and 0.24 ns at FF in
-the first routed database, which the SoC's tree must allow for.
+arrival at the registers is 0.412 ns at SS, 0.308 ns at TT and 0.249 ns at FF
+in the fourth pass, which the SoC's tree must allow for.
 
 SRAM models
 -----------
