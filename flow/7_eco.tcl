@@ -11,10 +11,18 @@ set reports $build_dir/reports
 proc extract {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build_dir/$name.spef
-  }
+  set ::spef $::build_dir/$name.spef
+  reload_parasitics
   report_stage_timing $::reports/$name.txt
+}
+
+# A resized cell's nets fall back to placement estimates in the resizer, which
+# after the first swaps put setup at -1.3 ns and hid 20 ps of hold. A swap keeps
+# every wire, so the extracted parasitics are read again after each round.
+proc reload_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
 }
 
 set_cut_resistance
@@ -32,7 +40,8 @@ proc violations {} {
 }
 
 # A net's pins with their cells' masters and places, so that a resized or moved
-# cell changes it too.
+# cell changes it too. The threshold voltage is left out of the master's name,
+# since the flavours share one layout.
 proc net_pins {} {
   set pins {}
   foreach net [$::block getNets] {
@@ -40,7 +49,8 @@ proc net_pins {} {
     set names {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
+      regsub {_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]/$layout/[$inst getLocation]
     }
     dict set pins [$net getName] [lsort $names]
   }
@@ -124,6 +134,11 @@ proc route_changed_nets {before} {
     dict set touched $name 1
   }
   puts "ECO: [dict size $touched] nets routed again"
+  # With nothing to route the incremental global route is left open: closing it
+  # reroutes the nets of every swapped cell and drops their wires (447 opens).
+  if {[dict size $touched] == 0} {
+    return
+  }
   global_route -end_incremental
   foreach net [$::block getNets] {
     if {![dict exists $touched [$net getName]]} {
@@ -133,16 +148,81 @@ proc route_changed_nets {before} {
   detailed_route -output_drc $::reports/7_eco_drc.rpt -verbose 1
 }
 
-if {[violations] == 0} {
-  puts "ECO: no setup, hold, slew or capacitance violation; the routed design is written as it is"
-} else {
+# THRESHOLD VOLTAGE SWAPS
+# The L, R and SL flavours of a cell share one layout, so a swap between them keeps
+# every wire. Setup is repaired with faster flavours only, and hold with slower ones
+# on the cells of a failing hold path whose output keeps setup slack to spare, before
+# any buffer is added.
+proc slower_master {master} {
+  set slower [string map {_75t_SL _75t_L _75t_L _75t_R} $master]
+  if {$slower eq $master || [get_lib_cells -quiet */$slower] eq ""} {
+    return ""
+  }
+  return $slower
+}
+
+# The cells of the failing hold paths are read from the path report, since asking
+# the path objects for their points stopped the session after the setup swaps
+# (Signal 6 in sta::Path::prevArc).
+proc slow_hold_paths {setup_reserve} {
+  for {set round 1} {$round <= 6} {incr round} {
+    tee -quiet -variable report {report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -digits 4}
+    set cells {}
+    foreach line [split $report \n] {
+      if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)$} $line -> name output master]} continue
+      if {[string match SDF* $master] || [string match ICG* $master] || [slower_master $master] eq ""} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name/$output]]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+      if {[get_property $pin slack_max] < $setup_reserve} continue
+      dict set cells $name $master
+    }
+    puts "ECO: hold round $round, [dict size $cells] cells to a slower flavour"
+    if {[dict size $cells] == 0} break
+    dict for {name master} $cells {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [slower_master $master]
+    }
+    reload_parasitics
+  }
+}
+
+proc masters {} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+set repairing [expr {[violations] > 0}]
+if {$repairing} {
+  global_route -start_incremental
+  set before [net_pins]
+  set masters_before [masters]
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_pin_swap -verbose
+  reload_parasitics
+  slow_hold_paths 0.040
+  set swapped 0
+  dict for {name master} [masters] {
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne $master} {
+      incr swapped
+    }
+  }
+  puts "ECO: $swapped cells swapped to another threshold voltage"
+  report_stage_timing $reports/7_eco_vt_swaps.txt
+}
+
+# BUFFERS AND SIZING
+# Only what the swaps left is repaired with new or larger cells, and only the nets
+# whose pins changed are routed again. The detailed router still passes over the
+# whole die for them, so ECO_ROUTE=0 stops after the swaps.
+set route_allowed [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
+if {$repairing && ([violations] == 0 || !$route_allowed)} {
+  puts "ECO: [violations] kinds of violation left for buffers or sizing, which [expr {$route_allowed ? {are} : {are not}}] run"
+  route_changed_nets $before
+} elseif {$repairing} {
   # The fillers make room for the new buffers and come back after the last route.
   remove_fillers
   set cells_before [llength [$block getInsts]]
-
-  # REPAIR
-  set before [net_pins]
-  global_route -start_incremental
   upsize_slew_drivers
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 8 -verbose
@@ -157,6 +237,8 @@ if {[violations] == 0} {
   filler_placement $fillers
   global_connect
   check_placement -verbose
+} else {
+  puts "ECO: no setup, hold, slew or capacitance violation; the routed design is written as it is"
 }
 
 save_stage 7_eco

@@ -24,6 +24,10 @@ e901374     1       cts       -31.5      -488.2     -4.0      not read          
 e901374     1       route     -10.3      -13.2      +2.5      0 at global route     none   not read
 e901374     1       final     -42.3      -1,324     -8.3      0 at global route     0      12,174
 e901374     1       cts       -16.2      -97.9      +5.8      not read              none   not read
+5737641     1       place     -6.7       -11.8      +39.0     546 tiles, 0.34%      none   not read
+5737641     1       cts       -22.0      -22.0      +4.6      not read              none   not read
+5737641     1       route     -39.9      -8,620     +7.7      0 at global route     0      not read
+5737641     1       final     -42.9      -12,290    -18.8     0 at global route     0      12,160
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -77,6 +81,15 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   placement, balanced on the timer's arrivals: 35 ps of skew over all
   registers, no clock pin over 60 ps at SS and 2,756 hold buffers, with
   placement wires (run record "Third clock tree"). It has not been routed.
-- Records: first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The fifteenth to eighteenth rows are the fourth pass (fourth_pass.rst): the
+  RTL with a reset copy for each unit and the load unit's two changes, the
+  frozen outline, the third tree (flow of 3be0b44) and the route stage of
+  e44d725. The final row is the sign-off command's figures on 6_final (hold is
+  the FF corner's): SIGNOFF FAIL as run, since its drc and lvs read a stale
+  GDS, and 26 checks passing with drc and lvs run again on the right GDS;
+  81,135 cells, 58.1% utilization, 718 mm of wire. The ECO stage's swaps on it
+  reached +3.2 ps of setup and -9.7 ps of hold in the flow's extraction, but
+  lost the wires of 341 nets (LVS open), so that database has no row.
+- Records: fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

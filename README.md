@@ -9,72 +9,94 @@ Construction for Point Clouds". The block is one flat ASAP7 level,
 corner. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst.
 
-![Layout of the second routed database](runs/final.png)
+![Layout of the fourth pass's final database](runs/final.png)
 
-Layout of the second routed database (RTL e901374, flow of 85ac045): SRAM
-macros in red, standard cells in blue, fillers left out, soft blockages in
+Layout of the fourth pass's final database (RTL 5737641, flow of e44d725):
+SRAM macros in red, standard cells in blue, fillers left out, soft blockages in
 orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: routed to GDS twice, full sign-off run made on both, not signed off.**
-The first routed database (flow of 831af5b) failed clocks and left 380 setup
-endpoints and 183 slew pins open (runs/first_signoff.rst). The second pass
-rebuilt the tree and the route with the fixes (runs/second_clock_tree.rst), and
-`signoff run` on it, both modes at SS, TT and FF, ends `SIGNOFF OPEN`: 25 checks
-pass, among them bench, gate-level bench, coverage, mutants, equivalence,
-crossings, structure, DRC, LVS, routing, the grid, IR drop and power, and every
-miss stands in signoff/pending:
+**Status: routed to GDS four times, not signed off.** The fourth pass
+(runs/fourth_pass.rst) rebuilt the block from three RTL changes, the frozen
+outline and a clock tree balanced on the timer's arrivals, to a final database
+with no routing marker. `signoff run` on it, both modes at SS, TT and FF, passes
+26 checks, among them bench, gate-level bench, coverage, mutants (30 of 30 and
+20 of 20), equivalence, crossings, structure, DRC, LVS, routing, the grid, IR
+drop and power, and leaves three open, each in signoff/pending:
 
-- slack: setup -42.3 ps at SS on 161 endpoints (TNS -1.32 ns), hold -8.3 ps at
-  SS on one scan input;
-- electrical: slew up to 0.327 ns against 0.32 ns on 21 pins at FF;
-- clocks: 8 of 1,461 port registers up to 70 ps from the mean arrival against
-  50 ps, and clock-pin slew up to 124 ps at TT against 60 ps on 63 pins.
+- slack: setup -42.9 ps at SS on 711 endpoints (TNS -12.3 ns), nearly all from
+  the lanes' output registers into the output queue across the two halves of
+  the clock tree; hold -18.8 ps at FF on 220 endpoints, mostly the load unit's
+  skid registers behind `pt_in`;
+- electrical: slew up to 0.354 ns against 0.32 ns on 40 pins at FF, on the
+  scan enable's tree;
+- clocks: 4 of 1,466 port registers up to 54.5 ps from their mean arrival
+  against 50 ps. Clock-pin slew at TT, open before, is met.
 
-runs/signoff.csv, written by that run with `--record`, holds its main figures for the record check. The ECO
-stage is scripted, but a routed ECO costs a full detailed route here
-(runs/eco_detailed_route.rst), so the remaining misses go to the stages before
-routing first.
+Its DRC and LVS were run apart, on the final database's own GDS, since the
+full run read a GDS left from the second pass. runs/signoff.csv still holds the
+second database's figures. The ECO stage, which now repairs timing by
+threshold-voltage swaps without routing, met setup on this database (+3.2 ps
+in the flow's own extraction) and held hold to -9.7 ps at FF, but its database
+lost the wires of 341 nets and fails LVS, so it is not the hand-off; the
+hand-off views were written from the final database. A common trunk for the
+clock tree (f0ea5d2), which gives back 12 to 22 ps of the derates on the
+failing paths and halves the hold buffers at the tree stage, came after this
+pass and has not been routed.
 
-**RTL freeze** is declared at e901374, the last change to rtl/. The runs since
-called for no RTL change. Coverage at freeze is 99.5% of lines and 98.6% of
-branches, and CI runs it from now on. The die outline at 53% starting
-utilization and 4:3 is 262.656 x 198.720 um (52,195 um2), with a core of
-258.336 x 194.400 um (50,221 um2) at 52.8% utilization at the floorplan, as
-measured by the floorplan stage of e901374 and read again by both sign-off runs.
+CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
+empty HOME at 1b6f995: 4 passed, 0 failed, in 28 minutes on five cores beside
+other runs. The commits after it change the ECO stage, documents and records.
 
-Figures are from the sign-off run and the own checks on the second routed
-database unless the run column says otherwise.
+**RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
+98.6% of branches, and CI runs it from now on. Three changes followed, each called
+for by a timing report and each its own commit. The sign-off run of the fourth
+pass ran the bench, gate-level bench, coverage, mutants and equivalence on them:
+
+| Commit | Change | Report line that called for it |
+|---|---|---|
+| f244b01 | a registered copy of the synchronized core reset for each unit (one cycle more reset latency, stated in doc/interface.rst) | second routed database, SS: -42.3 ps from `u_core_reset_sync.rst_n` to lane 0's `read_side[0]`, 62 of 161 failing endpoints |
+| 03e8b88 | the load unit's skid/port select copied once per record group | same run: -22.2 ps from `u_load_unit/skid_valid` to `beat_bad` |
+| 5737641 | the load unit keeps the zero test of the upper bits of `load_left` in a register | placement of f244b01: -35.2 ps from `load_left[13]` to `part_rec[173]`, 165 of 321 failing endpoints |
+
+The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
+(52,195 um2), with a core of 258.336 x 194.400 um (50,221 um2), measured at
+52.8% utilization by the floorplan stage of e901374. It was frozen with the RTL,
+and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
+
+Figures are from the sign-off run and the own checks on the fourth pass's
+final database (RTL 5737641, flow of e44d725) unless the run column says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Function, 12 bench runs with the kit's models | BENCH PASS | pass | sign-off run |
 | Gate-level bench on the routed netlist | pass | pass | sign-off run |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off run, runs/mutants.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off run, runs/mutants.rst |
 | Line and branch coverage | 90% | 99.5% and 98.6% | sign-off run |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Setup, SS, 1.0 GHz | no violation | -42.3 ps, 161 endpoints | sign-off run |
-| Hold, all corners | no violation | -8.3 ps at SS, 1 endpoint | sign-off run |
-| Slew, capacitance | Liberty limits | 21 pins over at FF, by 7 ps at most | sign-off run |
-| Port register skew | 50 ps | 70 ps, 8 of 1,461 registers | sign-off run |
-| Clock-pin slew at TT | 60 ps | 124 ps, 63 pins | sign-off run |
-| Static IR drop | 3% per rail | 1.63% | sign-off run |
-| DRC, LVS | clean | clean | sign-off run |
-| Placed cells (R = 1) | about 50,000 (at most 100,000) | 81,685 | sign-off run |
-| Utilization at floorplan | 53% | 52.8% | runs/runs.rst |
-| Outline (die) | 4:3, wider than tall | 262.7 x 198.7 um (1.32) | runs/runs.rst |
-| SLVT share | at most 35% | 19.0% | tests/shares |
-| Flops behind clock gates | at least 90% | 94.2% | tests/shares |
-| Idle power against back-to-back passes | at most 15% | 6.2% | tests/power |
-| Quarter-load power against back-to-back | at most 45% | 17.0% | tests/power |
-| Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands |
-| Scan flush, 16 chains | every bit | 12,456 flops, 0 wrong | tests/scan_flush |
-| core_clk insertion delay and skew, SS | no limit | 321 to 519 ps, 198 ps over all registers | tests/clocks |
+| Setup, SS, 1.0 GHz | no violation | -42.9 ps, 711 endpoints | sign-off run |
+| Hold, all corners | no violation | -18.8 ps at FF, 220 endpoints | sign-off run |
+| Slew, capacitance | Liberty limits | 40 pins over at FF, 0.354 ns at most | sign-off run |
+| Port register skew | 50 ps | 54.5 ps, 4 of 1,466 registers | sign-off run |
+| Clock-pin slew at TT | 60 ps | 35.5 ps | sign-off run |
+| Static IR drop | 3% per rail | 1.61% VDD, 1.24% VSS | sign-off run |
+| DRC, LVS | clean | clean | sign-off run, `--only drc,lvs` |
+| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 81,135 placed | sign-off run |
+| Outline (die) | 4:3, at most 52,200 um2 | 262.7 x 198.7 um, 52,195 um2 | sign-off run (goals) |
+| Utilization | 53% at the floorplan | 52.9% at the floorplan, 58.1% routed | floorplan stage, sign-off run |
+| SLVT share | at most 35% | 18.5% | tests/shares |
+| Flops behind clock gates | at least 90% | 94.0% | tests/shares |
+| Idle power against back-to-back passes | at most 15% | 6.7% | tests/power |
+| Quarter-load power against back-to-back | at most 45% | 17.4% | tests/power |
+| Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands, RTL of 9816cf0 |
+| Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
+| core_clk insertion delay and skew, SS | no limit | 400 to 504 ps, 104 ps over all registers | tests/clocks |
 
 The power figures are standard-cell power at TT, 0.7 V, 25 C with the bench's
-activity and the flow's extracted wires (45.2 mW for back-to-back passes), with
-the macros left out, and the macros' timing views are typical only, so both
-rest on estimates.
+activity and the flow's extracted wires (45.5 mW for back-to-back passes, the
+table of the three loads is in the integration notes), with the macros left
+out, and the macros' timing views are typical only, so both rest on estimates.
 
 ## Sign-off
 
@@ -85,7 +107,9 @@ to run. The project's own scripts cover what the command doesn't measure: the
 sample latency (tests/latency), a four-state run (tests/xcheck), the scan flush
 (tests/scan_flush), the power ratios of the three loads (tests/power), the SLVT
 and gated-flop shares and utilization (tests/shares), clock insertion delay and
-skew (tests/clocks) and the floorplan and scan plan (tests/check_floorplan.tcl).
+skew (tests/clocks), the held operands of idle lanes (tests/held_operands), the
+hand-off views read back (tests/views) and the floorplan and scan plan
+(tests/check_floorplan.tcl).
 Each of them is seen to fail on a broken input (`make -C tests checks-bad`).
 
 ## Layout of the repository
@@ -112,13 +136,13 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: model tests, bench, mutants, flow through global placement, early sign-off, own checks |
+| `make ci` | the CI test: model tests, bench, mutants, coverage, flow through global placement, early sign-off, own checks (about 25 minutes on 5 cores) |
 | `make -C tb all` | every bench run, with a pass/fail summary |
 | `make place` | synthesis, floorplan, grid, scan, placement |
-| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SDC |
+| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (`ECO_ROUTE=0` stops it after the threshold voltage swaps) |
+| `make views` | hand-off views: GDS, LEF, late and early Liberty models at SS, TT and FF, netlists, SPEF, SDC by mode |
 | `make signoff` | everything to GDS, the sign-off command and the own checks on the final netlist |
-| `make -C tests checks` | the own checks: four-state run, scan flush, shares, clocks (power: `check-power`) |
+| `make -C tests checks` | the own checks: four-state run, scan flush, shares, held operands (power: `check-power`, clocks: `check-clocks`, views: `check-views`) |
 | `python3 model/gen_cases.py` | rebuilds tests/cases/ |
 
 `build/` holds every generated file and is never committed.
