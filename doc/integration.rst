@@ -89,6 +89,31 @@ bumps instead, the drop will be higher, and the SoC's own drop adds to it.
 The macros are counted at 5 mW for each 256x128 macro and 8 mW for each
 256x256 macro.
 
+The power of the three loads was measured on the fourth pass's final database
+with its extracted wires (tests/power), with the bench's activity replayed
+into the netlist over the window given. The clock network row holds the clock
+buffers, inverters and gates with the wires they drive, and the other rows the
+rest of the cells. The SRAM figures are an estimate, since their models are
+typical only, and the ratios leave them out.
+
+.. table:: Power at TT, 0.7 V, 25 C with the bench's activity
+
+   ===================================  ========================  =======================  ====================
+   Power (mW)                           Back-to-back              Quarter load             Idle
+   ===================================  ========================  =======================  ====================
+   Clock network                        11.002                    3.136                    2.012
+   Other cells, internal                21.103                    3.113                    0.762
+   Other cells, switching               13.164                    1.421                    0.049
+   Other cells, leakage                 0.234                     0.231                    0.242
+   Standard cells                       45.504                    7.901                    3.064
+   SRAM macros (10), estimate           28.189                    28.202                   28.189
+   Total                                73.692                    36.102                   31.253
+   Standard cells against back-to-back  100.0%                    17.4%, limit 45%         6.7%, limit 15%
+   Pins annotated, at least 95%         98.0%                     98.0%                    98.0%
+   Bench run                            ``test=workload`` seed 1  ``test=quarter`` seed 1  ``test=idle`` seed 1
+   Window (core cycles)                 551 to 2599               1317 to 5413             2290 to 4290
+   ===================================  ========================  =======================  ====================
+
 Test
 ----
 
