@@ -164,6 +164,39 @@ proc slower_master {master} {
 # The cells of the failing hold paths are read from the path report, since asking
 # the path objects for their points stopped the session after the setup swaps
 # (Signal 6 in sta::Path::prevArc).
+proc faster_master {master} {
+  set faster [string map {_75t_R _75t_L _75t_L _75t_SL} $master]
+  if {$faster eq $master || [get_lib_cells -quiet */$faster] eq ""} {
+    return ""
+  }
+  return $faster
+}
+
+# The resizer's own swaps (repair_timing -sequence vt_swap) left 341 nets of the
+# swapped cells without wires, so setup is repaired here as hold is: the cells of
+# the failing setup paths take a faster flavour where their output keeps hold
+# slack to spare.
+proc speed_setup_paths {hold_reserve} {
+  for {set round 1} {$round <= 8} {incr round} {
+    tee -quiet -variable report {report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -digits 4}
+    set cells {}
+    foreach line [split $report \n] {
+      if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)$} $line -> name output master]} continue
+      if {[string match SDF* $master] || [string match ICG* $master] || [faster_master $master] eq ""} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name/$output]]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+      if {[get_property $pin slack_min] < $hold_reserve} continue
+      dict set cells $name $master
+    }
+    puts "ECO: setup round $round, [dict size $cells] cells to a faster flavour"
+    if {[dict size $cells] == 0} break
+    dict for {name master} $cells {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [faster_master $master]
+    }
+    reload_parasitics
+  }
+}
+
 proc slow_hold_paths {setup_reserve} {
   for {set round 1} {$round <= 6} {incr round} {
     tee -quiet -variable report {report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -digits 4}
@@ -193,13 +226,19 @@ proc masters {} {
   return $masters
 }
 
+set wired_before {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
+
 set repairing [expr {[violations] > 0}]
 if {$repairing} {
   global_route -start_incremental
   set before [net_pins]
   set masters_before [masters]
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_pin_swap -verbose
-  reload_parasitics
+  speed_setup_paths 0.020
   slow_hold_paths 0.040
   set swapped 0
   dict for {name master} [masters] {
@@ -239,6 +278,17 @@ if {$repairing && ([violations] == 0 || !$route_allowed)} {
   check_placement -verbose
 } else {
   puts "ECO: no setup, hold, slew or capacitance violation; the routed design is written as it is"
+}
+
+# A swap must keep every wire.
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && [dict exists $wired_before [$net getName]]} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired]} {
+  error "ECO: [llength $unwired] nets lost their wires, first [lindex $unwired 0]"
 }
 
 save_stage 7_eco
