@@ -92,6 +92,7 @@ otherwise.
 | Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands, RTL of 9816cf0 |
 | Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
 | core_clk insertion delay and skew, SS | no limit | 400 to 504 ps, 104 ps over all registers | tests/clocks |
+| Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs, views of 6_final | tests/views |
 
 The power figures are standard-cell power at TT, 0.7 V, 25 C with the bench's
 activity and the flow's extracted wires (45.5 mW for back-to-back passes, the
