@@ -231,7 +231,38 @@ no step of the stage destroys it on purpose (no net was routed again). The
 cells' pin shapes are the same in every flavour. The wires are lost inside
 the swaps themselves, most likely where the resizer undoes a trial move
 through the database's journal, but this was not confirmed. That sign-off run
-was stopped, and the hand-off stays the final database.
+was stopped.
+
+The stage now makes the setup swaps itself, as it makes the hold swaps: the
+cells of the failing setup paths, read from the path report, take the next
+faster flavour where their output keeps 20 ps of hold slack, and the
+extracted parasitics are read again after each round. It also stops before
+writing if any net lost its wire. On the same final database:
+
+::
+
+  ECO: setup round 1, 634 cells to a faster flavour
+  ECO: hold round 1, 35 cells to a slower flavour
+  ECO: 672 cells swapped to another threshold voltage
+  ECO: 0 nets routed again
+  slow  setup WNS      2.1 ps  TNS        0.0 ps  hold WNS      4.8 ps
+  fast  setup WNS    170.2 ps  TNS        0.0 ps  hold WNS     -8.2 ps
+
+No net lost its wire, and the full sign-off run on 7_eco gives:
+
+::
+
+  OPEN  slack        30 of 36 items passed
+          fail hold/func/SS: -0.005562 ns (at least 0), scan_in[3] to u_load_unit/part_rec[143]$_DFFE_PP_/SI; 2 of 26348 endpoints miss
+          fail hold/func/FF: -0.015322 ns (at least 0), scan_in[7] to u_selector/right_far[44]$_DFFE_PP_/SI; 201 of 26348 endpoints miss, by 0.5762 ns in all
+  FAIL  lvs          6 of 7 items passed
+          fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS: on M2 at 98.616 25.335 um, on M2 at 98.616 55.539 um, ...
+
+Setup is met in both modes at SS, TT and FF, against -42.9 ps on 711
+endpoints before. The open nets are gone, but seven M2 shapes of the database
+are missing from the streamed GDS, which were not missing from the final
+database's GDS; their cause was not found, so the ECO database is not the
+hand-off either. Hold and slew stay for the second phase.
 
 Figures
 -------
@@ -266,5 +297,7 @@ Not run or unchecked
   compared against the second database's row, which was not rewritten.
 - The ECO's second phase (buffers and a route of the changed nets) was not
   run to its end on this database.
+- The seven M2 shapes that the ECO database's GDS lacks were not traced to
+  their nets.
 - The common trunk (f0ea5d2) and the lane output registers' clock edit, which
   now puts them late instead of early, were not routed.

@@ -28,6 +28,7 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 5737641     1       cts       -22.0      -22.0      +4.6      not read              none   not read
 5737641     1       route     -39.9      -8,620     +7.7      0 at global route     0      not read
 5737641     1       final     -42.9      -12,290    -18.8     0 at global route     0      12,160
+5737641     1       eco       met        0          -15.3     0 at global route     0      12,160
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -89,7 +90,11 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   GDS, and 26 checks passing with drc and lvs run again on the right GDS;
   81,135 cells, 58.1% utilization, 718 mm of wire. The ECO stage's swaps on it
   reached +3.2 ps of setup and -9.7 ps of hold in the flow's extraction, but
-  lost the wires of 341 nets (LVS open), so that database has no row.
+  lost the wires of 341 nets (LVS open), so that database has no row. The
+  nineteenth row is the ECO stage of 0b10b92 on it, by its own swaps (672
+  cells): sign-off meets setup in both modes at every corner, hold misses by
+  15.3 ps at FF on 201 endpoints, and LVS finds 7 M2 shapes of the database
+  missing from its GDS.
 - Records: fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

@@ -33,15 +33,21 @@ drop and power, and leaves three open, each in signoff/pending:
   against 50 ps. Clock-pin slew at TT, open before, is met.
 
 Its DRC and LVS were run apart, on the final database's own GDS, since the
-full run read a GDS left from the second pass. runs/signoff.csv still holds the
-second database's figures. The ECO stage, which now repairs timing by
-threshold-voltage swaps without routing, met setup on this database (+3.2 ps
-in the flow's own extraction) and held hold to -9.7 ps at FF, but its database
-lost the wires of 341 nets and fails LVS, so it is not the hand-off; the
-hand-off views were written from the final database. A common trunk for the
-clock tree (f0ea5d2), which gives back 12 to 22 ps of the derates on the
-failing paths and halves the hold buffers at the tree stage, came after this
-pass and has not been routed.
+full run read a GDS left from the second pass. runs/signoff.csv holds the
+figures of the sign-off run on the ECO database below.
+
+The ECO stage repairs timing on the routed database by threshold-voltage
+swaps, which keep every wire, so it routes nothing. On the final database it
+swapped 672 cells, and `signoff run` on its database (7_eco, flow of 0b10b92)
+meets setup in both modes at SS, TT and FF; hold misses by 15.3 ps at FF on
+201 endpoints and by 5.6 ps at SS on 2, and slew is as above. Its LVS finds 7
+M2 shapes of the database missing from its GDS, whose cause was not found, so
+the hand-off stays the final database (6_final), from which the views were
+written. The ECO's second phase (buffers and a route of the changed nets)
+still costs a detailed route over the whole die and was not run to its end. A
+common trunk for the clock tree (f0ea5d2), which gives back 12 to 22 ps of the
+derates on the failing paths and halves the hold buffers at the tree stage,
+came after this pass and has not been routed.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
 empty HOME at 1b6f995: 4 passed, 0 failed, in 28 minutes on five cores beside
@@ -75,8 +81,8 @@ otherwise.
 | Line and branch coverage | 90% | 99.5% and 98.6% | sign-off run |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Setup, SS, 1.0 GHz | no violation | -42.9 ps, 711 endpoints | sign-off run |
-| Hold, all corners | no violation | -18.8 ps at FF, 220 endpoints | sign-off run |
+| Setup, SS, 1.0 GHz | no violation | -42.9 ps, 711 endpoints; met after the ECO's swaps | sign-off run; on 7_eco |
+| Hold, all corners | no violation | -18.8 ps at FF, 220 endpoints; -15.3 ps at FF, 201 endpoints after the ECO | sign-off run; on 7_eco |
 | Slew, capacitance | Liberty limits | 40 pins over at FF, 0.354 ns at most | sign-off run |
 | Port register skew | 50 ps | 54.5 ps, 4 of 1,466 registers | sign-off run |
 | Clock-pin slew at TT | 60 ps | 35.5 ps | sign-off run |
