@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 
 # PARASITICS
-# The routed wires are extracted again here, with the cuts' resistance, so that the
-# repair sees the slews that the final extraction will give.
+# The repair reads the final stage's extraction, which counts the cuts'
+# resistance, so that it sees the slews that sign-off will see.
 proc extract {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/$name.spef
@@ -25,9 +25,13 @@ proc reload_parasitics {} {
   }
 }
 
-set_cut_resistance
-define_process_corner -ext_model_index 0 X
-extract 7_eco_before
+# The final stage's extraction is read rather than run again here: extraction
+# rewrites the wires without the detailed router's patches (144,730 RECTs in the
+# DEF before, 1,432 after), and the database written below would then break M2
+# and M3 spacing and V1 enclosure in thousands of places.
+set spef $build_dir/6_final.spef
+reload_parasitics
+report_stage_timing $reports/7_eco_before.txt
 
 proc violations {} {
   set count 0
@@ -302,4 +306,6 @@ foreach obstruction [$block getObstructions] {
 }
 write_def $build_dir/7_eco.def
 
+set_cut_resistance
+define_process_corner -ext_model_index 0 X
 extract 7_eco
