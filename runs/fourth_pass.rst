@@ -259,29 +259,56 @@ No net lost its wire, and the full sign-off run on 7_eco gives:
           fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS: on M2 at 98.616 25.335 um, on M2 at 98.616 55.539 um, ...
 
 Setup is met in both modes at SS, TT and FF, against -42.9 ps on 711
-endpoints before. The open nets are gone, but seven M2 shapes of the database
-are missing from the streamed GDS, which were not missing from the final
-database's GDS; their cause was not found, so the ECO database is not the
-hand-off either. Hold and slew stay for the second phase.
+endpoints before. The open nets were gone, but the GDS lacked 7 M2 shapes of
+the database, and the DRC of that run found the routed wires without the
+detailed router's patches:
+
+::
+
+  fail rule/M2.S.6: 420 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+  fail rule/V1.M2.EN.2: 32426 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+
+Written at each step of the stage, the DEF held 144,730 RECTs after the
+database was read and 1,432 after the stage's own extraction: extraction
+rewrites the wires without the patches. The final stage extracts only after it
+has written its database, which is why its GDS was clean. The ECO stage now
+reads the final stage's SPEF (the same rules and cut resistance) instead of
+extracting again, and extracts its own database only after writing it
+(cae7f68). The same 672 swaps then gave a DEF with 144,718 RECTs, and the full
+sign-off run on that database (build/signoff/full_run4_eco2, with ``--record``)
+gives:
+
+::
+
+  OPEN  slack        30 of 36 items passed
+          fail hold/func/SS: -0.005562 ns (at least 0), scan_in[3] to u_load_unit/part_rec[143]$_DFFE_PP_/SI; 2 of 26348 endpoints miss
+          fail hold/func/FF: -0.015322 ns (at least 0), scan_in[7] to u_selector/right_far[44]$_DFFE_PP_/SI; 201 of 26348 endpoints miss, by 0.5762 ns in all
+  FAIL  lvs          7 of 8 items passed
+          fail pending/*: nothing fails under the pending row avellino_fps:lvs: remove the row
+
+LVS itself passes; the one failing item is the pending row of the LVS miss,
+which the run had read at its start and which is now removed. The ECO
+database is the hand-off. Hold and slew stay for the second phase.
 
 Figures
 -------
 
-=========================  =======================  ==========================
-figure                     second database          fourth pass, final
-=========================  =======================  ==========================
-setup WNS, SS              -42.3 ps                 -42.9 ps
-setup TNS, SS              -1.32 ns (161)           -12.29 ns (711)
-hold WNS                   -8.3 ps at SS (1)        -18.8 ps at FF (220)
-slew misses                21 at FF                 40 at FF, on scan enable
-port registers over 50 ps  8 of 1,461               4 of 1,466
-clock-pin slew at TT       124 ps (63 pins)         35.5 ps
-insertion, all registers   321 to 519 ps            400 to 504 ps
-skew, all registers        198 ps                   104 ps
-placed cells               81,685                   81,135
-wire length                720 mm                   718 mm
-IR drop                    1.63%                    1.61%
-=========================  =======================  ==========================
+=========================  ===================  =====================  =====================
+figure                     second database      fourth pass, final     fourth pass, ECO
+=========================  ===================  =====================  =====================
+setup WNS, SS              -42.3 ps             -42.9 ps               met
+setup TNS, SS              -1.32 ns (161)       -12.29 ns (711)        0
+hold WNS                   -8.3 ps at SS (1)    -18.8 ps at FF (220)   -15.3 ps at FF (201)
+slew misses                21 at FF             40 at FF, scan enable  40 at FF, scan enable
+port registers over 50 ps  8 of 1,461           4 of 1,466             see clocks check
+clock-pin slew at TT       124 ps (63 pins)     35.5 ps                35.5 ps
+insertion, all registers   321 to 519 ps        400 to 504 ps          400 to 504 ps
+skew, all registers        198 ps               104 ps                 104 ps
+placed cells               81,685               81,135                 81,135
+SLVT share                 19.0%                18.5%                  18.5%
+wire length                720 mm               718 mm                 718 mm
+IR drop                    1.63%                1.61%                  see sign-off run
+=========================  ===================  =====================  =====================
 
 The reset, load unit and clock-pin slew misses are gone, and the setup misses
 gathered on one cause, the split of the clock tree, which the common trunk
@@ -297,7 +324,7 @@ Not run or unchecked
   compared against the second database's row, which was not rewritten.
 - The ECO's second phase (buffers and a route of the changed nets) was not
   run to its end on this database.
-- The seven M2 shapes that the ECO database's GDS lacks were not traced to
-  their nets.
+- The ECO database's LVS was not run again after the pending row was
+  removed; its failing item was that row alone.
 - The common trunk (f0ea5d2) and the lane output registers' clock edit, which
   now puts them late instead of early, were not routed.

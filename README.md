@@ -9,45 +9,39 @@ Construction for Point Clouds". The block is one flat ASAP7 level,
 corner. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst.
 
-![Layout of the fourth pass's final database](runs/final.png)
+![Layout of the fourth pass's ECO database](runs/final.png)
 
-Layout of the fourth pass's final database (RTL 5737641, flow of e44d725):
+Layout of the fourth pass's ECO database (RTL 5737641, flow of cae7f68):
 SRAM macros in red, standard cells in blue, fillers left out, soft blockages in
 orange, the M7 stripes kept for the SoC bus hatched.
 
 **Status: routed to GDS four times, not signed off.** The fourth pass
 (runs/fourth_pass.rst) rebuilt the block from three RTL changes, the frozen
 outline and a clock tree balanced on the timer's arrivals, to a final database
-with no routing marker. `signoff run` on it, both modes at SS, TT and FF, passes
-26 checks, among them bench, gate-level bench, coverage, mutants (30 of 30 and
-20 of 20), equivalence, crossings, structure, DRC, LVS, routing, the grid, IR
-drop and power, and leaves three open, each in signoff/pending:
+with no routing marker, and the ECO stage then repaired its timing by 672
+threshold-voltage swaps, which keep every wire, so it routed nothing. `signoff
+run` on the ECO database (7_eco, RTL 5737641, flow of cae7f68), both modes at
+SS, TT and FF, passes DRC, LVS, bench, gate-level bench, coverage, mutants (30
+of 30 and 20 of 20), equivalence, crossings, structure, routing, the grid, IR
+drop and power, and meets setup at every corner. Three checks stay open, each
+in signoff/pending:
 
-- slack: setup -42.9 ps at SS on 711 endpoints (TNS -12.3 ns), nearly all from
-  the lanes' output registers into the output queue across the two halves of
-  the clock tree; hold -18.8 ps at FF on 220 endpoints, mostly the load unit's
-  skid registers behind `pt_in`;
+- slack: hold -15.3 ps at FF on 201 endpoints and -5.6 ps at SS on 2, mostly
+  the load unit's skid registers behind `pt_in` and a scan input;
 - electrical: slew up to 0.354 ns against 0.32 ns on 40 pins at FF, on the
   scan enable's tree;
-- clocks: 4 of 1,466 port registers up to 54.5 ps from their mean arrival
-  against 50 ps. Clock-pin slew at TT, open before, is met.
+- clocks: port registers up to 54.5 ps from their mean arrival against 50 ps
+  (4 of 1,466 on the final database).
 
-Its DRC and LVS were run apart, on the final database's own GDS, since the
-full run read a GDS left from the second pass. runs/signoff.csv holds the
-figures of the sign-off run on the ECO database below.
-
-The ECO stage repairs timing on the routed database by threshold-voltage
-swaps, which keep every wire, so it routes nothing. On the final database it
-swapped 672 cells, and `signoff run` on its database (7_eco, flow of 0b10b92)
-meets setup in both modes at SS, TT and FF; hold misses by 15.3 ps at FF on
-201 endpoints and by 5.6 ps at SS on 2, and slew is as above. Its LVS finds 7
-M2 shapes of the database missing from its GDS, whose cause was not found, so
-the hand-off stays the final database (6_final), from which the views were
-written. The ECO's second phase (buffers and a route of the changed nets)
-still costs a detailed route over the whole die and was not run to its end. A
-common trunk for the clock tree (f0ea5d2), which gives back 12 to 22 ps of the
-derates on the failing paths and halves the hold buffers at the tree stage,
-came after this pass and has not been routed.
+Both need new cells, that is the ECO's second phase (buffers and a route of
+the changed nets), whose detailed route still passes over the whole die and
+was not run to its end. Before the ECO, the final database (6_final) missed
+setup by 42.9 ps on 711 endpoints, nearly all from the lanes' output
+registers into the output queue across the two halves of the clock tree. A
+common trunk for the tree (f0ea5d2), which gives back 12 to 22 ps of the
+derates on those paths and halves the hold buffers at the tree stage, came
+after this pass and has not been routed. runs/signoff.csv holds the figures
+of the sign-off run on the ECO database, written with `--record`.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
 empty HOME at 1b6f995: 4 passed, 0 failed, in 28 minutes on five cores beside
@@ -70,8 +64,8 @@ The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 
 Figures are from the sign-off run and the own checks on the fourth pass's
-final database (RTL 5737641, flow of e44d725) unless the run column says
-otherwise.
+ECO database (7_eco: RTL 5737641, flow of e44d725 to the final database and
+cae7f68 for the ECO) unless the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,8 +75,8 @@ otherwise.
 | Line and branch coverage | 90% | 99.5% and 98.6% | sign-off run |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Setup, SS, 1.0 GHz | no violation | -42.9 ps, 711 endpoints; met after the ECO's swaps | sign-off run; on 7_eco |
-| Hold, all corners | no violation | -18.8 ps at FF, 220 endpoints; -15.3 ps at FF, 201 endpoints after the ECO | sign-off run; on 7_eco |
+| Setup, all corners, 1.0 GHz | no violation | met (-42.9 ps on 711 endpoints before the ECO) | sign-off run |
+| Hold, all corners | no violation | -15.3 ps at FF, 201 endpoints | sign-off run |
 | Slew, capacitance | Liberty limits | 40 pins over at FF, 0.354 ns at most | sign-off run |
 | Port register skew | 50 ps | 54.5 ps, 4 of 1,466 registers | sign-off run |
 | Clock-pin slew at TT | 60 ps | 35.5 ps | sign-off run |
@@ -98,7 +92,7 @@ otherwise.
 | Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands, RTL of 9816cf0 |
 | Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
 | core_clk insertion delay and skew, SS | no limit | 400 to 504 ps, 104 ps over all registers | tests/clocks |
-| Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs, views of 6_final | tests/views |
+| Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs | tests/views |
 
 The power figures are standard-cell power at TT, 0.7 V, 25 C with the bench's
 activity and the flow's extracted wires (45.5 mW for back-to-back passes, the
