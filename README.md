@@ -30,8 +30,8 @@ in signoff/pending:
   the load unit's skid registers behind `pt_in` and a scan input;
 - electrical: slew up to 0.354 ns against 0.32 ns on 40 pins at FF, on the
   scan enable's tree;
-- clocks: port registers up to 54.5 ps from their mean arrival against 50 ps
-  (4 of 1,466 on the final database).
+- clocks: 4 of 1,466 port registers up to 54.5 ps from their mean arrival
+  against 50 ps.
 
 Both need new cells, that is the ECO's second phase (buffers and a route of
 the changed nets), whose detailed route still passes over the whole die and
@@ -41,7 +41,10 @@ registers into the output queue across the two halves of the clock tree. A
 common trunk for the tree (f0ea5d2), which gives back 12 to 22 ps of the
 derates on those paths and halves the hold buffers at the tree stage, came
 after this pass and has not been routed. runs/signoff.csv holds the figures
-of the sign-off run on the ECO database, written with `--record`.
+of the sign-off run on the ECO database, written with `--record`. That run
+ends `SIGNOFF FAIL` with 24 checks passing, because its LVS also failed the
+pending row of the earlier LVS miss, which it had read at its start; the row
+is removed, and LVS alone was run again.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
 empty HOME at 1b6f995: 4 passed, 0 failed, in 28 minutes on five cores beside
