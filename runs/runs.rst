@@ -91,10 +91,11 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   81,135 cells, 58.1% utilization, 718 mm of wire. The ECO stage's swaps on it
   reached +3.2 ps of setup and -9.7 ps of hold in the flow's extraction, but
   lost the wires of 341 nets (LVS open), so that database has no row. The
-  nineteenth row is the ECO stage of 0b10b92 on it, by its own swaps (672
-  cells): sign-off meets setup in both modes at every corner, hold misses by
-  15.3 ps at FF on 201 endpoints, and LVS finds 7 M2 shapes of the database
-  missing from its GDS.
+  nineteenth row is the ECO stage of cae7f68 on it, by its own swaps (672
+  cells) and no routing: sign-off meets setup in both modes at every corner,
+  hold misses by 15.3 ps at FF on 201 endpoints, and DRC and LVS are clean.
+  The ECO stage of 0b10b92 made the same swaps, but its own extraction had
+  dropped the router's patches, and its GDS failed DRC and LVS.
 - Records: fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.
