@@ -257,8 +257,8 @@ if {$repairing} {
 # BUFFERS AND SIZING
 # Only what the swaps left is repaired with new or larger cells, and only the nets
 # whose pins changed are routed again. The detailed router still passes over the
-# whole die for them, so ECO_ROUTE=0 stops after the swaps.
-set route_allowed [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
+# whole die for them, so this phase runs only with ECO_ROUTE=1.
+set route_allowed [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {$repairing && ([violations] == 0 || !$route_allowed)} {
   puts "ECO: [violations] kinds of violation left for buffers or sizing, which [expr {$route_allowed ? {are} : {are not}}] run"
   route_changed_nets $before
