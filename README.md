@@ -40,7 +40,9 @@ setup by 42.9 ps on 711 endpoints, nearly all from the lanes' output
 registers into the output queue across the two halves of the clock tree. A
 common trunk for the tree (f0ea5d2), which gives back 12 to 22 ps of the
 derates on those paths and halves the hold buffers at the tree stage, came
-after this pass and has not been routed. runs/signoff.csv holds the figures
+after this pass and has not been routed, so `make signoff` from the current
+checkout builds a different tree from the hand-off's, which used the tree
+stage of 3be0b44. runs/signoff.csv holds the figures
 of the sign-off run on the ECO database, written with `--record`. That run
 ends `SIGNOFF FAIL` with 24 checks passing, because its LVS also failed the
 pending row of the earlier LVS miss, which it had read at its start; the row
