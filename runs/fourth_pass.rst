@@ -324,7 +324,7 @@ Not run or unchecked
   compared against the second database's row, which was not rewritten.
 - The ECO's second phase (buffers and a route of the changed nets) was not
   run to its end on this database.
-- The ECO database's LVS was not run again after the pending row was
-  removed; its failing item was that row alone.
+- The ECO database's LVS, run again alone after the pending row was removed
+  (``--only lvs``), passes 7 of 7 items.
 - The common trunk (f0ea5d2) and the lane output registers' clock edit, which
   now puts them late instead of early, were not routed.

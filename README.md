@@ -46,7 +46,7 @@ stage of 3be0b44. runs/signoff.csv holds the figures
 of the sign-off run on the ECO database, written with `--record`. That run
 ends `SIGNOFF FAIL` with 24 checks passing, because its LVS also failed the
 pending row of the earlier LVS miss, which it had read at its start; the row
-is removed, and LVS alone was run again.
+is removed, and LVS alone, run again, passes (7 of 7 items).
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
 empty HOME at 1b6f995: 4 passed, 0 failed, in 28 minutes on five cores beside
