@@ -94,7 +94,7 @@ cae7f68 for the ECO) unless the run column says otherwise.
 | Flops behind clock gates | at least 90% | 94.0% | tests/shares |
 | Idle power against back-to-back passes | at most 15% | 6.7% | tests/power |
 | Quarter-load power against back-to-back | at most 45% | 17.4% | tests/power |
-| Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands, RTL of 9816cf0 |
+| Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands, RTL of 5737641 |
 | Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
 | core_clk insertion delay and skew, SS | no limit | 400 to 504 ps, 104 ps over all registers | tests/clocks |
 | Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs | tests/views |
