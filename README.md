@@ -33,7 +33,7 @@ in signoff/pending:
 - clocks: 4 of 1,466 port registers up to 54.5 ps from their mean arrival
   against 50 ps.
 
-Both need new cells, that is the ECO's second phase (buffers and a route of
+Hold and slew need new cells, that is the ECO's second phase (buffers and a route of
 the changed nets), whose detailed route still passes over the whole die and
 was not run to its end. Before the ECO, the final database (6_final) missed
 setup by 42.9 ps on 711 endpoints, nearly all from the lanes' output
