@@ -71,7 +71,7 @@ Pins                                     Edge    Layer Span
 ``cfg_clk``, ``cfg_rst_n``
 ``core_clk``, ``core_rst_n``             south   M5    x = 123.4 and 124.4 um
 ``scan_*`` (33)                          south   M5    x = 128.5 to 132.1 um
-``VDD``, ``VSS``                         top     M9    12 straps each across the die
+``VDD``, ``VSS``                         top     M9    12 straps each, 4.0 um wide
 ======================================== ======= ===== ==================================
 
 Signals use M1 to M7. On M7 the abstract leaves a stripe of 7.168 um in every
@@ -81,11 +81,35 @@ M9 carry the supply mesh, whose M9 straps are the block's supply pins.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. The IR-drop target is 3%
-per rail for the block. The sign-off analysis feeds each rail over the whole
-length of its twelve M9 straps, because no bump map of the SoC exists yet,
-and gives 1.61% on ``VDD`` and 1.24% on ``VSS`` in the fourth pass. Fed at
-bumps instead, the drop will be higher, and the SoC's own drop adds to it.
+The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are
+the M9 straps, twelve for each rail at a pitch of 21.504 um. The IR-drop target
+is 3% per rail for the block, and the SoC's own drop adds to it. The sign-off
+analysis feeds each rail at the bump sites that the block expects from the
+SoC, not along the whole straps:
+
+- a square array of 6 x 5 bumps at a pitch of 43.008 um (two strap periods),
+  centred at x = 22.288 + 43.008 i and y = 11.536 + 43.008 j;
+- ``VDD`` where i + j is even and ``VSS`` where it is odd, 15 bumps a rail;
+- pads of 16 um, each centred midway between a ``VDD`` and a ``VSS`` strap,
+  so that one strap of its own rail and one crossing of its own M8 and M9
+  straps lie under every pad.
+
+signoff/bump_sources.py writes these sites into the sign-off configuration as
+feed points every 2 um along the strap under each pad, from the routed DEF,
+and stops if a pad has no strap of its rail under it. A bump array of another
+pitch must keep its pads over the straps of their own rail, and a larger pad
+only lowers the drop.
+
+With straps of 1.6 um on M8 and M9, the fourth pass dropped 3.49% on ``VDD``
+and 2.82% on ``VSS`` fed at these bumps, at 123.8 mW with the macros, against
+1.61% and 1.24% fed along the whole straps. The worst places lie in the west
+half over lanes 0 and 2, beside the ``VDD`` straps that have no bump and take
+their current through M8. The grid therefore has M9 straps of 4.0 um, the
+widest that lies under a pad beside the other rail's strap, and M8 straps of
+2.0 um, the kit's widest M8 wire. On a copy of the fourth pass with its straps
+widened this way, the drop was 2.68% on ``VDD`` and 2.20% on ``VSS``. That copy
+was not checked for DRC, and the widened grid has not yet been through a full
+build and sign-off run.
 The macros are counted at 5 mW for each 256x128 macro and 8 mW for each
 256x256 macro.
 

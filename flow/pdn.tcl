@@ -13,15 +13,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 rails under the rows, M5 and M6 straps at the rails' spacing, and a mesh of
 # M7, M8 and M9 that carries the supply. The M9 straps are the block's supply pins.
 # The M7 straps stand in the two thirds of each 21.504 um period that the SoC bus leaves
-# free, so the bus stripes stay clear of supply metal.
+# free, so the bus stripes stay clear of supply metal. Fed at the SoC's bumps instead of
+# along their whole length, 1.6 um straps on M8 and M9 dropped 3.49% on VDD. M8 takes
+# its widest wire (2.0 um) and M9 4.0 um, the most that lies under a bump's pad beside
+# the other rail's strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 21.504 -offset 2.84
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.152 -pitch 21.504 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.152 -pitch 21.504 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 8.752 -pitch 21.504 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 6.752 -pitch 21.504 -offset 4.0
 
 # The DRC deck wants 45 nm between V6 and V7 cuts and a wider V8 pitch than pdngen's
 # default arrays, so those connections get an explicit cut pitch.

@@ -164,3 +164,42 @@ what = "unread_input"
 names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]",
          "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]"]
 reason = "no writable field reaches above bit 19"
+
+# BUMP SOURCES (written by signoff/bump_sources.py, do not edit)
+# 6 x 5 bumps at 43.008 um, 16.0 um pads, points every 2.0 um on the M9 straps under each pad
+[power]
+sources.VDD = [
+  ["M9", 16.912, 3.536], ["M9", 16.912, 5.536], ["M9", 16.912, 7.536], ["M9", 16.912, 9.536], ["M9", 16.912, 11.536], ["M9", 16.912, 13.536], ["M9", 16.912, 15.536], ["M9", 16.912, 17.536], ["M9", 16.912, 19.536],
+  ["M9", 16.912, 89.552], ["M9", 16.912, 91.552], ["M9", 16.912, 93.552], ["M9", 16.912, 95.552], ["M9", 16.912, 97.552], ["M9", 16.912, 99.552], ["M9", 16.912, 101.552], ["M9", 16.912, 103.552], ["M9", 16.912, 105.552],
+  ["M9", 16.912, 175.568], ["M9", 16.912, 177.568], ["M9", 16.912, 179.568], ["M9", 16.912, 181.568], ["M9", 16.912, 183.568], ["M9", 16.912, 185.568], ["M9", 16.912, 187.568], ["M9", 16.912, 189.568], ["M9", 16.912, 191.568],
+  ["M9", 59.920, 46.544], ["M9", 59.920, 48.544], ["M9", 59.920, 50.544], ["M9", 59.920, 52.544], ["M9", 59.920, 54.544], ["M9", 59.920, 56.544], ["M9", 59.920, 58.544], ["M9", 59.920, 60.544], ["M9", 59.920, 62.544],
+  ["M9", 59.920, 132.560], ["M9", 59.920, 134.560], ["M9", 59.920, 136.560], ["M9", 59.920, 138.560], ["M9", 59.920, 140.560], ["M9", 59.920, 142.560], ["M9", 59.920, 144.560], ["M9", 59.920, 146.560], ["M9", 59.920, 148.560],
+  ["M9", 102.928, 3.536], ["M9", 102.928, 5.536], ["M9", 102.928, 7.536], ["M9", 102.928, 9.536], ["M9", 102.928, 11.536], ["M9", 102.928, 13.536], ["M9", 102.928, 15.536], ["M9", 102.928, 17.536], ["M9", 102.928, 19.536],
+  ["M9", 102.928, 89.552], ["M9", 102.928, 91.552], ["M9", 102.928, 93.552], ["M9", 102.928, 95.552], ["M9", 102.928, 97.552], ["M9", 102.928, 99.552], ["M9", 102.928, 101.552], ["M9", 102.928, 103.552], ["M9", 102.928, 105.552],
+  ["M9", 102.928, 175.568], ["M9", 102.928, 177.568], ["M9", 102.928, 179.568], ["M9", 102.928, 181.568], ["M9", 102.928, 183.568], ["M9", 102.928, 185.568], ["M9", 102.928, 187.568], ["M9", 102.928, 189.568], ["M9", 102.928, 191.568],
+  ["M9", 145.936, 46.544], ["M9", 145.936, 48.544], ["M9", 145.936, 50.544], ["M9", 145.936, 52.544], ["M9", 145.936, 54.544], ["M9", 145.936, 56.544], ["M9", 145.936, 58.544], ["M9", 145.936, 60.544], ["M9", 145.936, 62.544],
+  ["M9", 145.936, 132.560], ["M9", 145.936, 134.560], ["M9", 145.936, 136.560], ["M9", 145.936, 138.560], ["M9", 145.936, 140.560], ["M9", 145.936, 142.560], ["M9", 145.936, 144.560], ["M9", 145.936, 146.560], ["M9", 145.936, 148.560],
+  ["M9", 188.944, 3.536], ["M9", 188.944, 5.536], ["M9", 188.944, 7.536], ["M9", 188.944, 9.536], ["M9", 188.944, 11.536], ["M9", 188.944, 13.536], ["M9", 188.944, 15.536], ["M9", 188.944, 17.536], ["M9", 188.944, 19.536],
+  ["M9", 188.944, 89.552], ["M9", 188.944, 91.552], ["M9", 188.944, 93.552], ["M9", 188.944, 95.552], ["M9", 188.944, 97.552], ["M9", 188.944, 99.552], ["M9", 188.944, 101.552], ["M9", 188.944, 103.552], ["M9", 188.944, 105.552],
+  ["M9", 188.944, 175.568], ["M9", 188.944, 177.568], ["M9", 188.944, 179.568], ["M9", 188.944, 181.568], ["M9", 188.944, 183.568], ["M9", 188.944, 185.568], ["M9", 188.944, 187.568], ["M9", 188.944, 189.568], ["M9", 188.944, 191.568],
+  ["M9", 231.952, 46.544], ["M9", 231.952, 48.544], ["M9", 231.952, 50.544], ["M9", 231.952, 52.544], ["M9", 231.952, 54.544], ["M9", 231.952, 56.544], ["M9", 231.952, 58.544], ["M9", 231.952, 60.544], ["M9", 231.952, 62.544],
+  ["M9", 231.952, 132.560], ["M9", 231.952, 134.560], ["M9", 231.952, 136.560], ["M9", 231.952, 138.560], ["M9", 231.952, 140.560], ["M9", 231.952, 142.560], ["M9", 231.952, 144.560], ["M9", 231.952, 146.560], ["M9", 231.952, 148.560],
+]
+sources.VSS = [
+  ["M9", 27.664, 46.544], ["M9", 27.664, 48.544], ["M9", 27.664, 50.544], ["M9", 27.664, 52.544], ["M9", 27.664, 54.544], ["M9", 27.664, 56.544], ["M9", 27.664, 58.544], ["M9", 27.664, 60.544], ["M9", 27.664, 62.544],
+  ["M9", 27.664, 132.560], ["M9", 27.664, 134.560], ["M9", 27.664, 136.560], ["M9", 27.664, 138.560], ["M9", 27.664, 140.560], ["M9", 27.664, 142.560], ["M9", 27.664, 144.560], ["M9", 27.664, 146.560], ["M9", 27.664, 148.560],
+  ["M9", 70.672, 3.536], ["M9", 70.672, 5.536], ["M9", 70.672, 7.536], ["M9", 70.672, 9.536], ["M9", 70.672, 11.536], ["M9", 70.672, 13.536], ["M9", 70.672, 15.536], ["M9", 70.672, 17.536], ["M9", 70.672, 19.536],
+  ["M9", 70.672, 89.552], ["M9", 70.672, 91.552], ["M9", 70.672, 93.552], ["M9", 70.672, 95.552], ["M9", 70.672, 97.552], ["M9", 70.672, 99.552], ["M9", 70.672, 101.552], ["M9", 70.672, 103.552], ["M9", 70.672, 105.552],
+  ["M9", 70.672, 175.568], ["M9", 70.672, 177.568], ["M9", 70.672, 179.568], ["M9", 70.672, 181.568], ["M9", 70.672, 183.568], ["M9", 70.672, 185.568], ["M9", 70.672, 187.568], ["M9", 70.672, 189.568], ["M9", 70.672, 191.568],
+  ["M9", 113.680, 46.544], ["M9", 113.680, 48.544], ["M9", 113.680, 50.544], ["M9", 113.680, 52.544], ["M9", 113.680, 54.544], ["M9", 113.680, 56.544], ["M9", 113.680, 58.544], ["M9", 113.680, 60.544], ["M9", 113.680, 62.544],
+  ["M9", 113.680, 132.560], ["M9", 113.680, 134.560], ["M9", 113.680, 136.560], ["M9", 113.680, 138.560], ["M9", 113.680, 140.560], ["M9", 113.680, 142.560], ["M9", 113.680, 144.560], ["M9", 113.680, 146.560], ["M9", 113.680, 148.560],
+  ["M9", 156.688, 3.536], ["M9", 156.688, 5.536], ["M9", 156.688, 7.536], ["M9", 156.688, 9.536], ["M9", 156.688, 11.536], ["M9", 156.688, 13.536], ["M9", 156.688, 15.536], ["M9", 156.688, 17.536], ["M9", 156.688, 19.536],
+  ["M9", 156.688, 89.552], ["M9", 156.688, 91.552], ["M9", 156.688, 93.552], ["M9", 156.688, 95.552], ["M9", 156.688, 97.552], ["M9", 156.688, 99.552], ["M9", 156.688, 101.552], ["M9", 156.688, 103.552], ["M9", 156.688, 105.552],
+  ["M9", 156.688, 175.568], ["M9", 156.688, 177.568], ["M9", 156.688, 179.568], ["M9", 156.688, 181.568], ["M9", 156.688, 183.568], ["M9", 156.688, 185.568], ["M9", 156.688, 187.568], ["M9", 156.688, 189.568], ["M9", 156.688, 191.568],
+  ["M9", 199.696, 46.544], ["M9", 199.696, 48.544], ["M9", 199.696, 50.544], ["M9", 199.696, 52.544], ["M9", 199.696, 54.544], ["M9", 199.696, 56.544], ["M9", 199.696, 58.544], ["M9", 199.696, 60.544], ["M9", 199.696, 62.544],
+  ["M9", 199.696, 132.560], ["M9", 199.696, 134.560], ["M9", 199.696, 136.560], ["M9", 199.696, 138.560], ["M9", 199.696, 140.560], ["M9", 199.696, 142.560], ["M9", 199.696, 144.560], ["M9", 199.696, 146.560], ["M9", 199.696, 148.560],
+  ["M9", 242.704, 3.536], ["M9", 242.704, 5.536], ["M9", 242.704, 7.536], ["M9", 242.704, 9.536], ["M9", 242.704, 11.536], ["M9", 242.704, 13.536], ["M9", 242.704, 15.536], ["M9", 242.704, 17.536], ["M9", 242.704, 19.536],
+  ["M9", 242.704, 89.552], ["M9", 242.704, 91.552], ["M9", 242.704, 93.552], ["M9", 242.704, 95.552], ["M9", 242.704, 97.552], ["M9", 242.704, 99.552], ["M9", 242.704, 101.552], ["M9", 242.704, 103.552], ["M9", 242.704, 105.552],
+  ["M9", 242.704, 175.568], ["M9", 242.704, 177.568], ["M9", 242.704, 179.568], ["M9", 242.704, 181.568], ["M9", 242.704, 183.568], ["M9", 242.704, 185.568], ["M9", 242.704, 187.568], ["M9", 242.704, 189.568], ["M9", 242.704, 191.568],
+]
+# END BUMP SOURCES
