@@ -1,0 +1,128 @@
+proc eco_sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc eco_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Each net below core_clk, top down, with the input pin of the cell that drives it,
+# its register and macro clock pins, and the input pins of the clock cells it drives.
+proc eco_clock_tree {} {
+  set tree {}
+  set pending [list [[[ord::get_db_block] findBTerm core_clk] getNet] NULL]
+  while {[llength $pending]} {
+    set pending [lassign $pending net entry]
+    set sinks {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|CKINV|INV)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+        set out [eco_output_net $inst]
+        if {$out eq "NULL"} continue
+        lappend cells $iterm
+        lappend pending $out $iterm
+      } elseif {[[$inst getMaster] isBlock] || ($pin eq "CLK" && [regexp {^(SDF|DFF)} $master])} {
+        lappend sinks $iterm
+      }
+    }
+    dict set tree [$net getName] [list $net $entry $sinks $cells]
+  }
+  return $tree
+}
+
+proc eco_flavour {master direction} {
+  if {$direction > 0} {
+    set other [string map {_75t_R _75t_L _75t_L _75t_SL} $master]
+  } else {
+    set other [string map {_75t_SL _75t_L _75t_L _75t_R} $master]
+  }
+  if {$other eq $master || [get_lib_cells -quiet */$other] eq ""} {
+    return ""
+  }
+  return $other
+}
+
+# CLOCK BALANCE
+# The tree is balanced on the timer's placement estimates, and routing then moved
+# whole subtrees: on the fourth pass the gated selector and far-point subtrees came
+# 50 ps later and the skid subtree 45 ps earlier, which took the register skew from
+# 28 to 104 ps. The L, R and SL flavours of a clock buffer or gate share one layout,
+# so swapping them balances the routed tree without a wire.
+#
+# Each round finds, top down, the highest clock cell whose registers all arrive on
+# one side of the mean, and by more than the tolerance on average, and gives it the
+# next faster or slower flavour. Lower cells take what the higher ones left. The
+# swapped cells' nets fall back to estimates, so the caller's command reads the
+# extracted parasitics again after each round.
+proc balance_clock_flavours {tolerance rounds reload} {
+  set block [ord::get_db_block]
+  set root [[[$block findBTerm core_clk] getNet] getName]
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set tree [eco_clock_tree]
+
+    # register clock pins below each net
+    set below {}
+    foreach name [lreverse [dict keys $tree]] {
+      lassign [dict get $tree $name] net entry sinks cells
+      set pins {}
+      foreach iterm $sinks {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+          lappend pins $iterm
+        }
+      }
+      foreach cell $cells {
+        lappend pins {*}[dict get $below [[eco_output_net [$cell getInst]] getName]]
+      }
+      dict set below $name $pins
+    }
+
+    set arrivals {}
+    foreach iterm [dict get $below $root] {
+      dict set arrivals $iterm [get_property [eco_sta_pin $iterm] arrival_max_rise]
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+    set settled {}
+    set count 0
+    dict for {name node} $tree {
+      lassign $node net entry sinks cells
+      if {$entry eq "NULL"} continue
+      if {[dict exists $settled [[$entry getNet] getName]]} {
+        dict set settled $name 1
+        continue
+      }
+      set offsets [lmap iterm [dict get $below $name] {expr {[dict get $arrivals $iterm] - $mean}}]
+      if {[llength $offsets] == 0} continue
+      set average [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      set direction 0
+      if {$average > $tolerance && [tcl::mathfunc::min {*}$offsets] > 0} {
+        set direction 1
+      } elseif {$average < -$tolerance && [tcl::mathfunc::max {*}$offsets] < 0} {
+        set direction -1
+      }
+      if {$direction == 0} continue
+      set other [eco_flavour [[[$entry getInst] getMaster] getName] $direction]
+      if {$other eq ""} continue
+      replace_cell [get_cells -of_objects [eco_sta_pin $entry]] $other
+      dict set settled $name 1
+      incr count
+    }
+    puts [format "ECO: clock round %d, registers %.1f to %.1f ps, mean %.1f ps, %d clock cells swapped" $round \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $count]
+    incr swaps $count
+    if {$count == 0} break
+    eval $reload
+  }
+  return $swaps
+}
