@@ -20,8 +20,11 @@ views: $(VIEWS)/avellino_fps.gds $(VIEWS)/avellino_fps.lef $(VIEWS)/avellino_fps
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/4_cts.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/4_cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/5_route.tcl $(CORNERS_TCL)
-	$(OPENROAD) flow/5_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+$(BUILD)/5_1_global.odb: $(BUILD)/4_cts.odb flow/5_1_global.tcl $(CORNERS_TCL)
+	$(OPENROAD) flow/5_1_global.tcl 2>&1 | tee $(LOGS)/5_1_global.log
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_global.odb flow/5_2_detail.tcl $(SETTINGS)
+	$(OPENROAD) flow/5_2_detail.tcl 2>&1 | tee $(LOGS)/5_2_detail.log
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb flow/6_final.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/6_final.tcl 2>&1 | tee $(LOGS)/6_final.log
