@@ -16,12 +16,7 @@ proc route_changed_nets {congestion_report} {
 }
 
 # GLOBAL ROUTE
-# The first detailed route left most of its markers on M2 (end-of-line keep-outs) and
-# M3 (spacing) while M4 to M7 stayed under 21% used, so M2 and M3 give up more of
-# their tracks to the pins. M7 keeps the platform's 0.25 on top of the SoC bus.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.25
+set_routing_adjustments
 pin_access
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt -verbose} message]} {
   write_db $build_dir/5_global_failed.odb

@@ -1,9 +1,15 @@
 source flow/settings.tcl
 
-# The global route's guides are kept in the database, so the detailed route can
-# start again from it.
 read_db $build_dir/5_1_global.odb
 set reports $build_dir/reports
+
+# GLOBAL ROUTE OF THE REPAIRED NETLIST
+# The database keeps no guides, so the repaired netlist is routed globally again
+# here, which also lets the detailed route start again from the saved stage.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_adjustments
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/5_congestion_detail.rpt -verbose
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules and the kit no diode, so this only

@@ -31,6 +31,15 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 
+# The first detailed route left most of its markers on M2 (end-of-line keep-outs) and
+# M3 (spacing) while M4 to M7 stayed under 21% used, so M2 and M3 give up more of
+# their tracks to the pins. M7 keeps the platform's 0.25 on top of the SoC bus.
+proc set_routing_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-M7 0.25
+}
+
 # FLOORPLAN TARGETS
 # The outline was frozen with the RTL at 53% and 4:3 (die 262.656 x 198.720 um), and
 # later netlists are placed in it as they come.
