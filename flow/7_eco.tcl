@@ -250,6 +250,7 @@ if {$repairing} {
   set masters_before [masters]
   # reserves and targets in ps, the SDC's unit
   speed_setup_paths 20
+  skew_setup_endpoints 20 20 6 reload_parasitics
   # Sign-off's extraction put the skid registers' hold 6 ps below this stage's on
   # the fourth pass, so hold paths are slowed to 8 ps where setup allows.
   slow_hold_paths 40 8

@@ -126,3 +126,88 @@ proc balance_clock_flavours {tolerance rounds reload} {
   }
   return $swaps
 }
+
+# USEFUL SKEW
+# A setup miss whose cells are already the fastest flavour is given time at its
+# capture register: the leaf buffer that clocks it, or a delay buffer that feeds
+# only that leaf, takes a slower flavour. That is done only where every register
+# on the leaf keeps the hold reserve at its inputs and the setup reserve on the
+# paths that it launches, since the later edge moves both.
+proc eco_leaf_cells {register_cell} {
+  set clock_pin [get_pins -of_objects $register_cell -filter "lib_pin_name==CLK"]
+  set cells {}
+  set net [get_nets -of_objects $clock_pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    lappend cells $cell
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    # above a buffer whose input net drives other cells, a swap reaches other leaves
+    if {[llength [get_pins -of_objects $net -filter "direction==input"]] > 1} break
+  }
+  return $cells
+}
+
+proc eco_leaf_reserves {cell hold_reserve setup_reserve} {
+  set leaf [get_nets -of_objects [get_pins -of_objects [lindex $cell 0] -filter "direction==output"]]
+  foreach clock_pin [get_pins -of_objects $leaf -filter "direction==input"] {
+    set register [get_cells -of_objects $clock_pin]
+    if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} {
+      # the tree builder's dummy loads drive nothing
+      set loads {}
+      foreach net [get_nets -quiet -of_objects [get_pins -of_objects $register -filter "direction==output"]] {
+        lappend loads {*}[get_pins -quiet -of_objects $net -filter "direction==input"]
+      }
+      if {[llength $loads] == 0} continue
+      return 0
+    }
+    foreach pin [get_pins -of_objects $register -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] ni {D SI}} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $hold_reserve} {
+        return 0
+      }
+    }
+    foreach pin [get_pins -of_objects $register -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < $setup_reserve} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc skew_setup_endpoints {hold_reserve setup_reserve rounds reload} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    tee -quiet -variable report {report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end}
+    set leaves {}
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)/D\s} $line -> name]} continue
+      set register [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$register eq ""} continue
+      set cells [eco_leaf_cells $register]
+      if {[llength $cells] == 0} continue
+      dict set leaves [get_full_name [lindex $cells 0]] $cells
+    }
+    set count 0
+    dict for {leaf cells} $leaves {
+      if {![eco_leaf_reserves [lindex $cells 0] $hold_reserve $setup_reserve]} continue
+      foreach cell $cells {
+        set other [eco_flavour [get_property $cell ref_name] -1]
+        if {$other eq ""} continue
+        replace_cell $cell $other
+        incr count
+        break
+      }
+    }
+    puts "ECO: skew round $round, [dict size $leaves] leaves behind setup misses, $count clock cells slowed"
+    incr swaps $count
+    if {$count == 0} break
+    eval $reload
+  }
+  return $swaps
+}
