@@ -1,9 +1,286 @@
 source flow/settings.tcl
 source flow/corners.tcl
+set reports $build_dir/reports
+
+# WIRES AS ENCODER STEPS
+# A wire is carried between sessions as the list of steps that rebuild it.
+proc wire_steps {wire} {
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op \
+      $odb::dbWireDecoder_PATH {
+        lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_JUNCTION {
+        lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_SHORT {
+        lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_VWIRE {
+        lappend steps [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_RULE {
+        # the non-default rule of the path above
+        lset steps end [linsert [lindex $steps end] end [[[$decoder getRule] getNonDefaultRule] getName]]
+      } $odb::dbWireDecoder_POINT {
+        lappend steps [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]
+      } $odb::dbWireDecoder_POINT_EXT {
+        lappend steps [list extended [$decoder getJunctionId] {*}[lrange [$decoder getPoint_ext] 0 2]]
+      } $odb::dbWireDecoder_TECH_VIA {
+        lappend steps [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+      } $odb::dbWireDecoder_VIA {
+        lappend steps [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+      } $odb::dbWireDecoder_RECT {
+        # getRect answers through references, which Tcl can't pass, so the patch's
+        # offsets are read from the four data words of its opcode.
+        set id [$decoder getJunctionId]
+        lappend steps [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]]
+      } $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        lappend steps [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      } $odb::dbWireDecoder_BTERM {
+        lappend steps [list bterm [[$decoder getBTerm] getName]]
+      } default {
+        error "ECO: wire opcode $op on [[$wire getNet] getName] is not read"
+      }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $steps
+}
+
+proc build_wire {net steps} {
+  set tech [ord::get_db_tech]
+  set block [$net getBlock]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin $wire
+  set ids {}
+  foreach step $steps {
+    set values [lassign $step kind]
+    switch $kind {
+      path {
+        lassign $values layer type rule
+        set layer [$tech findLayer $layer]
+        if {$rule eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
+        }
+      }
+      junction - short - virtual {
+        lassign $values from layer type rule
+        if {$rule ne ""} {
+          error "ECO: a $kind path with a non-default rule on [$net getName] is not written"
+        }
+        switch $kind {
+          junction {$encoder newPath [dict get $ids $from] $type}
+          short {$encoder newPathShort [dict get $ids $from] [$tech findLayer $layer] $type}
+          virtual {$encoder newPathVirtualWire [dict get $ids $from] [$tech findLayer $layer] $type}
+        }
+      }
+      point {
+        lassign $values id x y
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      extended {
+        lassign $values id x y extension
+        dict set ids $id [$encoder addPoint $x $y $extension]
+      }
+      tech_via {
+        lassign $values id name
+        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+      }
+      via {
+        lassign $values id name
+        set via [$block findVia $name]
+        if {$via eq "NULL"} {
+          error "ECO: via $name of [$net getName] is not in the block"
+        }
+        dict set ids $id [$encoder addVia $via]
+      }
+      rect {
+        $encoder addRect {*}$values
+      }
+      iterm {
+        lassign $values inst term
+        $encoder addITerm [[$block findInst $inst] findITerm $term]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $values 0]]
+      }
+    }
+  }
+  $encoder end
+  odb::delete_dbWireEncoder $encoder
+  return $wire
+}
+
+# ROUTING SESSION
+# The detailed router rips up and checks every regular net that it reads, so on the
+# routed block it swept the whole die for 45 minutes. The changed nets are routed in a
+# session of their own instead, read from the DEF (sign-off's closing notes, ECOs,
+# report a crash from the database), where every other net is made special and keeps
+# its shapes as special wires, which the router leaves as they are.
+proc hold_net {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    $net setSpecial
+    return 1
+  }
+  set tech [ord::get_db_tech]
+  set shapes {}
+  $::walk begin $wire
+  while {[$::walk getNextPath $::path]} {
+    while {[$::walk getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set point [$::path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via [$point getX] [$point getY]] [$via getBottomLayer]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$shape getTechLayer]
+      }
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # The walk leaves out the router's patches, each given from the point before it.
+  set patches 0
+  foreach step [wire_steps $wire] {
+    set values [lassign $step kind]
+    switch $kind {
+      path - junction - short - virtual {
+        set layer [$tech findLayer [lindex $values [expr {$kind eq "path" ? 0 : 1}]]]
+      }
+      point - extended {
+        lassign $values id x y
+      }
+      tech_via - via {
+        set via [expr {$kind eq "via" ? [[$net getBlock] findVia [lindex $values 1]] : [$tech findVia [lindex $values 1]]}]
+        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+      rect {
+        lassign $values left bottom right top
+        set box [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+        lappend shapes [list $layer {*}$box] $layer $box
+        incr patches
+      }
+    }
+  }
+
+  # A net whose M1 to M2 shapes reach over a new or moved cell is routed again, since
+  # held there it would keep the cell's pins from the router.
+  foreach {arguments layer box} $shapes {
+    if {[$layer getRoutingLevel] > 2} continue
+    if {[touches_moved_cell {*}$box]} {
+      return 0
+    }
+  }
+  $net setSpecial
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach {arguments layer box} $shapes {
+    odb::dbSBox_create $special {*}$arguments NONE
+  }
+  incr ::patches $patches
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# The new and moved cells' outlines, binned by 5 um.
+proc bin_moved_cells {names} {
+  set ::moved_bins {}
+  foreach name $names {
+    set box [[$::block findInst $name] getBBox]
+    for {set x [expr {[$box xMin] / 5000}]} {$x <= [$box xMax] / 5000} {incr x} {
+      for {set y [expr {[$box yMin] / 5000}]} {$y <= [$box yMax] / 5000} {incr y} {
+        dict lappend ::moved_bins $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+proc touches_moved_cell {x_min y_min x_max y_max} {
+  for {set x [expr {$x_min / 5000}]} {$x <= $x_max / 5000} {incr x} {
+    for {set y [expr {$y_min / 5000}]} {$y <= $y_max / 5000} {incr y} {
+      if {![dict exists $::moved_bins $x,$y]} continue
+      foreach cell [dict get $::moved_bins $x,$y] {
+        lassign $cell left bottom right top
+        if {$x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $build_dir/7_eco_route.def
+  set block [ord::get_db_block]
+  set file [open $build_dir/7_eco_nets.txt]
+  set changed [split [read -nonewline $file] \n]
+  close $file
+
+  set file [open $build_dir/7_eco_cells.txt]
+  bin_moved_cells [split [read -nonewline $file] \n]
+  close $file
+
+  set walk [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set patches 0
+  set held 0
+  set start [clock seconds]
+  set routing {}
+  foreach name $changed {
+    dict set routing $name 1
+  }
+  set released {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routing [$net getName]]} continue
+    if {[hold_net $net]} {
+      incr held
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      lappend released [$net getName]
+    }
+  }
+  puts "ECO: $held nets held as special wires with $patches patches in [expr {[clock seconds] - $start}] s, [dict size $routing] changed nets and [llength $released] nets over new or moved cells to route"
+  lappend changed {*}$released
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -allow_congestion -congestion_report_file $reports/7_eco_congestion.rpt -verbose
+  # With 66 markers left, the first pass over stubborn tiles took the session from
+  # 10 to 25 GB on the held shapes, so the route ends with that pass.
+  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 6 -verbose 1
+
+  set markers [regexp -all {violation type} [exec cat $reports/7_eco_drc.rpt]]
+  set file [open $build_dir/7_eco_wires.txt w]
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      puts $file [list $name 0 {}]
+    } else {
+      puts $file [list $name [$wire length] [wire_steps $wire]]
+    }
+  }
+  close $file
+  puts "ECO: detailed route of the changed nets left $markers markers"
+  if {$markers > 0} {
+    error "ECO: $markers router markers left, see $reports/7_eco_drc.rpt"
+  }
+  exit
+}
 
 load_routed_stage $build_dir/6_final.odb
 set block [ord::get_db_block]
-set reports $build_dir/reports
 
 # PARASITICS
 # The repair reads the final stage's extraction, which counts the cuts'
@@ -18,10 +295,12 @@ proc extract {name} {
 
 # A resized cell's nets fall back to placement estimates in the resizer, which
 # after the first swaps put setup at -1.3 ns and hid 20 ps of hold. A swap keeps
-# every wire, so the extracted parasitics are read again after each round.
+# every wire, so the extracted parasitics are read again after each round. Each full
+# read kept 0.65 GB more (9 GB by the buffers), and a reduced one 0.17 GB, with the
+# same slacks and slews.
 proc reload_parasitics {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::spef
+    read_spef -reduce -corner $corner $::spef
   }
 }
 
@@ -120,36 +399,91 @@ proc upsize_slew_drivers {} {
       incr resized
     }
     if {$resized == 0} break
+    reload_parasitics
   }
 }
 
-# The detailed router takes every net that has guides, and global routing leaves
-# guides on all of them, so with the old wires still in place it reassigned every
-# net's tracks and met about a million markers. Only the changed nets keep their
-# guides, and the others keep their wires.
+# Every net whose pins changed loses its wire and is routed in the routing session
+# above, whose wires are then written back into this database. Every other net keeps
+# its wire as it is.
 proc route_changed_nets {before} {
-  set touched {}
+  set changed {}
   dict for {name pins} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$::block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set touched $name 1
+    lappend changed $name
   }
-  puts "ECO: [dict size $touched] nets routed again"
-  # With nothing to route the incremental global route is left open: closing it
-  # reroutes the nets of every swapped cell and drops their wires (447 opens).
-  if {[dict size $touched] == 0} {
+  puts "ECO: [llength $changed] nets routed again"
+  if {[llength $changed] == 0} {
     return
   }
-  global_route -end_incremental
-  foreach net [$::block getNets] {
-    if {![dict exists $touched [$net getName]]} {
-      $net clearGuides
+  set file [open $::build_dir/7_eco_nets.txt w]
+  puts $file [join $changed \n]
+  close $file
+  set file [open $::build_dir/7_eco_cells.txt w]
+  puts $file [join $::moved_cells \n]
+  close $file
+  write_def $::build_dir/7_eco_route.def
+  file delete $::build_dir/7_eco_wires.txt
+  exec env ECO_STEP=route openroad -no_init -exit -threads [ord::thread_count] flow/7_eco.tcl >@ stdout 2>@ stderr
+
+  set file [open $::build_dir/7_eco_wires.txt]
+  set routed 0
+  set read 0
+  while {[gets $file line] >= 0} {
+    incr read
+    lassign $line name length steps
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    if {$length == 0} {
+      if {[$net getITermCount] + [$net getBTermCount] > 1} {
+        error "ECO: $name has no wire from the routing session"
+      }
+      continue
+    }
+    set wire [build_wire $net $steps]
+    if {[$wire length] != $length} {
+      error "ECO: the wire of $name came back with [$wire length] words instead of $length"
+    }
+    incr routed
   }
-  detailed_route -output_drc $::reports/7_eco_drc.rpt -verbose 1
+  close $file
+  if {$read < [llength $changed]} {
+    error "ECO: the routing session returned $read of [llength $changed] nets"
+  }
+  puts "ECO: $routed routed wires written back"
+}
+
+# Only the new and resized cells move: every other cell is locked while they are
+# legalised.
+proc place_changed_cells {masters_before} {
+  set locked {}
+  set ::moved_cells {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    regsub {_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
+    if {[dict exists $masters_before $name]} {
+      regsub {_75t_(L|R|SL)$} [dict get $masters_before $name] {} layout_before
+      if {$layout eq $layout_before} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+        continue
+      }
+    }
+    lappend ::moved_cells $name
+  }
+  puts "ECO: [llength $::moved_cells] new or resized cells to place"
+  detailed_placement -max_displacement {60 60}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # THRESHOLD VOLTAGE SWAPS
@@ -201,9 +535,9 @@ proc speed_setup_paths {hold_reserve} {
   }
 }
 
-proc slow_hold_paths {setup_reserve hold_target} {
+proc slow_hold_paths {setup_reserve} {
   for {set round 1} {$round <= 6} {incr round} {
-    tee -quiet -variable report [list report_checks -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1 -digits 4]
+    tee -quiet -variable report {report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -digits 4}
     set cells {}
     foreach line [split $report \n] {
       if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)$} $line -> name output master]} continue
@@ -237,23 +571,12 @@ foreach net [$block getNets] {
   }
 }
 
-# CLOCK BALANCE
-source flow/eco_clock.tcl
-set clock_swaps [balance_clock_flavours 10.0 8 reload_parasitics]
-puts "ECO: $clock_swaps clock cells swapped to another threshold voltage"
-report_stage_timing $reports/7_eco_clock.txt
-
 set repairing [expr {[violations] > 0}]
 if {$repairing} {
-  global_route -start_incremental
   set before [net_pins]
   set masters_before [masters]
-  # reserves and targets in ps, the SDC's unit
-  speed_setup_paths 20
-  skew_setup_endpoints 20 20 6 reload_parasitics
-  # Sign-off's extraction put the skid registers' hold 6 ps below this stage's on
-  # the fourth pass, so hold paths are slowed to 8 ps where setup allows.
-  slow_hold_paths 40 8
+  speed_setup_paths 0.020
+  slow_hold_paths 0.040
   set swapped 0
   dict for {name master} [masters] {
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne $master} {
@@ -265,22 +588,159 @@ if {$repairing} {
 }
 
 # BUFFERS AND SIZING
-# Only what the swaps left is repaired with new or larger cells, and only the nets
-# whose pins changed are routed again. The detailed router still passes over the
-# whole die for them, so this phase runs only with ECO_ROUTE=1.
+# What the swaps left is repaired with new or larger cells. The resizer stops with
+# EST-0104 (inconsistent parasitics state) on any edit once the extracted parasitics
+# are read, so the buffers are added through the database, each decided from the
+# extracted timing before any edit. A split net keeps its extracted network in the
+# timer, which then misreads it, so the figures after the edits come only from the
+# extraction at the end.
+proc add_buffer {master loads x y} {
+  set name eco_$::eco_cells
+  incr ::eco_cells
+  set input [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+}
+
+# A driver already at its largest drive keeps its nearer loads, and a buffer placed
+# among the loads over the slew limit takes them over.
+proc split_slew_loads {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators -format end}
+  set loads {}
+  foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+  }
+  dict for {net iterms} $loads {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] left bottom
+      set x [expr {$x + $left}]
+      set y [expr {$y + $bottom}]
+    }
+    set count [llength $iterms]
+    add_buffer BUFx8_ASAP7_75t_SL $iterms [expr {$x / $count}] [expr {$y / $count}]
+    puts "ECO: $count loads of $net over the slew limit moved to a new buffer"
+  }
+}
+
+# The input pins of the worst hold path to an endpoint, from the endpoint back, and
+# without the launching register's clock pin.
+proc hold_path_inputs {endpoint} {
+  tee -quiet -variable report [list report_checks -path_delay min -to $endpoint -fields {input_pin} -digits 4]
+  set pins {}
+  set launched 0
+  foreach line [split $report \n] {
+    if {[string match *data\ arrival\ time* $line]} break
+    if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line -> name cell]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      set launched 1
+    } elseif {[get_property $pin direction] eq "output"} {
+      set launched 1
+    } elseif {$launched} {
+      set pins [linsert $pins 0 $pin]
+    }
+  }
+  return $pins
+}
+
+# Each endpoint under the hold target gets a chain of buffers, one for every 10 ps
+# that it lacks, which is what a BUFx2 in RVT gives at FF after the sharper slew
+# raises the flop's hold time. The chain goes on the input pin nearest the endpoint
+# on its worst hold path whose setup slack keeps the reserve after 30 ps a buffer,
+# a buffer's delay at SS, so that setup paths that share only the endpoint are
+# spared.
+proc buffer_hold_endpoints {target reserve} {
+  tee -quiet -variable report "report_checks -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1 -format end"
+  set buffers 0
+  set endpoints 0
+  set upstream 0
+  set refused {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> name slack]} continue
+    set endpoint [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$endpoint eq ""} {
+      lappend refused $name
+      continue
+    }
+    set count [expr {int(ceil(($target - $slack) / 10.0))}]
+    set chosen ""
+    foreach pin [hold_path_inputs $endpoint] {
+      if {[get_property $pin slack_max] >= $reserve + 30.0 * $count} {
+        set chosen $pin
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      lappend refused $name
+      continue
+    }
+    if {$chosen ne $endpoint} {
+      incr upstream
+    }
+    set iterm [sta::sta_to_db_pin $chosen]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      add_buffer BUFx2_ASAP7_75t_R [list $iterm] $x $y
+    }
+    incr buffers $count
+    incr endpoints
+  }
+  puts "ECO: $buffers hold buffers for $endpoints endpoints, $upstream of them ahead of the endpoint"
+  if {[llength $refused]} {
+    puts "ECO: [llength $refused] hold endpoints left without buffers for their setup slack or as ports, first [lrange $refused 0 4]"
+  }
+}
+
+# The route of this phase has not yet converged on the block (ECO on the routed
+# database, runs on the fourth pass), so it runs only with ECO_ROUTE=1.
 set route_allowed [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
-if {$repairing && ([violations] == 0 || !$route_allowed)} {
-  puts "ECO: [violations] kinds of violation left for buffers or sizing, which [expr {$route_allowed ? {are} : {are not}}] run"
-  route_changed_nets $before
-} elseif {$repairing} {
-  # The fillers make room for the new buffers and come back after the last route.
+if {$repairing && [violations] > 0 && !$route_allowed} {
+  puts "ECO: [violations] kinds of violation left for buffers and sizing, which run only with ECO_ROUTE=1"
+} elseif {$repairing && [violations] > 0} {
+  puts "ECO: [violations] kinds of violation left for buffers and sizing"
+  # The fillers make room for the new cells and come back after the route.
   remove_fillers
   set cells_before [llength [$block getInsts]]
+  set masters_before [masters]
+  set eco_cells 0
   upsize_slew_drivers
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 8 -verbose
-  detailed_placement
+  split_slew_loads
+
+  # The port budgets count from the register nearest the mean clock arrival, which
+  # sign-off picks at each corner alone and this session for both corners at once.
+  # Sign-off then read hold from the point and scan ports 7 to 10 ps worse, so the
+  # hold buffers are chosen with the SDC's minimum input delays 10 ps early, and the
+  # SDC's own lines are set again after it.
+  set file [open $func_sdc]
+  set port_lines [lsearch -all -inline -regexp [split [read $file] \n] {^set_input_delay .* -min 0 \[get_ports .*\]$}]
+  close $file
+  if {[llength $port_lines] == 0} {
+    error "ECO: no minimum input delay of 0 in $func_sdc"
+  }
+  foreach line $port_lines {
+    regexp {^(.* -min) 0 (\[get_ports .*\])$} $line -> head ports
+    uplevel #0 "$head -10 $ports"
+  }
+  buffer_hold_endpoints 5.0 5.0
+  foreach line $port_lines {
+    uplevel #0 $line
+  }
   puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+  place_changed_cells $masters_before
+  global_connect
   route_changed_nets $before
 
   set fillers {}
@@ -290,11 +750,11 @@ if {$repairing && ([violations] == 0 || !$route_allowed)} {
   filler_placement $fillers
   global_connect
   check_placement -verbose
-} else {
+} elseif {!$repairing} {
   puts "ECO: no setup, hold, slew or capacitance violation; the routed design is written as it is"
 }
 
-# A swap must keep every wire.
+# Every net keeps a wire.
 set unwired {}
 foreach net [$block getNets] {
   if {[$net getWire] eq "NULL" && [dict exists $wired_before [$net getName]]} {

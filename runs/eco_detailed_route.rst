@@ -1,25 +1,172 @@
 ECO on the routed database
 ==========================
 
-Three tries at the ECO stage (flow/7_eco.tcl) on the first routed database
-(e901374) decided that its timing fixes belong in the clock tree stage instead.
+The ECO stage (flow/7_eco.tcl) repairs the final database's last timing misses
+without a new route of the block. It first swaps threshold voltages, which keeps
+every wire. What the swaps leave is repaired with new or larger cells, and only
+the nets whose pins changed are routed again. Every other net keeps the wire that
+the final stage routed, and the stage stops if any net lost its wire.
 
-- Delaying the output queue entries' clock gates by two buffers gained 52 ps of
-  setup into the entries (-32.7 to +19.0 ps), but their data inputs have short
-  paths from the lane output registers, and hold repair then put 1,517 buffers on
-  the entries' data pins, which sit on the same setup paths. Dropped.
-- Moving the lane output valid and side registers' clock to the input net of their
-  leaf buffer, then routing the seven changed nets, made the detailed router
-  assign tracks to every net again (``Done with 396629 vertical wires``) and
-  report ``Completing 30% with 1050786 violations`` in its first pass, because
-  global routing leaves guides on every net. Stopped after 10 minutes.
-- With the guides cleared on every net but the changed ones, 58 nets with their
-  wires removed gave track assignment of 237 wires only, but the router's first
-  pass still swept the whole die: 45 minutes on 4 threads, ending with 598
-  markers. Stopped, to free the memory for the next full route.
+Why the router swept the whole die
+----------------------------------
 
-The stage keeps the guide clearing, the extraction with via resistance and the
-upsizing by extracted slews, and it runs only when the final database has a
-violation. The lane and port-register clock edits moved to flow/4_cts.tcl, where
-routing follows anyway. An ECO that needs routing costs about as much as a full
-detailed route here, which is not yet checked to converge.
+The earlier buffer phase removed the wires of the changed nets, closed the
+incremental global route, cleared the guides of every other net and ran the
+detailed router on the whole block. Track assignment then saw 237 wires only, but
+the router reads every regular net's wires as its own first route, and its first
+passes open a routing window over every part of the die, check every wire in it
+and rip up those near a marker. On 58 changed nets that took 45 minutes on 4
+threads and about 27 GB, and ended unconverged with 598 markers. Clearing a net's
+guides does not take it out of the router's hands. A special net is left alone.
+
+The routing session
+-------------------
+
+The stage writes the placed database as a DEF (7_eco_route.def) and routes the
+changed nets in a second OpenROAD session that it starts itself (ECO_STEP=route):
+
+- The session reads the DEF rather than the database, as sign-off's closing
+  notes advise (ECOs).
+- Every other signal net is made special, and each of its shapes becomes a
+  special wire box: segments and vias from the wire's path walk, and the router's
+  patches (RECTs), which the walk leaves out, from the wire's opcodes (about
+  140,000 patches on the fourth pass).
+- A net whose M1 or M2 shapes reach over a new or moved cell is routed again with
+  the changed nets. Held there, its shapes would keep the cell's pins from the
+  router (see the second run below).
+- Global and detailed routing then run as usual. The detailed route ends with its
+  first pass over stubborn tiles (-droute_end_iter 6), and a marker left stops
+  the stage.
+- Each routed wire goes back to the stage's own database as the list of its wire
+  encoder's steps, and its length in words is checked there. A round trip of four
+  nets (patches, an end extension and a non-default rule among them) gave the
+  same opcodes and data word for word.
+
+Buffers without the resizer
+---------------------------
+
+Once the extracted parasitics are read, the resizer refuses every edit with
+EST-0104 (inconsistent parasitics state). This held for repair_timing and
+insert_buffer alike, with the incremental global route open or not, and with
+either source set by est::set_parasitics_src. The stage therefore adds its cells through the database,
+each one decided on the extracted timing before any edit:
+
+- A slew driver is upsized as before, with the extraction read again after each
+  round. Where the driver already has the largest drive, a BUFx8 placed among the
+  pins over the limit takes them over.
+- Each hold endpoint under 5 ps gets one BUFx2 in RVT for every 10 ps that it
+  lacks. The chain goes on the input pin nearest the endpoint, on its worst hold
+  path, whose setup slack stays above 5 ps after 30 ps a buffer.
+- The port budgets count from the register nearest the mean clock arrival.
+  Sign-off picks that register at each corner alone, and the stage for both
+  corners at once, so sign-off read hold from the point and scan ports 7 to 10 ps
+  worse (``right_far[44]`` SI at FF: -8.2 ps in the stage, -15.3 ps in sign-off).
+  The hold buffers are chosen with the SDC's minimum input delays 10 ps earlier.
+- Every unchanged cell is locked while the new and resized cells are legalised.
+
+A split net keeps its extracted network in the timer, which then misreads it, so
+the stage's figures after the edits come only from its extraction at the end.
+The SPEF is read with -reduce: each full read kept 0.65 GB more (the session
+reached 9 GB), a reduced read 0.17 GB, with the same slacks and slew report.
+
+Runs on the fourth pass
+-----------------------
+
+All runs start from the fourth pass's final database (build/pass4/6_final.odb
+and its SPEF) in build/eco_dev, on cores 8 to 11 with 4 threads. The threshold
+voltage swaps gave the same result in every run: 672 swaps, then setup +2.1 ps
+and hold +4.8 ps at SS and hold -8.2 ps at FF, with 44 slew and capacitance
+misses.
+
+The routing session was first tried on a copy of the final database with the
+wires of 24 nets removed (one net in 3,000 with two to six pins): 82,778 nets
+held with 143,267 patches in 56 s, then the router's own lines::
+
+   [INFO DRT-0267] ... elapsed time = 00:00:44, memory = 3076.66 (MB), peak = 3159.37 (MB)
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0267] ... elapsed time = 00:01:34, memory = 6872.19 (MB), peak = 7423.12 (MB)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 00:13:31, elapsed time = 00:03:36, memory = 7112.73 (MB), peak = 7730.93 (MB)
+
+The session took 5:46 and 7.9 GB in all. That copy still had its filler cells.
+
+The stage then ran three times on the fourth pass:
+
+===========================  =============  =============  ===============
+                             first          second         third
+===========================  =============  =============  ===============
+hold buffers (endpoints)     545 (453)      613 (497)      613 (497)
+slew buffers                 2              2              2
+cells added, resized         547, 1         615, 1         615, 1
+changed nets                 1,007          1,119          1,119
+nets over moved cells        held           held           802, routed
+markers after pass 0         337            455            2,604
+markers at the end           stopped        66             1
+router's peak                10.6 GB        25.5 GB        15.8 GB
+===========================  =============  =============  ===============
+
+- The first run put every hold chain on the endpoint's own pin, and left 47
+  load unit endpoints (``skid_rec`` D) without buffers for their setup slack.
+  Its routing session, run alone from the stage's DEF, was stopped after the
+  first pass, since the machine's memory was needed by another route.
+- The second run chose the pin on the hold path and left only three SRAM inputs
+  (``u_table_lo/u_macro/addr_in[5]``, ``u_table_hi/u_macro/wd_in[248]``,
+  ``u_table_lo/u_macro/wd_in[15]``). Its router went from 455 markers to 116,
+  106, 74, 66 and 66, and its first pass over stubborn tiles grew the session
+  from 10 to 25.5 GB, when it was stopped with 3.9 GB left on the machine.
+- The third run also routed every held net whose M1 or M2 shapes reach over a
+  new or moved cell (802 nets, 1,921 in all). It held 81,496 nets with 139,003
+  patches in 68 s, and global routing gave 22,357 um. The router's own lines::
+
+     [INFO DRT-0267] cpu time = 00:19:18, elapsed time = 00:04:51, memory = 2874.53 (MB), peak = 4579.65 (MB)
+     [INFO DRT-0195] Start 0th optimization iteration.
+     [INFO DRT-0199]   Number of violations = 2604.
+     [INFO DRT-0267] cpu time = 00:28:01, elapsed time = 00:07:15, memory = 14770.55 (MB), peak = 15309.93 (MB)
+     [INFO DRT-0199]   Number of violations = 332.
+     [INFO DRT-0199]   Number of violations = 202.
+     [INFO DRT-0199]   Number of violations = 3.
+     [INFO DRT-0199]   Number of violations = 2.
+     [INFO DRT-0199]   Number of violations = 2.
+     [INFO DRT-0195] Start 6th stubborn tiles iteration.
+     [INFO DRT-0199]   Number of violations = 1.
+     [INFO DRT-0198] Complete detail routing.
+     [INFO DRT-0267] cpu time = 01:07:41, elapsed time = 00:17:42, memory = 14920.36 (MB), peak = 15822.54 (MB)
+
+  The stage took 34 minutes, 24 of them in the routing session, which used
+  16.2 GB at most (the stage's own session 4.7 GB). It stopped on the last
+  marker, a short on M2 at (40.167, 70.506) between ``out_rec[47]``, which it
+  routed, and ``g_datapath[0].u_lane/read_rec[47]``, which it held. The next
+  step is to release the held nets that the markers name and route once more.
+
+The stage's timing figures on the extraction of the fourth pass's final
+database, from its reports (7_eco_before.txt and 7_eco_vt_swaps.txt):
+
+========  ==============  ==============  ==============
+corner    before swaps    after swaps     after buffers
+========  ==============  ==============  ==============
+SS setup  -42.9 ps        +2.1 ps         not extracted
+SS hold   -4.1 ps         +4.8 ps         not extracted
+FF setup  +170.2 ps       +170.2 ps       not extracted
+FF hold   -11.6 ps        -8.2 ps         not extracted
+========  ==============  ==============  ==============
+
+What failed or went unchecked
+-----------------------------
+
+- No run has given a database yet: the buffer phase's route has not converged,
+  so the phase runs only with ECO_ROUTE=1 and ``make signoff`` still builds the
+  ECO database from the swaps alone. The third run was made before that gate
+  was put back. Sign-off's routing, drc, lvs and timing groups were not run on a
+  buffered database, and the hold and slew figures after the buffers are not
+  known, neither from the stage's extraction nor from sign-off.
+- The default path (swaps only) now reads the SPEF with -reduce and no longer
+  opens an incremental global route. Its slacks and slew report were compared
+  after three reads, not through a whole run of the stage.
+- The routing session needs 10 to 15 GB on this block, and its passes over
+  stubborn tiles more than 25 GB. Every session after the child test waited for,
+  or was stopped by, the memory of a full route on the same machine.
+- With the resizer out, setup is no longer repaired after the swaps, and the
+  three SRAM inputs above keep their hold misses if sign-off sees them.
+- The hold buffers' count (10 ps a buffer at FF) and the setup reserve (30 ps a
+  buffer at SS) are estimates that only the extraction at the end can confirm.
