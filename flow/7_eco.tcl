@@ -535,9 +535,9 @@ proc speed_setup_paths {hold_reserve} {
   }
 }
 
-proc slow_hold_paths {setup_reserve} {
+proc slow_hold_paths {setup_reserve hold_target} {
   for {set round 1} {$round <= 6} {incr round} {
-    tee -quiet -variable report {report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -digits 4}
+    tee -quiet -variable report [list report_checks -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1 -digits 4]
     set cells {}
     foreach line [split $report \n] {
       if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)$} $line -> name output master]} continue
@@ -571,12 +571,22 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK BALANCE
+source flow/eco_clock.tcl
+set clock_swaps [balance_clock_flavours 10.0 8 reload_parasitics]
+puts "ECO: $clock_swaps clock cells swapped to another threshold voltage"
+report_stage_timing $reports/7_eco_clock.txt
+
 set repairing [expr {[violations] > 0}]
 if {$repairing} {
   set before [net_pins]
   set masters_before [masters]
-  speed_setup_paths 0.020
-  slow_hold_paths 0.040
+  # reserves and targets in ps, the SDC's unit
+  speed_setup_paths 20
+  skew_setup_endpoints 20 20 6 reload_parasitics
+  # Sign-off's extraction put the skid registers' hold 6 ps below this stage's on
+  # the fourth pass, so hold paths are slowed to 8 ps where setup allows.
+  slow_hold_paths 40 8
   set swapped 0
   dict for {name master} [masters] {
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne $master} {
