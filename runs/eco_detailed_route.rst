@@ -138,6 +138,9 @@ router's peak                10.6 GB        25.5 GB        15.8 GB
   marker, a short on M2 at (40.167, 70.506) between ``out_rec[47]``, which it
   routed, and ``g_datapath[0].u_lane/read_rec[47]``, which it held. The next
   step is to release the held nets that the markers name and route once more.
+  A routing session from the third run's DEF with ``read_rec[47]`` released
+  also met 2,604 markers in its first pass, and was stopped in its second for
+  lack of time.
 
 The stage's timing figures on the extraction of the fourth pass's final
 database, from its reports (7_eco_before.txt and 7_eco_vt_swaps.txt):
@@ -160,9 +163,12 @@ What failed or went unchecked
   was put back. Sign-off's routing, drc, lvs and timing groups were not run on a
   buffered database, and the hold and slew figures after the buffers are not
   known, neither from the stage's extraction nor from sign-off.
-- The default path (swaps only) now reads the SPEF with -reduce and no longer
-  opens an incremental global route. Its slacks and slew report were compared
-  after three reads, not through a whole run of the stage.
+- The default path now reads the SPEF with -reduce and no longer opens an
+  incremental global route. With the clock balance and useful skew of the
+  current stage it ran to its end on the fourth pass without ECO_ROUTE (19
+  minutes, 5.7 GB): setup +3.1 ps and hold +15.3 ps at SS, hold +1.1 ps at FF in
+  its own extraction, and 43 slew and capacitance misses left for the buffer
+  phase. Sign-off was not run on that database.
 - The routing session needs 10 to 15 GB on this block, and its passes over
   stubborn tiles more than 25 GB. Every session after the child test waited for,
   or was stopped by, the memory of a full route on the same machine.
