@@ -29,6 +29,10 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 5737641     1       route     -39.9      -8,620     +7.7      0 at global route     0      not read
 5737641     1       final     -42.9      -12,290    -18.8     0 at global route     0      12,160
 5737641     1       eco       met        0          -15.3     0 at global route     0      12,160
+5737641     1       cts       -20.2      not read   +1.7      not read              none   not read
+5737641     1       route     -63.0      -22,300    not read  0 at global route     0      not read
+5737641     1       final     -66.2      -17,960    -5.1      0 at global route     0      not read
+5737641     1       eco       met        0          -2.45     0 at global route     0      not read
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -96,6 +100,11 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   hold misses by 15.3 ps at FF on 201 endpoints, and DRC and LVS are clean.
   The ECO stage of 0b10b92 made the same swaps, but its own extraction had
   dropped the router's patches, and its GDS failed DRC and LVS.
-- Records: fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The twentieth to twenty-third rows are the fifth pass (fifth_pass.rst): the
+  common trunk (f0ea5d2) on the fourth pass's placement and the ECO stage of
+  1f9d070. Its final row has the flow's extracted figures, and its ECO row the
+  sign-off command's (hold at FF). Its first detailed route was stopped by the
+  out-of-memory killer and has no row; 78,701 cells at 57.4% utilization.
+- Records: fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.
