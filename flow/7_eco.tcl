@@ -319,7 +319,11 @@ proc violations {} {
       incr count
     }
   }
-  return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  # scan_en is released so that the SE pins, which shift mode times, are counted
+  unset_case_analysis [get_ports scan_en]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return [expr {$count + $electrical}]
 }
 
 # A net's pins with their cells' masters and places, so that a resized or moved
@@ -369,7 +373,9 @@ proc larger_master {master} {
 proc upsize_slew_drivers {} {
   for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
+    unset_case_analysis [get_ports scan_en]
     tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -format end}
+    set_case_analysis 0 [get_ports scan_en]
     foreach line [split $report \n] {
       if {![string match *VIOLATED* $line]} continue
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
@@ -587,6 +593,7 @@ if {$repairing} {
   # Sign-off's extraction put the skid registers' hold 6 ps below this stage's on
   # the fourth pass, so hold paths are slowed to 8 ps where setup allows.
   slow_hold_paths 40 8
+  skew_hold_startpoints 20 20 4 reload_parasitics
   set swapped 0
   dict for {name master} [masters] {
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne $master} {
@@ -623,7 +630,9 @@ proc add_buffer {master loads x y} {
 # A driver already at its largest drive keeps its nearer loads, and a buffer placed
 # among the loads over the slew limit takes them over.
 proc split_slew_loads {} {
+  unset_case_analysis [get_ports scan_en]
   tee -quiet -variable report {report_check_types -max_slew -violators -format end}
+  set_case_analysis 0 [get_ports scan_en]
   set loads {}
   foreach line [split $report \n] {
     if {![string match *VIOLATED* $line]} continue

@@ -211,3 +211,38 @@ proc skew_setup_endpoints {hold_reserve setup_reserve rounds reload} {
   }
   return $swaps
 }
+
+# A hold miss whose data cells are already the slowest flavour is given time at its
+# launch register instead: its leaf takes a slower flavour where every register on
+# the leaf keeps the same reserves as above.
+proc skew_hold_startpoints {hold_reserve setup_reserve rounds reload} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    tee -quiet -variable report {report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format short}
+    set leaves {}
+    foreach line [split $report \n] {
+      if {![regexp {^Startpoint: (\S+) \(} $line -> name]} continue
+      set register [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$register eq "" || ![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+      set cells [eco_leaf_cells $register]
+      if {[llength $cells] == 0} continue
+      dict set leaves [get_full_name [lindex $cells 0]] $cells
+    }
+    set count 0
+    dict for {leaf cells} $leaves {
+      if {![eco_leaf_reserves [lindex $cells 0] $hold_reserve $setup_reserve]} continue
+      foreach cell $cells {
+        set other [eco_flavour [get_property $cell ref_name] -1]
+        if {$other eq ""} continue
+        replace_cell $cell $other
+        incr count
+        break
+      }
+    }
+    puts "ECO: hold skew round $round, [dict size $leaves] leaves launching hold misses, $count clock cells slowed"
+    incr swaps $count
+    if {$count == 0} break
+    eval $reload
+  }
+  return $swaps
+}
