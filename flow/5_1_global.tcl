@@ -36,10 +36,11 @@ route_changed_nets $reports/5_congestion_design.rpt
 
 # SCAN ENABLE LOADS
 # The extracted scan enable nets came out slower than these estimates by more than
-# the margin above (0.357 ns on the splitter's SE pins in the fifth pass). Their loads over 0.19 ns on the
-# estimates are moved to a buffer of their own at their centroid, in up to three
-# rounds. The resizer's insert_buffer refuses edits on stale estimates, so the
-# buffers are added through the database.
+# the margin above (0.357 ns on the splitter's SE pins in the fifth pass). Their
+# loads over 0.19 ns on the estimates are moved to a buffer of their own at their
+# centroid, in up to three rounds. The resizer's insert_buffer stopped here with a
+# floating-point exception in its legalizer (pointOffMacro), so the buffers are
+# added through the database.
 set block [ord::get_db_block]
 set scan_enable_limit 190
 set scan_enable_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -60,6 +61,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   puts "scan enable round $round: [dict size $loads] nets with SE pins over $scan_enable_limit ps"
   if {[dict size $loads] == 0} break
+
+  # Edited before the incremental route starts, the router's net list missed the
+  # new nets, and the legalizer's move of a new buffer crashed it (addDirtyNet).
+  global_route -start_incremental
   dict for {net iterms} $loads {
     set x 0
     set y 0
@@ -83,8 +88,9 @@ for {set round 1} {$round <= 3} {incr round} {
     [$buffer findITerm Y] connect $output
     puts "scan enable round $round: [llength $iterms] SE pins of $net moved to $name"
   }
+  detailed_placement -max_displacement {60 60}
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_congestion_scan_enable.rpt
   global_connect
-  route_changed_nets $reports/5_congestion_scan_enable.rpt
 }
 set_max_transition 320 [current_design]
 set_case_analysis 0 [get_ports scan_en]
