@@ -34,13 +34,22 @@ report_stage_timing $reports/5_global_before_repair.txt
 repair_design_with_scan_enable -slew_margin 30 -cap_margin 20
 route_changed_nets $reports/5_congestion_design.rpt
 
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+# Timing repair resizes and moves drivers after the electrical repair above.
+repair_design_with_scan_enable -slew_margin 30 -cap_margin 20
+route_changed_nets $reports/5_congestion_timing.rpt
+
 # SCAN ENABLE LOADS
 # The extracted scan enable nets came out slower than these estimates by more than
 # the margin above (0.357 ns on the splitter's SE pins in the fifth pass). Their
 # loads over 0.19 ns on the estimates are moved to a buffer of their own at their
 # centroid, in up to three rounds. The resizer's insert_buffer stopped here with a
 # floating-point exception in its legalizer (pointOffMacro), so the buffers are
-# added through the database.
+# added through the database, after the resizer's last edit, since the resizer
+# refuses to run on the database's new nets (EST-0104).
 set block [ord::get_db_block]
 set scan_enable_limit 190
 set scan_enable_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -95,14 +104,6 @@ for {set round 1} {$round <= 3} {incr round} {
 set_max_transition 320 [current_design]
 set_case_analysis 0 [get_ports scan_en]
 puts "scan enable: $scan_enable_splits buffers added"
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-
-# Timing repair resizes and moves drivers after the electrical repair above.
-repair_design_with_scan_enable -slew_margin 30 -cap_margin 20
-route_changed_nets $reports/5_congestion_timing.rpt
 
 estimate_parasitics -global_routing
 report_stage_timing $reports/5_global.txt
