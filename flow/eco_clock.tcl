@@ -150,9 +150,19 @@ proc eco_leaf_cells {register_cell} {
   return $cells
 }
 
+# The port budgets count from the register that the SDC chose nearest the mean
+# arrival, so a leaf that clocks it is left alone, since a swap there would move
+# every port path by the swap's delay.
 proc eco_leaf_reserves {cell hold_reserve setup_reserve} {
+  set references {}
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    lappend references [get_full_name $pin]
+  }
   set leaf [get_nets -of_objects [get_pins -of_objects [lindex $cell 0] -filter "direction==output"]]
   foreach clock_pin [get_pins -of_objects $leaf -filter "direction==input"] {
+    if {[get_full_name $clock_pin] in $references} {
+      return 0
+    }
     set register [get_cells -of_objects $clock_pin]
     if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} {
       # the tree builder's dummy loads drive nothing
@@ -221,7 +231,7 @@ proc skew_hold_startpoints {hold_reserve setup_reserve rounds reload} {
     tee -quiet -variable report {report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format short}
     set leaves {}
     foreach line [split $report \n] {
-      if {![regexp {^Startpoint: (\S+) \(} $line -> name]} continue
+      if {![regexp {^Startpoint: (\S+)} $line -> name]} continue
       set register [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
       if {$register eq "" || ![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
       set cells [eco_leaf_cells $register]
