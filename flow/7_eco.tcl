@@ -505,6 +505,43 @@ proc slower_master {master} {
   return $slower
 }
 
+# A slew miss whose driver has a faster flavour takes it, which keeps the layout.
+# Larger drives change the footprint and wait for the buffer phase.
+proc speed_slew_drivers {rounds} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    unset_case_analysis [get_ports scan_en]
+    tee -quiet -variable report {report_check_types -max_slew -violators -format end}
+    set_case_analysis 0 [get_ports scan_en]
+    set drivers {}
+    foreach line [split $report \n] {
+      if {![string match *VIOLATED* $line]} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        # a faster cell also shortens the hold paths through it
+        set slack [get_property $driver slack_min]
+        if {$slack ne "INF" && $slack < 10.0} continue
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+      }
+    }
+    set count 0
+    dict for {name cell} $drivers {
+      set faster [string map {_75t_R _75t_L _75t_L _75t_SL} [get_property $cell ref_name]]
+      if {$faster eq [get_property $cell ref_name] || [get_lib_cells -quiet */$faster] eq ""} continue
+      replace_cell $cell $faster
+      incr count
+    }
+    puts "ECO: slew round $round, [dict size $drivers] drivers of slew misses, $count to a faster flavour"
+    incr swaps $count
+    if {$count == 0} break
+    reload_parasitics
+  }
+  return $swaps
+}
+
 # The cells of the failing hold paths are read from the path report, since asking
 # the path objects for their points stopped the session after the setup swaps
 # (Signal 6 in sta::Path::prevArc).
@@ -594,6 +631,7 @@ if {$repairing} {
   # the fourth pass, so hold paths are slowed to 8 ps where setup allows.
   slow_hold_paths 40 8
   skew_hold_startpoints 20 20 4 reload_parasitics
+  speed_slew_drivers 3
   set swapped 0
   dict for {name master} [masters] {
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne $master} {

@@ -1,0 +1,96 @@
+Sixth pass: scan enable loads at global route, and a full rebuild
+=================================================================
+
+The sixth pass rebuilds the block from a clean checkout with an empty build
+folder (``make signoff``), with the grid of 689a184 (M8 straps of 2.0 um, M9 of
+4.0 um, IR fed at the bump sites), the common trunk, the route stage split in
+two, and the ECO stage with clock balance, useful skew and the hold target in
+ps. It adds one change at global route and one in the ECO stage, both from the
+fifth pass's sign-off.
+
+Scan enable loads at global route
+---------------------------------
+
+Sign-off of the fifth pass found 51 SE pins over the slew limit at SS (66 at
+FF), up to 0.357 ns against 0.32 ns, all on scan enable nets into the splitter
+and the load unit. The route stage had repaired them with 30% margin on
+global-route estimates, so these nets came out more than 30% slower once
+extracted. The flow could not see them afterwards: the func SDC holds
+``scan_en`` at 0, and the timer does not report slew on a constant net.
+
+The global-route stage now releases the case analysis once the repairs are
+done, and moves the SE loads that read over 0.19 ns on the estimates to a
+buffer (BUFx8, LVT) of their own at their centroid, in up to three rounds.
+The ECO stage counts SE pins among its slew misses in the same way.
+
+Two attempts failed before the stage ran:
+
+- With the buffers added before ``global_route -start_incremental``, the
+  legalizer's move of a new buffer crashed the router's callback::
+
+     Signal 11 received
+      2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+      3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+      5# dpl::Opendp::updateDbInstLocations()
+
+  The resizer's ``insert_buffer`` instead stopped in its own legalizer
+  (signal 8 in ``dpl::Opendp::pointOffMacro``). Added inside the incremental
+  route, the buffers went through; on the tree stage's database, 109 nets were
+  over 0.19 ns, 25 after one round and 1 after two (134 buffers).
+- Placed ahead of timing repair, the buffers stopped the next
+  ``repair_timing`` with ``[ERROR EST-0104] inconsistent parasitics state``,
+  since the resizer does not track nets that the database made. The buffers
+  now come after the last repair. That run had added 81 buffers in three
+  rounds (78, 3 and 0 nets over 0.19 ns).
+
+The run that landed added 58 buffers in one round (58 nets over 0.19 ns,
+none after), and ended global route with setup at -45.7 ps (TNS -10.2 ns) at SS
+and hold at +14.8 and +6.7 ps at SS and FF, against -63.0 ps (TNS -22.3 ns) on
+the fifth pass. The electrical repair that now follows timing repair is the only
+other change before this point, so we take the gain to come from it, without
+having separated the two.
+
+Detailed route and final database
+---------------------------------
+
+The detailed route converged as on the fifth pass::
+
+   [INFO DRT-0199]   Number of violations = 23739.     (first iteration)
+   [INFO DRT-0199]   Number of violations = 0.         (seventh iteration)
+   [INFO DRT-0267] cpu time = 08:26:39, elapsed time = 01:07:32, memory = 28764.25 (MB), peak = 32525.70 (MB)
+
+The final database (6_final) missed setup by 65.1 ps at SS (TNS -25.0 ns) and
+hold by 5.1 ps at SS and 5.0 ps at FF in the flow's extraction, about as the
+fifth pass did (-66.2 ps). The 19 ps gained at global route did not survive
+the detailed route.
+
+ECO
+---
+
+::
+
+   ECO: clock round 1, registers 383.5 to 440.0 ps, mean 414.1 ps, 74 clock cells swapped
+   ECO: clock round 5, registers 404.3 to 424.8 ps, mean 414.7 ps, 0 clock cells swapped
+   ECO: setup round 1, 891 cells to a faster flavour
+   ECO: skew round 1, 1 leaves behind setup misses, 1 clock cells slowed
+   ECO: hold round 1, 13 cells to a slower flavour
+   ECO: hold skew round 1, 1 leaves launching hold misses, 0 clock cells slowed
+   slow  setup WNS    -32.5 ps  TNS      -74.0 ps  hold WNS      7.8 ps
+   fast  setup WNS    156.0 ps  TNS        0.0 ps  hold WNS     -1.8 ps
+
+Three setup misses are left, all on the enables of the store unit's entry
+gates (``u_store_unit/g_entry[0,2,3].u_entry_gate.u_icg/ENA``, -32.5, -25.3
+and -16.3 ps), from lane 1's ``out_row`` through the splitter. Every cell on
+the path is already SLVT. The cause is where the gates sit in the tree: gates 0,
+2 and 3 hang on the leaf nets ``clknet_leaf_17/18_core_clk`` and are clocked at
+219 ps, while their registers and the launching ``out_row`` arrive at about 420
+ps, so the enable path has 200 ps less than a register-to-register path. Gate 1
+has a chain of delay buffers ahead of its clock pin and meets (+0.5 ps).
+
+Neither skew step can help. The gate clocks its whole branch, so the capture
+side cannot move. On the launch side, the 12 registers below ``out_row``'s
+delay chain launch hold paths with 15.4 to 18.0 ps of slack at FF, so that
+clock can come at most about 10 ps earlier without hold buffers. A fix needs
+the tree stage to put the entry gates behind the delay that their registers'
+branch has, or the enable to be built a stage earlier in the store unit; both
+need a new tree or RTL, and so a new route.
