@@ -584,7 +584,8 @@ proc slow_hold_paths {setup_reserve hold_target} {
     set cells {}
     foreach line [split $report \n] {
       if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)$} $line -> name output master]} continue
-      if {[string match SDF* $master] || [string match ICG* $master] || [slower_master $master] eq ""} continue
+      # a launching register may slow too, where its paths keep the setup reserve
+      if {[string match ICG* $master] || [slower_master $master] eq ""} continue
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name/$output]]
       if {$pin eq "" || [get_property $pin direction] ne "output"} continue
       if {[get_property $pin slack_max] < $setup_reserve} continue
