@@ -60,7 +60,7 @@ Placement and pins
 ------------------
 
 The die is 262.656 x 198.720 um, with a core of 258.336 x 194.400 um. Pin
-places below are the abstract's (fourth pass):
+places below are the abstract's (sixth pass):
 
 ======================================== ======= ===== ==================================
 Pins                                     Edge    Layer Span
@@ -101,19 +101,17 @@ pitch must keep its pads over the straps of their own rail, and a larger pad
 only lowers the drop.
 
 With straps of 1.6 um on M8 and M9, the fourth pass dropped 3.49% on ``VDD``
-and 2.82% on ``VSS`` fed at these bumps, at 123.8 mW with the macros, against
-1.61% and 1.24% fed along the whole straps. The worst places lie in the west
-half over lanes 0 and 2, beside the ``VDD`` straps that have no bump and take
-their current through M8. The grid therefore has M9 straps of 4.0 um, the
-widest that lies under a pad beside the other rail's strap, and M8 straps of
-2.0 um, the kit's widest M8 wire. On a copy of the fourth pass with its straps
-widened this way, the drop was 2.68% on ``VDD`` and 2.20% on ``VSS``. That copy
-was not checked for DRC, and the widened grid has not yet been through a full
-build and sign-off run.
+and 2.82% on ``VSS`` fed at these bumps, against 1.61% and 1.24% fed along the
+whole straps. The worst places lay in the west half over lanes 0 and 2, beside
+the ``VDD`` straps that have no bump and take their current through M8. The
+grid therefore has M9 straps of 4.0 um, the widest that lies under a pad beside
+the other rail's strap, and M8 straps of 2.0 um, the kit's widest M8 wire. With
+them the sixth pass drops 2.53% on ``VDD`` and 2.07% on ``VSS`` at 123.8 mW with
+the macros, in the sign-off command's static analysis.
 The macros are counted at 5 mW for each 256x128 macro and 8 mW for each
 256x256 macro.
 
-The power of the three loads was measured on the fourth pass's final database
+The power of the three loads was measured on the sixth pass's ECO database
 with its extracted wires (tests/power), with the bench's activity replayed
 into the netlist over the window given. The clock network row holds the clock
 buffers, inverters and gates with the wires they drive, and the other rows the
@@ -125,15 +123,15 @@ typical only, and the ratios leave them out.
    ===================================  ========================  =======================  ====================
    Power (mW)                           Back-to-back              Quarter load             Idle
    ===================================  ========================  =======================  ====================
-   Clock network                        11.002                    3.136                    2.012
-   Other cells, internal                21.103                    3.113                    0.762
-   Other cells, switching               13.164                    1.421                    0.049
-   Other cells, leakage                 0.234                     0.231                    0.242
-   Standard cells                       45.504                    7.901                    3.064
+   Clock network                        11.348                    3.384                    2.259
+   Other cells, internal                20.869                    3.099                    0.762
+   Other cells, switching               13.044                    1.414                    0.049
+   Other cells, leakage                 0.235                     0.233                    0.243
+   Standard cells                       45.496                    8.130                    3.312
    SRAM macros (10), estimate           28.189                    28.202                   28.189
-   Total                                73.692                    36.102                   31.253
-   Standard cells against back-to-back  100.0%                    17.4%, limit 45%         6.7%, limit 15%
-   Pins annotated, at least 95%         98.0%                     98.0%                    98.0%
+   Total                                73.684                    36.331                   31.501
+   Standard cells against back-to-back  100.0%                    17.9%, limit 45%         7.3%, limit 15%
+   Pins annotated, at least 95%         97.9%                     97.9%                    97.9%
    Bench run                            ``test=workload`` seed 1  ``test=quarter`` seed 1  ``test=idle`` seed 1
    Window (core cycles)                 551 to 2599               1317 to 5413             2290 to 4290
    ===================================  ========================  =======================  ====================
@@ -213,9 +211,9 @@ clock-to-output of eight ports, and allows 5 ps.
 
 Each corner's models are written in a session of their own, so that the fast
 models do not take the slow clock-to-output, and from the SDC without its
-driving cell, which would otherwise count into every arc. The mean ``core_clk``
-arrival at the registers is 0.412 ns at SS, 0.308 ns at TT and 0.249 ns at FF
-in the fourth pass, which the SoC's tree must allow for.
+driving cell, which would otherwise count into every arc. The views' SDC gives the mean ``core_clk`` arrival at the registers as
+387.6 ps at SS and 226.4 ps at FF in the sixth pass, and the mean ``cfg_clk``
+arrival as 107.8 and 60.4 ps, which the SoC's tree must allow for.
 
 SRAM models
 -----------

@@ -33,6 +33,10 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 5737641     1       route     -63.0      -22,300    not read  0 at global route     0      not read
 5737641     1       final     -66.2      -17,960    -5.1      0 at global route     0      not read
 5737641     1       eco       met        0          -2.45     0 at global route     0      not read
+5737641     1       route     -45.7      -10,171    +6.7      0 at global route     0      not read
+5737641     1       final     -65.1      -24,959    -5.1      0 at global route     0      not read
+5737641     1       eco       -32.5      -74        -1.8      0 at global route     0      12,008
+5737641     1       eco       -32.5      -74        +0.05     0 at global route     0      12,008
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -105,6 +109,16 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   1f9d070. Its final row has the flow's extracted figures, and its ECO row the
   sign-off command's (hold at FF). Its first detailed route was stopped by the
   out-of-memory killer and has no row; 78,701 cells at 57.4% utilization.
-- Records: fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The twenty-fourth to twenty-seventh rows are the sixth pass (sixth_pass.rst),
+  rebuilt by ``make signoff`` from a clean checkout on the RTL of 5737641,
+  with the scan enable buffers at global route and the wider grid. Its
+  placement and tree stage gave the fifth pass's figures again. Two global
+  routes before it stopped, one in the router's callback (signal 11) and one
+  on EST-0104, and have no row. The final row has the flow's extracted
+  figures. The two ECO rows have the sign-off command's figures (hold at FF),
+  the first from the ECO stage of 00083fa (SIGNOFF FAIL, on a stale pending
+  row and the record), the second from that of 8e2c4ef (SIGNOFF OPEN, setup
+  alone); 78,830 cells at 57.4% utilization, 715 mm of wire.
+- Records: sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

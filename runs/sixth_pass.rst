@@ -94,3 +94,86 @@ clock can come at most about 10 ps earlier without hold buffers. A fix needs
 the tree stage to put the entry gates behind the delay that their registers'
 branch has, or the enable to be built a stage earlier in the store unit; both
 need a new tree or RTL, and so a new route.
+
+Sign-off of the first ECO database
+----------------------------------
+
+``make signoff`` (commit 00083fa for every stage; the ECO stage's hold skew
+and reference-leaf guard came in while the route ran) ended ``SIGNOFF FAIL``
+after 2 h 25 min, with 24 checks passing:
+
+- slack: setup -32.5 ps on the three gate enables above; hold -1.8 ps at FF on
+  2 endpoints into ``u_table_lo/u_macro/addr_in[7]``;
+- electrical: one pin, ``u_selector/_07142_/B`` at 0.3244 ns against 0.32 ns at
+  SS in both modes, against 51 to 66 SE pins on the fifth pass. Capacitance
+  passed;
+- ir: passed its items (2.53% on ``VDD`` and 2.07% on ``VSS`` at the bump
+  sites), and failed only because signoff/pending still held a row for it;
+- record: the setup figure had moved from the one in runs/signoff.csv.
+
+Since the command failed, make stopped before the project's own checks.
+
+Two more swap steps
+-------------------
+
+Both misses left in slew and hold had a swap that keeps the layout:
+
+- the driver of the slow input, ``u_load_unit/_09360_`` (OA21x2, RVT, driving
+  ``first_rec[58]`` across the die to the selector), takes LVT. Slew misses
+  now give their driver a faster flavour where the driver keeps 10 ps of hold;
+- the hold step may now slow the launching register too (SDFHx1 from LVT to
+  RVT), where its paths keep the 40 ps setup reserve. It had left registers
+  out.
+
+Tried on the first ECO database, the two took the slew miss away and hold at FF
+from -1.8 to +0.9 ps with setup unchanged. The ECO stage was then run again
+from the same final database (8e2c4ef)::
+
+   ECO: hold round 1, 68 cells to a slower flavour
+   ECO: slew round 1, 1 drivers of slew misses, 1 to a faster flavour
+   ECO: 980 cells swapped to another threshold voltage
+   slow  setup WNS    -32.5 ps  TNS      -74.0 ps  hold WNS      7.8 ps
+   fast  setup WNS    156.0 ps  TNS        0.0 ps  hold WNS     -1.0 ps
+
+In the full stage the hold swaps follow the setup swaps, and left one scan
+input (``u_store_unit/spare[95]`` SI, -0.96 ps at FF) that the trial had fixed.
+
+Sign-off of the second ECO database
+-----------------------------------
+
+``signoff run signoff/avellino_fps.toml -j 8 -D layout=7_eco --record`` on the
+ECO database of 8e2c4ef ended::
+
+   SIGNOFF OPEN avellino_fps (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ===================  ===================
+sixth pass                      ECO of 00083fa       ECO of 8e2c4ef
+==============================  ===================  ===================
+setup, SS                       -32.5 ps, 3 ends     -32.5 ps, 3 ends
+hold, FF                        -1.8 ps, 2 ends      +0.05 ps
+slew over the limit             1 pin                none
+IR drop, VDD and VSS            2.53%, 2.07%         2.53%, 2.07%
+port register skew, SS          not read             12.5 ps
+clock-pin slew, TT              not read             34.4 ps
+==============================  ===================  ===================
+
+The lock check was not applicable in the build's clone, which has no copy of
+the lock beside it; CI compares the lock. The hold margin at FF is 0.05 ps, so
+any change to the database can turn it.
+
+The own checks on the same database (``make -k signoff-checks``, then
+``make -C tests check-views``) all passed: sample latency 4 cycles, four-state
+run, 16 chains flushed with 12,472 flops and no wrong bit, SLVT 19.2% and
+gated flops 94.0%, held operands with no toggle, idle 7.3% and quarter load
+17.9% of 45.5 mW, core_clk insertion 404.3 to 425.5 ps (21.2 ps of skew) over
+12,301 registers, 78,830 cells at 57.4%, and the views read back 6 times.
+
+What failed or went unchecked
+-----------------------------
+
+- Setup misses by 32.5 ps on three clock gate enables. Neither skew nor swaps
+  can reach it, and no new tree or route was run for it in this pass.
+- ``make signoff`` as one command did not run to its end: it stopped at the
+  first ECO database's sign-off, and the ECO, views, sign-off and own checks
+  of the second ran as separate commands from the same build folder.
+- The ECO stage's buffer phase (``ECO_ROUTE=1``) was not run.

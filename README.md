@@ -9,52 +9,51 @@ Construction for Point Clouds". The block is one flat ASAP7 level,
 corner. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst.
 
-![Layout of the fourth pass's ECO database](runs/final.png)
+![Layout of the sixth pass's ECO database](runs/final.png)
 
-Layout of the fourth pass's ECO database (RTL 5737641, flow of cae7f68):
-SRAM macros in red, standard cells in blue, fillers left out, soft blockages in
+Layout of the sixth pass's ECO database (RTL 5737641, flow of 8e2c4ef): SRAM
+macros in red, standard cells in blue, fillers left out, soft blockages in
 orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: routed to GDS four times, not signed off.** The fourth pass
-(runs/fourth_pass.rst) rebuilt the block from three RTL changes, the frozen
-outline and a clock tree balanced on the timer's arrivals, to a final database
-with no routing marker, and the ECO stage then repaired its timing by 672
-threshold-voltage swaps, which keep every wire, so it routed nothing. `signoff
-run` on the ECO database (7_eco, RTL 5737641, flow of cae7f68), both modes at
-SS, TT and FF, passes DRC, LVS, bench, gate-level bench, coverage, mutants (30
-of 30 and 20 of 20), equivalence, crossings, structure, routing, the grid, IR
-drop and power, and meets setup at every corner. Three checks stay open, each
-in signoff/pending:
+**Status: not signed off.** The sixth pass (runs/sixth_pass.rst) rebuilt the
+block with `make signoff` from a clean checkout with an empty build folder, to
+GDS through the ECO stage. `signoff run` on its ECO database ends `SIGNOFF
+OPEN` with 26 checks passing, DRC, LVS, IR drop, clocks, slew and capacitance,
+hold at every corner, bench, gate-level bench, coverage, mutants and
+equivalence among them. One check stays open, and stands in signoff/pending:
 
-- slack: hold -15.3 ps at FF on 201 endpoints and -5.6 ps at SS on 2, mostly
-  the load unit's skid registers behind `pt_in` and a scan input;
-- electrical: slew up to 0.354 ns against 0.32 ns on 40 pins at FF, on the
-  scan enable's tree;
-- clocks: 4 of 1,466 port registers up to 54.5 ps from their mean arrival
-  against 50 ps.
+- slack: setup -32.5 ps at SS on 3 of 26,350 endpoints, the enables of three
+  of the store unit's entry gates. These gates hang on leaf nets of the tree and
+  are clocked about 200 ps before their registers, every cell of the path is
+  already SLVT, and the launching branch has too little hold slack to take its
+  clock earlier. The fix is a tree that puts these gates behind their branch's
+  delay, or an earlier enable in the store unit, and so a new route.
 
-Hold and slew need new cells, that is the ECO's second phase (buffers and a route of
-the changed nets), whose detailed route still passes over the whole die and
-was not run to its end. Before the ECO, the final database (6_final) missed
-setup by 42.9 ps on 711 endpoints, nearly all from the lanes' output
-registers into the output queue across the two halves of the clock tree. A
-common trunk for the tree (f0ea5d2), which gives back 12 to 22 ps of the
-derates on those paths and halves the hold buffers at the tree stage, came
-after this pass and has not been routed, so `make signoff` from the current
-checkout builds a different tree from the hand-off's, which used the tree
-stage of 3be0b44. runs/signoff.csv holds the figures
-of the sign-off run on the ECO database, written with `--record`. That run
-ends `SIGNOFF FAIL` with 24 checks passing, because its LVS also failed the
-pending row of the earlier LVS miss, which it had read at its start; the row
-is removed, and LVS alone, run again, passes (7 of 7 items).
+The fifth pass's 51 to 66 SE pins over the slew limit are gone: the
+global-route stage now gives the SE loads that read over 0.19 ns a buffer of
+their own. The wider straps of the grid (4.0 um on M9, 2.0 um on M8) took the
+IR drop at the SoC's bump sites to 2.53% on `VDD` and 2.07% on `VSS`. The ECO
+stage balances the routed tree and repairs setup, hold and slew by
+threshold-voltage swaps and clock skew, which keep every wire, so it routes
+nothing. Its buffer phase, which would add cells and route them, still runs
+only with `ECO_ROUTE=1`, since its route has not converged
+(runs/eco_detailed_route.rst).
+
+The stages through the final database ran at 00083fa, and the ECO stage, the
+views, the sign-off command (with `--record`, which wrote runs/signoff.csv) and
+the own checks at 8e2c4ef, whose changes after 00083fa touch only the ECO
+stage, so make rebuilt from the ECO database on. `make signoff` itself stopped
+at the first ECO database's sign-off (SIGNOFF FAIL on its stale IR row and
+record) before the own checks, which then ran by `make -k signoff-checks`.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
-empty HOME at 1b6f995: 4 passed, 0 failed, in 28 minutes on five cores beside
-other runs. The commits after it change the ECO stage, documents and records.
+empty HOME at 7cadb9d: 4 passed, 0 failed, in 17 minutes on seven cores
+beside a route. The commits after it change the route and ECO stages, records
+and documents.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
-for by a timing report and each its own commit. The sign-off run of the fourth
+for by a timing report and each its own commit. The sign-off run of the sixth
 pass ran the bench, gate-level bench, coverage, mutants and equivalence on them:
 
 | Commit | Change | Report line that called for it |
@@ -68,35 +67,36 @@ The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 52.8% utilization by the floorplan stage of e901374. It was frozen with the RTL,
 and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 
-Figures are from the sign-off run and the own checks on the fourth pass's
-ECO database (7_eco: RTL 5737641, flow of e44d725 to the final database and
-cae7f68 for the ECO) unless the run column says otherwise.
+Figures are from the sign-off run and the own checks on the sixth pass's ECO
+database (7_eco: RTL 5737641, flow of 00083fa to the final database and
+8e2c4ef for the ECO, runs/sixth_pass.rst) unless the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, 12 bench runs with the kit's models | BENCH PASS | pass | sign-off run |
-| Gate-level bench on the routed netlist | pass | pass | sign-off run |
+| Function, 16 bench items with the kit's models | BENCH PASS | pass | sign-off run |
+| Gate-level bench on the routed netlist | pass | pass, 24 of 24 | sign-off run |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off run, runs/mutants.rst |
 | Line and branch coverage | 90% | 99.5% and 98.6% | sign-off run |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Setup, all corners, 1.0 GHz | no violation | met (-42.9 ps on 711 endpoints before the ECO) | sign-off run |
-| Hold, all corners | no violation | -15.3 ps at FF, 201 endpoints | sign-off run |
-| Slew, capacitance | Liberty limits | 40 pins over at FF, 0.354 ns at most | sign-off run |
-| Port register skew | 50 ps | 54.5 ps, 4 of 1,466 registers | sign-off run |
-| Clock-pin slew at TT | 60 ps | 35.5 ps | sign-off run |
-| Static IR drop | 3% per rail | 1.61% VDD, 1.24% VSS | sign-off run |
-| DRC, LVS | clean | clean | sign-off run, `--only drc,lvs` |
-| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 81,135 placed | sign-off run |
+| Setup, all corners, 1.0 GHz | no violation | -32.5 ps at SS on 3 endpoints (TNS -74 ps) | sign-off run |
+| Hold, all corners | no violation | met, +0.05 ps at worst | sign-off run |
+| Slew, capacitance | Liberty limits | met | sign-off run |
+| Port register skew | 50 ps | 12.5 ps at SS | sign-off run |
+| Clock-pin slew at TT | 60 ps | 34.4 ps | sign-off run |
+| Static IR drop, fed at the bump sites | 3% per rail | 2.53% VDD, 2.07% VSS | sign-off run |
+| DRC, LVS | clean | clean | sign-off run |
+| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 78,830 placed | sign-off run, tests/clocks |
 | Outline (die) | 4:3, at most 52,200 um2 | 262.7 x 198.7 um, 52,195 um2 | sign-off run (goals) |
-| Utilization | 53% at the floorplan | 52.9% at the floorplan, 58.1% routed | floorplan stage, sign-off run |
-| SLVT share | at most 35% | 18.5% | tests/shares |
+| Utilization | 53% at the floorplan | 52.9% at the floorplan, 57.4% routed | floorplan stage, tests/clocks |
+| SLVT share | at most 35% | 19.2% | tests/shares |
 | Flops behind clock gates | at least 90% | 94.0% | tests/shares |
-| Idle power against back-to-back passes | at most 15% | 6.7% | tests/power |
-| Quarter-load power against back-to-back | at most 45% | 17.4% | tests/power |
-| Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands, RTL of 5737641 |
+| Idle power against back-to-back passes | at most 15% | 7.3% | tests/power |
+| Quarter-load power against back-to-back | at most 45% | 17.9% | tests/power |
+| Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands |
 | Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
-| core_clk insertion delay and skew, SS | no limit | 400 to 504 ps, 104 ps over all registers | tests/clocks |
+| core_clk insertion delay and skew, SS | no limit | 404.3 to 425.5 ps, 21.2 ps over all registers | tests/clocks |
+| Four-state run, control outputs after reset | none unknown | pass | tests/xcheck |
 | Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs | tests/views |
 
 The power figures are standard-cell power at TT, 0.7 V, 25 C with the bench's
@@ -142,7 +142,7 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: model tests, bench, mutants, coverage, flow through global placement, early sign-off, own checks (about 25 minutes on 5 cores) |
+| `make ci` | the CI test: model tests, bench, mutants, coverage, flow through global placement, early sign-off, own checks (about 17 minutes on 7 cores) |
 | `make -C tb all` | every bench run, with a pass/fail summary |
 | `make place` | synthesis, floorplan, grid, scan, placement |
 | `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps; `ECO_ROUTE=1` adds buffers and a route of the changed nets) |
