@@ -168,6 +168,18 @@ gated flops 94.0%, held operands with no toggle, idle 7.3% and quarter load
 17.9% of 45.5 mW, core_clk insertion 404.3 to 425.5 ps (21.2 ps of skew) over
 12,301 registers, 78,830 cells at 57.4%, and the views read back 6 times.
 
+Next step for the setup miss
+----------------------------
+
+The tree stage's balance puts each delay chain as high as every group below it
+allows. Entry gates 0, 2 and 3 share their leaf nets (``clknet_leaf_17`` and
+``clknet_leaf_18``, six loads each) with groups that allow less delay, so their
+branches' delay went below the gates, and the gates kept the early arrival.
+Gate 1, alone behind its chain, meets. Hanging each entry gate on a net of its
+own before the balance would let the chain stand above the gate and give its
+enable the registers' 420 ps. This needs a new tree and route, which this
+session had no time for.
+
 What failed or went unchecked
 -----------------------------
 
