@@ -173,8 +173,9 @@ Next step for the setup miss
 
 The tree stage's balance puts each delay chain as high as every group below it
 allows. Entry gates 0, 2 and 3 share their leaf nets (``clknet_leaf_17`` and
-``clknet_leaf_18``, six loads each) with groups that allow less delay, so their
-branches' delay went below the gates, and the gates kept the early arrival.
+``clknet_leaf_18``, six loads each) with other groups, and we expect that these
+allowed less delay, so that the branches' delay went below the gates and the
+gates kept the early arrival. We did not trace the chains below the gates.
 Gate 1, alone behind its chain, meets. Hanging each entry gate on a net of its
 own before the balance would let the chain stand above the gate and give its
 enable the registers' 420 ps. This needs a new tree and route, which this
