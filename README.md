@@ -47,9 +47,8 @@ at the first ECO database's sign-off (SIGNOFF FAIL on its stale IR row and
 record) before the own checks, which then ran by `make -k signoff-checks`.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
-empty HOME at 7cadb9d: 4 passed, 0 failed, in 17 minutes on seven cores
-beside a route. The commits after it change the route and ECO stages, records
-and documents.
+empty HOME at 805f52a: 4 passed, 0 failed, in 17 minutes on eight cores. The
+commits after it change only the sixth pass's record.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
