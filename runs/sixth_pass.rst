@@ -172,14 +172,28 @@ Next step for the setup miss
 ----------------------------
 
 The tree stage's balance puts each delay chain as high as every group below it
-allows. Entry gates 0, 2 and 3 share their leaf nets (``clknet_leaf_17`` and
-``clknet_leaf_18``, six loads each) with other groups, and we expect that these
-allowed less delay, so that the branches' delay went below the gates and the
-gates kept the early arrival. We did not trace the chains below the gates.
-Gate 1, alone behind its chain, meets. Hanging each entry gate on a net of its
-own before the balance would let the chain stand above the gate and give its
-enable the registers' 420 ps. This needs a new tree and route, which this
-session had no time for.
+allows. A trace of the leaf nets on the ECO database (SS, arrivals in ps at
+each input pin) shows where it went:
+
+::
+
+   u_store_unit/g_entry[0].u_entry_gate.u_icg/CLK         249.5   on clknet_leaf_18_core_clk
+   -> clkbuf_0_u_store_unit/g_entry[0].entry_gclk/A       280.1
+   -> clkbuf_2_3__f_u_store_unit/g_entry[0].entry_gclk/A  317.6
+   -> clock_delay_7326952/A                               359.7   balance delay, below the gate
+   -> clkbuf_leaf_19_u_store_unit/g_entry[0].entry_gclk/A 387.4
+   -> u_store_unit/g_entry[0].entry[309]$_DFF_P_/CLK      419.9
+   u_store_unit/clock_delay_4316651/A                     244.0   on clknet_leaf_17_core_clk
+   -> u_store_unit/g_entry[1].u_entry_gate.u_icg/CLK      270.5   balance delay above gate 1
+
+Gates 0, 2 and 3 have their balance delay (one BUFx2, 28 to 42 ps with its
+wire) below the gate, and gate 1 above it, which is why gate 1 meets. The rest
+of the 170 ps from gate to register is the gated branch's own three levels of
+buffers. Putting the balance delay of every gate above the gate, where the
+gate's branch allows it, would move these three enables' capture edge by
+about that buffer's delay, which is close to the 32.5 ps missed; a gate nearer
+its registers (a shallower gated branch) would give more. Both need a new tree
+and route, which this session had no time for.
 
 What failed or went unchecked
 -----------------------------
