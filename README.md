@@ -26,8 +26,9 @@ equivalence among them. One check stays open, and stands in signoff/pending:
   of the store unit's entry gates. These gates hang on leaf nets of the tree and
   are clocked about 200 ps before their registers, every cell of the path is
   already SLVT, and the launching branch has too little hold slack to take its
-  clock earlier. The fix is a tree that puts these gates behind their branch's
-  delay, or an earlier enable in the store unit, and so a new route.
+  clock earlier. The tree stage's balance put its delay buffer below these
+  gates (the fourth gate, which meets, has it above), so the fix is a tree
+  that puts the balance delay above each gate, and so a new route.
 
 The fifth pass's 51 to 66 SE pins over the slew limit are gone: the
 global-route stage now gives the SE loads that read over 0.19 ns a buffer of
@@ -48,7 +49,7 @@ record) before the own checks, which then ran by `make -k signoff-checks`.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
 empty HOME at 805f52a: 4 passed, 0 failed, in 17 minutes on eight cores. The
-commits after it change only the sixth pass's record.
+commits after it change only records and documents.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
