@@ -98,9 +98,12 @@ need a new tree or RTL, and so a new route.
 Sign-off of the first ECO database
 ----------------------------------
 
-``make signoff`` (commit 00083fa for every stage; the ECO stage's hold skew
-and reference-leaf guard came in while the route ran) ended ``SIGNOFF FAIL``
-after 2 h 25 min, with 24 checks passing:
+``make signoff`` in one build folder, whose checkout was brought forward
+between stages (synthesis to the tree stage at 69a8558, the global route at
+fa98335, the detailed route, final stage and ECO at 00083fa; each commit in
+between changes no script of a stage that had already run), ended ``SIGNOFF
+FAIL`` after 2 h 25 min from the global route's restart, with 24 checks
+passing:
 
 - slack: setup -32.5 ps on the three gate enables above; hold -1.8 ps at FF on
   2 endpoints into ``u_table_lo/u_macro/addr_in[7]``;

@@ -40,10 +40,12 @@ nothing. Its buffer phase, which would add cells and route them, still runs
 only with `ECO_ROUTE=1`, since its route has not converged
 (runs/eco_detailed_route.rst).
 
-The stages through the final database ran at 00083fa, and the ECO stage, the
-views, the sign-off command (with `--record`, which wrote runs/signoff.csv) and
-the own checks at 8e2c4ef, whose changes after 00083fa touch only the ECO
-stage, so make rebuilt from the ECO database on. `make signoff` itself stopped
+The build folder's checkout was brought forward between stages: synthesis to
+the tree stage ran at 69a8558, the global route at fa98335, the detailed route
+and the final stage at 00083fa, and the ECO stage, the views, the sign-off
+command (with `--record`, which wrote runs/signoff.csv) and the own checks at
+8e2c4ef. No commit in between changes the script of a stage that had already
+run, so make rebuilt each stage from the one before. `make signoff` itself stopped
 at the first ECO database's sign-off (SIGNOFF FAIL on its stale IR row and
 record) before the own checks, which then ran by `make -k signoff-checks`.
 
