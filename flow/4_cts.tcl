@@ -416,13 +416,20 @@ for {set round 0} {$round < 8} {incr round} {
 puts "$delay_count delay buffers in the tree"
 
 # LANE OUTPUT CLOCK
-# The lane output valid and side registers select the splitter's compaction into the
-# output queue entries. After the first route these paths were 33 ps short while the
-# registers' own inputs had 90 ps to spare, so each lane's pair gets a buffer of its
-# own on the input net of its leaf buffer, about one leaf delay ahead.
+# The lane output row, valid and side registers select the splitter's compaction,
+# whose beat valids enable the output queue's entry gates and steer the entries'
+# inputs. Those gates are clocked about 170 ps ahead of their registers, and on the
+# sixth pass the paths from lane 1's row register missed them by 32 ps at SS, after
+# routing had taken some 45 ps from them. The twelve registers' own inputs had 300 ps
+# to spare, and at FF every path they start had over 100 ps of hold but those to their
+# own inputs and to the next scan flop. So they take a clock tapped about 100 ps ahead
+# of their leaf. A buffer on the leaf's input net, as before, came out only 3 to 5 ps
+# ahead.
+set lane_advance 100.0
+set tap_delay 20.0
 set lane_pins {}
 foreach cell [get_cells -hierarchical *] {
-  if {[regexp {^g_datapath\[([0-9])\]\.u_lane/out_(valid|side)\$} [get_full_name $cell] -> lane]} {
+  if {[regexp {^g_datapath\[([0-9])\]\.u_lane/out_(row|valid|side)\$} [get_full_name $cell] -> lane]} {
     dict lappend lane_pins $lane [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
   }
 }
@@ -432,12 +439,24 @@ dict for {lane pins} $lane_pins {
   if {![string match BUF* [get_property $leaf_buffer ref_name]]} {
     error "lane $lane output registers hang on [get_full_name $leaf_buffer], not on a leaf buffer"
   }
-  set upper_net [get_nets -of_objects [get_pins -of_objects $leaf_buffer -filter "direction==input"]]
+  set register_arrival [get_property [lindex $pins 0] arrival_max_rise]
+
+  # up the buffers above the leaf until the net is early enough
+  set tap_net [get_nets -of_objects [get_pins -of_objects $leaf_buffer -filter "direction==input"]]
+  while {1} {
+    set driver [get_pins -of_objects $tap_net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    if {$register_arrival - [get_property $driver arrival_max_rise] >= $lane_advance + $tap_delay} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    set tap_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+
   set x 0
   set y 0
   foreach pin $pins {
     disconnect_pin [get_nets -of_objects $pin] $pin
-    connect_pin $upper_net $pin
+    connect_pin $tap_net $pin
     lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
     set x [expr {$x + $pin_x / double([llength $pins]) / [$block getDbUnitsPerMicron]}]
     set y [expr {$y + $pin_y / double([llength $pins]) / [$block getDbUnitsPerMicron]}]
@@ -446,7 +465,9 @@ dict for {lane pins} $lane_pins {
   estimate_parasitics -placement
   insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
     -buffer_name lane${lane}_output_clock -net_name lane${lane}_output_clk
-  puts "lane $lane output registers on lane${lane}_output_clock from [get_full_name $upper_net]"
+  estimate_parasitics -placement
+  puts [format "lane %d output registers on lane%d_output_clock from %s, %.1f ps ahead of their leaf" \
+    $lane $lane [get_full_name $tap_net] [expr {$register_arrival - [get_property [lindex $pins 0] arrival_max_rise]}]]
 }
 
 # CONSTRAINTS WITH THE TREE
