@@ -6,9 +6,9 @@ had no part in it and who worked concrete cases through it. Each finding below
 was fixed in the specification, and each names the bench run, model test or
 flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``), model tests by their function in model/test_model.py. The
-results are those of the sixth pass: the sign-off command's bench (16 of 16
+results are those of the seventh pass: the sign-off command's bench (16 of 16
 items) and gate-level bench (24 of 24) on its ECO database, the model tests
-and the floorplan check in CI at 805f52a, and tests/latency on the RTL of
+and the floorplan check in CI at 47d69c1, and tests/latency on the RTL of
 5737641.
 
 First review

@@ -60,7 +60,7 @@ Placement and pins
 ------------------
 
 The die is 262.656 x 198.720 um, with a core of 258.336 x 194.400 um. Pin
-places below are the abstract's (sixth pass):
+places below are the abstract's (seventh pass):
 
 ======================================== ======= ===== ==================================
 Pins                                     Edge    Layer Span
@@ -106,12 +106,12 @@ whole straps. The worst places lay in the west half over lanes 0 and 2, beside
 the ``VDD`` straps that have no bump and take their current through M8. The
 grid therefore has M9 straps of 4.0 um, the widest that lies under a pad beside
 the other rail's strap, and M8 straps of 2.0 um, the kit's widest M8 wire. With
-them the sixth pass drops 2.53% on ``VDD`` and 2.07% on ``VSS`` at 123.8 mW with
+them the seventh pass drops 2.52% on ``VDD`` and 2.08% on ``VSS`` at 123.8 mW with
 the macros, in the sign-off command's static analysis.
 The macros are counted at 5 mW for each 256x128 macro and 8 mW for each
 256x256 macro.
 
-The power of the three loads was measured on the sixth pass's ECO database
+The power of the three loads was measured on the seventh pass's ECO database
 with its extracted wires (tests/power), with the bench's activity replayed
 into the netlist over the window given. The clock network row holds the clock
 buffers, inverters and gates with the wires they drive, and the other rows the
@@ -123,13 +123,13 @@ typical only, and the ratios leave them out.
    ===================================  ========================  =======================  ====================
    Power (mW)                           Back-to-back              Quarter load             Idle
    ===================================  ========================  =======================  ====================
-   Clock network                        11.348                    3.384                    2.259
-   Other cells, internal                20.869                    3.099                    0.762
-   Other cells, switching               13.044                    1.414                    0.049
-   Other cells, leakage                 0.235                     0.233                    0.243
-   Standard cells                       45.496                    8.130                    3.312
+   Clock network                        11.344                    3.383                    2.255
+   Other cells, internal                20.882                    3.099                    0.762
+   Other cells, switching               13.059                    1.418                    0.049
+   Other cells, leakage                 0.232                     0.229                    0.239
+   Standard cells                       45.518                    8.129                    3.306
    SRAM macros (10), estimate           28.189                    28.202                   28.189
-   Total                                73.684                    36.331                   31.501
+   Total                                73.706                    36.330                   31.494
    Standard cells against back-to-back  100.0%                    17.9%, limit 45%         7.3%, limit 15%
    Pins annotated, at least 95%         97.9%                     97.9%                    97.9%
    Bench run                            ``test=workload`` seed 1  ``test=quarter`` seed 1  ``test=idle`` seed 1
@@ -212,8 +212,8 @@ clock-to-output of eight ports, and allows 5 ps.
 Each corner's models are written in a session of their own, so that the fast
 models do not take the slow clock-to-output, and from the SDC without its
 driving cell, which would otherwise count into every arc. The views' SDC gives the mean ``core_clk`` arrival at the registers as
-387.6 ps at SS and 226.4 ps at FF in the sixth pass, and the mean ``cfg_clk``
-arrival as 107.8 and 60.4 ps, which the SoC's tree must allow for.
+387.1 ps at SS and 226.9 ps at FF in the seventh pass, and the mean ``cfg_clk``
+arrival as 107.5 and 60.3 ps, which the SoC's tree must allow for.
 
 SRAM models
 -----------

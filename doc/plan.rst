@@ -411,11 +411,14 @@ Three adjustments follow the tree, each from a routed run:
   register on a port path must lie within 50 ps of it. A clock gate whose port
   registers arrive more than 20 ps early gets buffers on its clock pin until they
   are within 20 ps. This applies to the ``pt_in`` skid and beat registers.
-- Each lane's output valid and side registers take their clock from a buffer of
-  their own on the input net of their leaf buffer, about 60 ps ahead of the
-  other registers. They select the splitter's compaction into the output queue,
-  the longest paths of the block, while their own inputs have about 90 ps to
-  spare.
+- Each lane's output row, valid and side registers take their clock from a
+  buffer of their own, tapped from the tree about 100 ps ahead of their leaf.
+  They select the splitter's compaction, whose beat valids enable the output
+  queue's entry gates and steer the entries' inputs. These are the longest
+  paths of the block, and the entry gates are clocked about 170 ps ahead of
+  their registers. The twelve registers' own inputs have about 300 ps to spare,
+  and at FF their only short paths go to their own inputs and to the next scan
+  flop, which takes a hold buffer.
 - The SDC is read again once the tree exists, so that the port budgets follow
   the tree.
 

@@ -37,6 +37,10 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 5737641     1       final     -65.1      -24,959    -5.1      0 at global route     0      not read
 5737641     1       eco       -32.5      -74        -1.8      0 at global route     0      12,008
 5737641     1       eco       -32.5      -74        +0.05     0 at global route     0      12,008
+5737641     1       cts       -20.3      -20.6      +5.6      not read              none   not read
+5737641     1       route     -16.4      -459       -2.9      0 at global route     0      not read
+5737641     1       final     -27.0      -338       -15.9     0 at global route     0      not read
+5737641     1       eco       +16.1      0          -2.3      0 at global route     0      12,035
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -119,6 +123,13 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   the first from the ECO stage of 00083fa (SIGNOFF FAIL, on a stale pending
   row and the record), the second from that of 8e2c4ef (SIGNOFF OPEN, setup
   alone); 78,830 cells at 57.4% utilization, 715 mm of wire.
-- Records: sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The twenty-eighth to thirty-first rows are the seventh pass
+  (seventh_pass.rst), rebuilt by ``make`` from a clean checkout of 47d69c1
+  with the lane output registers clocked about 100 ps ahead. Its placement is
+  the sixth pass's. The final row has the flow's extracted figures, and the
+  ECO row the sign-off command's (SIGNOFF FAIL on 39 to 47 SE slew misses and
+  the record, hold at FF open); 79,158 cells at 57.5% utilization, 715 mm of
+  wire.
+- Records: seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

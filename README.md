@@ -9,53 +9,45 @@ Construction for Point Clouds". The block is one flat ASAP7 level,
 corner. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst.
 
-![Layout of the sixth pass's ECO database](runs/final.png)
+![Layout of the seventh pass's ECO database](runs/final.png)
 
-Layout of the sixth pass's ECO database (RTL 5737641, flow of 8e2c4ef): SRAM
+Layout of the seventh pass's ECO database (RTL 5737641, flow of 47d69c1): SRAM
 macros in red, standard cells in blue, fillers left out, soft blockages in
 orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: not signed off.** The sixth pass (runs/sixth_pass.rst) rebuilt the
-block with `make signoff` from a clean checkout with an empty build folder, to
-GDS through the ECO stage. `signoff run` on its ECO database ends `SIGNOFF
-OPEN` with 26 checks passing, DRC, LVS, IR drop, clocks, slew and capacitance,
-hold at every corner, bench, gate-level bench, coverage, mutants and
-equivalence among them. One check stays open, and stands in signoff/pending:
+**Status: not signed off.** The seventh pass (runs/seventh_pass.rst) rebuilt
+the block by make from a clean checkout of 47d69c1 with an empty build folder,
+to GDS through the ECO stage, and ran the sign-off command and every own check
+on it. The tree stage now clocks the twelve lane output registers, which select
+the splitter's compaction into the output queue, about 100 ps ahead of their
+leaf. That took the sixth pass's last setup miss away: setup is met at every
+corner (+16.1 ps at SS), and the ECO stage needed 80 setup swaps instead of 891.
+`signoff run` on the ECO database ends `SIGNOFF FAIL` with 25 checks passing,
+DRC, LVS, IR drop, clocks, bench, gate-level bench, coverage, mutants and
+equivalence among them. Open, and in signoff/pending:
 
-- slack: setup -32.5 ps at SS on 3 of 26,350 endpoints, the enables of three
-  of the store unit's entry gates. These gates hang on leaf nets of the tree and
-  are clocked about 200 ps before their registers, every cell of the path is
-  already SLVT, and the launching branch has too little hold slack to take its
-  clock earlier. The tree stage's balance put its delay buffer below these
-  gates (the fourth gate, which meets, has it above), so the fix is a tree
-  that puts the balance delay above each gate, and so a new route.
+- electrical: 39 to 47 SE pins over the 0.32 ns slew limit (0.383 ns at FF),
+  all on one scan enable net where a BUFx24 drives 81 SE pins. The global-route
+  estimates kept these pins under the 0.19 ns at which that stage splits SE
+  loads, but the extracted net has 5.6 kohm of wire and vias. One capacitance
+  miss, 23.15 fF against 23.04 fF, at FF.
+- slack: hold -2.3 ps at FF on one endpoint, `scan_in[8]` to the first flop of
+  chain 8, which the ECO stage's swaps cannot slow.
 
-The fifth pass's 51 to 66 SE pins over the slew limit are gone: the
-global-route stage now gives the SE loads that read over 0.19 ns a buffer of
-their own. The wider straps of the grid (4.0 um on M9, 2.0 um on M8) took the
-IR drop at the SoC's bump sites to 2.53% on `VDD` and 2.07% on `VSS`. The ECO
-stage balances the routed tree and repairs setup, hold and slew by
-threshold-voltage swaps and clock skew, which keep every wire, so it routes
-nothing. Its buffer phase, which would add cells and route them, still runs
-only with `ECO_ROUTE=1`, since its route has not converged
-(runs/eco_detailed_route.rst).
-
-The build folder's checkout was brought forward between stages: synthesis to
-the tree stage ran at 69a8558, the global route at fa98335, the detailed route
-and the final stage at 00083fa, and the ECO stage, the views, the sign-off
-command (with `--record`, which wrote runs/signoff.csv) and the own checks at
-8e2c4ef. No commit in between changes the script of a stage that had already
-run, so make rebuilt each stage from the one before. `make signoff` itself stopped
-at the first ECO database's sign-off (SIGNOFF FAIL on its stale IR row and
-record) before the own checks, which then ran by `make -k signoff-checks`.
+The record check also failed, since the figures moved from runs/signoff.csv, as
+they must after a change. Both misses need cells: the ECO stage's buffer phase
+(`ECO_ROUTE=1`) adds them and routes the changed nets, but its route has not yet
+given a database (runs/eco_detailed_route.rst), and a cap of 24 SE pins a net at
+global route would remove the slew misses at their cause.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
-empty HOME at 805f52a: 4 passed, 0 failed, in 17 minutes on eight cores. The
-commits after it change only records and documents.
+empty HOME at 47d69c1: 4 passed, 0 failed, in 16 minutes on seven cores. The
+commits after it change only records, documents and the ECO stage's buffer
+phase, which CI does not run.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
-for by a timing report and each its own commit. The sign-off run of the sixth
+for by a timing report and each its own commit. The sign-off run of the seventh
 pass ran the bench, gate-level bench, coverage, mutants and equivalence on them:
 
 | Commit | Change | Report line that called for it |
@@ -69,9 +61,9 @@ The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 52.8% utilization by the floorplan stage of e901374. It was frozen with the RTL,
 and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 
-Figures are from the sign-off run and the own checks on the sixth pass's ECO
-database (7_eco: RTL 5737641, flow of 00083fa to the final database and
-8e2c4ef for the ECO, runs/sixth_pass.rst) unless the run column says otherwise.
+Figures are from the sign-off run and the own checks on the seventh pass's ECO
+database (7_eco: RTL 5737641, flow of 47d69c1, runs/seventh_pass.rst) unless
+the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,23 +73,23 @@ database (7_eco: RTL 5737641, flow of 00083fa to the final database and
 | Line and branch coverage | 90% | 99.5% and 98.6% | sign-off run |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Setup, all corners, 1.0 GHz | no violation | -32.5 ps at SS on 3 endpoints (TNS -74 ps) | sign-off run |
-| Hold, all corners | no violation | met, +0.05 ps at worst | sign-off run |
-| Slew, capacitance | Liberty limits | met | sign-off run |
-| Port register skew | 50 ps | 12.5 ps at SS | sign-off run |
-| Clock-pin slew at TT | 60 ps | 34.4 ps | sign-off run |
-| Static IR drop, fed at the bump sites | 3% per rail | 2.53% VDD, 2.07% VSS | sign-off run |
+| Setup, all corners, 1.0 GHz | no violation | met, +16.1 ps at SS | sign-off run |
+| Hold, all corners | no violation | -2.3 ps at FF and -0.01 ps at TT on 1 endpoint (`scan_in[8]`) | sign-off run |
+| Slew, capacitance | Liberty limits | 39 to 47 SE pins over, 0.383 ns at FF against 0.32 ns; 1 pin at 23.15 fF against 23.04 fF | sign-off run |
+| Port register skew | 50 ps | 13.0 ps at SS | sign-off run |
+| Clock-pin slew at TT | 60 ps | 33.7 ps | sign-off run |
+| Static IR drop, fed at the bump sites | 3% per rail | 2.52% VDD, 2.08% VSS | sign-off run |
 | DRC, LVS | clean | clean | sign-off run |
-| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 78,830 placed | sign-off run, tests/clocks |
+| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 79,158 placed | sign-off run, tests/clocks |
 | Outline (die) | 4:3, at most 52,200 um2 | 262.7 x 198.7 um, 52,195 um2 | sign-off run (goals) |
-| Utilization | 53% at the floorplan | 52.9% at the floorplan, 57.4% routed | floorplan stage, tests/clocks |
-| SLVT share | at most 35% | 19.2% | tests/shares |
+| Utilization | 53% at the floorplan | 52.9% at the floorplan, 57.5% routed | floorplan stage, tests/clocks |
+| SLVT share | at most 35% | 18.8% | tests/shares |
 | Flops behind clock gates | at least 90% | 94.0% | tests/shares |
 | Idle power against back-to-back passes | at most 15% | 7.3% | tests/power |
 | Quarter-load power against back-to-back | at most 45% | 17.9% | tests/power |
 | Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands |
 | Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
-| core_clk insertion delay and skew, SS | no limit | 404.3 to 425.5 ps, 21.2 ps over all registers | tests/clocks |
+| core_clk insertion delay and skew, SS | no limit | 313.6 to 426.3 ps, 112.8 ps over all registers; 402.2 to 426.3 ps without the 12 lane output registers clocked ahead | tests/clocks |
 | Four-state run, control outputs after reset | none unknown | pass | tests/xcheck |
 | Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs | tests/views |
 
