@@ -274,7 +274,37 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
   close $file
   puts "ECO: detailed route of the changed nets left $markers markers"
   if {$markers > 0} {
-    error "ECO: $markers router markers left, see $reports/7_eco_drc.rpt"
+    # held nets that a marker names, directly or by a cell's pin
+    set named {}
+    foreach line [split [exec cat $reports/7_eco_drc.rpt] \n] {
+      if {![regexp {srcs:(.*)$} $line -> sources]} continue
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^(net|inst):(.+)$} $source -> kind name]} continue
+        if {$kind eq "net"} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+          }
+          set nets [list $net]
+        } else {
+          set inst [$block findInst $name]
+          if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+          }
+          set nets [expr {$inst eq "NULL" ? {} : [lmap iterm [$inst getITerms] {$iterm getNet}]}]
+        }
+        foreach net $nets {
+          if {$net eq "NULL" || $net eq ""} continue
+          if {[$net getSigType] in {POWER GROUND}} continue
+          if {[dict exists $routing [$net getName]]} continue
+          dict set named [$net getName] 1
+        }
+      }
+    }
+    set file [open $build_dir/7_eco_marked_nets.txt w]
+    puts $file [join [dict keys $named] \n]
+    close $file
+    error "ECO: $markers router markers left, [dict size $named] held nets named by them, see $reports/7_eco_drc.rpt"
   }
   exit
 }
@@ -433,8 +463,28 @@ proc route_changed_nets {before} {
   puts $file [join $::moved_cells \n]
   close $file
   write_def $::build_dir/7_eco_route.def
-  file delete $::build_dir/7_eco_wires.txt
-  exec env ECO_STEP=route openroad -no_init -exit -threads [ord::thread_count] flow/7_eco.tcl >@ stdout 2>@ stderr
+
+  # A held net that a marker names keeps its wire, is routed with the changed nets
+  # in a new session, and goes back to the database with them.
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $::build_dir/7_eco_wires.txt $::build_dir/7_eco_marked_nets.txt
+    set failed [catch {exec env ECO_STEP=route openroad -no_init -exit -threads [ord::thread_count] flow/7_eco.tcl >@ stdout 2>@ stderr} message]
+    if {!$failed} break
+    if {$attempt == 3 || ![file exists $::build_dir/7_eco_marked_nets.txt]} {
+      error "ECO: routing session $attempt failed: $message"
+    }
+    set file [open $::build_dir/7_eco_marked_nets.txt]
+    set marked [split [read -nonewline $file] \n]
+    close $file
+    if {[llength $marked] == 0} {
+      error "ECO: routing session $attempt left markers on no held net: $message"
+    }
+    lappend changed {*}$marked
+    set file [open $::build_dir/7_eco_nets.txt w]
+    puts $file [join $changed \n]
+    close $file
+    puts "ECO: routing session $attempt left markers, [llength $marked] held nets that they name are routed with the changed nets"
+  }
 
   set file [open $::build_dir/7_eco_wires.txt]
   set routed 0
