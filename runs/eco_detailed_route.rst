@@ -142,6 +142,77 @@ router's peak                10.6 GB        25.5 GB        15.8 GB
   also met 2,604 markers in its first pass, and was stopped in its second for
   lack of time.
 
+Markers on held nets, and the seventh pass
+------------------------------------------
+
+Each run above ended with a few markers between a routed net and a held one,
+which the session cannot move. A session that ends with markers now writes the
+held nets that they name (by net, or by the pins of a named cell), and the stage
+starts a new session in which those nets keep their wires but are routed with
+the changed nets, up to three sessions.
+
+The stage ran with ``ECO_ROUTE=1`` on the seventh pass's final database
+(seventh_pass.rst), on cores 8 to 11 with 4 threads, a clean build of 47d69c1
+with the ECO stage of a9420fb. After the swaps it had 48 kinds of violation
+left, 47 of them SE slew misses of one net::
+
+   ECO: no larger or faster cell than BUFx24_ASAP7_75t_SL for load_slew5864
+   ECO: 47 loads of net5799 over the slew limit moved to a new buffer
+   ECO: 368 hold buffers for 360 endpoints, 0 of them ahead of the endpoint
+   ECO: 730 nets routed again
+   ECO: 80000 nets held as special wires with 145741 patches in 51 s, 730 changed nets and 462 nets over new or moved cells to route
+
+The three routing sessions, each with the router's violation count after
+every pass::
+
+   session 1: 1411, 219, 109, 10, 6, 6, 6      6 markers, 4 held nets named
+   session 2: 1420, 179, 94, 12, 12, 3, 3      3 markers, 1 held net named
+   session 3: 1417, 171, 91, 9, 9, 0           no marker
+   [INFO DRT-0267] cpu time = 00:41:39, elapsed time = 00:11:13, memory = 11330.63 (MB), peak = 12271.69 (MB)
+   ECO: 1195 routed wires written back
+
+The markers of the first session were shorts and end-of-line spacing on M2
+between routed and held nets (``u_load_unit/_05380_`` and ``net2407``,
+``sel_rec[120]`` and ``u_selector/_05324_``), and those of the second lay on
+M4 between ``sel_rec[120]`` and the held ``g_datapath[1].u_lane/_0106_``. Each
+session took 11 to 12 minutes in the router and 14.5 GB at most, and the stage
+63 minutes in all. Its own extraction at the end:
+
+========  ==============  ==============  ==============
+corner    final database  after swaps     after buffers
+========  ==============  ==============  ==============
+SS setup  -27.0 ps        +16.1 ps        +16.0 ps
+SS hold   -15.9 ps        -2.1 ps         +19.0 ps
+FF setup  +181.1 ps       +181.2 ps       +180.7 ps
+FF hold   -9.1 ps         -5.0 ps         +8.1 ps
+========  ==============  ==============  ==============
+
+Sign-off of that database (``signoff run ... -D layout=7_eco``, in the build
+of the ECO run) passed DRC, LVS, IR, clocks, bench, gate-level bench and every
+timing check: setup and hold are met in both modes at every corner, and the 47
+SE slew misses are gone. Every own check passed on it too (scan flush, shares,
+held operands, power at 7.2% and 17.9%, clocks). Two checks failed:
+
+- routing: 134 corner-spacing markers, 44 on M2, 89 on M3 and 1 on M4, all in
+  the load unit's area, where most of the 368 hold buffers went::
+
+     Corner Spacing/M2: net5918 and u_load_unit/_01512_ at 7.513 73.071 um
+     Corner Spacing/M3: clknet_1_1__leaf_u_load_unit/part_clk and net10216 at 48.663 99.245 um
+
+  In 130 of them one net is a wire that the session routed and the other a
+  net that it held, and no pair has two routed nets. The router therefore
+  keeps its corner spacing only among the nets it routes, not against the
+  held nets' special wires, and reports no marker. The other 4 name no net of
+  the session by its database name and were not traced.
+- electrical: ``u_selector/_08700_/Y`` at 23.15 fF against 23.04 fF at FF. Its
+  net was routed again in the session and came out 0.11 fF over; the stage
+  reads its last extraction but does not repair again after it.
+
+So the buffer phase's route still needs ``ECO_ROUTE=1`` and is not part of
+``make signoff``. The session must check the routed nets against the held
+ones (or hold them in a form that the router checks), and the stage must read
+the electrical checks once more after its route.
+
 The stage's timing figures on the extraction of the fourth pass's final
 database, from its reports (7_eco_before.txt and 7_eco_vt_swaps.txt):
 
@@ -157,12 +228,14 @@ FF hold   -11.6 ps        -8.2 ps         not extracted
 What failed or went unchecked
 -----------------------------
 
-- No run has given a database yet: the buffer phase's route has not converged,
+- Until the seventh pass no run had given a database. The seventh pass's
+  route converged, but sign-off found 134 corner-spacing markers on it (above),
   so the phase runs only with ECO_ROUTE=1 and ``make signoff`` still builds the
-  ECO database from the swaps alone. The third run was made before that gate
-  was put back. Sign-off's routing, drc, lvs and timing groups were not run on a
-  buffered database, and the hold and slew figures after the buffers are not
-  known, neither from the stage's extraction nor from sign-off.
+  ECO database from the swaps alone. The third run on the fourth pass was made
+  before that gate was put back. On the fourth pass's runs, sign-off was not
+  run on a buffered database.
+- The seventh pass's buffered database was not given hand-off views, and its
+  sign-off run wrote its figures only into that build's copy of the record.
 - The default path now reads the SPEF with -reduce and no longer opens an
   incremental global route. With the clock balance and useful skew of the
   current stage it ran to its end on the fourth pass without ECO_ROUTE (19
@@ -176,3 +249,4 @@ What failed or went unchecked
   three SRAM inputs above keep their hold misses if sign-off sees them.
 - The hold buffers' count (10 ps a buffer at FF) and the setup reserve (30 ps a
   buffer at SS) are estimates that only the extraction at the end can confirm.
+  On the seventh pass, sign-off met hold and setup after them.

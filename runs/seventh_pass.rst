@@ -156,3 +156,45 @@ views read back              6 read-backs, pass
 
 The register skew of 112.8 ps is the lane output registers' lead. They arrive
 at 313.6 to 340.0 ps and the other 12,289 registers at 402.2 to 426.3 ps.
+
+A cap on SE pins per net, tried at global route
+-----------------------------------------------
+
+A cap of 24 SE pins on each scan enable net, with larger groups halved by
+place and each part given a BUFx8, was tried at global route from the
+seventh pass's tree stage::
+
+   scan enable: 177 nets with more than 24 SE pins
+   scan enable: 78 SE pins of net5871 split over 4 buffers
+   slow  setup WNS    -27.6 ps  TNS    -1116.6 ps  hold WNS      0.1 ps
+   fast  setup WNS    179.9 ps  TNS        0.0 ps  hold WNS     -0.3 ps
+
+The cap caught 177 nets, most of them with 60 to 90 SE pins, and the
+legalization of some 700 buffers took setup at global route from -16.4 to
+-27.6 ps (TNS -0.46 to -1.12 ns). The seventh pass's sign-off found only one of
+these nets over the limit, so the pin count does not single out the slow net,
+and the cap was not kept. The slew misses are left to the ECO stage, which
+reads them from the extraction.
+
+The ECO stage's buffer phase on this pass
+-----------------------------------------
+
+The ECO stage ran once more from this pass's final database with
+``ECO_ROUTE=1`` (4 threads, ECO stage of a9420fb), which adds 368 hold buffers
+and one buffer for 47 of the slow SE pins and routes the changed nets. Its
+route converged in three sessions, and sign-off met setup, hold and slew on
+that database in both modes at every corner. It failed on 134 corner-spacing
+markers between the routed and the held nets, which the router does not check,
+and on one capacitance pin (runs/eco_detailed_route.rst). The build's database
+therefore stays the swaps-only one above.
+
+What failed or went unchecked
+-----------------------------
+
+- Sign-off on the ECO database: electrical failed (SE slew, one capacitance
+  pin), hold at FF is open by 2.3 ps, and record failed until the run below.
+- The checkout was not changed during the build, but the sign-off command and
+  the own checks ran side by side (``make -k -j2``), and the command's exit
+  stopped no check.
+- The cap on SE pins per net was judged at global route only.
+- The buffered ECO database was not given hand-off views.

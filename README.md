@@ -35,15 +35,20 @@ equivalence among them. Open, and in signoff/pending:
   chain 8, which the ECO stage's swaps cannot slow.
 
 The record check also failed, since the figures moved from runs/signoff.csv, as
-they must after a change. Both misses need cells: the ECO stage's buffer phase
-(`ECO_ROUTE=1`) adds them and routes the changed nets, but its route has not yet
-given a database (runs/eco_detailed_route.rst), and a cap of 24 SE pins a net at
-global route would remove the slew misses at their cause.
+they must after a change. Both misses need cells. The ECO stage's buffer phase
+(`ECO_ROUTE=1`) adds them and routes the changed nets. On this pass its route
+converged for the first time (three routing sessions, 368 hold buffers), and
+sign-off met setup, hold and slew on that database, but found 134
+corner-spacing markers between the nets it routed and the nets it held, which
+the router does not check, and one capacitance pin 0.11 fF over
+(runs/eco_detailed_route.rst). The phase therefore stays out of `make
+signoff`. A cap of 24 SE pins a net at global route caught 177 nets and cost
+11 ps of setup there, and was not kept.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
 empty HOME at 47d69c1: 4 passed, 0 failed, in 16 minutes on seven cores. The
 commits after it change only records, documents and the ECO stage's buffer
-phase, which CI does not run.
+phase, which neither CI nor `make signoff` runs.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
