@@ -812,8 +812,9 @@ proc buffer_hold_endpoints {target reserve} {
   }
 }
 
-# The route of this phase has not yet converged on the block (ECO on the routed
-# database, runs on the fourth pass), so it runs only with ECO_ROUTE=1.
+# The route of this phase converged on the seventh pass, but sign-off found corner
+# spacing broken between the routed nets and the held ones, which the router does
+# not check (ECO on the routed database), so it runs only with ECO_ROUTE=1.
 set route_allowed [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {$repairing && [violations] > 0 && !$route_allowed} {
   puts "ECO: [violations] kinds of violation left for buffers and sizing, which run only with ECO_ROUTE=1"
