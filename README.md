@@ -141,7 +141,7 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: model tests, bench, mutants, coverage, flow through global placement, early sign-off, own checks (about 17 minutes on 7 cores) |
+| `make ci` | the CI test: model tests, bench, mutants, coverage, flow through global placement, early sign-off, own checks (about 16 minutes on 7 cores) |
 | `make -C tb all` | every bench run, with a pass/fail summary |
 | `make place` | synthesis, floorplan, grid, scan, placement |
 | `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps; `ECO_ROUTE=1` adds buffers and a route of the changed nets) |
