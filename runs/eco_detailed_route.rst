@@ -188,10 +188,16 @@ FF hold   -9.1 ps         -5.0 ps         +8.1 ps
 ========  ==============  ==============  ==============
 
 Sign-off of that database (``signoff run ... -D layout=7_eco``, in the build
-of the ECO run) passed DRC, LVS, IR, clocks, bench, gate-level bench and every
-timing check: setup and hold are met in both modes at every corner, and the 47
-SE slew misses are gone. Every own check passed on it too (scan flush, shares,
-held operands, power at 7.2% and 17.9%, clocks). Two checks failed:
+of the ECO run) ended::
+
+   SIGNOFF FAIL avellino_fps (not signed off): 23 passed; failed: routing, drc, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It passed LVS, IR, clocks, bench, gate-level bench and every timing item: setup
+and hold are met in both modes at every corner, and the 47 SE slew misses are
+gone. The slack check failed only because signoff/pending still held the
+sixth pass's setup row, under which nothing failed. Every own check passed on
+it too (scan flush, shares, held operands, power at 7.2% and 17.9%, clocks).
+Three checks failed on the layout:
 
 - routing: 134 corner-spacing markers, 44 on M2, 89 on M3 and 1 on M4, all in
   the load unit's area, where most of the 368 hold buffers went::
@@ -204,6 +210,9 @@ held operands, power at 7.2% and 17.9%, clocks). Two checks failed:
   keeps its corner spacing only among the nets it routes, not against the
   held nets' special wires, and reports no marker. The other 4 name no net of
   the session by its database name and were not traced.
+- drc: the kit's deck found the same fault as corner-to-corner spacing,
+  M2.S.6 (18 markers) and M3.S.6 (48), in the 108 of 540 windows that it ran
+  on.
 - electrical: ``u_selector/_08700_/Y`` at 23.15 fF against 23.04 fF at FF. Its
   net was routed again in the session and came out 0.11 fF over; the stage
   reads its last extraction but does not repair again after it.
@@ -229,7 +238,8 @@ What failed or went unchecked
 -----------------------------
 
 - Until the seventh pass no run had given a database. The seventh pass's
-  route converged, but sign-off found 134 corner-spacing markers on it (above),
+  route converged, but sign-off found 134 corner-spacing markers on it, and the
+  kit's deck 66 in the windows it ran (above),
   so the phase runs only with ECO_ROUTE=1 and ``make signoff`` still builds the
   ECO database from the swaps alone. The third run on the fourth pass was made
   before that gate was put back. On the fourth pass's runs, sign-off was not

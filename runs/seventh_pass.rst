@@ -183,9 +183,10 @@ The ECO stage ran once more from this pass's final database with
 ``ECO_ROUTE=1`` (4 threads, ECO stage of a9420fb), which adds 368 hold buffers
 and one buffer for 47 of the slow SE pins and routes the changed nets. Its
 route converged in three sessions, and sign-off met setup, hold and slew on
-that database in both modes at every corner. It failed on 134 corner-spacing
-markers between the routed and the held nets, which the router does not check,
-and on one capacitance pin (runs/eco_detailed_route.rst). The build's database
+that database in both modes at every corner. Its routing and drc checks failed
+on corner spacing between the routed and the held nets (134 markers, and 66 of
+the deck's in the windows it ran), which the router does not check, and the
+electrical check on one capacitance pin (runs/eco_detailed_route.rst). The build's database
 therefore stays the swaps-only one above.
 
 What failed or went unchecked

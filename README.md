@@ -38,9 +38,9 @@ The record check also failed, since the figures moved from runs/signoff.csv, as
 they must after a change. Both misses need cells. The ECO stage's buffer phase
 (`ECO_ROUTE=1`) adds them and routes the changed nets. On this pass its route
 converged for the first time (three routing sessions, 368 hold buffers), and
-sign-off met setup, hold and slew on that database, but found 134
-corner-spacing markers between the nets it routed and the nets it held, which
-the router does not check, and one capacitance pin 0.11 fF over
+sign-off met setup, hold and slew on that database, but its routing and DRC
+checks found corner spacing broken between the nets it routed and the nets it
+held, which the router does not check, and one capacitance pin was 0.11 fF over
 (runs/eco_detailed_route.rst). The phase therefore stays out of `make
 signoff`. A cap of 24 SE pins a net at global route caught 177 nets and cost
 11 ps of setup there, and was not kept.
