@@ -213,14 +213,16 @@ Three checks failed on the layout:
 - drc: the kit's deck found the same fault as corner-to-corner spacing,
   M2.S.6 (18 markers) and M3.S.6 (48), in the 108 of 540 windows that it ran
   on.
-- electrical: ``u_selector/_08700_/Y`` at 23.15 fF against 23.04 fF at FF. Its
-  net was routed again in the session and came out 0.11 fF over; the stage
-  reads its last extraction but does not repair again after it.
+- electrical: ``u_selector/_08700_/Y`` at 23.15 fF against 23.04 fF at FF, as
+  on the swaps-only database. Its net was not routed again. The stage, which
+  times the slow and fast corners in one session, listed only ``load_slew5864``
+  among the slew and capacitance misses (``ECO: slew round 1, 1 drivers``),
+  so this pin was never repaired; sign-off, one corner at a time, sees it.
 
 So the buffer phase's route still needs ``ECO_ROUTE=1`` and is not part of
 ``make signoff``. The session must check the routed nets against the held
-ones (or hold them in a form that the router checks), and the stage must read
-the electrical checks once more after its route.
+ones (or hold them in a form that the router checks), and the stage must find
+the capacitance misses of each corner.
 
 The stage's timing figures on the extraction of the fourth pass's final
 database, from its reports (7_eco_before.txt and 7_eco_vt_swaps.txt):
