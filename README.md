@@ -17,8 +17,8 @@ orange, the M7 stripes kept for the SoC bus hatched.
 
 **Status: not signed off.** The seventh pass (runs/seventh_pass.rst) rebuilt
 the block by make from a clean checkout of 47d69c1 with an empty build folder,
-to GDS through the ECO stage, and ran the sign-off command and every own check
-on it. The tree stage now clocks the twelve lane output registers, which select
+to GDS through the ECO stage (`make eco views`, then `make -k -j2 signoff`),
+and ran the sign-off command and every own check on it. The tree stage now clocks the twelve lane output registers, which select
 the splitter's compaction into the output queue, about 100 ps ahead of their
 leaf. That took the sixth pass's last setup miss away: setup is met at every
 corner (+16.1 ps at SS), and the ECO stage needed 80 setup swaps instead of 891.
