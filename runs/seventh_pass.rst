@@ -193,7 +193,10 @@ What failed or went unchecked
 -----------------------------
 
 - Sign-off on the ECO database: electrical failed (SE slew, one capacitance
-  pin), hold at FF is open by 2.3 ps, and record failed until the run below.
+  pin), hold at FF is open by 2.3 ps, and record failed. With signoff/pending
+  given the two rows of this pass, ``signoff run ... -D layout=7_eco --record``
+  on the same database ended ``SIGNOFF OPEN avellino_fps (not signed off): 25
+  passed; open: slack, electrical`` and wrote runs/signoff.csv.
 - The checkout was not changed during the build, but the sign-off command and
   the own checks ran side by side (``make -k -j2``), and the command's exit
   stopped no check.

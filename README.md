@@ -35,7 +35,9 @@ equivalence among them. Open, and in signoff/pending:
   chain 8, which the ECO stage's swaps cannot slow.
 
 The record check also failed, since the figures moved from runs/signoff.csv, as
-they must after a change. Both misses need cells. The ECO stage's buffer phase
+they must after a change. A second run with `--record` on the same database,
+with signoff/pending holding the two rows above, ended `SIGNOFF OPEN` (25
+passed; open: slack, electrical) and wrote runs/signoff.csv. Both misses need cells. The ECO stage's buffer phase
 (`ECO_ROUTE=1`) adds them and routes the changed nets. On this pass its route
 converged for the first time (three routing sessions, 368 hold buffers), and
 sign-off met setup, hold and slew on that database, but its routing and DRC
