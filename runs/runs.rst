@@ -128,8 +128,10 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   with the lane output registers clocked about 100 ps ahead. Its placement is
   the sixth pass's. The final row has the flow's extracted figures, and the
   ECO row the sign-off command's (SIGNOFF FAIL on 39 to 47 SE slew misses and
-  the record, hold at FF open); 79,158 cells at 57.5% utilization, 715 mm of
-  wire.
+  the record, hold at FF open; SIGNOFF OPEN in the run with ``--record``);
+  79,158 cells at 57.5% utilization, 715 mm of wire. The ECO stage's buffer
+  phase on its final database has no row: sign-off failed its routing and drc
+  on corner spacing (eco_detailed_route.rst).
 - Records: seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.
