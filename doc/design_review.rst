@@ -8,7 +8,7 @@ flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``), model tests by their function in model/test_model.py. The
 results are those of the seventh pass: the sign-off command's bench (16 of 16
 items) and gate-level bench (24 of 24) on its ECO database, the model tests
-and the floorplan check in CI at 47d69c1, and tests/latency on the RTL of
+and the floorplan check in CI at 10aa1ca, and tests/latency on the RTL of
 5737641.
 
 First review

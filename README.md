@@ -48,9 +48,9 @@ signoff`. A cap of 24 SE pins a net at global route caught 177 nets and cost
 11 ps of setup there, and was not kept.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
-empty HOME at 47d69c1: 4 passed, 0 failed, in 16 minutes on seven cores. The
-commits after it change only records, documents and the ECO stage's buffer
-phase, which neither CI nor `make signoff` runs.
+empty HOME at 10aa1ca: 4 passed, 0 failed, in 16.5 minutes on seven cores. It
+had passed at 47d69c1, the seventh pass's flow, in 16 minutes. The commits after
+10aa1ca change only documents and signoff/pending's text.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
