@@ -218,6 +218,10 @@ Three checks failed on the layout:
   times the slow and fast corners in one session, listed only ``load_slew5864``
   among the slew and capacitance misses (``ECO: slew round 1, 1 drivers``),
   so this pin was never repaired; sign-off, one corner at a time, sees it.
+  In probes on that database, ``report_check_types -max_capacitance`` listed
+  the pin (23.15 fF) with the fast corner alone and the SPEF read in full, and
+  did not list it with the SPEF read with ``-reduce``, as the stage reads it,
+  nor with both corners loaded and the SPEF read in full for each.
 
 So the buffer phase's route still needs ``ECO_ROUTE=1`` and is not part of
 ``make signoff``. The session must check the routed nets against the held
