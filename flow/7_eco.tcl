@@ -217,6 +217,32 @@ proc touches_moved_cell {x_min y_min x_max y_max} {
   return 0
 }
 
+# CORNER SPACING CHECK
+# The router keeps corner spacing only among the nets that it routes, not against
+# the held nets' special wires (ECO on the routed database). Its own check runs here
+# on a database in which every net is regular again, one 40 um tile at a time, which
+# keeps the session near 6 GB where the whole die took 37 GB.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "check"} {
+  read_db $::env(ECO_CHECK_ODB)
+  set block [ord::get_db_block]
+  set file [open $build_dir/7_eco_tiles.txt]
+  set tiles [split [read -nonewline $file] \n]
+  close $file
+  set report [open $::env(ECO_CHECK_REPORT) w]
+  set index 0
+  foreach tile $tiles {
+    drt::check_drc -box $tile -output_file $build_dir/7_eco_tile.rpt -marker_name tile$index
+    set file [open $build_dir/7_eco_tile.rpt]
+    puts $report "tile: $tile"
+    puts -nonewline $report [read $file]
+    close $file
+    incr index
+  }
+  close $report
+  file delete $build_dir/7_eco_tile.rpt
+  exit
+}
+
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -224,6 +250,12 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
   }
   read_def $build_dir/7_eco_route.def
   set block [ord::get_db_block]
+  set file [open $build_dir/7_eco_blockages.txt]
+  foreach line [split [read -nonewline $file] \n] {
+    lassign $line layer left bottom right top
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
+  }
+  close $file
   set file [open $build_dir/7_eco_nets.txt]
   set changed [split [read -nonewline $file] \n]
   close $file
@@ -349,11 +381,29 @@ proc violations {} {
       incr count
     }
   }
-  # scan_en is released so that the SE pins, which shift mode times, are counted
-  unset_case_analysis [get_ports scan_en]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  set_case_analysis 0 [get_ports scan_en]
+  set electrical [regexp -all VIOLATED [electrical_violators {-max_slew -max_capacitance}]]
   return [expr {$count + $electrical}]
+}
+
+# The pins over a slew or capacitance limit at either corner, one line each. With
+# both corners loaded, neither -violators nor the violation count listed the fast
+# corner's capacitance miss on u_selector/_08700_/Y (23.15 fF against 23.04) that
+# sign-off, one corner at a time, reports. Each corner's worst pins are read alone
+# instead, and the violated ones kept. scan_en is released so that the SE pins,
+# which shift mode times, are counted.
+proc electrical_violators {checks} {
+  unset_case_analysis [get_ports scan_en]
+  set pins {}
+  foreach corner {slow fast} {
+    tee -quiet -variable report "report_check_types $checks -max_count 2000 -corner $corner"
+    foreach line [split $report \n] {
+      if {[string match *VIOLATED* $line]} {
+        dict set pins [lindex $line 0] 1
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return [join [lmap pin [dict keys $pins] {list $pin VIOLATED}] \n]
 }
 
 # A net's pins with their cells' masters and places, so that a resized or moved
@@ -403,9 +453,7 @@ proc larger_master {master} {
 proc upsize_slew_drivers {} {
   for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
-    unset_case_analysis [get_ports scan_en]
-    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -format end}
-    set_case_analysis 0 [get_ports scan_en]
+    set report [electrical_violators {-max_slew -max_capacitance}]
     foreach line [split $report \n] {
       if {![string match *VIOLATED* $line]} continue
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
@@ -456,11 +504,170 @@ proc route_changed_nets {before} {
   if {[llength $changed] == 0} {
     return
   }
+  settle_corner_spacing [route_session $changed $::moved_cells]
+}
+
+# A corner spacing marker between a routed net and a held one sends the routed net
+# back to a routing session of its own, in which every other wire is held and a
+# routing blockage covers the marker and 20 nm around it, the rule's spacing. On the
+# seventh pass, routing both nets of each marker again took the markers only from
+# 135 to 77, since the held nets that it released met new held neighbours.
+proc settle_corner_spacing {routed} {
+  for {set check 1} {1} {incr check} {
+    set marked [corner_spacing_nets $routed]
+    if {[llength $marked] == 0} {
+      puts "ECO: check $check found no corner spacing marker by the routed nets"
+      return
+    }
+    if {$check == 5} {
+      error "ECO: corner spacing markers on [llength $marked] nets after $check checks, see $::reports/7_eco_check.rpt"
+    }
+    foreach name $marked {
+      set net [$::block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: check $check found corner spacing markers on [llength $marked] routed nets, which are routed again"
+    set routed [concat $routed [route_session $marked {}]]
+  }
+}
+
+# The nets that a marker's sources name, directly or by a cell's pins, without the
+# supply nets.
+proc marker_nets {sources} {
+  set names {}
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {![regexp {^(net|inst):(.+)$} $source -> kind name]} continue
+    if {$kind eq "net"} {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+      }
+      set nets [list $net]
+    } else {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ {}} $name]]
+      }
+      set nets [expr {$inst eq "NULL" ? {} : [lmap iterm [$inst getITerms] {$iterm getNet}]}]
+    }
+    foreach net $nets {
+      if {$net eq "NULL" || $net eq ""} continue
+      if {[$net getSigType] in {POWER GROUND}} continue
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Markers of the router's check as type, layer and box, each with its sources.
+proc read_markers {report} {
+  set markers {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
+    } elseif {[regexp {bbox = (.+) on Layer (\S+)} $line -> box layer]} {
+      dict set markers [list $type $layer $box] $sources
+    }
+  }
+  close $file
+  return $markers
+}
+
+# The check runs on the tiles that the routed wires reach, on this database and on
+# the final stage's. A corner spacing marker that the final database has as well
+# lies between two nets that were not routed here: the check reads 67 such markers
+# on a database that sign-off passed, at the same places, and none of them is
+# counted.
+proc check_tiles {odb tiles name} {
+  set file [open $::build_dir/7_eco_tiles.txt w]
+  puts $file [join $tiles \n]
+  close $file
+  exec env ECO_STEP=check ECO_CHECK_ODB=$odb ECO_CHECK_REPORT=$::reports/$name.rpt \
+    openroad -no_init -exit -threads [ord::thread_count] flow/7_eco.tcl > $::reports/$name.log 2>@ stderr
+  return [read_markers $::reports/$name.rpt]
+}
+
+proc corner_spacing_nets {routed} {
+  set tiles {}
+  foreach name $routed {
+    if {![dict exists $::wire_boxes $name]} continue
+    lassign [dict get $::wire_boxes $name] left bottom right top
+    for {set x [expr {max(0, $left - 1000) / 40000}]} {$x <= ($right + 1000) / 40000} {incr x} {
+      for {set y [expr {max(0, $bottom - 1000) / 40000}]} {$y <= ($top + 1000) / 40000} {incr y} {
+        dict set tiles [list [expr {$x * 40000}] [expr {$y * 40000}] [expr {$x * 40000 + 40000}] [expr {$y * 40000 + 40000}]] 1
+      }
+    }
+  }
+  set tiles [dict keys $tiles]
+  set unchecked {}
+  foreach tile $tiles {
+    if {![dict exists $::final_tiles $tile]} {
+      lappend unchecked $tile
+      dict set ::final_tiles $tile 1
+    }
+  }
+  if {[llength $unchecked]} {
+    set ::final_markers [dict merge $::final_markers [check_tiles $::build_dir/6_final.odb $unchecked 7_eco_check_final]]
+  }
+  write_db $::build_dir/7_eco_check.odb
+  set markers [check_tiles $::build_dir/7_eco_check.odb $tiles 7_eco_check]
+  file delete $::build_dir/7_eco_check.odb
+
+  set routing {}
+  foreach name $routed {
+    dict set routing $name 1
+  }
+  set marked {}
+  set count 0
+  dict for {key sources} $markers {
+    if {[lindex $key 0] ne "Corner Spacing" || [dict exists $::final_markers $key]} continue
+    incr count
+    lassign $key type layer box
+    puts "ECO: corner spacing on $layer at $box: $sources"
+    set nets [marker_nets $sources]
+    set own {}
+    foreach name $nets {
+      if {[dict exists $routing $name]} {
+        lappend own $name
+      }
+    }
+    if {[llength $own] == 0} {
+      set own $nets
+    }
+    foreach name $own {
+      dict set marked $name 1
+    }
+    set corners [lmap value [regexp -all -inline -- {-?[0-9][0-9.]*} $box] {expr {round($value * 1000)}}]
+    lassign $corners left bottom right top
+    lappend ::eco_blockages [list $layer [expr {$left - 20}] [expr {$bottom - 20}] [expr {$right + 20}] [expr {$top + 20}]]
+  }
+  puts "ECO: [llength $tiles] tiles checked, [dict size $markers] markers, $count new corner spacing markers on [dict size $marked] nets"
+  if {$count > 0 && [dict size $marked] == 0} {
+    error "ECO: $count corner spacing markers name no net to route"
+  }
+  return [dict keys $marked]
+}
+set final_tiles {}
+set final_markers {}
+set wire_boxes {}
+set eco_blockages {}
+
+# The given nets are routed in the routing session, with the cells whose pins may
+# lie under held wires. Their wires come back into this database, and the names of
+# all the nets routed there are returned.
+proc route_session {changed cells} {
   set file [open $::build_dir/7_eco_nets.txt w]
   puts $file [join $changed \n]
   close $file
   set file [open $::build_dir/7_eco_cells.txt w]
-  puts $file [join $::moved_cells \n]
+  puts $file [join $cells \n]
+  close $file
+  set file [open $::build_dir/7_eco_blockages.txt w]
+  puts $file [join $::eco_blockages \n]
   close $file
   write_def $::build_dir/7_eco_route.def
 
@@ -487,11 +694,11 @@ proc route_changed_nets {before} {
   }
 
   set file [open $::build_dir/7_eco_wires.txt]
-  set routed 0
-  set read 0
+  set routed {}
+  set wired 0
   while {[gets $file line] >= 0} {
-    incr read
     lassign $line name length steps
+    lappend routed $name
     set net [$::block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -506,13 +713,25 @@ proc route_changed_nets {before} {
     if {[$wire length] != $length} {
       error "ECO: the wire of $name came back with [$wire length] words instead of $length"
     }
-    incr routed
+    set xs {}
+    set ys {}
+    foreach step $steps {
+      if {[lindex $step 0] in {point extended}} {
+        lappend xs [lindex $step 2]
+        lappend ys [lindex $step 3]
+      }
+    }
+    if {[llength $xs]} {
+      dict set ::wire_boxes $name [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    incr wired
   }
   close $file
-  if {$read < [llength $changed]} {
-    error "ECO: the routing session returned $read of [llength $changed] nets"
+  if {[llength $routed] < [llength $changed]} {
+    error "ECO: the routing session returned [llength $routed] of [llength $changed] nets"
   }
-  puts "ECO: $routed routed wires written back"
+  puts "ECO: $wired routed wires written back"
+  return $routed
 }
 
 # Only the new and resized cells move: every other cell is locked while they are
@@ -560,9 +779,7 @@ proc slower_master {master} {
 proc speed_slew_drivers {rounds} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    unset_case_analysis [get_ports scan_en]
-    tee -quiet -variable report {report_check_types -max_slew -violators -format end}
-    set_case_analysis 0 [get_ports scan_en]
+    set report [electrical_violators -max_slew]
     set drivers {}
     foreach line [split $report \n] {
       if {![string match *VIOLATED* $line]} continue
@@ -719,9 +936,7 @@ proc add_buffer {master loads x y} {
 # A driver already at its largest drive keeps its nearer loads, and a buffer placed
 # among the loads over the slew limit takes them over.
 proc split_slew_loads {} {
-  unset_case_analysis [get_ports scan_en]
-  tee -quiet -variable report {report_check_types -max_slew -violators -format end}
-  set_case_analysis 0 [get_ports scan_en]
+  set report [electrical_violators -max_slew]
   set loads {}
   foreach line [split $report \n] {
     if {![string match *VIOLATED* $line]} continue
@@ -812,12 +1027,10 @@ proc buffer_hold_endpoints {target reserve} {
   }
 }
 
-# The route of this phase converged on the seventh pass, but sign-off found corner
-# spacing broken between the routed nets and the held ones, which the router does
-# not check (ECO on the routed database), so it runs only with ECO_ROUTE=1.
-set route_allowed [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
-if {$repairing && [violations] > 0 && !$route_allowed} {
-  puts "ECO: [violations] kinds of violation left for buffers and sizing, which run only with ECO_ROUTE=1"
+# ECO_BUFFERS=0 stops after the swaps, which keep every wire as routed.
+set buffering [expr {![info exists ::env(ECO_BUFFERS)] || $::env(ECO_BUFFERS)}]
+if {$repairing && [violations] > 0 && !$buffering} {
+  puts "ECO: [violations] kinds of violation left, and ECO_BUFFERS=0 keeps the swaps alone"
 } elseif {$repairing && [violations] > 0} {
   puts "ECO: [violations] kinds of violation left for buffers and sizing"
   # The fillers make room for the new cells and come back after the route.
