@@ -240,6 +240,45 @@ FF setup  +170.2 ps       +170.2 ps       not extracted
 FF hold   -11.6 ps        -8.2 ps         not extracted
 ========  ==============  ==============  ==============
 
+Corner spacing against held nets
+--------------------------------
+
+The router's own check (``drt::check_drc``) finds the corner spacing faults
+when it runs on a database in which every net is regular. On the whole die it
+took 185 s and 37.6 GB on 7 threads, and on a 40 um tile about 10 s and 6 GB on
+4 threads. On the swaps-only ECO database, which sign-off passed, it reports 979
+markers, 67 of them corner spacing, where the kit's deck and sign-off see none.
+On the buffered database of the seventh pass it reports 1,136, 201 of them
+corner spacing. The 134 more are the sign-off command's count, at the same
+places. A marker at the same type, layer and box as on the final database is
+therefore not counted.
+
+The stage now checks its own route in that way and routes again what it broke:
+
+- After the routing session, the stage writes a copy of its database and runs
+  the check, in an OpenROAD session of its own (ECO_STEP=check), on every 40 um
+  tile that a routed wire comes within 1 um of. The final database is checked on
+  the same tiles once.
+- Each corner spacing marker that the final database does not have names the
+  routed net (or, where it names none, every net of the marker). Those nets
+  lose their wires and go to a new routing session, in which every other wire
+  is held. A routing blockage covers the marker and 20 nm around it, the rule's
+  spacing on M2 and M3, in that session and every later one, so that the router
+  cannot draw the same corner again.
+- Up to five checks run, and a marker left after the fifth stops the stage.
+
+Without the blockage, the loop did not settle fast enough. On the seventh
+pass's buffered database, the first check found 135 new corner spacing markers
+on 226 nets. Routing both nets of each marker again took two routing sessions
+of about 6 minutes (6 markers and one held net named in the first, none in the
+second), and the second check still found 77 markers on 130 nets, in 26 tiles,
+since the held nets that it released met new held neighbours.
+
+The stage also reads the slew and capacitance misses one corner at a time
+(``report_check_types -max_count 2000 -corner``), which lists
+``u_selector/_08700_/Y`` at 23.15 fF against 23.04 fF at FF. The violator count
+of both corners together had left it out.
+
 What failed or went unchecked
 -----------------------------
 
