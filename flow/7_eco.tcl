@@ -958,6 +958,33 @@ proc split_slew_loads {} {
   }
 }
 
+# A driver at its largest drive and still over its capacitance limit keeps only a
+# short wire to a buffer beside it, which takes over every load. On the seventh pass
+# that was u_selector/_08700_ (AOI21x1), with 22.5 fF of wire to one flop.
+proc split_capacitance_loads {setup_reserve} {
+  foreach line [split [electrical_violators -max_capacitance] \n] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $setup_reserve} {
+      puts "ECO: [get_full_name $pin] keeps its loads for its setup slack of $slack ps"
+      continue
+    }
+    set driver [sta::sta_to_db_pin $pin]
+    set net [$driver getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} continue
+    lassign [[$driver getInst] getLocation] x y
+    add_buffer BUFx4_ASAP7_75t_SL $loads $x $y
+    puts "ECO: [llength $loads] loads of [$net getName] over the capacitance limit moved to a new buffer"
+  }
+}
+
 # The input pins of the worst hold path to an endpoint, from the endpoint back, and
 # without the launching register's clock pin.
 proc hold_path_inputs {endpoint} {
@@ -1040,6 +1067,7 @@ if {$repairing && [violations] > 0 && !$buffering} {
   set eco_cells 0
   upsize_slew_drivers
   split_slew_loads
+  split_capacitance_loads 5
 
   # The port budgets count from the register nearest the mean clock arrival, which
   # sign-off picks at each corner alone and this session for both corners at once.
