@@ -293,7 +293,19 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
   # 10 to 25 GB on the held shapes, so the route ends with that pass.
   detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 6 -verbose 1
 
-  set markers [regexp -all {violation type} [exec cat $reports/7_eco_drc.rpt]]
+  # A marker against a blockage names no shape of the layout, since the blockages
+  # only steer the route and are not written back. The check that follows reads the
+  # routed wires against every other net.
+  set markers 0
+  set blocked 0
+  foreach line [split [exec cat $reports/7_eco_drc.rpt] \n] {
+    if {![regexp {srcs:(.*)$} $line -> sources]} continue
+    if {[string match *obstruction:* $sources]} {
+      incr blocked
+    } else {
+      incr markers
+    }
+  }
   set file [open $build_dir/7_eco_wires.txt w]
   foreach name $changed {
     set wire [[$block findNet $name] getWire]
@@ -304,12 +316,13 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
     }
   }
   close $file
-  puts "ECO: detailed route of the changed nets left $markers markers"
+  puts "ECO: detailed route of the changed nets left $markers markers, and $blocked against blockages"
   if {$markers > 0} {
     # held nets that a marker names, directly or by a cell's pin
     set named {}
     foreach line [split [exec cat $reports/7_eco_drc.rpt] \n] {
       if {![regexp {srcs:(.*)$} $line -> sources]} continue
+      if {[string match *obstruction:* $sources]} continue
       foreach source [regexp -all -inline {\S+} $sources] {
         if {![regexp {^(net|inst):(.+)$} $source -> kind name]} continue
         if {$kind eq "net"} {
@@ -509,9 +522,12 @@ proc route_changed_nets {before} {
 
 # A corner spacing marker between a routed net and a held one sends the routed net
 # back to a routing session of its own, in which every other wire is held and a
-# routing blockage covers the marker and 20 nm around it, the rule's spacing. On the
-# seventh pass, routing both nets of each marker again took the markers only from
-# 135 to 77, since the held nets that it released met new held neighbours.
+# routing blockage covers the marker. The router keeps its spacing from the blockage,
+# which moves the routed corner at least 18 nm away from the gap. A blockage of the
+# marker and 20 nm around it left 37 markers in that session, 22 of them against
+# the blockage where a routed net had to pass. On the seventh pass, routing both
+# nets of each marker again took the markers only from 135 to 77, since the held
+# nets that it released met new held neighbours.
 proc settle_corner_spacing {routed} {
   for {set check 1} {1} {incr check} {
     set marked [corner_spacing_nets $routed]
@@ -643,7 +659,16 @@ proc corner_spacing_nets {routed} {
     }
     set corners [lmap value [regexp -all -inline -- {-?[0-9][0-9.]*} $box] {expr {round($value * 1000)}}]
     lassign $corners left bottom right top
-    lappend ::eco_blockages [list $layer [expr {$left - 20}] [expr {$bottom - 20}] [expr {$right + 20}] [expr {$top + 20}]]
+    # a marker between two ends on one track has no height
+    if {$top == $bottom} {
+      incr bottom -1
+      incr top
+    }
+    if {$right == $left} {
+      incr left -1
+      incr right
+    }
+    lappend ::eco_blockages [list $layer $left $bottom $right $top]
   }
   puts "ECO: [llength $tiles] tiles checked, [dict size $markers] markers, $count new corner spacing markers on [dict size $marked] nets"
   if {$count > 0 && [dict size $marked] == 0} {
