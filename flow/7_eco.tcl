@@ -1079,10 +1079,12 @@ proc buffer_hold_endpoints {target reserve} {
   }
 }
 
-# ECO_BUFFERS=0 stops after the swaps, which keep every wire as routed.
-set buffering [expr {![info exists ::env(ECO_BUFFERS)] || $::env(ECO_BUFFERS)}]
+# The buffer phase runs only with ECO_BUFFERS=1. Its route breaks corner spacing
+# against the held nets, and the check loop above did not settle on the eighth pass:
+# the blockages left shorts between the rerouted nets.
+set buffering [expr {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS)}]
 if {$repairing && [violations] > 0 && !$buffering} {
-  puts "ECO: [violations] kinds of violation left, and ECO_BUFFERS=0 keeps the swaps alone"
+  puts "ECO: [violations] kinds of violation left, which only the buffer phase (ECO_BUFFERS=1) repairs"
 } elseif {$repairing && [violations] > 0} {
   puts "ECO: [violations] kinds of violation left for buffers and sizing"
   # The fillers make room for the new cells and come back after the route.

@@ -279,14 +279,61 @@ The stage also reads the slew and capacitance misses one corner at a time
 ``u_selector/_08700_/Y`` at 23.15 fF against 23.04 fF at FF. The violator count
 of both corners together had left it out.
 
+The check loop in the eighth pass
+---------------------------------
+
+``make signoff`` ran the stage of 6e5f091 on the eighth pass's final database
+(eighth_pass.rst), on 8 threads. The swaps and the buffer phase did what they
+did on the seventh pass, and the capacitance miss now took a buffer::
+
+   ECO: no larger or faster cell than AOI21x1_ASAP7_75t_SL for u_selector/_08700_
+   ECO: 47 loads of net5799 over the slew limit moved to a new buffer
+   ECO: 1 loads of u_selector/_00249_ over the capacitance limit moved to a new buffer
+   ECO: 368 hold buffers for 360 endpoints, 0 of them ahead of the endpoint
+   ECO: 732 nets routed again
+
+The routing sessions ended as before (6 markers, then 3, then none, 1,200 wires
+written back), and the first check then found what sign-off had found on the
+seventh pass::
+
+   ECO: 27 tiles checked, 935 markers, 136 new corner spacing markers on 103 nets
+
+The markers lay on M2 (44), M3 (91) and M4 (1). The check of the 27 tiles took
+about 5 minutes on each database. The 103 nets were routed again
+with a blockage on each marker, in three sessions::
+
+   session 1: 815, 125, 119, 34, 32, 32, 31     9 markers, and 22 against blockages
+   session 2: ..., 33, 33, 32                   4 markers, and 28 against blockages
+   session 3: ..., 33, 33, 32                   4 markers, and 28 against blockages
+   ECO: 4 router markers left, 0 held nets named by them
+
+The four markers left lie between two nets of the session, a short on M2
+between ``u_load_unit/_01408_`` and ``u_load_unit/net2402`` and end-of-line
+keep-out between ``u_load_unit/_06050_`` and ``_06105_``, all in the load
+unit's corner where most hold buffers went. The router could not clear them in
+six passes beside the blockages, so the stage stopped, 1 h 30 min after it
+started, and ``make signoff`` built no ECO database. The markers against the
+blockages (18 end-of-line keep-out, 10 shorts) are where a routed net had to
+cross a blocked gap, mostly next to a pin.
+
+The blockage therefore trades corner spacing for congestion in exactly the
+corner where the buffers sit, and neither form of the loop (both nets again,
+or the routed net beside a blockage) settles within the stage's sessions. The
+remaining form is the one sign-off's closing notes give for ASAP7: after the
+buffers, destroy every signal wire, keep the guides and run the detailed router
+on the whole block, which then checks every net against every other. On this
+block that costs a full detailed route (68 minutes and 33 GB on the eighth
+pass) and has not been run.
+
 What failed or went unchecked
 -----------------------------
 
 - Until the seventh pass no run had given a database. The seventh pass's
   route converged, but sign-off found 134 corner-spacing markers on it, and the
-  kit's deck 66 in the windows it ran (above),
-  so the phase runs only with ECO_ROUTE=1 and ``make signoff`` still builds the
-  ECO database from the swaps alone. The third run on the fourth pass was made
+  kit's deck 66 in the windows it ran (above). On the eighth pass the check
+  loop found them again and did not settle, so the buffer phase runs only
+  with ``ECO_BUFFERS=1`` again, and ``make signoff`` builds the ECO database
+  from the swaps alone. The third run on the fourth pass was made
   before that gate was put back. On the fourth pass's runs, sign-off was not
   run on a buffered database.
 - The seventh pass's buffered database was not given hand-off views, and its

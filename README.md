@@ -146,7 +146,7 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 | `make ci` | the CI test: model tests, bench, mutants, coverage, flow through global placement, early sign-off, own checks (about 16 minutes on 7 cores) |
 | `make -C tb all` | every bench run, with a pass/fail summary |
 | `make place` | synthesis, floorplan, grid, scan, placement |
-| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps, then buffers and a route of the changed nets; `ECO_BUFFERS=0` keeps the swaps alone) |
+| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps; `ECO_BUFFERS=1` adds buffers and a route of the changed nets) |
 | `make views` | hand-off views: GDS, LEF, late and early Liberty models at SS, TT and FF, netlists, SPEF, SDC by mode |
 | `make signoff` | everything to GDS, the sign-off command and the own checks on the final netlist |
 | `make -C tests checks` | the own checks: four-state run, scan flush, shares, held operands (power: `check-power`, clocks: `check-clocks`, views: `check-views`) |
