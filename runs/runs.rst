@@ -41,6 +41,9 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 5737641     1       route     -16.4      -459       -2.9      0 at global route     0      not read
 5737641     1       final     -27.0      -338       -15.9     0 at global route     0      not read
 5737641     1       eco       +16.1      0          -2.3      0 at global route     0      12,035
+5737641     1       route     -16.4      -459       -2.9      0 at global route     0      not read
+5737641     1       final     -27.0      -338       -15.9     0 at global route     0      not read
+5737641     1       eco       +16.1      0          -2.3      0 at global route     0      12,035
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -132,6 +135,13 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   79,158 cells at 57.5% utilization, 715 mm of wire. The ECO stage's buffer
   phase on its final database has no row: sign-off failed its routing and drc
   on corner spacing (eco_detailed_route.rst).
-- Records: seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The thirty-second to thirty-fourth rows are the eighth pass
+  (eighth_pass.rst), rebuilt by ``make final`` from a clean checkout of
+  a52a452 on a new machine, with the seventh pass's figures at every stage.
+  Its ECO stage with the buffer phase and corner spacing check (6e5f091)
+  stopped on four router markers and has no row. The ECO row is the swaps
+  alone, with the sign-off command's figures (SIGNOFF OPEN, 26 passed; slack
+  and electrical open, hold at FF).
+- Records: eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

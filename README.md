@@ -9,52 +9,51 @@ Construction for Point Clouds". The block is one flat ASAP7 level,
 corner. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst.
 
-![Layout of the seventh pass's ECO database](runs/final.png)
+![Layout of the ECO database](runs/final.png)
 
-Layout of the seventh pass's ECO database (RTL 5737641, flow of 47d69c1): SRAM
-macros in red, standard cells in blue, fillers left out, soft blockages in
-orange, the M7 stripes kept for the SoC bus hatched.
+Layout of the ECO database of the seventh and eighth passes (RTL 5737641, the
+same database from the flow of 47d69c1 and of 6e5f091): SRAM macros in red,
+standard cells in blue, fillers left out, soft blockages in orange, the M7
+stripes kept for the SoC bus hatched.
 
-**Status: not signed off.** The seventh pass (runs/seventh_pass.rst) rebuilt
-the block by make from a clean checkout of 47d69c1 with an empty build folder,
-to GDS through the ECO stage (`make eco views`, then `make -k -j2 signoff`),
-and ran the sign-off command and every own check on it. The tree stage now clocks the twelve lane output registers, which select
-the splitter's compaction into the output queue, about 100 ps ahead of their
-leaf. That took the sixth pass's last setup miss away: setup is met at every
-corner (+16.1 ps at SS), and the ECO stage needed 80 setup swaps instead of 891.
-`signoff run` on the ECO database ends `SIGNOFF FAIL` with 25 checks passing,
-DRC, LVS, IR drop, clocks, bench, gate-level bench, coverage, mutants and
-equivalence among them. Open, and in signoff/pending:
+**Status: not signed off.** The eighth pass (runs/eighth_pass.rst) rebuilt the
+block by make from a clean checkout of a52a452 on a new machine, to the final
+GDS with the seventh pass's figures at every stage, and ran the ECO stage,
+views, sign-off command and own checks of 6e5f091 on it. `signoff run` on the
+ECO database ends `SIGNOFF OPEN` with 26 checks passing, DRC, LVS, IR drop,
+clocks, bench, gate-level bench, coverage, mutants, equivalence and the record
+among them. Setup is met at every corner (+16.1 ps at SS). Open, and in
+signoff/pending:
 
 - electrical: 39 to 47 SE pins over the 0.32 ns slew limit (0.383 ns at FF),
   all on one scan enable net where a BUFx24 drives 81 SE pins. The global-route
   estimates kept these pins under the 0.19 ns at which that stage splits SE
   loads, but the extracted net has 5.6 kohm of wire and vias. One capacitance
-  miss, 23.15 fF against 23.04 fF, at FF.
+  miss, 23.15 fF against 23.04 fF at FF, on an AOI21x1 with 22.5 fF of wire.
 - slack: hold -2.3 ps at FF on one endpoint, `scan_in[8]` to the first flop of
   chain 8, which the ECO stage's swaps cannot slow.
 
-The record check also failed, since the figures moved from runs/signoff.csv, as
-they must after a change. A second run with `--record` on the same database,
-with signoff/pending holding the two rows above, ended `SIGNOFF OPEN` (25
-passed; open: slack, electrical) and wrote runs/signoff.csv. Both misses need cells. The ECO stage's buffer phase
-(`ECO_ROUTE=1`) adds them and routes the changed nets. On this pass its route
-converged for the first time (three routing sessions, 368 hold buffers), and
-sign-off met setup, hold and slew on that database, but its routing and DRC
-checks found corner spacing broken between the nets it routed and the nets it
-held, which the router does not check, and one capacitance pin was 0.11 fF over
-(runs/eco_detailed_route.rst). The phase therefore stays out of `make
-signoff`. A cap of 24 SE pins a net at global route caught 177 nets and cost
-11 ps of setup there, and was not kept.
+Both misses need cells. The ECO stage's buffer phase (`ECO_BUFFERS=1`) adds
+them, a buffer for the capacitance miss among them, and routes the changed
+nets in a session that holds every other wire. On the seventh pass sign-off met
+setup, hold and slew on its database, but found 134 corner spacing faults
+between the routed nets and the held ones, which the router does not check.
+The stage now runs the router's own check on the tiles it routed and routes
+the offending nets again beside a blockage on each fault. On the eighth pass
+that loop found 136 faults and then stopped on four markers between rerouted
+nets in the load unit's corner (runs/eco_detailed_route.rst), so the phase
+stays out of `make signoff`. The next attempt is a detailed route of the whole
+block from kept guides after the buffers, which checks every net against every
+other and costs about 70 minutes and 33 GB.
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
-empty HOME at 10aa1ca: 4 passed, 0 failed, in 16.5 minutes on seven cores. It
-had passed at 47d69c1, the seventh pass's flow, in 16 minutes. The commits after
-10aa1ca change only documents and signoff/pending's text.
+empty HOME at c2ba3d9: 4 passed, 0 failed, in 16.2 minutes on seven cores. The
+commits after c2ba3d9 change only the ECO stage, which CI does not run, and
+documents.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
-for by a timing report and each its own commit. The sign-off run of the seventh
+for by a timing report and each its own commit. The sign-off run of the eighth
 pass ran the bench, gate-level bench, coverage, mutants and equivalence on them:
 
 | Commit | Change | Report line that called for it |
@@ -68,9 +67,9 @@ The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 52.8% utilization by the floorplan stage of e901374. It was frozen with the RTL,
 and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 
-Figures are from the sign-off run and the own checks on the seventh pass's ECO
-database (7_eco: RTL 5737641, flow of 47d69c1, runs/seventh_pass.rst) unless
-the run column says otherwise.
+Figures are from the sign-off run and the own checks on the eighth pass's ECO
+database (7_eco: RTL 5737641, flow of 6e5f091, runs/eighth_pass.rst), which
+repeated the seventh pass's figures, unless the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
