@@ -81,3 +81,12 @@ What failed or went unchecked
   same folder after the sign-off run. The netlist with physical cells was
   written only, and GDS shapes other than pins and M7 are left to sign-off's
   DRC and LVS.
+- A probe on the ECO database (OpenSTA with the full SPEF, not a stage of the
+  flow) found two swaps that keep every wire and reach the hold endpoint at
+  FF: the capture register ``s1_side[0]`` from SDFHx1 in L to R gained 3.3 ps
+  of hold (its setup slack stays above 400 ps), and its leaf buffer with the
+  three single-sink delay cells above it in SL gained 5.8 ps, with the
+  worst setup unchanged. A first try of the capture swap in the ECO stage
+  swapped 48 registers but kept this one in L, and left hold at FF at -5.0 ps
+  in the stage's extraction; it was not committed, and the cause (most likely
+  the setup reserve read on the SI pin from ``scan_in[8]``) was not traced.
