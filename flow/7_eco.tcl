@@ -2,359 +2,16 @@ source flow/settings.tcl
 source flow/corners.tcl
 set reports $build_dir/reports
 
-# WIRES AS ENCODER STEPS
-# A wire is carried between sessions as the list of steps that rebuild it.
-proc wire_steps {wire} {
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  set steps {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch $op \
-      $odb::dbWireDecoder_PATH {
-        lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]
-      } $odb::dbWireDecoder_JUNCTION {
-        lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-      } $odb::dbWireDecoder_SHORT {
-        lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-      } $odb::dbWireDecoder_VWIRE {
-        lappend steps [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-      } $odb::dbWireDecoder_RULE {
-        # the non-default rule of the path above
-        lset steps end [linsert [lindex $steps end] end [[[$decoder getRule] getNonDefaultRule] getName]]
-      } $odb::dbWireDecoder_POINT {
-        lappend steps [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]
-      } $odb::dbWireDecoder_POINT_EXT {
-        lappend steps [list extended [$decoder getJunctionId] {*}[lrange [$decoder getPoint_ext] 0 2]]
-      } $odb::dbWireDecoder_TECH_VIA {
-        lappend steps [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
-      } $odb::dbWireDecoder_VIA {
-        lappend steps [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
-      } $odb::dbWireDecoder_RECT {
-        # getRect answers through references, which Tcl can't pass, so the patch's
-        # offsets are read from the four data words of its opcode.
-        set id [$decoder getJunctionId]
-        lappend steps [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]]
-      } $odb::dbWireDecoder_ITERM {
-        set iterm [$decoder getITerm]
-        lappend steps [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      } $odb::dbWireDecoder_BTERM {
-        lappend steps [list bterm [[$decoder getBTerm] getName]]
-      } default {
-        error "ECO: wire opcode $op on [[$wire getNet] getName] is not read"
-      }
-  }
-  odb::delete_dbWireDecoder $decoder
-  return $steps
+# ROUNDS
+# The first round reads the final stage and may add cells, the route stage then
+# routes the block again, and the second round swaps on the new wires alone.
+set input 6_final
+set output 7_eco
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+  set output $::env(ECO_OUTPUT)
 }
-
-proc build_wire {net steps} {
-  set tech [ord::get_db_tech]
-  set block [$net getBlock]
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::new_dbWireEncoder]
-  $encoder begin $wire
-  set ids {}
-  foreach step $steps {
-    set values [lassign $step kind]
-    switch $kind {
-      path {
-        lassign $values layer type rule
-        set layer [$tech findLayer $layer]
-        if {$rule eq ""} {
-          $encoder newPath $layer $type
-        } else {
-          $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
-        }
-      }
-      junction - short - virtual {
-        lassign $values from layer type rule
-        if {$rule ne ""} {
-          error "ECO: a $kind path with a non-default rule on [$net getName] is not written"
-        }
-        switch $kind {
-          junction {$encoder newPath [dict get $ids $from] $type}
-          short {$encoder newPathShort [dict get $ids $from] [$tech findLayer $layer] $type}
-          virtual {$encoder newPathVirtualWire [dict get $ids $from] [$tech findLayer $layer] $type}
-        }
-      }
-      point {
-        lassign $values id x y
-        dict set ids $id [$encoder addPoint $x $y]
-      }
-      extended {
-        lassign $values id x y extension
-        dict set ids $id [$encoder addPoint $x $y $extension]
-      }
-      tech_via {
-        lassign $values id name
-        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
-      }
-      via {
-        lassign $values id name
-        set via [$block findVia $name]
-        if {$via eq "NULL"} {
-          error "ECO: via $name of [$net getName] is not in the block"
-        }
-        dict set ids $id [$encoder addVia $via]
-      }
-      rect {
-        $encoder addRect {*}$values
-      }
-      iterm {
-        lassign $values inst term
-        $encoder addITerm [[$block findInst $inst] findITerm $term]
-      }
-      bterm {
-        $encoder addBTerm [$block findBTerm [lindex $values 0]]
-      }
-    }
-  }
-  $encoder end
-  odb::delete_dbWireEncoder $encoder
-  return $wire
-}
-
-# ROUTING SESSION
-# The detailed router rips up and checks every regular net that it reads, so on the
-# routed block it swept the whole die for 45 minutes. The changed nets are routed in a
-# session of their own instead, read from the DEF (sign-off's closing notes, ECOs,
-# report a crash from the database), where every other net is made special and keeps
-# its shapes as special wires, which the router leaves as they are.
-proc hold_net {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    $net setSpecial
-    return 1
-  }
-  set tech [ord::get_db_tech]
-  set shapes {}
-  $::walk begin $wire
-  while {[$::walk getNextPath $::path]} {
-    while {[$::walk getNextShape $::path_shape]} {
-      set shape [$::path_shape cget -shape]
-      set box [$shape getBox]
-      if {[$shape isVia]} {
-        set point [$::path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list $via [$point getX] [$point getY]] [$via getBottomLayer]
-      } else {
-        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$shape getTechLayer]
-      }
-      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-
-  # The walk leaves out the router's patches, each given from the point before it.
-  set patches 0
-  foreach step [wire_steps $wire] {
-    set values [lassign $step kind]
-    switch $kind {
-      path - junction - short - virtual {
-        set layer [$tech findLayer [lindex $values [expr {$kind eq "path" ? 0 : 1}]]]
-      }
-      point - extended {
-        lassign $values id x y
-      }
-      tech_via - via {
-        set via [expr {$kind eq "via" ? [[$net getBlock] findVia [lindex $values 1]] : [$tech findVia [lindex $values 1]]}]
-        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
-      }
-      rect {
-        lassign $values left bottom right top
-        set box [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
-        lappend shapes [list $layer {*}$box] $layer $box
-        incr patches
-      }
-    }
-  }
-
-  # A net whose M1 to M2 shapes reach over a new or moved cell is routed again, since
-  # held there it would keep the cell's pins from the router.
-  foreach {arguments layer box} $shapes {
-    if {[$layer getRoutingLevel] > 2} continue
-    if {[touches_moved_cell {*}$box]} {
-      return 0
-    }
-  }
-  $net setSpecial
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach {arguments layer box} $shapes {
-    odb::dbSBox_create $special {*}$arguments NONE
-  }
-  incr ::patches $patches
-  odb::dbWire_destroy $wire
-  return 1
-}
-
-# The new and moved cells' outlines, binned by 5 um.
-proc bin_moved_cells {names} {
-  set ::moved_bins {}
-  foreach name $names {
-    set box [[$::block findInst $name] getBBox]
-    for {set x [expr {[$box xMin] / 5000}]} {$x <= [$box xMax] / 5000} {incr x} {
-      for {set y [expr {[$box yMin] / 5000}]} {$y <= [$box yMax] / 5000} {incr y} {
-        dict lappend ::moved_bins $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-
-proc touches_moved_cell {x_min y_min x_max y_max} {
-  for {set x [expr {$x_min / 5000}]} {$x <= $x_max / 5000} {incr x} {
-    for {set y [expr {$y_min / 5000}]} {$y <= $y_max / 5000} {incr y} {
-      if {![dict exists $::moved_bins $x,$y]} continue
-      foreach cell [dict get $::moved_bins $x,$y] {
-        lassign $cell left bottom right top
-        if {$x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# CORNER SPACING CHECK
-# The router keeps corner spacing only among the nets that it routes, not against
-# the held nets' special wires (ECO on the routed database). Its own check runs here
-# on a database in which every net is regular again, one 40 um tile at a time, which
-# keeps the session near 6 GB where the whole die took 37 GB.
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "check"} {
-  read_db $::env(ECO_CHECK_ODB)
-  set block [ord::get_db_block]
-  set file [open $build_dir/7_eco_tiles.txt]
-  set tiles [split [read -nonewline $file] \n]
-  close $file
-  set report [open $::env(ECO_CHECK_REPORT) w]
-  set index 0
-  foreach tile $tiles {
-    drt::check_drc -box $tile -output_file $build_dir/7_eco_tile.rpt -marker_name tile$index
-    set file [open $build_dir/7_eco_tile.rpt]
-    puts $report "tile: $tile"
-    puts -nonewline $report [read $file]
-    close $file
-    incr index
-  }
-  close $report
-  file delete $build_dir/7_eco_tile.rpt
-  exit
-}
-
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  read_def $build_dir/7_eco_route.def
-  set block [ord::get_db_block]
-  set file [open $build_dir/7_eco_blockages.txt]
-  foreach line [split [read -nonewline $file] \n] {
-    lassign $line layer left bottom right top
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
-  }
-  close $file
-  set file [open $build_dir/7_eco_nets.txt]
-  set changed [split [read -nonewline $file] \n]
-  close $file
-
-  set file [open $build_dir/7_eco_cells.txt]
-  bin_moved_cells [split [read -nonewline $file] \n]
-  close $file
-
-  set walk [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set patches 0
-  set held 0
-  set start [clock seconds]
-  set routing {}
-  foreach name $changed {
-    dict set routing $name 1
-  }
-  set released {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $routing [$net getName]]} continue
-    if {[hold_net $net]} {
-      incr held
-    } else {
-      odb::dbWire_destroy [$net getWire]
-      lappend released [$net getName]
-    }
-  }
-  puts "ECO: $held nets held as special wires with $patches patches in [expr {[clock seconds] - $start}] s, [dict size $routing] changed nets and [llength $released] nets over new or moved cells to route"
-  lappend changed {*}$released
-
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  global_route -allow_congestion -congestion_report_file $reports/7_eco_congestion.rpt -verbose
-  # With 66 markers left, the first pass over stubborn tiles took the session from
-  # 10 to 25 GB on the held shapes, so the route ends with that pass.
-  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 6 -verbose 1
-
-  # A marker against a blockage names no shape of the layout, since the blockages
-  # only steer the route and are not written back. The check that follows reads the
-  # routed wires against every other net.
-  set markers 0
-  set blocked 0
-  foreach line [split [exec cat $reports/7_eco_drc.rpt] \n] {
-    if {![regexp {srcs:(.*)$} $line -> sources]} continue
-    if {[string match *obstruction:* $sources]} {
-      incr blocked
-    } else {
-      incr markers
-    }
-  }
-  set file [open $build_dir/7_eco_wires.txt w]
-  foreach name $changed {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} {
-      puts $file [list $name 0 {}]
-    } else {
-      puts $file [list $name [$wire length] [wire_steps $wire]]
-    }
-  }
-  close $file
-  puts "ECO: detailed route of the changed nets left $markers markers, and $blocked against blockages"
-  if {$markers > 0} {
-    # held nets that a marker names, directly or by a cell's pin
-    set named {}
-    foreach line [split [exec cat $reports/7_eco_drc.rpt] \n] {
-      if {![regexp {srcs:(.*)$} $line -> sources]} continue
-      if {[string match *obstruction:* $sources]} continue
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {![regexp {^(net|inst):(.+)$} $source -> kind name]} continue
-        if {$kind eq "net"} {
-          set net [$block findNet $name]
-          if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-          }
-          set nets [list $net]
-        } else {
-          set inst [$block findInst $name]
-          if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
-          }
-          set nets [expr {$inst eq "NULL" ? {} : [lmap iterm [$inst getITerms] {$iterm getNet}]}]
-        }
-        foreach net $nets {
-          if {$net eq "NULL" || $net eq ""} continue
-          if {[$net getSigType] in {POWER GROUND}} continue
-          if {[dict exists $routing [$net getName]]} continue
-          dict set named [$net getName] 1
-        }
-      }
-    }
-    set file [open $build_dir/7_eco_marked_nets.txt w]
-    puts $file [join [dict keys $named] \n]
-    close $file
-    error "ECO: $markers router markers left, [dict size $named] held nets named by them, see $reports/7_eco_drc.rpt"
-  }
-  exit
-}
-
-load_routed_stage $build_dir/6_final.odb
+load_routed_stage $build_dir/$input.odb
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -383,9 +40,9 @@ proc reload_parasitics {} {
 # rewrites the wires without the detailed router's patches (144,730 RECTs in the
 # DEF before, 1,432 after), and the database written below would then break M2
 # and M3 spacing and V1 enclosure in thousands of places.
-set spef $build_dir/6_final.spef
+set spef $build_dir/$input.spef
 reload_parasitics
-report_stage_timing $reports/7_eco_before.txt
+report_stage_timing $reports/${output}_before.txt
 
 proc violations {} {
   set count 0
@@ -417,24 +74,6 @@ proc electrical_violators {checks} {
   }
   set_case_analysis 0 [get_ports scan_en]
   return [join [lmap pin [dict keys $pins] {list $pin VIOLATED}] \n]
-}
-
-# A net's pins with their cells' masters and places, so that a resized or moved
-# cell changes it too. The threshold voltage is left out of the master's name,
-# since the flavours share one layout.
-proc net_pins {} {
-  set pins {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      regsub {_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
-      lappend names [$inst getName]/[[$iterm getMTerm] getName]/$layout/[$inst getLocation]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
 }
 
 # The next larger drive of a cell's function and threshold voltage, or nothing.
@@ -498,265 +137,6 @@ proc upsize_slew_drivers {} {
     if {$resized == 0} break
     reload_parasitics
   }
-}
-
-# Every net whose pins changed loses its wire and is routed in the routing session
-# above, whose wires are then written back into this database. Every other net keeps
-# its wire as it is.
-proc route_changed_nets {before} {
-  set changed {}
-  dict for {name pins} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$::block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend changed $name
-  }
-  puts "ECO: [llength $changed] nets routed again"
-  if {[llength $changed] == 0} {
-    return
-  }
-  settle_corner_spacing [route_session $changed $::moved_cells]
-}
-
-# A corner spacing marker between a routed net and a held one sends the routed net
-# back to a routing session of its own, in which every other wire is held and a
-# routing blockage covers the marker. The router keeps its spacing from the blockage,
-# which moves the routed corner at least 18 nm away from the gap. A blockage of the
-# marker and 20 nm around it left 37 markers in that session, 22 of them against
-# the blockage where a routed net had to pass. On the seventh pass, routing both
-# nets of each marker again took the markers only from 135 to 77, since the held
-# nets that it released met new held neighbours.
-proc settle_corner_spacing {routed} {
-  for {set check 1} {1} {incr check} {
-    set marked [corner_spacing_nets $routed]
-    if {[llength $marked] == 0} {
-      puts "ECO: check $check found no corner spacing marker by the routed nets"
-      return
-    }
-    if {$check == 5} {
-      error "ECO: corner spacing markers on [llength $marked] nets after $check checks, see $::reports/7_eco_check.rpt"
-    }
-    foreach name $marked {
-      set net [$::block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO: check $check found corner spacing markers on [llength $marked] routed nets, which are routed again"
-    set routed [concat $routed [route_session $marked {}]]
-  }
-}
-
-# The nets that a marker's sources name, directly or by a cell's pins, without the
-# supply nets.
-proc marker_nets {sources} {
-  set names {}
-  foreach source [regexp -all -inline {\S+} $sources] {
-    if {![regexp {^(net|inst):(.+)$} $source -> kind name]} continue
-    if {$kind eq "net"} {
-      set net [$::block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$::block findNet [string map {\\ {}} $name]]
-      }
-      set nets [list $net]
-    } else {
-      set inst [$::block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$::block findInst [string map {\\ {}} $name]]
-      }
-      set nets [expr {$inst eq "NULL" ? {} : [lmap iterm [$inst getITerms] {$iterm getNet}]}]
-    }
-    foreach net $nets {
-      if {$net eq "NULL" || $net eq ""} continue
-      if {[$net getSigType] in {POWER GROUND}} continue
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-
-# Markers of the router's check as type, layer and box, each with its sources.
-proc read_markers {report} {
-  set markers {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^violation type: (.+)$} $line -> type]} {
-      set sources {}
-    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
-    } elseif {[regexp {bbox = (.+) on Layer (\S+)} $line -> box layer]} {
-      dict set markers [list $type $layer $box] $sources
-    }
-  }
-  close $file
-  return $markers
-}
-
-# The check runs on the tiles that the routed wires reach, on this database and on
-# the final stage's. A corner spacing marker that the final database has as well
-# lies between two nets that were not routed here: the check reads 67 such markers
-# on a database that sign-off passed, at the same places, and none of them is
-# counted.
-proc check_tiles {odb tiles name} {
-  set file [open $::build_dir/7_eco_tiles.txt w]
-  puts $file [join $tiles \n]
-  close $file
-  exec env ECO_STEP=check ECO_CHECK_ODB=$odb ECO_CHECK_REPORT=$::reports/$name.rpt \
-    openroad -no_init -exit -threads [ord::thread_count] flow/7_eco.tcl > $::reports/$name.log 2>@ stderr
-  return [read_markers $::reports/$name.rpt]
-}
-
-proc corner_spacing_nets {routed} {
-  set tiles {}
-  foreach name $routed {
-    if {![dict exists $::wire_boxes $name]} continue
-    lassign [dict get $::wire_boxes $name] left bottom right top
-    for {set x [expr {max(0, $left - 1000) / 40000}]} {$x <= ($right + 1000) / 40000} {incr x} {
-      for {set y [expr {max(0, $bottom - 1000) / 40000}]} {$y <= ($top + 1000) / 40000} {incr y} {
-        dict set tiles [list [expr {$x * 40000}] [expr {$y * 40000}] [expr {$x * 40000 + 40000}] [expr {$y * 40000 + 40000}]] 1
-      }
-    }
-  }
-  set tiles [dict keys $tiles]
-  set unchecked {}
-  foreach tile $tiles {
-    if {![dict exists $::final_tiles $tile]} {
-      lappend unchecked $tile
-      dict set ::final_tiles $tile 1
-    }
-  }
-  if {[llength $unchecked]} {
-    set ::final_markers [dict merge $::final_markers [check_tiles $::build_dir/6_final.odb $unchecked 7_eco_check_final]]
-  }
-  write_db $::build_dir/7_eco_check.odb
-  set markers [check_tiles $::build_dir/7_eco_check.odb $tiles 7_eco_check]
-  file delete $::build_dir/7_eco_check.odb
-
-  set routing {}
-  foreach name $routed {
-    dict set routing $name 1
-  }
-  set marked {}
-  set count 0
-  dict for {key sources} $markers {
-    if {[lindex $key 0] ne "Corner Spacing" || [dict exists $::final_markers $key]} continue
-    incr count
-    lassign $key type layer box
-    puts "ECO: corner spacing on $layer at $box: $sources"
-    set nets [marker_nets $sources]
-    set own {}
-    foreach name $nets {
-      if {[dict exists $routing $name]} {
-        lappend own $name
-      }
-    }
-    if {[llength $own] == 0} {
-      set own $nets
-    }
-    foreach name $own {
-      dict set marked $name 1
-    }
-    set corners [lmap value [regexp -all -inline -- {-?[0-9][0-9.]*} $box] {expr {round($value * 1000)}}]
-    lassign $corners left bottom right top
-    # a marker between two ends on one track has no height
-    if {$top == $bottom} {
-      incr bottom -1
-      incr top
-    }
-    if {$right == $left} {
-      incr left -1
-      incr right
-    }
-    lappend ::eco_blockages [list $layer $left $bottom $right $top]
-  }
-  puts "ECO: [llength $tiles] tiles checked, [dict size $markers] markers, $count new corner spacing markers on [dict size $marked] nets"
-  if {$count > 0 && [dict size $marked] == 0} {
-    error "ECO: $count corner spacing markers name no net to route"
-  }
-  return [dict keys $marked]
-}
-set final_tiles {}
-set final_markers {}
-set wire_boxes {}
-set eco_blockages {}
-
-# The given nets are routed in the routing session, with the cells whose pins may
-# lie under held wires. Their wires come back into this database, and the names of
-# all the nets routed there are returned.
-proc route_session {changed cells} {
-  set file [open $::build_dir/7_eco_nets.txt w]
-  puts $file [join $changed \n]
-  close $file
-  set file [open $::build_dir/7_eco_cells.txt w]
-  puts $file [join $cells \n]
-  close $file
-  set file [open $::build_dir/7_eco_blockages.txt w]
-  puts $file [join $::eco_blockages \n]
-  close $file
-  write_def $::build_dir/7_eco_route.def
-
-  # A held net that a marker names keeps its wire, is routed with the changed nets
-  # in a new session, and goes back to the database with them.
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $::build_dir/7_eco_wires.txt $::build_dir/7_eco_marked_nets.txt
-    set failed [catch {exec env ECO_STEP=route openroad -no_init -exit -threads [ord::thread_count] flow/7_eco.tcl >@ stdout 2>@ stderr} message]
-    if {!$failed} break
-    if {$attempt == 3 || ![file exists $::build_dir/7_eco_marked_nets.txt]} {
-      error "ECO: routing session $attempt failed: $message"
-    }
-    set file [open $::build_dir/7_eco_marked_nets.txt]
-    set marked [split [read -nonewline $file] \n]
-    close $file
-    if {[llength $marked] == 0} {
-      error "ECO: routing session $attempt left markers on no held net: $message"
-    }
-    lappend changed {*}$marked
-    set file [open $::build_dir/7_eco_nets.txt w]
-    puts $file [join $changed \n]
-    close $file
-    puts "ECO: routing session $attempt left markers, [llength $marked] held nets that they name are routed with the changed nets"
-  }
-
-  set file [open $::build_dir/7_eco_wires.txt]
-  set routed {}
-  set wired 0
-  while {[gets $file line] >= 0} {
-    lassign $line name length steps
-    lappend routed $name
-    set net [$::block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {$length == 0} {
-      if {[$net getITermCount] + [$net getBTermCount] > 1} {
-        error "ECO: $name has no wire from the routing session"
-      }
-      continue
-    }
-    set wire [build_wire $net $steps]
-    if {[$wire length] != $length} {
-      error "ECO: the wire of $name came back with [$wire length] words instead of $length"
-    }
-    set xs {}
-    set ys {}
-    foreach step $steps {
-      if {[lindex $step 0] in {point extended}} {
-        lappend xs [lindex $step 2]
-        lappend ys [lindex $step 3]
-      }
-    }
-    if {[llength $xs]} {
-      dict set ::wire_boxes $name [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-    }
-    incr wired
-  }
-  close $file
-  if {[llength $routed] < [llength $changed]} {
-    error "ECO: the routing session returned [llength $routed] of [llength $changed] nets"
-  }
-  puts "ECO: $wired routed wires written back"
-  return $routed
 }
 
 # Only the new and resized cells move: every other cell is locked while they are
@@ -892,6 +272,50 @@ proc slow_hold_paths {setup_reserve hold_target} {
   }
 }
 
+# The capture register of a hold miss takes its slower flavour where that raises
+# the endpoint's slack: at FF the SDFHx1 in R needs 3.3 ps less hold time on SI than
+# in L. Each swap is judged after the extraction is read again, since a swapped
+# cell's nets fall back to estimates, and it is undone unless the slack rose and
+# every pin of the register keeps the setup reserve.
+proc slow_hold_captures {setup_reserve hold_target} {
+  tee -quiet -variable report [list report_checks -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1 -format end]
+  set swapped {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/(\S+) \((\S+)\)\s+\S+\s+\S+\s+(\S+) \((VIOLATED|MET)\)$} $line -> name input master slack]} continue
+    set slower [slower_master $master]
+    if {$slower eq "" || ![string match SDF* $master]} continue
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$cell eq "" || [dict exists $swapped $name]} continue
+    replace_cell $cell $slower
+    dict set swapped $name [list $cell $master $input $slack]
+  }
+  if {[dict size $swapped] == 0} {
+    puts "ECO: no capture register of a hold path to a slower flavour"
+    return
+  }
+  reload_parasitics
+  set undone 0
+  dict for {name swap} $swapped {
+    lassign $swap cell master input before
+    set after [get_property [get_pins -of_objects $cell -filter "lib_pin_name==$input"] slack_min]
+    set setup INF
+    foreach pin [get_pins -of_objects $cell] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && ($setup eq "INF" || $slack < $setup)} {
+        set setup $slack
+      }
+    }
+    if {$after <= $before || ($setup ne "INF" && $setup < $setup_reserve)} {
+      replace_cell $cell $master
+      incr undone
+    }
+  }
+  puts "ECO: [expr {[dict size $swapped] - $undone}] capture registers of hold paths to a slower flavour, $undone swaps undone"
+  if {$undone} {
+    reload_parasitics
+  }
+}
+
 proc masters {} {
   set masters {}
   foreach inst [$::block getInsts] {
@@ -911,11 +335,10 @@ foreach net [$block getNets] {
 source flow/eco_clock.tcl
 set clock_swaps [balance_clock_flavours 10.0 8 reload_parasitics]
 puts "ECO: $clock_swaps clock cells swapped to another threshold voltage"
-report_stage_timing $reports/7_eco_clock.txt
+report_stage_timing $reports/${output}_clock.txt
 
 set repairing [expr {[violations] > 0}]
 if {$repairing} {
-  set before [net_pins]
   set masters_before [masters]
   # reserves and targets in ps, the SDC's unit
   speed_setup_paths 20
@@ -923,7 +346,11 @@ if {$repairing} {
   # Sign-off's extraction put the skid registers' hold 6 ps below this stage's on
   # the fourth pass, so hold paths are slowed to 8 ps where setup allows.
   slow_hold_paths 40 8
+  slow_hold_captures 40 8
   skew_hold_startpoints 20 20 4 reload_parasitics
+  # One faster clock cell moves the capture edge by about 3 ps at FF, so the paths
+  # that the leaf launches need only 10 ps of hold to spare.
+  skew_hold_endpoints 10 20 4 reload_parasitics
   speed_slew_drivers 3
   set swapped 0
   dict for {name master} [masters] {
@@ -932,7 +359,7 @@ if {$repairing} {
     }
   }
   puts "ECO: $swapped cells swapped to another threshold voltage"
-  report_stage_timing $reports/7_eco_vt_swaps.txt
+  report_stage_timing $reports/${output}_vt_swaps.txt
 }
 
 # BUFFERS AND SIZING
@@ -1079,15 +506,14 @@ proc buffer_hold_endpoints {target reserve} {
   }
 }
 
-# The buffer phase runs only with ECO_BUFFERS=1. Its route breaks corner spacing
-# against the held nets, and the check loop above did not settle on the eighth pass:
-# the blockages left shorts between the rerouted nets.
+# ECO_BUFFERS=1 (the first round) adds the buffers and leaves their nets to the
+# route stage. Without it the swaps alone are written.
 set buffering [expr {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS)}]
 if {$repairing && [violations] > 0 && !$buffering} {
-  puts "ECO: [violations] kinds of violation left, which only the buffer phase (ECO_BUFFERS=1) repairs"
+  puts "ECO: [violations] kinds of violation left, which only buffers repair"
 } elseif {$repairing && [violations] > 0} {
   puts "ECO: [violations] kinds of violation left for buffers and sizing"
-  # The fillers make room for the new cells and come back after the route.
+  # The fillers make room for the new cells, and the route stage places them again.
   remove_fillers
   set cells_before [llength [$block getInsts]]
   set masters_before [masters]
@@ -1118,17 +544,19 @@ if {$repairing && [violations] > 0 && !$buffering} {
   puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
   place_changed_cells $masters_before
   global_connect
-  route_changed_nets $before
-
-  set fillers {}
-  foreach vt {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
 } elseif {!$repairing} {
   puts "ECO: no setup, hold, slew or capacitance violation; the routed design is written as it is"
+}
+
+# The route stage routes the block again only where cells were added or moved.
+if {$buffering} {
+  set file [open $build_dir/${output}_moved.txt w]
+  if {[info exists moved_cells]} {
+    puts -nonewline $file [join $moved_cells \n]
+  }
+  close $file
+  save_stage $output
+  exit
 }
 
 # Every net keeps a wire.
@@ -1142,17 +570,17 @@ if {[llength $unwired]} {
   error "ECO: [llength $unwired] nets lost their wires, first [lindex $unwired 0]"
 }
 
-save_stage 7_eco
+save_stage $output
 set physical_cells TAPCELL_ASAP7_75t_L
 foreach vt {L R SL} {
   lappend physical_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-write_verilog -remove_cells $physical_cells $build_dir/7_eco.v
+write_verilog -remove_cells $physical_cells $build_dir/$output.v
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-write_def $build_dir/7_eco.def
+write_def $build_dir/$output.def
 
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
-extract 7_eco
+extract $output

@@ -29,8 +29,18 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_global.odb flow/5_2_detail.tcl $(SETTINGS)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb flow/6_final.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/6_final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
-$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef &: $(BUILD)/6_final.odb flow/7_eco.tcl $(CORNERS_TCL)
-	$(OPENROAD) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+# ECO in two rounds: swaps and buffers on the final database, a new route of the
+# block where cells were added, and swaps alone on the new wires.
+ECO_TCL := flow/7_eco.tcl flow/eco_clock.tcl $(CORNERS_TCL)
+
+$(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_edit_moved.txt &: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_TCL)
+	ECO_INPUT=6_final ECO_OUTPUT=7_eco_edit ECO_BUFFERS=1 $(OPENROAD) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco_edit.log
+
+$(BUILD)/7_eco_route.odb $(BUILD)/7_eco_route.spef &: $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_edit_moved.txt flow/7_eco_route.tcl $(CORNERS_TCL)
+	$(OPENROAD) flow/7_eco_route.tcl 2>&1 | tee $(LOGS)/7_eco_route.log
+
+$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef &: $(BUILD)/7_eco_route.odb $(BUILD)/7_eco_route.spef $(ECO_TCL)
+	ECO_INPUT=7_eco_route ECO_OUTPUT=7_eco ECO_BUFFERS=0 $(OPENROAD) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
 # GDS
 # KLayout reads the LEF paths of the .lyt from the DEF's folder, so the copy of the

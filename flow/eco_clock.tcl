@@ -153,7 +153,7 @@ proc eco_leaf_cells {register_cell} {
 # The port budgets count from the register that the SDC chose nearest the mean
 # arrival, so a leaf that clocks it is left alone, since a swap there would move
 # every port path by the swap's delay.
-proc eco_leaf_reserves {cell hold_reserve setup_reserve} {
+proc eco_leaf_reserves {cell hold_reserve setup_reserve {later 1}} {
   set references {}
   foreach {key pin} [array get ::clock_arrival::chosen] {
     lappend references [get_full_name $pin]
@@ -173,16 +173,22 @@ proc eco_leaf_reserves {cell hold_reserve setup_reserve} {
       if {[llength $loads] == 0} continue
       return 0
     }
+    # a later edge costs hold at the inputs and setup on the launched paths, an
+    # earlier one the reverse
+    set input_check [expr {$later ? {slack_min} : {slack_max}}]
+    set input_reserve [expr {$later ? $hold_reserve : $setup_reserve}]
+    set output_check [expr {$later ? {slack_max} : {slack_min}}]
+    set output_reserve [expr {$later ? $setup_reserve : $hold_reserve}]
     foreach pin [get_pins -of_objects $register -filter "direction==input"] {
       if {[get_property $pin lib_pin_name] ni {D SI}} continue
-      set slack [get_property $pin slack_min]
-      if {$slack ne "INF" && $slack < $hold_reserve} {
+      set slack [get_property $pin $input_check]
+      if {$slack ne "INF" && $slack < $input_reserve} {
         return 0
       }
     }
     foreach pin [get_pins -of_objects $register -filter "direction==output"] {
-      set slack [get_property $pin slack_max]
-      if {$slack ne "INF" && $slack < $setup_reserve} {
+      set slack [get_property $pin $output_check]
+      if {$slack ne "INF" && $slack < $output_reserve} {
         return 0
       }
     }
@@ -250,6 +256,42 @@ proc skew_hold_startpoints {hold_reserve setup_reserve rounds reload} {
       }
     }
     puts "ECO: hold skew round $round, [dict size $leaves] leaves launching hold misses, $count clock cells slowed"
+    incr swaps $count
+    if {$count == 0} break
+    eval $reload
+  }
+  return $swaps
+}
+
+# A hold miss from a port, or one whose launch leaf has no reserve, is given time at
+# its capture register: its leaf, or a delay buffer that feeds only that leaf, takes
+# a faster flavour. On the eighth pass that reached scan_in[8] to lane 1's first
+# distance register, whose clock runs through nine single-sink delay buffers.
+proc skew_hold_endpoints {hold_reserve setup_reserve rounds reload} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    tee -quiet -variable report {report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end}
+    set leaves {}
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)/(D|SI)\s} $line -> name]} continue
+      set register [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$register eq "" || ![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+      set cells [eco_leaf_cells $register]
+      if {[llength $cells] == 0} continue
+      dict set leaves [get_full_name [lindex $cells 0]] $cells
+    }
+    set count 0
+    dict for {leaf cells} $leaves {
+      if {![eco_leaf_reserves [lindex $cells 0] $hold_reserve $setup_reserve 0]} continue
+      foreach cell $cells {
+        set other [eco_flavour [get_property $cell ref_name] 1]
+        if {$other eq ""} continue
+        replace_cell $cell $other
+        incr count
+        break
+      }
+    }
+    puts "ECO: capture skew round $round, [dict size $leaves] leaves behind hold misses, $count clock cells sped up"
     incr swaps $count
     if {$count == 0} break
     eval $reload
