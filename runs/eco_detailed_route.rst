@@ -1,11 +1,15 @@
 ECO on the routed database
 ==========================
 
-The ECO stage (flow/7_eco.tcl) repairs the final database's last timing misses
-without a new route of the block. It first swaps threshold voltages, which keeps
-every wire. What the swaps leave is repaired with new or larger cells, and only
-the nets whose pins changed are routed again. Every other net keeps the wire that
-the final stage routed, and the stage stops if any net lost its wire.
+The ECO stage repairs the final database's last timing misses. It first swaps
+threshold voltages, which keeps every wire, and what the swaps leave is repaired
+with new or larger cells. Until the ninth pass only the nets whose pins changed
+were routed again, with every other wire held, and most of this record is about
+that form. Since the ninth pass the stage runs in three steps: a first round of
+swaps and buffers (flow/7_eco.tcl with ``ECO_BUFFERS=1``), a route of the whole
+block from its placement when cells were added (flow/7_eco_route.tcl), and a
+second round of swaps alone on the new wires (see "A route of the whole block"
+below).
 
 Why the router swept the whole die
 ----------------------------------
@@ -325,14 +329,48 @@ on the whole block, which then checks every net against every other. On this
 block that costs a full detailed route (68 minutes and 33 GB on the eighth
 pass) and has not been run.
 
+A route of the whole block
+--------------------------
+
+Since b1e2ad4 the stage runs in three make steps, each with its own database:
+
+- ``7_eco_edit``: the swaps and the buffers on the final database, with every
+  unchanged cell locked while the new ones are legalised, and no route.
+- ``7_eco_route``: where cells were added or moved, every signal wire is
+  removed and the block is routed from its placement with the route stage's
+  own settings, so that the router checks every net against every other. The
+  fillers go back afterwards, and the database is extracted.
+- ``7_eco``: the swaps alone on the new wires, which keep every wire.
+
+The route stage's scripts for the held wires, the corner spacing check and the
+blockages were removed with it. On the ninth pass (ninth_pass.rst) the route
+converged as the route stage's did::
+
+   [INFO DRT-0199]   Number of violations = 23701.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:18:04, elapsed time = 01:13:53, memory = 28880.84 (MB), peak = 34771.75 (MB)
+
+Sign-off found no DRC or routing violation on the result, and met setup and
+hold in both modes at every corner. The new wires took the first round's setup
+from +16.1 ps to -21.8 ps at SS, more than the 7 ps that sign-off's closing
+notes report for a smaller block, and the second round's swaps brought it back
+to +1.8 ps. The slew and capacitance misses that the buffers were given were
+all repaired, but the new route made two others, 22 SE pins of the load unit at
+FF and one AOI21x1 over its capacitance limit, which only a further buffer
+round could repair.
+
 What failed or went unchecked
 -----------------------------
 
+- The route of the whole block repaired the misses that it was given and left
+  two others (above), so the electrical check is still open after the three
+  forms of the stage. The cause lies in the global-route stage's repair on
+  estimated wires (ninth_pass.rst).
 - Until the seventh pass no run had given a database. The seventh pass's
   route converged, but sign-off found 134 corner-spacing markers on it, and the
   kit's deck 66 in the windows it ran (above). On the eighth pass the check
-  loop found them again and did not settle, so the buffer phase runs only
-  with ``ECO_BUFFERS=1`` again, and ``make signoff`` builds the ECO database
+  loop found them again and did not settle, so on that pass the buffer phase
+  ran only with ``ECO_BUFFERS=1``, and ``make signoff`` built the ECO database
   from the swaps alone. The third run on the fourth pass was made
   before that gate was put back. On the fourth pass's runs, sign-off was not
   run on a buffered database.

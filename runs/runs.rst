@@ -44,6 +44,9 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 5737641     1       route     -16.4      -459       -2.9      0 at global route     0      not read
 5737641     1       final     -27.0      -338       -15.9     0 at global route     0      not read
 5737641     1       eco       +16.1      0          -2.3      0 at global route     0      12,035
+5737641     1       route     -16.4      -459       -2.9      0 at global route     0      not read
+5737641     1       final     -27.0      -338       -15.9     0 at global route     0      not read
+5737641     1       eco       +1.8       0          +6.3      0 at global route     0      12,061
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -142,6 +145,13 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   stopped on four router markers and has no row. The ECO row is the swaps
   alone, with the sign-off command's figures (SIGNOFF OPEN, 26 passed; slack
   and electrical open, hold at FF).
-- Records: eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The thirty-fifth to thirty-seventh rows are the ninth pass
+  (ninth_pass.rst), rebuilt by ``make final`` from a clean checkout of
+  82d9804 with the same figures at every stage. Its ECO row is the stage of
+  b1e2ad4 (swaps and buffers, a route of the whole block, swaps again) with
+  the sign-off command's figures: slack met in both modes at every corner
+  (hold at FF), electrical open on 22 SE pins and one capacitance miss;
+  79,522 cells at 57.5% utilization, 715 mm of wire.
+- Records: ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

@@ -11,49 +11,38 @@ doc/interface.rst.
 
 ![Layout of the ECO database](runs/final.png)
 
-Layout of the ECO database of the seventh and eighth passes (RTL 5737641, the
-same database from the flow of 47d69c1 and of 6e5f091): SRAM macros in red,
-standard cells in blue, fillers left out, soft blockages in orange, the M7
-stripes kept for the SoC bus hatched.
+Layout of the ECO database of the ninth pass (RTL 5737641, flow of b1e2ad4):
+SRAM macros in red, standard cells in blue, fillers left out, soft blockages
+in orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: not signed off.** The eighth pass (runs/eighth_pass.rst) rebuilt the
-block by make from a clean checkout of a52a452 on a new machine, to the final
-GDS with the seventh pass's figures at every stage, and ran the ECO stage,
-views, sign-off command and own checks of 6e5f091 on it. `signoff run` on the
-ECO database ends `SIGNOFF OPEN` with 26 checks passing, DRC, LVS, IR drop,
-clocks, bench, gate-level bench, coverage, mutants, equivalence and the record
-among them. Setup is met at every corner (+16.1 ps at SS). Open, and in
-signoff/pending:
+**Status: not signed off.** The ninth pass (runs/ninth_pass.rst) rebuilt the
+block by make from a clean checkout to the final GDS and ran the ECO stage of
+b1e2ad4 on it: threshold voltage swaps and buffers, a new route of the whole
+block, and swaps again on the new wires. `signoff run` on the ECO database
+passes 27 checks, slack, DRC, LVS, IR drop, clocks, bench, gate-level bench,
+coverage, mutants, equivalence and the record among them. Setup and hold are
+met in both modes at every corner (setup +1.8 ps at SS, hold +6.3 ps at FF).
+One check is open, and listed in signoff/pending:
 
-- electrical: 39 to 47 SE pins over the 0.32 ns slew limit (0.383 ns at FF),
-  all on one scan enable net where a BUFx24 drives 81 SE pins. The global-route
-  estimates kept these pins under the 0.19 ns at which that stage splits SE
-  loads, but the extracted net has 5.6 kohm of wire and vias. One capacitance
-  miss, 23.15 fF against 23.04 fF at FF, on an AOI21x1 with 22.5 fF of wire.
-- slack: hold -2.3 ps at FF on one endpoint, `scan_in[8]` to the first flop of
-  chain 8, which the ECO stage's swaps cannot slow.
+- electrical: 22 SE pins of the load unit's skid and beat registers over the
+  0.32 ns slew limit at FF (0.335 ns at worst), and one AOI21x1 in the
+  selector at 25.14 fF against its 23.04 fF limit. The ECO's buffers repaired
+  the misses that they were given, and the new route of the block made these
+  two. The global-route stage repairs slew and capacitance on estimated wires,
+  which read lower than the extracted ones on these nets, and three forms of
+  the ECO route have not closed the gap (runs/eco_detailed_route.rst). The
+  next fix is a slew and capacitance margin in that repair, with a new run
+  from global routing on.
 
-Both misses need cells. The ECO stage's buffer phase (`ECO_BUFFERS=1`) adds
-them, a buffer for the capacitance miss among them, and routes the changed
-nets in a session that holds every other wire. On the seventh pass sign-off met
-setup, hold and slew on its database, but found 134 corner spacing faults
-between the routed nets and the held ones, which the router does not check.
-The stage now runs the router's own check on the tiles it routed and routes
-the offending nets again beside a blockage on each fault. On the eighth pass
-that loop found 136 faults and then stopped on four markers between rerouted
-nets in the load unit's corner (runs/eco_detailed_route.rst), so the phase
-stays out of `make signoff`. The next attempt is a detailed route of the whole
-block from kept guides after the buffers, which checks every net against every
-other and costs about 70 minutes and 33 GB.
+Release 1.0 is made from this database with the electrical check open
+(runs/release_1_0.rst).
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
-empty HOME at c2ba3d9: 4 passed, 0 failed, in 16.2 minutes on seven cores. The
-commits after c2ba3d9 change only the ECO stage, which CI does not run, and
-documents.
+empty HOME at b1e2ad4: 4 passed, 0 failed, in 16.4 minutes on seven cores.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
-for by a timing report and each its own commit. The sign-off run of the eighth
+for by a timing report and each its own commit. The sign-off run of the ninth
 pass ran the bench, gate-level bench, coverage, mutants and equivalence on them:
 
 | Commit | Change | Report line that called for it |
@@ -67,9 +56,9 @@ The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 52.8% utilization by the floorplan stage of e901374. It was frozen with the RTL,
 and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 
-Figures are from the sign-off run and the own checks on the eighth pass's ECO
-database (7_eco: RTL 5737641, flow of 6e5f091, runs/eighth_pass.rst), which
-repeated the seventh pass's figures, unless the run column says otherwise.
+Figures are from the sign-off run and the own checks on the ninth pass's ECO
+database (7_eco: RTL 5737641, flow of b1e2ad4, runs/ninth_pass.rst), unless the
+run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,28 +68,28 @@ repeated the seventh pass's figures, unless the run column says otherwise.
 | Line and branch coverage | 90% | 99.5% and 98.6% | sign-off run |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Setup, all corners, 1.0 GHz | no violation | met, +16.1 ps at SS | sign-off run |
-| Hold, all corners | no violation | -2.3 ps at FF and -0.01 ps at TT on 1 endpoint (`scan_in[8]`) | sign-off run |
-| Slew, capacitance | Liberty limits | 39 to 47 SE pins over, 0.383 ns at FF against 0.32 ns; 1 pin at 23.15 fF against 23.04 fF | sign-off run |
-| Port register skew | 50 ps | 13.0 ps at SS | sign-off run |
-| Clock-pin slew at TT | 60 ps | 33.7 ps | sign-off run |
-| Static IR drop, fed at the bump sites | 3% per rail | 2.52% VDD, 2.08% VSS | sign-off run |
+| Setup, all corners, 1.0 GHz | no violation | met, +1.8 ps at SS | sign-off run |
+| Hold, all corners | no violation | met, +6.3 ps at FF | sign-off run |
+| Slew, capacitance | Liberty limits | 22 SE pins over at FF, 0.335 ns against 0.32 ns; 1 pin at 25.14 fF against 23.04 fF | sign-off run |
+| Port register skew | 50 ps | 12.6 ps at SS | sign-off run |
+| Clock-pin slew at TT | 60 ps | 33.3 ps | sign-off run |
+| Static IR drop, fed at the bump sites | 3% per rail | 2.51% VDD, 2.08% VSS | sign-off run |
 | DRC, LVS | clean | clean | sign-off run |
-| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 79,158 placed | sign-off run, tests/clocks |
+| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 79,522 placed | sign-off run, tests/clocks |
 | Outline (die) | 4:3, at most 52,200 um2 | 262.7 x 198.7 um, 52,195 um2 | sign-off run (goals) |
 | Utilization | 53% at the floorplan | 52.9% at the floorplan, 57.5% routed | floorplan stage, tests/clocks |
 | SLVT share | at most 35% | 18.8% | tests/shares |
 | Flops behind clock gates | at least 90% | 94.0% | tests/shares |
 | Idle power against back-to-back passes | at most 15% | 7.3% | tests/power |
-| Quarter-load power against back-to-back | at most 45% | 17.9% | tests/power |
+| Quarter-load power against back-to-back | at most 45% | 18.0% | tests/power |
 | Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands |
 | Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
-| core_clk insertion delay and skew, SS | no limit | 313.6 to 426.3 ps, 112.8 ps over all registers; 402.2 to 426.3 ps without the 12 lane output registers clocked ahead | tests/clocks |
+| core_clk insertion delay and skew, SS | no limit | 319.8 to 426.9 ps, 107.1 ps over all registers | tests/clocks |
 | Four-state run, control outputs after reset | none unknown | pass | tests/xcheck |
 | Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs | tests/views |
 
 The power figures are standard-cell power at TT, 0.7 V, 25 C with the bench's
-activity and the flow's extracted wires (45.5 mW for back-to-back passes, the
+activity and the flow's extracted wires (45.6 mW for back-to-back passes, the
 table of the three loads is in the integration notes), with the macros left
 out, and the macros' timing views are typical only, so both rest on estimates.
 
@@ -145,7 +134,7 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 | `make ci` | the CI test: model tests, bench, mutants, coverage, flow through global placement, early sign-off, own checks (about 16 minutes on 7 cores) |
 | `make -C tb all` | every bench run, with a pass/fail summary |
 | `make place` | synthesis, floorplan, grid, scan, placement |
-| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps; `ECO_BUFFERS=1` adds buffers and a route of the changed nets) |
+| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps and buffers, a new route of the block where cells were added, swaps again) |
 | `make views` | hand-off views: GDS, LEF, late and early Liberty models at SS, TT and FF, netlists, SPEF, SDC by mode |
 | `make signoff` | everything to GDS, the sign-off command and the own checks on the final netlist |
 | `make -C tests checks` | the own checks: four-state run, scan flush, shares, held operands (power: `check-power`, clocks: `check-clocks`, views: `check-views`) |
