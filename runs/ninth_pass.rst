@@ -89,7 +89,9 @@ pending row for it was still in place, so the run ended::
    SIGNOFF FAIL avellino_fps (not signed off): 26 passed; failed: slack; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
         fail pending/*: nothing fails under the pending row avellino_fps:slack: remove the row
 
-The row was removed in b0024c9. The figures of the slack check were:
+The row was removed in b0024c9, and the release run on the same build then
+passed slack (36 of 36 items) and 27 checks in all, with electrical failing
+under the release bars (release_1_0.rst). The figures of the slack check were:
 
 ===========  ==============  =============  ==============================================
 corner       setup (ps)      hold (ps)      worst hold endpoint

@@ -19,7 +19,7 @@ in orange, the M7 stripes kept for the SoC bus hatched.
 block by make from a clean checkout to the final GDS and ran the ECO stage of
 b1e2ad4 on it: threshold voltage swaps and buffers, a new route of the whole
 block, and swaps again on the new wires. `signoff run` on the ECO database
-passes 27 checks, slack, DRC, LVS, IR drop, clocks, bench, gate-level bench,
+passes 27 checks in the release run, slack, DRC, LVS, IR drop, clocks, bench, gate-level bench,
 coverage, mutants, equivalence and the record among them. Setup and hold are
 met in both modes at every corner (setup +1.8 ps at SS, hold +6.3 ps at FF).
 One check is open, and listed in signoff/pending:
@@ -34,8 +34,10 @@ One check is open, and listed in signoff/pending:
   next fix is a slew and capacitance margin in that repair, with a new run
   from global routing on.
 
-Release 1.0 is made from this database with the electrical check open
-(runs/release_1_0.rst).
+Release 1.0 (tag `v1.0`) hands over this database with the electrical check
+open. Its release run, `signoff run --release`, ends `SIGNOFF FAIL` with 27
+checks passing and electrical failing, since the release bars allow nothing
+open (runs/release_1_0.rst).
 
 CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
 empty HOME at b1e2ad4: 4 passed, 0 failed, in 16.4 minutes on seven cores.
