@@ -365,7 +365,7 @@ What failed or went unchecked
 - The route of the whole block repaired the misses that it was given and left
   two others (above), so the electrical check is still open after the three
   forms of the stage. The cause lies in the global-route stage's repair on
-  estimated wires (ninth_pass.rst).
+  estimated wires, whose margins these nets exceed (ninth_pass.rst).
 - Until the seventh pass no run had given a database. The seventh pass's
   route converged, but sign-off found 134 corner-spacing markers on it, and the
   kit's deck 66 in the windows it ran (above). On the eighth pass the check

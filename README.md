@@ -28,11 +28,12 @@ One check is open, and listed in signoff/pending:
   0.32 ns slew limit at FF (0.335 ns at worst), and one AOI21x1 in the
   selector at 25.14 fF against its 23.04 fF limit. The ECO's buffers repaired
   the misses that they were given, and the new route of the block made these
-  two. The global-route stage repairs slew and capacitance on estimated wires,
-  which read lower than the extracted ones on these nets, and three forms of
-  the ECO route have not closed the gap (runs/eco_detailed_route.rst). The
-  next fix is a slew and capacitance margin in that repair, with a new run
-  from global routing on.
+  two. The global-route stage repairs slew and capacitance on estimated wires
+  with margins of 30% and 20%, and the extracted wires of these nets exceed
+  the estimates by more than that. Three forms of the ECO route have not
+  closed the gap (runs/eco_detailed_route.rst). The next fix belongs in the
+  global-route stage (a wire length limit in its repair and a lower threshold
+  for SE pins), with a new run from global routing on.
 
 Release 1.0 (tag `v1.0`) hands over this database with the electrical check
 open. Its release run, `signoff run --release`, ends `SIGNOFF FAIL` with 27
