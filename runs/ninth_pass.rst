@@ -140,15 +140,16 @@ The three forms of the ECO route have now each met the misses that they were
 given. Each form also showed where the next ones come from. The global-route
 stage repairs slew and capacitance on estimated wires, with margins of 30% on
 slew and 20% on capacitance, and gives SE pins over 0.19 ns a buffer of their
-own. On these nets the extracted wires exceed the estimates by more than that
-(``u_selector/_08766_`` drives about 22 fF of wire to one flop). Any new route
-of a net can therefore bring a miss that the stage did not see, and an ECO
-that reroutes the whole block meets a new set. The next fix belongs at the
-cause in the global-route stage, for example a wire length limit in its repair
-and a lower SE threshold, which means a new run from global routing on. A
-smaller step is a further buffer round after the route of the whole block,
-whose few nets could be routed beside held wires as the stage did before
-b1e2ad4.
+own. Since that repair left these nets alone, their extracted wires must exceed
+the estimates by more than the margins, although the estimates themselves were
+not read on this pass (``u_selector/_08766_`` drives 24 fF of wire to one flop's
+D pin, 24.5 fF on the net in the extraction). Any new route of a net can
+therefore bring a miss that the stage did not see, and an ECO that reroutes the
+whole block meets a new set. The next fix belongs at the cause in the global-
+route stage, for example a wire length limit in its repair and a lower SE
+threshold, which means a new run from global routing on. A smaller step is a
+further buffer round after the route of the whole block, whose few nets could be
+routed beside held wires as the stage did before b1e2ad4.
 
 What failed or went unchecked
 -----------------------------
