@@ -1,0 +1,200 @@
+source flow/settings.tcl
+source flow/corners.tcl
+set reports $build_dir/reports
+
+load_routed_stage $build_dir/7_eco_swaps.odb
+set block [ord::get_db_block]
+set spef $build_dir/7_eco_swaps.spef
+foreach corner {slow fast} {
+  read_spef -reduce -corner $corner $spef
+}
+
+# MISSES ON THE NEW WIRES
+# The route of the whole block gives every net new wires, and on the ninth pass it
+# put 22 SE pins of one BUFx24's 87 over the slew limit at FF and one AOI21x1 over
+# its capacitance limit, where the final stage's wires had them under. Both are
+# repaired here on the extracted wires, with one buffer a net, and only the changed
+# nets are routed again. Each corner is read alone, and scan_en is released so that
+# the SE pins, which shift mode times, are counted.
+proc violators {check} {
+  unset_case_analysis [get_ports scan_en]
+  set pins {}
+  foreach corner {slow fast} {
+    tee -quiet -variable report "report_check_types $check -max_count 2000 -corner $corner"
+    foreach line [split $report \n] {
+      if {![string match *VIOLATED* $line]} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      if {$pin eq ""} {
+        error "ECO electrical: pin [lindex $line 0] of the $check report not found"
+      }
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return [dict values $pins]
+}
+
+proc add_buffer {master loads x y} {
+  set name eco_electrical_$::buffers
+  incr ::buffers
+  set input [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  lappend ::changed_nets $input $output
+  lappend ::new_cells $name
+}
+
+set buffers 0
+set changed_nets {}
+set new_cells {}
+set slew_pins [violators -max_slew]
+set capacitance_pins [violators -max_capacitance]
+puts "ECO electrical: [llength $slew_pins] pins over the slew limit, [llength $capacitance_pins] over the capacitance limit"
+
+# The loads over the slew limit move to a BUFx8 at their centroid, which joins the
+# driver's net.
+set loads {}
+foreach pin $slew_pins {
+  if {[get_property $pin direction] ne "input"} continue
+  dict lappend loads [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+}
+dict for {net iterms} $loads {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] left bottom
+    set x [expr {$x + $left}]
+    set y [expr {$y + $bottom}]
+  }
+  set count [llength $iterms]
+  add_buffer BUFx8_ASAP7_75t_SL $iterms [expr {$x / $count}] [expr {$y / $count}]
+  puts "ECO electrical: $count loads of $net moved to a new buffer"
+}
+
+# A driver over its capacitance limit keeps a short wire to a BUFx4 beside it, which
+# takes every load. The buffer's delay comes out of the driver's setup slack, which
+# is read first.
+foreach pin $capacitance_pins {
+  if {[get_property $pin direction] ne "output"} continue
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF" && $slack < 20.0} {
+    puts "ECO electrical: [get_full_name $pin] keeps its loads for its setup slack of $slack ps"
+    continue
+  }
+  set driver [sta::sta_to_db_pin $pin]
+  set loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  lassign [[$driver getInst] getLocation] x y
+  add_buffer BUFx4_ASAP7_75t_SL $loads $x $y
+  puts "ECO electrical: [llength $loads] loads of [[$driver getNet] getName] moved to a new buffer beside [get_full_name $pin]"
+}
+
+if {$buffers == 0} {
+  puts "ECO electrical: no slew or capacitance miss, every wire is kept"
+  save_stage 7_eco_electrical
+  file copy -force $spef $build_dir/7_eco_electrical.spef
+  exit
+}
+
+# PLACEMENT OF THE NEW BUFFERS
+# Every other cell is locked while the buffers are legalised, and the fillers make
+# room for them.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {60 60}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# ROUTE OF THE CHANGED NETS
+# The database keeps no guides, so the block is routed globally again. The detailed
+# router takes every net with guides as its own and, with the old wires still in
+# place, assigned tracks to all of them and routed the block anew (386,150 vertical
+# wires, 25 GB at a fifth of the first pass). Only the changed nets and the nets of
+# the cells within a few microns of a new buffer keep their guides, so the router
+# may move those, and every other net keeps its wires. Clock nets and nets of more
+# than eight pins are held.
+foreach net [lsort -unique $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set reach 3000
+set rerouted {}
+foreach net $changed_nets {
+  dict set rerouted [$net getName] 1
+}
+foreach name $new_cells {
+  set box [[$block findInst $name] getBBox]
+  set left [expr {[$box xMin] - $reach}]
+  set bottom [expr {[$box yMin] - $reach}]
+  set right [expr {[$box xMax] + $reach}]
+  set top [expr {[$box yMax] + $reach}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[$net getITermCount] + [$net getBTermCount] > 8} continue
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_adjustments
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/7_eco_electrical_congestion.rpt -verbose
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+  $net clearGuides
+  incr held
+}
+puts "ECO electrical: [dict size $rerouted] nets keep their guides, $held keep their wires"
+detailed_route -output_drc $reports/7_eco_electrical_drc.rpt -drc_report_iter_step 10 -verbose 1
+set markers [regexp -all {violation type} [exec cat $reports/7_eco_electrical_drc.rpt]]
+puts "ECO electrical: $markers violations left"
+
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+save_stage 7_eco_electrical
+
+# EXTRACTION
+set_cut_resistance
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco_electrical.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_eco_electrical.spef
+}
+report_stage_timing $reports/7_eco_electrical.txt
+set left [concat [violators -max_slew] [violators -max_capacitance]]
+puts "ECO electrical: [llength $left] pins over a slew or capacitance limit after the route"
+foreach pin [lrange $left 0 9] {
+  puts "  [get_full_name $pin]"
+}
