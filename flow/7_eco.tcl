@@ -59,17 +59,23 @@ proc violations {} {
 # both corners loaded, neither -violators nor the violation count listed the fast
 # corner's capacitance miss on u_selector/_08700_/Y (23.15 fF against 23.04) that
 # sign-off, one corner at a time, reports. Each corner's worst pins are read alone
-# instead, and the violated ones kept. scan_en is released so that the SE pins,
-# which shift mode times, are counted.
-proc electrical_violators {checks} {
+# instead. A share below 1 lists the pins above that share of their limit. scan_en
+# is released so that the SE pins, which shift mode times, are counted.
+proc electrical_violators {checks {share 1.0}} {
   unset_case_analysis [get_ports scan_en]
   set pins {}
   foreach corner {slow fast} {
     tee -quiet -variable report "report_check_types $checks -max_count 2000 -corner $corner"
+    set read 0
     foreach line [split $report \n] {
-      if {[string match *VIOLATED* $line]} {
-        dict set pins [lindex $line 0] 1
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> pin limit value]} continue
+      incr read
+      if {$value > $share * $limit} {
+        dict set pins $pin 1
       }
+    }
+    if {$read == 0} {
+      error "ECO: no pin read from report_check_types $checks at the $corner corner"
     }
   }
   set_case_analysis 0 [get_ports scan_en]
@@ -102,10 +108,10 @@ proc larger_master {master} {
 # it sees pins only, so it found 33 of the 183 slew misses that sign-off's extraction
 # shows. Here the driver of each net with a slew or capacitance miss in the
 # extracted timing is given the next larger drive of its cell, in up to three rounds.
-proc upsize_slew_drivers {} {
+proc upsize_slew_drivers {{share 1.0}} {
   for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
-    set report [electrical_violators {-max_slew -max_capacitance}]
+    set report [electrical_violators {-max_slew -max_capacitance} $share]
     foreach line [split $report \n] {
       if {![string match *VIOLATED* $line]} continue
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
@@ -113,6 +119,9 @@ proc upsize_slew_drivers {} {
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} continue
       foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        # below the limit a driver is only sped where its hold paths keep 10 ps
+        set slack [get_property $driver slack_min]
+        if {$share < 1.0 && $slack ne "INF" && $slack < 10.0} continue
         dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
       }
     }
@@ -387,8 +396,8 @@ proc add_buffer {master loads x y} {
 
 # A driver already at its largest drive keeps its nearer loads, and a buffer placed
 # among the loads over the slew limit takes them over.
-proc split_slew_loads {} {
-  set report [electrical_violators -max_slew]
+proc split_slew_loads {{share 1.0}} {
+  set report [electrical_violators -max_slew $share]
   set loads {}
   foreach line [split $report \n] {
     if {![string match *VIOLATED* $line]} continue
@@ -413,8 +422,8 @@ proc split_slew_loads {} {
 # A driver at its largest drive and still over its capacitance limit keeps only a
 # short wire to a buffer beside it, which takes over every load. On the seventh pass
 # that was u_selector/_08700_ (AOI21x1), with 22.5 fF of wire to one flop.
-proc split_capacitance_loads {setup_reserve} {
-  foreach line [split [electrical_violators -max_capacitance] \n] {
+proc split_capacitance_loads {setup_reserve {share 1.0}} {
+  foreach line [split [electrical_violators -max_capacitance $share] \n] {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
     if {$pin eq "" || [get_property $pin direction] ne "output"} continue
     set slack [get_property $pin slack_max]
@@ -435,6 +444,60 @@ proc split_capacitance_loads {setup_reserve} {
     add_buffer BUFx4_ASAP7_75t_SL $loads $x $y
     puts "ECO: [llength $loads] loads of [$net getName] over the capacitance limit moved to a new buffer"
   }
+}
+
+# A scan enable net with more SE pins than the limit keeps its other loads, and its
+# SE pins go in groups to a BUFx8 each at the group's centroid. The groups halve
+# the pins' bounding box along its longer side until each holds the limit or fewer.
+# The route of the whole block gave 22 of the 87 SE pins on one BUFx24 a slew of
+# 0.335 ns at FF that the final stage's wires had at 0.158 ns, so no margin on the
+# final stage's slews would have found them.
+proc scan_enable_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_enable_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [scan_enable_groups [lrange $sorted $half end] $limit]]
+}
+
+proc split_scan_enable_nets {limit} {
+  set nets 0
+  set groups 0
+  foreach net [$::block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "SE"} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] <= $limit} continue
+    incr nets
+    foreach group [scan_enable_groups $pins $limit] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] left bottom
+        set x [expr {$x + $left}]
+        set y [expr {$y + $bottom}]
+      }
+      set count [llength $group]
+      add_buffer BUFx8_ASAP7_75t_SL $group [expr {$x / $count}] [expr {$y / $count}]
+      incr groups
+    }
+  }
+  puts "ECO: $nets scan enable nets over $limit SE pins split into $groups groups"
 }
 
 # The input pins of the worst hold path to an endpoint, from the endpoint back, and
@@ -518,9 +581,14 @@ if {$repairing && [violations] > 0 && !$buffering} {
   set cells_before [llength [$block getInsts]]
   set masters_before [masters]
   set eco_cells 0
-  upsize_slew_drivers
-  split_slew_loads
-  split_capacitance_loads 5
+  # The route of the whole block that follows moves wires, and on the ninth pass it
+  # took an AOI21x1's wire from 22.2 to 25.1 fF against its 23.04 fF limit. The
+  # first round therefore repairs every pin above 85% of its limit, and splits the
+  # large scan enable nets, whose wires the route changed most.
+  upsize_slew_drivers 0.85
+  split_slew_loads 0.85
+  split_capacitance_loads 5 0.85
+  split_scan_enable_nets 32
 
   # The port budgets count from the register nearest the mean clock arrival, which
   # sign-off picks at each corner alone and this session for both corners at once.

@@ -2,9 +2,9 @@ source flow/settings.tcl
 source flow/corners.tcl
 set reports $build_dir/reports
 
-load_routed_stage $build_dir/7_eco_swaps.odb
+load_routed_stage $build_dir/7_eco_route.odb
 set block [ord::get_db_block]
-set spef $build_dir/7_eco_swaps.spef
+set spef $build_dir/7_eco_route.spef
 foreach corner {slow fast} {
   read_spef -reduce -corner $corner $spef
 }
@@ -12,10 +12,10 @@ foreach corner {slow fast} {
 # MISSES ON THE NEW WIRES
 # The route of the whole block gives every net new wires, and on the ninth pass it
 # put 22 SE pins of one BUFx24's 87 over the slew limit at FF and one AOI21x1 over
-# its capacitance limit, where the final stage's wires had them under. Both are
-# repaired here on the extracted wires, with one buffer a net, and only the changed
-# nets are routed again. Each corner is read alone, and scan_en is released so that
-# the SE pins, which shift mode times, are counted.
+# its capacitance limit, where the final stage's wires had them under. Misses like
+# these are repaired here on the extracted wires, with one buffer a net. Each
+# corner is read alone, and scan_en is released so that the SE pins, which shift
+# mode times, are counted.
 proc violators {check} {
   unset_case_analysis [get_ports scan_en]
   set pins {}
@@ -125,53 +125,22 @@ foreach inst $locked {
 }
 global_connect
 
-# ROUTE OF THE CHANGED NETS
-# The database keeps no guides, so the block is routed globally again. The detailed
-# router takes every net with guides as its own and, with the old wires still in
-# place, assigned tracks to all of them and routed the block anew (386,150 vertical
-# wires, 25 GB at a fifth of the first pass). Only the changed nets and the nets of
-# the cells within a few microns of a new buffer keep their guides, so the router
-# may move those, and every other net keeps its wires. Clock nets and nets of more
-# than eight pins are held.
-foreach net [lsort -unique $changed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set reach 3000
-set rerouted {}
-foreach net $changed_nets {
-  dict set rerouted [$net getName] 1
-}
-foreach name $new_cells {
-  set box [[$block findInst $name] getBBox]
-  set left [expr {[$box xMin] - $reach}]
-  set bottom [expr {[$box yMin] - $reach}]
-  set right [expr {[$box xMax] + $reach}]
-  set top [expr {[$box yMax] + $reach}]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-      if {[$net getITermCount] + [$net getBTermCount] > 8} continue
-      dict set rerouted [$net getName] 1
-    }
-  }
+# ROUTE OF THE WHOLE BLOCK
+# A route of the changed nets alone, with every other net's wires kept and its
+# guides cleared, did not settle: the router's first pass over the die ended with
+# 1,141 markers (701 M1 and 429 M2 spacing) and stopped on a pin of an untouched net
+# without an access point (DRT-1231). The block is therefore routed again from its
+# placement, as in the route stage before.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_routing_adjustments
 pin_access
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/7_eco_electrical_congestion.rpt -verbose
-set held 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-  $net clearGuides
-  incr held
-}
-puts "ECO electrical: [dict size $rerouted] nets keep their guides, $held keep their wires"
-detailed_route -output_drc $reports/7_eco_electrical_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/7_eco_electrical_drc.rpt -output_maze $build_dir/logs/7_eco_electrical_maze.log \
+  -drc_report_iter_step 10 -verbose 1
 set markers [regexp -all {violation type} [exec cat $reports/7_eco_electrical_drc.rpt]]
 puts "ECO electrical: $markers violations left"
 
@@ -182,6 +151,17 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired]} {
+  error "ECO electrical: [llength $unwired] nets without a wire, first [lindex $unwired 0]"
+}
 save_stage 7_eco_electrical
 
 # EXTRACTION

@@ -29,10 +29,9 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_global.odb flow/5_2_detail.tcl $(SETTINGS)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb flow/6_final.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/6_final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
-# ECO in three rounds: swaps and buffers on the final database, a new route of the
-# block where cells were added, and swaps alone on the new wires; then buffers for
-# the slew and capacitance misses of the new wires, with a route of their nets, and
-# swaps alone once more.
+# ECO in two rounds: swaps and buffers on the final database, a new route of the
+# block where cells were added, buffers for the slew and capacitance misses of the
+# new wires with a route of their nets, and swaps alone on the final wires.
 ECO_TCL := flow/7_eco.tcl flow/eco_clock.tcl $(CORNERS_TCL)
 
 $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_edit_moved.txt &: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_TCL)
@@ -41,10 +40,7 @@ $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_edit_moved.txt &: $(BUILD)/6_final.odb $(
 $(BUILD)/7_eco_route.odb $(BUILD)/7_eco_route.spef &: $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_edit_moved.txt flow/7_eco_route.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/7_eco_route.tcl 2>&1 | tee $(LOGS)/7_eco_route.log
 
-$(BUILD)/7_eco_swaps.odb $(BUILD)/7_eco_swaps.spef &: $(BUILD)/7_eco_route.odb $(BUILD)/7_eco_route.spef $(ECO_TCL)
-	ECO_INPUT=7_eco_route ECO_OUTPUT=7_eco_swaps ECO_BUFFERS=0 $(OPENROAD) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco_swaps.log
-
-$(BUILD)/7_eco_electrical.odb $(BUILD)/7_eco_electrical.spef &: $(BUILD)/7_eco_swaps.odb $(BUILD)/7_eco_swaps.spef flow/7_eco_electrical.tcl $(CORNERS_TCL)
+$(BUILD)/7_eco_electrical.odb $(BUILD)/7_eco_electrical.spef &: $(BUILD)/7_eco_route.odb $(BUILD)/7_eco_route.spef flow/7_eco_electrical.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/7_eco_electrical.tcl 2>&1 | tee $(LOGS)/7_eco_electrical.log
 
 $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef &: $(BUILD)/7_eco_electrical.odb $(BUILD)/7_eco_electrical.spef $(ECO_TCL)
