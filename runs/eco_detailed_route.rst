@@ -359,6 +359,33 @@ all repaired, but the new route made two others, 22 SE pins of the load unit at
 FF and one AOI21x1 over its capacitance limit, which only a further buffer
 round could repair.
 
+A route of the changed nets without their neighbours' guides
+-------------------------------------------------------------
+
+On the tenth pass a step was tried after the route of the whole block that
+buffers the misses of the new wires and routes only their nets. It ran on the
+ninth pass's databases in build/flow of that pass's checkout, on 8 threads. A
+global route gave every net its guides, and then every net kept its wires and
+lost its guides except the changed nets and the nets of up to eight pins with a
+cell within 3 um of a new buffer (506 and 789 nets in two runs). Track
+assignment then saw only those nets (2,146 vertical wires against 386,150 with
+every guide kept), but the router's first pass still opened its windows over the
+whole die, and the markers grew as it went::
+
+   Completing 30% with 614 violations.
+   Completing 60% with 1177 violations.
+   Completing 100% with 1133 violations.
+   [INFO DRT-0199]   Number of violations = 1141.
+   Viol/Layer          M1     M2     M3     V5
+   Metal Spacing      701    429      0      0
+   [ERROR DRT-1231] Pin g_datapath\[1\].u_lane/g_distance\[0\].u_distance/out_rec\[73\]$_DFF_P_/SE does not have access point
+
+The first run, on the swapped database, was stopped at 90% of the first pass
+with 1,068 markers; the second, on the route of the whole block before any swap,
+ended as above 17 minutes in. Both had three or fewer new buffers, so the
+markers do not come from the edit. The stage's electrical step therefore routes
+the whole block again when it has anything to repair (tenth_pass.rst).
+
 What failed or went unchecked
 -----------------------------
 
