@@ -47,6 +47,7 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 5737641     1       route     -16.4      -459       -2.9      0 at global route     0      not read
 5737641     1       final     -27.0      -338       -15.9     0 at global route     0      not read
 5737641     1       eco       +1.8       0          +6.3      0 at global route     0      12,061
+5737641     1       eco       +1.7       0          +8.0      0 at global route     0      12,141
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -152,6 +153,12 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   the sign-off command's figures: slack met in both modes at every corner
   (hold at FF), electrical open on 22 SE pins and one capacitance miss;
   79,522 cells at 57.5% utilization, 715 mm of wire.
-- Records: ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The thirty-eighth row is the tenth pass (tenth_pass.rst): the ECO stage of
+  ab06cb9 on the ninth pass's final database, with electrical margins in the
+  first round and a second route of the whole block after one capacitance
+  buffer. The sign-off command's figures (hold at FF): every check passed but
+  the stale electrical row of signoff/pending; 79,977 cells at 57.7%
+  utilization, 716 mm of wire.
+- Records: tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

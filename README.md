@@ -11,29 +11,23 @@ doc/interface.rst.
 
 ![Layout of the ECO database](runs/final.png)
 
-Layout of the ECO database of the ninth pass (RTL 5737641, flow of b1e2ad4):
+Layout of the ECO database of the ninth pass (RTL 5737641, flow of b1e2ad4; the tenth pass's is not drawn yet):
 SRAM macros in red, standard cells in blue, fillers left out, soft blockages
 in orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: not signed off.** The ninth pass (runs/ninth_pass.rst) rebuilt the
-block by make from a clean checkout to the final GDS and ran the ECO stage of
-b1e2ad4 on it: threshold voltage swaps and buffers, a new route of the whole
-block, and swaps again on the new wires. `signoff run` on the ECO database
-passes 27 checks in the release run, slack, DRC, LVS, IR drop, clocks, bench, gate-level bench,
-coverage, mutants, equivalence and the record among them. Setup and hold are
-met in both modes at every corner (setup +1.8 ps at SS, hold +6.3 ps at FF).
-One check is open, and listed in signoff/pending:
-
-- electrical: 22 SE pins of the load unit's skid and beat registers over the
-  0.32 ns slew limit at FF (0.335 ns at worst), and one AOI21x1 in the
-  selector at 25.14 fF against its 23.04 fF limit. The ECO's buffers repaired
-  the misses that they were given, and the new route of the block made these
-  two. The global-route stage repairs slew and capacitance on estimated wires
-  with margins of 30% and 20%, and the extracted wires of these nets exceed
-  the estimates by more than that. Three forms of the ECO route have not
-  closed the gap (runs/eco_detailed_route.rst). The next fix belongs in the
-  global-route stage (a wire length limit in its repair and a lower threshold
-  for SE pins), with a new run from global routing on.
+**Status: not signed off.** The tenth pass (runs/tenth_pass.rst) ran the ECO
+stage of ab06cb9 on the ninth pass's final database, which `make final` had
+built from a clean checkout of 82d9804. The stage's first round now repairs
+slew and capacitance with a 15% margin and splits the large scan enable nets,
+and a step after the route of the whole block buffers what that route left and
+routes the block again. `signoff run` on its ECO database passes every check:
+slack (setup +1.7 ps at SS, hold +8.0 ps at FF), electrical (no pin over a slew
+or capacitance limit), clocks, DRC, LVS, IR drop, the benches, coverage,
+mutants, equivalence and the record. Its only failure was the stale
+electrical row in signoff/pending, which was then removed. The block is not
+signed off until one `make signoff` from a clean checkout with an empty build
+folder ends SIGNOFF PASS, and that run has not been made with the ECO stage of
+ab06cb9.
 
 Release 1.0 (tag `v1.0`) hands over this database with the electrical check
 open. Its release run, `signoff run --release`, ends `SIGNOFF FAIL` with 27
@@ -59,8 +53,8 @@ The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 52.8% utilization by the floorplan stage of e901374. It was frozen with the RTL,
 and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 
-Figures are from the sign-off run and the own checks on the ninth pass's ECO
-database (7_eco: RTL 5737641, flow of b1e2ad4, runs/ninth_pass.rst), unless the
+Figures are from the sign-off run and the own checks on the tenth pass's ECO
+database (7_eco: RTL 5737641, flow of ab06cb9, runs/tenth_pass.rst), unless the
 run column says otherwise.
 
 | Target | Limit | Measured | Run |
@@ -71,25 +65,25 @@ run column says otherwise.
 | Line and branch coverage | 90% | 99.5% and 98.6% | sign-off run |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Setup, all corners, 1.0 GHz | no violation | met, +1.8 ps at SS | sign-off run |
-| Hold, all corners | no violation | met, +6.3 ps at FF | sign-off run |
-| Slew, capacitance | Liberty limits | 22 SE pins over at FF, 0.335 ns against 0.32 ns; 1 pin at 25.14 fF against 23.04 fF | sign-off run |
-| Port register skew | 50 ps | 12.6 ps at SS | sign-off run |
-| Clock-pin slew at TT | 60 ps | 33.3 ps | sign-off run |
-| Static IR drop, fed at the bump sites | 3% per rail | 2.51% VDD, 2.08% VSS | sign-off run |
+| Setup, all corners, 1.0 GHz | no violation | met, +1.7 ps at SS | sign-off run |
+| Hold, all corners | no violation | met, +8.0 ps at FF | sign-off run |
+| Slew, capacitance | Liberty limits | met, worst 0.304 ns against 0.32 ns and 20.22 fF against 23.04 fF | sign-off run |
+| Port register skew | 50 ps | 12.5 ps at FF | sign-off run |
+| Clock-pin slew at TT | 60 ps | 37.3 ps | sign-off run |
+| Static IR drop, fed at the bump sites | 3% per rail | 2.52% VDD, 2.08% VSS | sign-off run |
 | DRC, LVS | clean | clean | sign-off run |
-| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 79,522 placed | sign-off run, tests/clocks |
+| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 79,977 placed | sign-off run, tests/clocks |
 | Outline (die) | 4:3, at most 52,200 um2 | 262.7 x 198.7 um, 52,195 um2 | sign-off run (goals) |
-| Utilization | 53% at the floorplan | 52.9% at the floorplan, 57.5% routed | floorplan stage, tests/clocks |
-| SLVT share | at most 35% | 18.8% | tests/shares |
+| Utilization | 53% at the floorplan | 52.9% at the floorplan, 57.7% routed | floorplan stage, tests/clocks |
+| SLVT share | at most 35% | 19.2% | tests/shares |
 | Flops behind clock gates | at least 90% | 94.0% | tests/shares |
 | Idle power against back-to-back passes | at most 15% | 7.3% | tests/power |
 | Quarter-load power against back-to-back | at most 45% | 18.0% | tests/power |
 | Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands |
 | Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
-| core_clk insertion delay and skew, SS | no limit | 319.8 to 426.9 ps, 107.1 ps over all registers | tests/clocks |
+| core_clk insertion delay and skew, SS | no limit | 315.0 to 427.3 ps, 112.4 ps over all registers | tests/clocks |
 | Four-state run, control outputs after reset | none unknown | pass | tests/xcheck |
-| Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs | tests/views |
+| Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | not run on the tenth pass; pass, 6 read-backs, on the ninth | tests/views |
 
 The power figures are standard-cell power at TT, 0.7 V, 25 C with the bench's
 activity and the flow's extracted wires (45.6 mW for back-to-back passes, the
@@ -137,7 +131,7 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 | `make ci` | the CI test: model tests, bench, mutants, coverage, flow through global placement, early sign-off, own checks (about 16 minutes on 7 cores) |
 | `make -C tb all` | every bench run, with a pass/fail summary |
 | `make place` | synthesis, floorplan, grid, scan, placement |
-| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps and buffers, a new route of the block where cells were added, swaps again) |
+| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps and buffers with electrical margins, a new route of the block where cells were added, buffers and a second route for what it left, swaps again) |
 | `make views` | hand-off views: GDS, LEF, late and early Liberty models at SS, TT and FF, netlists, SPEF, SDC by mode |
 | `make signoff` | everything to GDS, the sign-off command and the own checks on the final netlist |
 | `make -C tests checks` | the own checks: four-state run, scan flush, shares, held operands (power: `check-power`, clocks: `check-clocks`, views: `check-views`) |
