@@ -173,6 +173,6 @@ What failed or went unchecked
   step checks and reports that after its extraction, but does not repair it a
   second time.
 - The hand-off views were built but not read back (``make -C tests
-  check-views``), and the layout picture is still the ninth pass's.
+  check-views``) on this pass.
 - The scan enable groups add 445 BUFx8 in SLVT. Shift-mode timing and the scan
   flush passed with them; their leakage is inside the power figures above.

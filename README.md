@@ -11,7 +11,7 @@ doc/interface.rst.
 
 ![Layout of the ECO database](runs/final.png)
 
-Layout of the ECO database of the ninth pass (RTL 5737641, flow of b1e2ad4; the tenth pass's is not drawn yet):
+Layout of the ECO database of the tenth pass (RTL 5737641, flow of ab06cb9):
 SRAM macros in red, standard cells in blue, fillers left out, soft blockages
 in orange, the M7 stripes kept for the SoC bus hatched.
 
