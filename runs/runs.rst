@@ -156,9 +156,9 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 - The thirty-eighth row is the tenth pass (tenth_pass.rst): the ECO stage of
   ab06cb9 on the ninth pass's final database, with electrical margins in the
   first round and a second route of the whole block after one capacitance
-  buffer. The sign-off command's figures (hold at FF): every check passed but
-  the stale electrical row of signoff/pending; 79,977 cells at 57.7%
-  utilization, 716 mm of wire.
+  buffer. The sign-off command's figures (hold at FF): SIGNOFF PASS, 28
+  passed, once the stale electrical row of signoff/pending was removed;
+  79,977 cells at 57.7% utilization, 716 mm of wire.
 - Records: tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

@@ -158,8 +158,16 @@ run, scan flush (16 chains, 12,472 flops, 0 wrong), SLVT 19.21%, gated flops
 load (45.61 mW back to back), and core_clk insertion 315.0 to 427.3 ps (112.4 ps
 of skew over all registers).
 
-The electrical row was removed from signoff/pending (c520f8a), and the
-sign-off command was started again on the same database.
+The electrical row was removed from signoff/pending (c520f8a), and
+``make signoff-command`` ran again on the same database (06:35 to 07:04)::
+
+   PASS  electrical   13 of 13 items passed, 938 s
+   PASS  slack        36 of 36 items passed, 940 s
+   SIGNOFF PASS avellino_fps: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock is not applicable in that build's checkout, which has no copy of the
+locked limits beside it. The hand-off views were then read back
+(``make -C tests check-views``: 6 read-backs pass).
 
 What failed or went unchecked
 -----------------------------
@@ -172,7 +180,5 @@ What failed or went unchecked
   3 h 24 min. A second route can move other nets over their limits, and the
   step checks and reports that after its extraction, but does not repair it a
   second time.
-- The hand-off views were built but not read back (``make -C tests
-  check-views``) on this pass.
 - The scan enable groups add 445 BUFx8 in SLVT. Shift-mode timing and the scan
   flush passed with them; their leakage is inside the power figures above.

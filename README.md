@@ -15,18 +15,18 @@ Layout of the ECO database of the tenth pass (RTL 5737641, flow of ab06cb9):
 SRAM macros in red, standard cells in blue, fillers left out, soft blockages
 in orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: not signed off.** The tenth pass (runs/tenth_pass.rst) ran the ECO
-stage of ab06cb9 on the ninth pass's final database, which `make final` had
-built from a clean checkout of 82d9804. The stage's first round now repairs
-slew and capacitance with a 15% margin and splits the large scan enable nets,
-and a step after the route of the whole block buffers what that route left and
-routes the block again. `signoff run` on its ECO database passes every check:
-slack (setup +1.7 ps at SS, hold +8.0 ps at FF), electrical (no pin over a slew
-or capacitance limit), clocks, DRC, LVS, IR drop, the benches, coverage,
-mutants, equivalence and the record. Its only failure was the stale
-electrical row in signoff/pending, which was then removed. The block is not
-signed off until one `make signoff` from a clean checkout with an empty build
-folder ends SIGNOFF PASS, and that run has not been made with the ECO stage of
+**Status: SIGNOFF PASS on the tenth pass's ECO database; the clean rebuild is
+still to run.** The tenth pass (runs/tenth_pass.rst) ran the ECO stage of
+ab06cb9 on the ninth pass's final database, which `make final` had built from
+a clean checkout of 82d9804. The stage's first round now repairs slew and
+capacitance with a 15% margin and splits the large scan enable nets, and a step
+after the route of the whole block buffers what that route left and routes the
+block again. `signoff run` on its ECO database, with the configuration of
+c520f8a, ends `SIGNOFF PASS avellino_fps: 28 passed` (setup +1.7 ps at SS, hold
++8.0 ps at FF, no pin over a slew or capacitance limit, DRC and LVS clean), and
+every own check passes. signoff/pending is empty. The block counts as signed
+off only once one `make signoff` from a clean checkout with an empty build
+folder gives that result, and no such run has been made with the ECO stage of
 ab06cb9.
 
 Release 1.0 (tag `v1.0`) hands over this database with the electrical check
@@ -83,7 +83,7 @@ run column says otherwise.
 | Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
 | core_clk insertion delay and skew, SS | no limit | 315.0 to 427.3 ps, 112.4 ps over all registers | tests/clocks |
 | Four-state run, control outputs after reset | none unknown | pass | tests/xcheck |
-| Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | not run on the tenth pass; pass, 6 read-backs, on the ninth | tests/views |
+| Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs | tests/views |
 
 The power figures are standard-cell power at TT, 0.7 V, 25 C with the bench's
 activity and the flow's extracted wires (45.6 mW for back-to-back passes, the
