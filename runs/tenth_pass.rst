@@ -166,7 +166,8 @@ The electrical row was removed from signoff/pending (c520f8a), and
    SIGNOFF PASS avellino_fps: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The lock is not applicable in that build's checkout, which has no copy of the
-locked limits beside it. The hand-off views were then read back
+locked limits beside it; ``signoff run --only lock`` in the working checkout of
+da97298 passed (2 of 2 items). The hand-off views were then read back
 (``make -C tests check-views``: 6 read-backs pass).
 
 What failed or went unchecked
