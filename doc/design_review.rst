@@ -6,10 +6,10 @@ had no part in it and who worked concrete cases through it. Each finding below
 was fixed in the specification, and each names the bench run, model test or
 flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``), model tests by their function in model/test_model.py. The
-results are those of the release run (runs/release_1_0.rst): the sign-off
-command's bench (16 of 16 items) and gate-level bench (24 of 24) on the ninth
-pass's ECO database, the model tests and the floorplan check in CI at
-b1e2ad4, and tests/latency on the RTL of 5737641 in the same build.
+results are those of the clean rebuild of 13dfb9b (runs/eleventh_pass.rst):
+the sign-off command's bench (16 of 16 items) and gate-level bench (24 of 24)
+on its ECO database, and tests/latency on the RTL of 5737641 in the same
+build. The model tests and the floorplan check passed in CI at 13dfb9b.
 
 First review
 ------------

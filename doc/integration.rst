@@ -107,12 +107,12 @@ whole straps. The worst places lay in the west half over lanes 0 and 2, beside
 the ``VDD`` straps that have no bump and take their current through M8. The
 grid therefore has M9 straps of 4.0 um, the widest that lies under a pad beside
 the other rail's strap, and M8 straps of 2.0 um, the kit's widest M8 wire. With
-them the ninth pass drops 2.51% on ``VDD`` and 2.08% on ``VSS`` at 123.9 mW with
-the macros, in the sign-off command's static analysis.
+them the eleventh pass drops 2.52% on ``VDD`` and 2.08% on ``VSS`` at 123.9 mW
+with the macros, in the sign-off command's static analysis.
 The macros are counted at 5 mW for each 256x128 macro and 8 mW for each
 256x256 macro.
 
-The power of the three loads was measured on the ninth pass's ECO database
+The power of the three loads was measured on the eleventh pass's ECO database
 with its extracted wires (tests/power), with the bench's activity replayed
 into the netlist over the window given. The clock network row holds the clock
 buffers, inverters and gates with the wires they drive, and the other rows the
@@ -124,13 +124,13 @@ typical only, and the ratios leave them out.
    ===================================  ========================  =======================  ====================
    Power (mW)                           Back-to-back              Quarter load             Idle
    ===================================  ========================  =======================  ====================
-   Clock network                        11.325                    3.387                    2.264
-   Other cells, internal                20.955                    3.139                    0.762
-   Other cells, switching               13.085                    1.435                    0.049
-   Other cells, leakage                 0.233                     0.230                    0.240
-   Standard cells                       45.597                    8.191                    3.315
+   Clock network                        11.327                    3.385                    2.262
+   Other cells, internal                20.956                    3.139                    0.762
+   Other cells, switching               13.070                    1.432                    0.049
+   Other cells, leakage                 0.254                     0.251                    0.261
+   Standard cells                       45.609                    8.207                    3.334
    SRAM macros (10), estimate           28.189                    28.202                   28.189
-   Total                                73.786                    36.391                   31.504
+   Total                                73.797                    36.407                   31.523
    Standard cells against back-to-back  100.0%                    18.0%, limit 45%         7.3%, limit 15%
    Pins annotated, at least 95%         98.0%                     98.0%                    98.0%
    Bench run                            ``test=workload`` seed 1  ``test=quarter`` seed 1  ``test=idle`` seed 1
@@ -213,8 +213,8 @@ clock-to-output of eight ports, and allows 5 ps.
 Each corner's models are written in a session of their own, so that the fast
 models do not take the slow clock-to-output, and from the SDC without its
 driving cell, which would otherwise count into every arc. The views' SDC gives the mean ``core_clk`` arrival at the registers as
-389.0 ps at SS and 227.9 ps at FF in the ninth pass, and the mean ``cfg_clk``
-arrival as 107.7 and 60.4 ps, which the SoC's tree must allow for.
+387.6 ps at SS and 226.9 ps at FF in the eleventh pass, and the mean
+``cfg_clk`` arrival as 107.1 and 60.1 ps, which the SoC's tree must allow for.
 
 SRAM models
 -----------

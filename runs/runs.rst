@@ -48,6 +48,7 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 5737641     1       final     -27.0      -338       -15.9     0 at global route     0      not read
 5737641     1       eco       +1.8       0          +6.3      0 at global route     0      12,061
 5737641     1       eco       +1.7       0          +8.0      0 at global route     0      12,141
+5737641     1       eco       +1.7       0          +8.0      0 at global route     0      12,141
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -159,6 +160,12 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   buffer. The sign-off command's figures (hold at FF): SIGNOFF PASS, 28
   passed, once the stale electrical row of signoff/pending was removed;
   79,977 cells at 57.7% utilization, 716 mm of wire.
-- Records: tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The thirty-ninth row is the eleventh pass (eleventh_pass.rst), one ``make
+  signoff`` from a clean checkout of 13dfb9b with an empty build folder. Every
+  stage repeated the ninth and tenth passes' figures, and the sign-off
+  command's figures are the tenth pass's (hold at FF): SIGNOFF PASS, 28
+  passed, and every own check passing; 79,977 cells at 57.7% utilization,
+  716 mm of wire.
+- Records: eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

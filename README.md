@@ -11,35 +11,36 @@ doc/interface.rst.
 
 ![Layout of the ECO database](runs/final.png)
 
-Layout of the ECO database of the tenth pass (RTL 5737641, flow of ab06cb9):
+Layout of the ECO database of the tenth pass (RTL 5737641, flow of ab06cb9),
+which the clean rebuild of 13dfb9b repeated:
 SRAM macros in red, standard cells in blue, fillers left out, soft blockages
 in orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: SIGNOFF PASS on the tenth pass's ECO database; the clean rebuild is
-still to run.** The tenth pass (runs/tenth_pass.rst) ran the ECO stage of
-ab06cb9 on the ninth pass's final database, which `make final` had built from
-a clean checkout of 82d9804. The stage's first round now repairs slew and
-capacitance with a 15% margin and splits the large scan enable nets, and a step
-after the route of the whole block buffers what that route left and routes the
-block again. `signoff run` on its ECO database, with the configuration of
-c520f8a, ends `SIGNOFF PASS avellino_fps: 28 passed` (setup +1.7 ps at SS, hold
-+8.0 ps at FF, no pin over a slew or capacitance limit, DRC and LVS clean), and
-every own check passes. signoff/pending is empty. The block counts as signed
-off only once one `make signoff` from a clean checkout with an empty build
-folder gives that result, and no such run has been made with the ECO stage of
-ab06cb9.
+**Status: signed off.** One `make signoff` from a clean checkout of 13dfb9b
+with an empty build folder (the eleventh pass, runs/eleventh_pass.rst) rebuilt
+the block through the ECO stage to GDS in 5 h 25 min on 8 threads, and the
+sign-off command on its ECO database ended `SIGNOFF PASS avellino_fps: 28
+passed` (setup +1.7 ps at SS, hold +8.0 ps at FF, no pin over a slew or
+capacitance limit, DRC and LVS clean). Every own check passed in the same run,
+and the hand-off views read back. The lock is not applicable in a checkout
+without the locked limits beside it, and passes in the working checkout.
+signoff/pending is empty. The run repeated the tenth pass's figures exactly
+(runs/tenth_pass.rst), whose ECO stage of ab06cb9 repairs slew and
+capacitance with a 15% margin, splits the large scan enable nets, and buffers
+and routes the block again for what the first route leaves.
 
 Release 1.0 (tag `v1.0`) hands over this database with the electrical check
 open. Its release run, `signoff run --release`, ends `SIGNOFF FAIL` with 27
 checks passing and electrical failing, since the release bars allow nothing
 open (runs/release_1_0.rst).
 
-CI (`make ci`, the test command of .ci/run) passed in a clean clone with an
-empty HOME at b1e2ad4: 4 passed, 0 failed, in 16.4 minutes on seven cores.
+CI (`make ci`, the test command of .ci/run) passed on 13dfb9b in 19.8
+minutes, and in a clean clone with an empty HOME at b1e2ad4 in 16.4 minutes on
+seven cores.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
-for by a timing report and each its own commit. The sign-off run of the ninth
+for by a timing report and each its own commit. The sign-off run of the eleventh
 pass ran the bench, gate-level bench, coverage, mutants and equivalence on them:
 
 | Commit | Change | Report line that called for it |
@@ -53,9 +54,10 @@ The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 52.8% utilization by the floorplan stage of e901374. It was frozen with the RTL,
 and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 
-Figures are from the sign-off run and the own checks on the tenth pass's ECO
-database (7_eco: RTL 5737641, flow of ab06cb9, runs/tenth_pass.rst), unless the
-run column says otherwise.
+Figures are from the sign-off run and the own checks of the eleventh pass, one
+`make signoff` from a clean checkout of 13dfb9b (7_eco: RTL 5737641,
+runs/eleventh_pass.rst), unless the run column says otherwise. The tenth pass
+gave the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
