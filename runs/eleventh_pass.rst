@@ -116,3 +116,18 @@ What failed or went unchecked
   calls for the second route comes from selector gates (AOI21x1) that drive
   registers 70 um or more away, and a repair of those wires in the routing
   stage would save an hour of the ECO stage. It was not tried.
+- The sign-off command passes with notes on what it leaves out or estimates.
+  The main ones of this run:
+
+  - Equivalence rests on 20,000 random cycles for 4 of 39,709 compare points
+    (``s2_carry[3]`` of the first distance unit in lanes 0 to 3), and compares
+    with ``scan_en`` at 0 only.
+  - The DRC deck ran on 108 of the die's 540 windows. The 55,559 markers in
+    18 rules that stock blocks also break are not judged.
+  - The kit has no LVS deck, so metal and vias were traced to the cells' pins
+    and no device was extracted.
+  - Paths through the SRAMs, and power and IR drop, are estimates, because the
+    macros' views are typical only.
+  - One set of RC rules serves the slow and the fast corner.
+  - The activity for power comes from a run without cell delays, so glitch
+    power is left out.
