@@ -29,8 +29,11 @@ signoff/pending is empty. The run repeated the tenth pass's figures exactly
 capacitance with a 15% margin, splits the large scan enable nets, and buffers
 and routes the block again for what the first route leaves.
 
-Release 1.0 (tag `v1.0`, ninth pass) handed over an earlier database with the
-electrical check open. Its release run, `signoff run --release`, ends `SIGNOFF FAIL` with 27
+Release 1.1 (tag `v1.1`) hands over the eleventh pass's database, and its
+release run, `signoff run --release` on the same build, ends `SIGNOFF PASS
+avellino_fps: 28 passed` (runs/release_1_1.rst). Release 1.0 (tag `v1.0`,
+ninth pass) handed over an earlier database with the electrical check
+open. Its release run ended `SIGNOFF FAIL` with 27
 checks passing and electrical failing, since the release bars allow nothing
 open (runs/release_1_0.rst).
 
