@@ -6,6 +6,7 @@
     "rtl/fps_reset_sync.sv",
     "rtl/fps_register_copy.sv",
     "rtl/fps_clock_gate.sv",
+    "rtl/fps_version_ties.sv",
     "rtl/fps_sram_256x128.sv",
     "rtl/fps_sram_256x256.sv",
     "rtl/fps_reg_port.sv",

@@ -30,8 +30,21 @@ module fps_reg_port #(
   localparam logic [5:0] ADDR_HEIGHT = 6'h05;
   localparam logic [5:0] ADDR_SENT = 6'h06;
 
-  localparam logic [31:0] ID_VALUE = {16'h4650, 8'h01, 8'(R)};
   localparam logic [3:0] MAX_HEIGHT = 4'd8;
+
+  // VERSION
+  // The version reaches the read multiplexer as a signal from tie cells, so
+  // that synthesis cannot fold it into the decode.
+  logic [7:0]  version;
+  logic [31:0] id_value;
+
+  fps_version_ties #(
+    .VALUE (8'h01)
+  ) u_version (
+    .version (version)
+  );
+
+  assign id_value = {16'h4650, version, 8'(R)};
 
   // SYNCHRONIZERS
   // The acknowledge synchronizer leaves reset high, so that after a reset of
@@ -278,7 +291,7 @@ module fps_reg_port #(
 
   always_comb begin
     case (word_addr)
-      ADDR_ID:      read_value = ID_VALUE;
+      ADDR_ID:      read_value = id_value;
       ADDR_STATUS:  read_value = {26'd0, load_error, core_reset, refused, lost, done, busy};
       ADDR_POINTS:  read_value = {12'd0, points};
       ADDR_SAMPLES: read_value = {12'd0, samples};

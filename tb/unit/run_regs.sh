@@ -6,7 +6,7 @@ ITERATIONS=${ITERATIONS:-20}
 mkdir -p "$OUT"
 cd "$ROOT"
 
-SOURCES="rtl/fps_sync.sv rtl/fps_reset_sync.sv rtl/fps_reg_port.sv rtl/fps_job_control.sv tb/unit/fps_regs_tb.sv"
+SOURCES="tb/models/TIEHIx1_ASAP7_75t_R.v tb/models/TIELOx1_ASAP7_75t_R.v rtl/fps_sync.sv rtl/fps_reset_sync.sv rtl/fps_version_ties.sv rtl/fps_reg_port.sv rtl/fps_job_control.sv tb/unit/fps_regs_tb.sv"
 STATUS=0
 
 iverilog -g2012 -o "$OUT/regs.vvp" -s fps_regs_tb $SOURCES
