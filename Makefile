@@ -56,7 +56,7 @@ $(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(SETTINGS)
 $(BUILD)/3_scan.odb: $(BUILD)/2_pdn.odb flow/scan_swap.tcl $(SETTINGS)
 	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/3_scan.log
 
-$(BUILD)/3_global.odb: $(BUILD)/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(SETTINGS)
+$(BUILD)/3_global.odb: $(BUILD)/3_scan.odb flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(SETTINGS)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_global.log
 
 $(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/place.tcl $(SETTINGS)
@@ -89,12 +89,18 @@ signoff-layout: $(CHECKED)
 check-floorplan: $(CHECKED)
 	PLACED_ODB=$(CHECKED) $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The same test on a copy with one macro turned the wrong way must fail, and say why.
+# The same test on a copy with one macro turned the wrong way, and on one with a spare
+# cell missing and a version tie displaced, must fail, and say why.
 check-floorplan-bad: $(BUILD)/3_global.odb
 	$(OPENROAD) tests/cases/wrong_orientation.tcl > $(LOGS)/wrong_orientation.log 2>&1
 	if PLACED_ODB=$(BUILD)/cases/wrong_orientation.odb $(OPENROAD) tests/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a macro with the wrong orientation"; exit 1; fi
 	grep "FAIL: g_lane\[0\].u_bank0/u_macro has orientation R0" $(LOGS)/check_floorplan_bad.log
+	$(OPENROAD) tests/cases/spare_faults.tcl > $(LOGS)/spare_faults.log 2>&1
+	if PLACED_ODB=$(BUILD)/cases/spare_faults.odb $(OPENROAD) tests/check_floorplan.tcl > $(LOGS)/check_floorplan_spares.log 2>&1; then \
+	  echo "check_floorplan passed a missing spare cell and a displaced version tie"; exit 1; fi
+	grep "FAIL: spare group spare_selector_0 has 1 NAND2x1_ASAP7_75t_R, not 2" $(LOGS)/check_floorplan_spares.log
+	grep "FAIL: version tie u_reg_port/u_version.g_bit\[1\].u_high is [0-9.]* um from its gate" $(LOGS)/check_floorplan_spares.log
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -281,6 +281,8 @@ Unit                         Content                                            
 ``fps_sync``                 two-flop synchronizer                               both
 ``fps_reset_sync``           reset synchronizer                                  both
 ``fps_register_copy``        register copy kept apart by synthesis               core
+``fps_version_ties``         a tie-high and a tie-low cell for each bit of the   cfg
+                             ID register's version field
 ============================ =================================================== =========
 
 Row pipeline
@@ -458,3 +460,73 @@ flow's floorplan record.
 - Signals route on M1 to M7, and a third of the M7 tracks are kept free for the
   SoC's bus. M8 and M9 carry the supply mesh, whose M9 straps are the block's
   supply pins.
+
+Spare cells and metal changes
+-----------------------------
+
+The base layers carry spare cells so that a late change of a register or of
+control logic can be made in metal alone, on the released database, with no
+cell added, moved or resized. Every spare group has the same mix:
+
+============================ ====== ===========================================
+Cell                         Count  Connection in the base
+============================ ====== ===========================================
+``SDFHx1`` scan flop         2      clock on the group's clock net from the start,
+                                    ``SE`` on ``scan_en``, ``SI`` and ``QN`` in a
+                                    scan chain, ``D`` tied low
+``NAND2x1``, ``NOR2x1``      2 each inputs tied low, output open
+``AOI22x1``, ``OAI22x1``     1 each inputs tied low, output open
+``INVx1``                    2      input tied low, output open
+``BUFx4``                    1      input tied low, output open
+``TIEHIx1``, ``TIELOx1``     1 each the group's own ties, the low one drives the
+                                    tied inputs
+============================ ====== ===========================================
+
+A group takes 13 cells and 1.65 um2. Each unit gets one group for each 150 um2
+of its cells at global placement, and the register port and the job control
+get two at least, because register and control changes are the most likely.
+The unit's cells are halved across their longer side until there are as many
+parts as groups, and a group is placed at each part's centroid, so the spares
+stand among the logic that they would join.
+
+======================== ======= ======== ========
+Unit                     Clock   Groups   Cells
+======================== ======= ======== ========
+register port            cfg     2        26
+job control              core    2        26
+bucket manager           core    12       156
+load unit                core    8        104
+store unit               core    10       130
+selector                 core    7        91
+splitter                 core    11       143
+lanes 0 to 3             core    5 each   260
+total                            72       936
+======================== ======= ======== ========
+
+The 936 spare cells take 118.6 um2, about 1% of the routed cell area. The 144
+spare flops are on the clock tree's leaves and on the scan chains from the
+start, because a clock connection made later in metal would change the tree's
+balance. They run free, which lowers the share of gated flops by about one
+point. The spare gates and ties are marked so that the resizer leaves them
+alone.
+
+The ID register's version field comes from ``fps_version_ties``, which holds a
+tie-high and a tie-low cell for each of the eight bits. The read multiplexer
+takes each bit as a signal, so that synthesis cannot fold it into the decode,
+and both cells of every pair are kept, the unloaded one included. Both cells of
+a pair are placed beside the read multiplexer gate that the bit drives.
+
+A metal change then proceeds as follows:
+
+- The changed logic is written as RTL and synthesized, and its new registers
+  and gates are mapped by hand onto the spare cells of the group in the unit
+  concerned, with inverters where a function needs the other polarity.
+- The ECO script finds the spare cells and the nets to join by query, moves
+  the pins from the tie net to the logic's nets, and moves each version bit's
+  gate input from one cell of its pair to the other.
+- Only the changed nets are routed again, with every other wire kept, and the
+  base layers (every cell's name, master, place and orientation) are compared
+  with the released base's digest before and after the change.
+- The sign-off command's frozen check proves that the base layers, the pins,
+  the outline and the clock tree are those of the released database.
+

@@ -422,10 +422,13 @@ proc split_slew_loads {{share 1.0}} {
 # A driver at its largest drive and still over its capacitance limit keeps only a
 # short wire to a buffer beside it, which takes over every load. On the seventh pass
 # that was u_selector/_08700_ (AOI21x1), with 22.5 fF of wire to one flop.
-proc split_capacitance_loads {setup_reserve {share 1.0}} {
-  foreach line [split [electrical_violators -max_capacitance $share] \n] {
+# A driver with no larger drive is taken from largest_share of its limit on.
+proc split_capacitance_loads {setup_reserve {share 1.0} {largest_share 1.0}} {
+  set above_share [split [electrical_violators -max_capacitance $share] \n]
+  foreach line [split [electrical_violators -max_capacitance [expr {min($share, $largest_share)}]] \n] {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
     if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    if {[lsearch -exact $above_share $line] < 0 && [larger_master [get_property [get_cells -of_objects $pin] ref_name]] ne ""} continue
     set slack [get_property $pin slack_max]
     if {$slack ne "INF" && $slack < $setup_reserve} {
       puts "ECO: [get_full_name $pin] keeps its loads for its setup slack of $slack ps"
@@ -585,9 +588,13 @@ if {$repairing && [violations] > 0 && !$buffering} {
   # took an AOI21x1's wire from 22.2 to 25.1 fF against its 23.04 fF limit. The
   # first round therefore repairs every pin above 85% of its limit, and splits the
   # large scan enable nets, whose wires the route changed most.
+  # On the tenth and eleventh passes that route still took an AOI21x1 of the
+  # selector (u_selector/_08768_, under 85% here) over its limit, and its one buffer
+  # cost a second route of the block. A driver that has no larger drive therefore
+  # gets its buffer from 70% of its limit.
   upsize_slew_drivers 0.85
   split_slew_loads 0.85
-  split_capacitance_loads 5 0.85
+  split_capacitance_loads 5 0.85 0.70
   split_scan_enable_nets 32
 
   # The port budgets count from the register nearest the mean clock arrival, which

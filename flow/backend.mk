@@ -109,13 +109,32 @@ CHECK_FINAL := SCAN_ODB=$(CURDIR)/$(FINAL).odb SHARES_NETLIST=$(CURDIR)/$(FINAL)
                POWER_ODB=$(CURDIR)/$(FINAL).odb POWER_SPEF=$(CURDIR)/$(FINAL).spef \
                CLOCKS_ODB=$(CURDIR)/$(FINAL).odb CLOCKS_SPEF=$(CURDIR)/$(FINAL).spef
 
-.PHONY: signoff signoff-command signoff-checks
+# BASE LAYERS
+# The digest of the ECO database's base layers (every cell's name, master, place and
+# orientation). Where a released digest is named by BASE_DIGEST, the database must
+# match it. The same comparison on a copy with one cell moved must fail.
+BASE_DIGEST ?=
+base-layers: $(BUILD)/base_layers.sha256
+
+$(BUILD)/base_layers.sha256: $(FINAL).odb flow/base_layers.tcl
+	BASE_ODB=$< BASE_OUTPUT=$(BUILD)/base_layers $(if $(BASE_DIGEST),BASE_DIGEST=$(BASE_DIGEST)) \
+	  $(OPENROAD) flow/base_layers.tcl 2>&1 | tee $(LOGS)/base_layers.log
+
+base-layers-bad: $(BUILD)/base_layers.sha256
+	$(OPENROAD) tests/cases/moved_cell.tcl > $(LOGS)/moved_cell.log 2>&1
+	if BASE_ODB=$(BUILD)/cases/moved_cell.odb BASE_OUTPUT=$(BUILD)/cases/moved_cell BASE_DIGEST=$(BUILD)/base_layers.sha256 \
+	  $(OPENROAD) flow/base_layers.tcl > $(LOGS)/base_layers_bad.log 2>&1; then \
+	  echo "the base layer comparison passed a database with one cell moved"; exit 1; fi
+	grep "FAIL: base layers differ in logic" $(LOGS)/base_layers_bad.log
+	grep "FAIL: base layers differ in all" $(LOGS)/base_layers_bad.log
+
+.PHONY: signoff signoff-command signoff-checks base-layers base-layers-bad
 
 signoff: signoff-command signoff-checks
 
 signoff-command: eco views
 	signoff run signoff/avellino_fps.toml -j 8 -D layout=$(notdir $(FINAL)) --out build/signoff/avellino_fps
 
-signoff-checks: eco
+signoff-checks: eco base-layers base-layers-bad
 	tests/latency/run.sh
 	$(MAKE) --no-print-directory -C tests checks check-power check-clocks $(CHECK_FINAL)

@@ -27,6 +27,10 @@ foreach group [$block getGroups] {
   odb::dbRegion_destroy $region
 }
 
+# SPARE CELLS
+# The spare flops join the clock nets and the chains from here on.
+source flow/spare_cells.tcl
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 

@@ -309,6 +309,89 @@ dict for {name clock} $flop_clock {
 set lengths [lsort -integer $lengths]
 expect {[lindex $lengths end] - [lindex $lengths 0] <= 1} "core chains are not balanced: [lindex $lengths 0] to [lindex $lengths end] flops"
 
+# SPARE CELLS
+# Each unit holds its planned number of spare groups, each group the full mix within
+# a 20 um box, with its gate inputs on the group's tie-low net and its gates and
+# ties held against the resizer. The 16 version ties stand within 10 um of the gate
+# that their bit drives.
+set spare_plan {
+  reg_port 2 job_control 2 bucket_manager 12 load_unit 8 store_unit 10 selector 7 splitter 11
+  lane_0 5 lane_1 5 lane_2 5 lane_3 5
+}
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 1
+}
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(.+)_([0-9]+)_(flop|nand|nor|aoi|oai|inv|buf|tie_high|tie_low)(_[0-9]+)?$} [$inst getName] -> unit index kind]} continue
+  dict lappend spare_groups ${unit}_$index $inst
+}
+dict for {unit count} $spare_plan {
+  for {set index 0} {$index < $count} {incr index} {
+    expect {[dict exists $spare_groups ${unit}_$index]} "spare group spare_${unit}_$index is missing"
+  }
+  expect {![dict exists $spare_groups ${unit}_$count]} "unit $unit has more than $count spare groups"
+}
+dict for {group cells} $spare_groups {
+  set masters {}
+  set xs {}
+  set ys {}
+  foreach inst $cells {
+    dict incr masters [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+    set low_net "spare_${group}_low"
+    if {![[$inst getMaster] isSequential]} {
+      expect {[$inst isDoNotTouch]} "spare cell [$inst getName] is not held against the resizer"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        set net [$iterm getNet]
+        expect {$net ne "NULL" && [$net getName] eq $low_net} "spare pin [$inst getName]/[[$iterm getMTerm] getName] is not on $low_net"
+      }
+    }
+  }
+  foreach {master count} $spare_mix {
+    set found [expr {[dict exists $masters $master] ? [dict get $masters $master] : 0}]
+    expect {$found == $count} "spare group spare_$group has $found $master, not $count"
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  expect {$spread <= 20.0} [format "spare group spare_%s spreads over %.1f um" $group $spread]
+}
+set version_ties 0
+foreach inst [$block getInsts] {
+  if {![regexp {u_version[./]g_bit\[([0-7])\]\.u_(high|low)$} [clean_name $inst] -> bit side]} continue
+  incr version_ties
+  expect {[$inst isDoNotTouch]} "version tie [clean_name $inst] is not held against the resizer"
+  set tie($bit,$side) $inst
+}
+expect {$version_ties == 16} "$version_ties version tie cells, not 16"
+for {set bit 0} {$bit < 8} {incr bit} {
+  if {![info exists tie($bit,high)] || ![info exists tie($bit,low)]} continue
+  set gate ""
+  foreach side {high low} {
+    foreach iterm [$tie($bit,$side) getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ne $tie($bit,$side)} {
+          set gate [$load getInst]
+        }
+      }
+    }
+  }
+  expect {$gate ne ""} "version bit $bit drives no gate"
+  if {$gate eq ""} continue
+  lassign [$gate getLocation] gate_x gate_y
+  foreach side {high low} {
+    lassign [$tie($bit,$side) getLocation] x y
+    set distance [expr {abs([um $x] - [um $gate_x]) + abs([um $y] - [um $gate_y])}]
+    expect {$distance <= 10.0} [format "version tie %s is %.1f um from its gate" [clean_name $tie($bit,$side)] $distance]
+  }
+}
+puts "spare cells: [dict size $spare_groups] groups, $version_ties version ties"
+
 # VERDICT
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 49] {
