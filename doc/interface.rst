@@ -145,9 +145,9 @@ Registers
 ======== ============== ====== ===============================================================
 Address  Name           Access Content
 ======== ============== ====== ===============================================================
-0x00     ID             RO     bits 31:16 0x4650, bits 15:8 version 0x01, bits 7:0 R
+0x00     ID             RO     bits 31:16 0x4650, bits 15:8 version 0x02, bits 7:0 R
 0x04     CTRL           WO     bit 0 START: write 1 to start a job; bit 1 CLEAR: write 1 to
-                               clear DONE, LOST, REFUSED. Reads as zero.
+                               clear DONE, LOST, REFUSED, JOB_ERROR. Reads as zero.
 0x08     STATUS         RO     see below
 0x0C     NUM_POINTS     RW     bits 19:0 N, reset 0
 0x10     NUM_SAMPLES    RW     bits 19:0 K, reset 0
@@ -162,6 +162,11 @@ Unused bits read as zero and writes to them are ignored. The registers are
 selects that word's register (0x05 is CTRL), and "other" means the words above
 0x18.
 
+The version field reads 0x02 since STATUS.JOB_ERROR was added, and 0x01 before.
+Each of its bits is a metal connection to one cell of a tie-high and tie-low
+pair in ``fps_version_ties``, so that a later version needs a change of metal
+only.
+
 ========= ================ ==================================================================
 Bit       Name             Meaning
 ========= ================ ==================================================================
@@ -171,6 +176,7 @@ Bit       Name             Meaning
 3         REFUSED          sticky: a START was refused
 4         CORE_RESET       the core is in reset (live, synchronized)
 5         LOAD_ERROR       the current or last job saw a malformed load (from the core)
+6         JOB_ERROR        sticky: a job that ended since the last CLEAR saw a malformed load
 ========= ================ ==================================================================
 
 Starting a job
@@ -185,8 +191,35 @@ A started job sets BUSY at once. BUSY clears when the core's status reports that
 job ended, and DONE is then set. SAMPLES_SENT follows the core's count with the
 delay of the status handshake, a few hundred nanoseconds at most.
 
+Load errors
+~~~~~~~~~~~
+
+The core keeps a load-error flag, which it sets on a malformed load during a
+job and clears when the next job starts. A core reset clears it too.
+LOAD_ERROR shows the flag as of the last status transfer. JOB_ERROR is set with
+DONE, by the status transfer that reports a job's end, when that word carries
+the flag. It then stays set until a CLEAR or a register port reset, and keeps
+the error after the next job has started. JOB_ERROR never reads 1 while DONE
+reads 0.
+
+The port sends no START to the core before it has taken the word that reports
+the previous job's end, so the flag in that word belongs to the job that ended.
+The one exception is a START accepted after a register port reset and before the
+first status transfer after it. If that START reaches the core just after the
+running job has ended, the word that reports the end can also show the new job
+running, with the new job's flag. JOB_ERROR then reports the new job's loads up
+to that word and not those of the job that ended. While ``core_clk`` runs
+through the reset this cannot happen, because the first status transfer is then
+taken in the third cycle after the reset, and a START that is not refused needs
+two parameter writes first.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
+
+Cycles below are ``cfg_clk`` cycles. A CLEAR acts at the end of the cycle in
+which the port samples the write. A job end sets DONE and JOB_ERROR at the end
+of the cycle after the port takes the status word that reports it. A read
+returns the flags as they stand in the cycle in which the port samples it.
 
 ================================================ ==========================================================
 Case                                             Outcome
@@ -198,15 +231,55 @@ START while the core is in reset                 Refused, REFUSED set.
 Core reset while a start is pending              The start is dropped, LOST set, BUSY cleared.
 Core reset while a job runs                      The job is abandoned. BUSY clears with the next status,
                                                  DONE is not set.
+JOB_ERROR across a core reset                    The abandoned job sets neither DONE nor JOB_ERROR. A
+                                                 JOB_ERROR already set stays set. A job that ends just
+                                                 before the reset sets DONE and JOB_ERROR as usual only
+                                                 if the port sees its end before it sees the reset.
+                                                 LOAD_ERROR keeps the core's flag from before the reset
+                                                 until the first status transfer after it, which clears
+                                                 it.
+Access in the first cycle after a core reset     This is the first cycle after the core leaves reset, on
+                                                 the fourth ``core_clk`` edge after ``core_rst_n`` rises.
+                                                 ID reads as always. CORE_RESET can still read 1, because
+                                                 the port sees the end of the reset through its own
+                                                 synchronizer. DONE, LOST, REFUSED and JOB_ERROR read as
+                                                 at the end of the reset. BUSY, LOAD_ERROR and
+                                                 SAMPLES_SENT show the last status word from before the
+                                                 reset until the first transfer after it, and BUSY can
+                                                 read 1 for an abandoned job.
 Register port reset while a job runs             The job runs to its end. BUSY follows the core's status
                                                  from the first status transfer after the reset. DONE is
                                                  set only for a job that ends after that transfer.
+JOB_ERROR across a register port reset           The reset clears JOB_ERROR with DONE, and no access is
+                                                 acknowledged during it. After the reset JOB_ERROR reads
+                                                 0 and is set as DONE is, only by a job whose end shows
+                                                 after the first status transfer. A job started before
+                                                 the reset, or by a START in flight at it, can set both.
+                                                 Its flag covers its loads from before the reset too,
+                                                 and BUSY can read 0 one cycle before DONE and JOB_ERROR
+                                                 are set.
+Access in the first cycle after a port reset     This is the cycle that begins at the second ``cfg_clk``
+                                                 edge after ``cfg_rst_n`` rises. ID reads 0x465002 in
+                                                 bits 31:8 and R in bits 7:0. STATUS reads 0, even while
+                                                 a job runs or the core is in reset. CORE_RESET shows the
+                                                 core from the third cycle, and BUSY and LOAD_ERROR from
+                                                 the first status transfer.
 Register port reset with a START in flight       The start may or may not reach the core. If it does, the
                                                  job runs, and BUSY shows it from the first status transfer
                                                  that follows its start. A START accepted before that
                                                  transfer is ignored by the core and then reported as
                                                  REFUSED.
 START and CLEAR in one write                     CLEAR acts first, then START (so REFUSED may be set again).
+CLEAR and a job end in the same cycle            The job end wins. DONE reads 1 afterwards, and JOB_ERROR
+                                                 reads 1 if the word that reports the end carries the
+                                                 load-error flag and 0 if not.
+CLEAR one cycle before a job end                 The CLEAR acts first and the job end sets the flags in
+                                                 the next cycle. The outcome is that of the same cycle.
+CLEAR one cycle after a job end                  The job end sets DONE, and JOB_ERROR if the word carries
+                                                 the flag. The CLEAR clears both at the end of the next
+                                                 cycle. They read 0 afterwards, and no read can see them
+                                                 set, because the CLEAR is the first access sampled
+                                                 after the set.
 Load request for bucket b and a store beat of    The request waits until every store beat of the previous
 b still outstanding                              iteration has been accepted on ``pt_out``.
 ``pt_in`` beat with no load outstanding          During a job, held off (``tready`` low). With no job,
