@@ -39,7 +39,7 @@ module fps_reg_port #(
   logic [31:0] id_value;
 
   fps_version_ties #(
-    .VALUE (8'h01)
+    .VALUE (8'h02)
   ) u_version (
     .version (version)
   );
@@ -262,20 +262,26 @@ module fps_reg_port #(
   logic done;
   logic lost;
   logic refused;
+  logic job_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
       lost <= 1'b0;
       refused <= 1'b0;
+      job_error <= 1'b0;
     end else begin
       if (clear) begin
         done <= 1'b0;
         lost <= 1'b0;
         refused <= 1'b0;
+        job_error <= 1'b0;
       end
       if (job_ended) begin
         done <= 1'b1;
+      end
+      if (job_ended && load_error) begin
+        job_error <= 1'b1;
       end
       if (drop) begin
         lost <= 1'b1;
@@ -292,7 +298,7 @@ module fps_reg_port #(
   always_comb begin
     case (word_addr)
       ADDR_ID:      read_value = id_value;
-      ADDR_STATUS:  read_value = {26'd0, load_error, core_reset, refused, lost, done, busy};
+      ADDR_STATUS:  read_value = {25'd0, job_error, load_error, core_reset, refused, lost, done, busy};
       ADDR_POINTS:  read_value = {12'd0, points};
       ADDR_SAMPLES: read_value = {12'd0, samples};
       ADDR_HEIGHT:  read_value = {28'd0, height};

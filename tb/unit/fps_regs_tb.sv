@@ -10,7 +10,7 @@ module fps_regs_tb;
   localparam logic [7:0] HEIGHT = 8'h14;
   localparam logic [7:0] SAMPLES_SENT = 8'h18;
 
-  localparam logic [31:0] ID_VALUE = 32'h4650_0102;
+  localparam logic [31:0] ID_VALUE = 32'h4650_0202;
 
   localparam int BUSY = 0;
   localparam int DONE = 1;
