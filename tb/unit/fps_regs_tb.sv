@@ -341,21 +341,21 @@ module fps_regs_tb;
     end
   endtask
 
-  task automatic check_status(input logic [5:0] mask, input logic [5:0] expected);
+  task automatic check_status(input logic [6:0] mask, input logic [6:0] expected);
     logic [31:0] value;
     read_reg(STATUS, value);
-    if ((value[5:0] & mask) !== (expected & mask) || value[31:6] !== '0) begin
+    if ((value[6:0] & mask) !== (expected & mask) || value[31:7] !== '0) begin
       fail($sformatf("STATUS %h, expected %b under mask %b", value, expected, mask));
     end
   endtask
 
-  task automatic wait_status(input logic [5:0] mask, input logic [5:0] expected,
+  task automatic wait_status(input logic [6:0] mask, input logic [6:0] expected,
                              input int timeout_ns);
     logic [31:0] value;
     time limit;
     limit = $time + timeout_ns * 1000;
     read_reg(STATUS, value);
-    while ((value[5:0] & mask) !== (expected & mask)) begin
+    while ((value[6:0] & mask) !== (expected & mask)) begin
       if ($time > limit) begin
         fail($sformatf("STATUS %h never matched %b under mask %b", value, expected, mask));
         break;
@@ -598,11 +598,11 @@ module fps_regs_tb;
     wait_status(6'b100000, 6'b100000, 1000);
     inject_load_error = 1'b0;
     wait_idle(2000);
-    check_status(6'b100010, 6'b100010);
+    check_status(7'b1100010, 7'b1100010);
     clear_flags();
-    check_status(6'b100000, 6'b100000);
+    check_status(7'b1100000, 7'b0100000);
     run_job(20, 2, 2);
-    check_status(6'b100000, 6'b000000);
+    check_status(7'b1100000, 7'b0000000);
 
     // REFUSED STARTS
     section = "refused";
