@@ -530,3 +530,34 @@ A metal change then proceeds as follows:
 - The sign-off command's frozen check proves that the base layers, the pins,
   the outline and the clock tree are those of the released database.
 
+
+The first such change adds STATUS.JOB_ERROR and sets the version to 0x02. It
+uses ten cells of the register port's two groups, and the flop keeps
+JOB_ERROR in Q, so that its QN gives the inverted flag to both gates that need
+it:
+
+================================= ========================================================
+Spare cell                        Function
+================================= ========================================================
+``spare_reg_port_0_inv_0``        the captured LOAD_ERROR, from the QN of its register
+``spare_reg_port_0_nand_0``       NAND of two of DONE's set terms
+``spare_reg_port_0_nand_1``       NAND of DONE's third set term and LOAD_ERROR
+``spare_reg_port_1_nand_0``       NAND of DONE's hold terms (not CLEAR, not reset)
+``spare_reg_port_0_oai_0``        next state: OAI22 of the three NANDs and QN
+``spare_reg_port_0_flop_0``       JOB_ERROR
+``spare_reg_port_0_nor_0``        STATUS selected and JOB_ERROR set
+``spare_reg_port_0_inv_1``        its inverse
+``spare_reg_port_0_aoi_0``        new next state of ``reg_rdata[6]``: AOI22 of the read
+                                  qualifier (with the group's tie-high) and of the value
+                                  multiplexer with the inverse above
+``spare_reg_port_0_tie_high``     the constant 1 of that AOI22
+================================= ========================================================
+
+DONE's next state is an AO33 whose first branch ANDs the job-end terms and
+whose second ANDs DONE with not-CLEAR and the reset, so JOB_ERROR takes the
+same branches, with LOAD_ERROR added to the first. The script finds DONE's gate,
+the two inputs of ``reg_rdata[6]``'s gate and the STATUS select (the partner of
+LOAD_ERROR on bit 5's OAI22) by their connections, and stops if the base does
+not have that form. The version's bit 0 gate input moves from its tie-high to
+its tie-low and bit 1's the other way round. The old gate of ``reg_rdata[6]``
+stays in place with its output unloaded.

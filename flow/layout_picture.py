@@ -9,6 +9,8 @@ colors = {
     "soft": (0xe0a000, 0),
     "macro": (0xb03030, 0),
     "pin": (0x000000, 0),
+    "spare": (0x00a050, 0),
+    "spare_used": (0xd000d0, 0),
 }
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -20,6 +22,9 @@ with open(boxes_file) as boxes:
         lx, ly, ux, uy = (float(value) for value in values)
         if kind == "pin":
             lx, ly, ux, uy = lx - 0.4, ly - 0.4, ux + 0.4, uy + 0.4
+        elif kind.startswith("spare"):
+            # a spare cell is drawn 1.5 um larger, so that its group shows
+            lx, ly, ux, uy = lx - 1.5, ly - 1.5, ux + 1.5, uy + 1.5
         top.shapes(layers[kind]).insert(pya.DBox(lx, ly, ux, uy))
 
 gds_file = png_file + ".gds"

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# Writes the outline, macros, cells, soft blockages, M7 bus stripes and pins of a
+# Writes the outline, macros, cells, spare cells, soft blockages, M7 bus stripes and pins of a
 # database as boxes in um, one per line, for flow/layout_picture.py to draw.
 set odb [expr {[info exists ::env(PICTURE_ODB)] ? $::env(PICTURE_ODB) : "$build_dir/3_place.odb"}]
 read_db $odb
@@ -19,6 +19,23 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     box $out macro [$inst getBBox]
+  } elseif {[string match spare_* [$inst getName]] || [regexp {u_version[./]g_bit} [$inst getName]]} {
+    # A spare gate or flop is in use once an input leaves its group's tie-low net,
+    # and a tie once its output drives a pin.
+    set kind spare
+    regexp {^(spare_.+_[0-9]+)_} [$inst getName] -> group
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      if {[string match TIE* [$master getName]]} {
+        if {[$net getITermCount] > 1 && ![string match spare_*_low [$net getName]]} {
+          set kind spare_used
+        }
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} && [$net getName] ne "${group}_low"} {
+        set kind spare_used
+      }
+    }
+    box $out $kind [$inst getBBox]
   } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
     box $out cell [$inst getBBox]
   }

@@ -1,13 +1,24 @@
 include = "signoff/avellino_fps.limits.toml"
-design = "design.json"
+design = "$design"
 
+# The changed design by default. The released base is its variant with
+# -D design=build/base/design.json -D layout=7_eco -D synth=1_synth, whose frozen
+# check then compares the base with itself.
 [vars]
-layout = "6_final"
+design = "design.json"
+layout = "8_metal"
+synth = "8_synth"
+base = "7_eco"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/$synth.v"
 odb = "build/flow/$layout.odb"
 gds = "build/flow/$layout.gds"
+
+# STATUS.JOB_ERROR and version 0x02 are made in metal on the released base.
+[frozen]
+start = "build/flow/$base.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"
