@@ -134,10 +134,11 @@ until ``reg_ack`` is high. The port samples a request in a cycle in which
 one cycle in the next cycle, with ``reg_rdata`` valid for a read. The host may
 present the next request in the cycle after the acknowledge, so back-to-back
 accesses take two cycles each. ``reg_rdata`` is zero outside an acknowledge of a
-read. The reset synchronizer delays ``cfg_rst_n`` by two cycles at both edges,
-so ``reg_ack`` stays low from the second rising ``cfg_clk`` edge after the pin
-falls until the second edge after it rises. A request held across the reset is
-acknowledged after it.
+read. The reset synchronizer delays ``cfg_rst_n`` by two cycles at both edges.
+The port's logic is in reset from the second rising ``cfg_clk`` edge after the
+pin falls, so ``reg_ack`` is low from the third edge. The first cycle after the
+reset begins at the second edge after the pin rises, and a request held across
+the reset is sampled in that cycle and acknowledged at the third edge.
 
 Registers
 ~~~~~~~~~
@@ -154,7 +155,7 @@ Address  Name           Access Content
 0x14     HEIGHT         RW     bits 3:0 H, reset 0
 0x18     SAMPLES_SENT   RO     bits 19:0 samples selected by the current or last job, from the
                                core's status
-other             ignored       reads as zero, writes ignored, always acknowledged
+other    (none)         none   reads as zero, writes ignored, always acknowledged
 ======== ============== ====== ===============================================================
 
 Unused bits read as zero and writes to them are ignored. The registers are
@@ -188,7 +189,9 @@ with REFUSED set and nothing sent, when BUSY or CORE_RESET is set, when N is 0,
 when K is 0 or above N, or when H is above 8.
 
 A started job sets BUSY at once. BUSY clears when the core's status reports that
-job ended, and DONE is then set. SAMPLES_SENT follows the core's count with the
+job ended, and DONE is then set. For a job started through this port, BUSY falls
+and DONE rises at the same ``cfg_clk`` edge, so a START sampled in the cycle
+before that edge is refused. SAMPLES_SENT follows the core's count with the
 delay of the status handshake, a few hundred nanoseconds at most.
 
 Load errors
@@ -221,72 +224,82 @@ which the port samples the write. A job end sets DONE and JOB_ERROR at the end
 of the cycle after the port takes the status word that reports it. A read
 returns the flags as they stand in the cycle in which the port samples it.
 
-================================================ ==========================================================
-Case                                             Outcome
-================================================ ==========================================================
-Write to NUM_POINTS, NUM_SAMPLES or HEIGHT while  Takes effect at the next START. The running job keeps the
-a job runs                                       values that it started with.
-START while BUSY                                 Refused, REFUSED set, the running job is not affected.
-START while the core is in reset                 Refused, REFUSED set.
-Core reset while a start is pending              The start is dropped, LOST set, BUSY cleared.
-Core reset while a job runs                      The job is abandoned. BUSY clears with the next status,
-                                                 DONE is not set.
-JOB_ERROR across a core reset                    The abandoned job sets neither DONE nor JOB_ERROR. A
-                                                 JOB_ERROR already set stays set. A job that ends just
-                                                 before the reset sets DONE and JOB_ERROR as usual only
-                                                 if the port sees its end before it sees the reset.
-                                                 LOAD_ERROR keeps the core's flag from before the reset
-                                                 until the first status transfer after it, which clears
-                                                 it.
-Access in the first cycle after a core reset     This is the first cycle after the core leaves reset, on
-                                                 the fourth ``core_clk`` edge after ``core_rst_n`` rises.
-                                                 ID reads as always. CORE_RESET can still read 1, because
-                                                 the port sees the end of the reset through its own
-                                                 synchronizer. DONE, LOST, REFUSED and JOB_ERROR read as
-                                                 at the end of the reset. BUSY, LOAD_ERROR and
-                                                 SAMPLES_SENT show the last status word from before the
-                                                 reset until the first transfer after it, and BUSY can
-                                                 read 1 for an abandoned job.
-Register port reset while a job runs             The job runs to its end. BUSY follows the core's status
-                                                 from the first status transfer after the reset. DONE is
-                                                 set only for a job that ends after that transfer.
-JOB_ERROR across a register port reset           The reset clears JOB_ERROR with DONE, and no access is
-                                                 acknowledged during it. After the reset JOB_ERROR reads
-                                                 0 and is set as DONE is, only by a job whose end shows
-                                                 after the first status transfer. A job started before
-                                                 the reset, or by a START in flight at it, can set both.
-                                                 Its flag covers its loads from before the reset too,
-                                                 and BUSY can read 0 one cycle before DONE and JOB_ERROR
-                                                 are set.
-Access in the first cycle after a port reset     This is the cycle that begins at the second ``cfg_clk``
-                                                 edge after ``cfg_rst_n`` rises. ID reads 0x465002 in
-                                                 bits 31:8 and R in bits 7:0. STATUS reads 0, even while
-                                                 a job runs or the core is in reset. CORE_RESET shows the
-                                                 core from the third cycle, and BUSY and LOAD_ERROR from
-                                                 the first status transfer.
-Register port reset with a START in flight       The start may or may not reach the core. If it does, the
-                                                 job runs, and BUSY shows it from the first status transfer
-                                                 that follows its start. A START accepted before that
-                                                 transfer is ignored by the core and then reported as
-                                                 REFUSED.
-START and CLEAR in one write                     CLEAR acts first, then START (so REFUSED may be set again).
-CLEAR and a job end in the same cycle            The job end wins. DONE reads 1 afterwards, and JOB_ERROR
-                                                 reads 1 if the word that reports the end carries the
-                                                 load-error flag and 0 if not.
-CLEAR one cycle before a job end                 The CLEAR acts first and the job end sets the flags in
-                                                 the next cycle. The outcome is that of the same cycle.
-CLEAR one cycle after a job end                  The job end sets DONE, and JOB_ERROR if the word carries
-                                                 the flag. The CLEAR clears both at the end of the next
-                                                 cycle. They read 0 afterwards, and no read can see them
-                                                 set, because the CLEAR is the first access sampled
-                                                 after the set.
-Load request for bucket b and a store beat of    The request waits until every store beat of the previous
-b still outstanding                              iteration has been accepted on ``pt_out``.
-``pt_in`` beat with no load outstanding          During a job, held off (``tready`` low). With no job,
-                                                 accepted and discarded.
-Backpressure on ``pt_out``                       The array holds, the sample still leaves on time.
-Backpressure on ``smp_``                         At most two samples wait. The engine starts no further
-                                                 iteration, and sends no job's first load request,
-                                                 until a sample place is free.
-Backpressure on ``ldreq_``                       The request waits; the engine waits for its load.
-================================================ ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Write to NUM_POINTS, NUM_SAMPLES or HEIGHT while a job runs
+     - Takes effect at the next START. The running job keeps the values that it
+       started with.
+   * - START while BUSY
+     - Refused, REFUSED set, the running job is not affected.
+   * - START while the core is in reset
+     - Refused, REFUSED set.
+   * - Core reset while a start is pending
+     - The start is dropped, LOST set, BUSY cleared.
+   * - Core reset while a job runs
+     - The job is abandoned. BUSY clears with the next status, DONE is not set.
+   * - JOB_ERROR across a core reset
+     - The abandoned job sets neither DONE nor JOB_ERROR. A JOB_ERROR already set
+       stays set. A job that ends just before the reset sets DONE and JOB_ERROR as
+       usual only if the port sees its end before it sees the reset. LOAD_ERROR
+       keeps the core's flag from before the reset until the first status transfer
+       after it, which clears it.
+   * - Access in the first cycle after a core reset
+     - This is the first cycle after the core leaves reset, on the fourth
+       ``core_clk`` edge after ``core_rst_n`` rises. ID reads as always. CORE_RESET
+       can still read 1, because the port sees the end of the reset through its own
+       synchronizer. DONE, LOST, REFUSED and JOB_ERROR read as at the end of the
+       reset. BUSY, LOAD_ERROR and SAMPLES_SENT show the last status word from
+       before the reset until the first transfer after it, and BUSY can read 1 for
+       an abandoned job.
+   * - Register port reset while a job runs
+     - The job runs to its end. BUSY follows the core's status from the first
+       status transfer after the reset. DONE is set only for a job that ends after
+       that transfer.
+   * - JOB_ERROR across a register port reset
+     - The reset clears JOB_ERROR with DONE, and no access is acknowledged during
+       it. After the reset JOB_ERROR reads 0 and is set as DONE is, only by a job
+       whose end shows after the first status transfer. A job started before the
+       reset, or by a START in flight at it, can set both. Its flag covers its
+       loads from before the reset too, and BUSY can read 0 one cycle before DONE
+       and JOB_ERROR are set.
+   * - Access in the first cycle after a port reset
+     - This is the cycle that begins at the second ``cfg_clk`` edge after
+       ``cfg_rst_n`` rises. ID reads 0x465002 in bits 31:8 and R in bits 7:0.
+       STATUS reads 0, even while a job runs or the core is in reset. CORE_RESET
+       shows the core from the third cycle, and BUSY and LOAD_ERROR from the first
+       status transfer.
+   * - Register port reset with a START in flight
+     - The start may or may not reach the core. If it does, the job runs, and BUSY
+       shows it from the first status transfer that follows its start. A START
+       accepted before that transfer is ignored by the core and then reported as
+       REFUSED.
+   * - START and CLEAR in one write
+     - CLEAR acts first, then START (so REFUSED may be set again).
+   * - CLEAR and a job end in the same cycle
+     - The job end wins. DONE reads 1 afterwards, and JOB_ERROR reads 1 if the word
+       that reports the end carries the load-error flag and 0 if not.
+   * - CLEAR one cycle before a job end
+     - The CLEAR acts first and the job end sets the flags in the next cycle. The
+       outcome is that of the same cycle.
+   * - CLEAR one cycle after a job end
+     - The job end sets DONE, and JOB_ERROR if the word carries the flag. The CLEAR
+       clears both at the end of the next cycle. They read 0 afterwards, and no
+       read can see them set, because the CLEAR is the first access sampled after
+       the set.
+   * - Load request for bucket b and a store beat of b still outstanding
+     - The request waits until every store beat of the previous iteration has been
+       accepted on ``pt_out``.
+   * - ``pt_in`` beat with no load outstanding
+     - During a job, held off (``tready`` low). With no job, accepted and
+       discarded.
+   * - Backpressure on ``pt_out``
+     - The array holds, the sample still leaves on time.
+   * - Backpressure on ``smp_``
+     - At most two samples wait. The engine starts no further iteration, and sends
+       no job's first load request, until a sample place is free.
+   * - Backpressure on ``ldreq_``
+     - The request waits; the engine waits for its load.
