@@ -102,20 +102,20 @@ the placement of 1213f3a (the fourth row of the runs table) and was stopped
 before detailed routing when the netlist of cfa5389 replaced it. The second
 pass used that of cfa5389 and lost its detailed route in the fill.
 
-==============================  ==========  ==========  =========  ========  =========  ===========  ======
-stage                           WNS (ps)    TNS (ps)    hold (ps)  overflow  area (um2)  runtime     memory
-==============================  ==========  ==========  =========  ========  =========  ===========  ======
+==============================  ==========  ==========  =========  ========  ==========  ===========  ======
+stage                           WNS (ps)    TNS (ps)    hold (ps)  overflow  area (um2)  runtime      memory
+==============================  ==========  ==========  =========  ========  ==========  ===========  ======
 1: placed                       -5.5        -45         +40.2                28,458
 1: tree, before repair          -239.5      -129,812    -101.7
-1: tree, repaired               -78.6       -1,052      -8.6                 29,634     16 min       2.2 GB
+1: tree, repaired               -78.6       -1,052      -8.6                 29,634      16 min       2.2 GB
 1: global route, before repair  -88.5       -24,721     -20.1      0
 1: global route, repaired       -23.5       -33         +8.1       0
 2: placed                       -7.2        -74         +40.2
 2: tree, before repair          -287.2      -115,039    -112.8
-2: tree, repaired               -94.2       -502        -17.0                29,733     11 min       2.2 GB
+2: tree, repaired               -94.2       -502        -17.0                29,733      11 min       2.2 GB
 2: global route, before repair  -219.0      -120,239    -22.6      0
 2: global route, repaired       -82.4       -222        +8.6       0         29,800
-==============================  ==========  ==========  =========  ========  =========  ===========  ======
+==============================  ==========  ==========  =========  ========  ==========  ===========  ======
 
 Not done
 --------

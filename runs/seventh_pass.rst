@@ -60,17 +60,17 @@ Judged on the sixth pass's placement
 Both tries ran from the sixth pass's placement (3_place.odb, identical to a
 clean checkout's), on 8 threads:
 
-=========================  ==================  ==================
-stage, at SS               sixth pass          100 ps ahead
-=========================  ==================  ==================
-tree, before repair        -287.2 / -29.9 ns   -287.2 / -14.6 ns
-tree, after repair         -20.2 / -20.2 ps    -20.3 / -20.6 ps
-tree, hold SS / FF         +1.7 / +6.4 ps      +5.6 / +6.4 ps
-global route, before       -128.0 / -108.3 ns  -90.3 / -35.7 ns
-global route, after        -45.7 / -10.2 ns    -16.4 / -0.46 ns
-global route, hold SS / FF +14.8 / +6.7 ps     +10.8 / -2.9 ps
-global route overflow      0                   0
-=========================  ==================  ==================
+==========================  ==================  ==================
+stage, at SS                sixth pass          100 ps ahead
+==========================  ==================  ==================
+tree, before repair         -287.2 / -29.9 ns   -287.2 / -14.6 ns
+tree, after repair          -20.2 / -20.2 ps    -20.3 / -20.6 ps
+tree, hold SS / FF          +1.7 / +6.4 ps      +5.6 / +6.4 ps
+global route, before        -128.0 / -108.3 ns  -90.3 / -35.7 ns
+global route, after         -45.7 / -10.2 ns    -16.4 / -0.46 ns
+global route, hold SS / FF  +14.8 / +6.7 ps     +10.8 / -2.9 ps
+global route overflow       0                   0
+==========================  ==================  ==================
 
 WNS is given with TNS. The worst endpoints at global route are no longer the
 store unit's but spread over the selector's row maximum (``row_best[1]``,

@@ -12,14 +12,14 @@ A flat synthesis of the same RTL (1dd9e94, R = 1) was run beside it to see what
 the hierarchy costs. Both netlists were timed at SS with the functional SDC and
 no wires:
 
-=====================  ============  ========
+=====================  ========================  ========================
 synthesis              hierarchical  flat
-=====================  ============  ========
+=====================  ========================  ========================
 cells                  77,237        71,132
 area with macros, um2  26,500        25,861
 worst setup slack, ps  +133          +26
-worst endpoint         u_load_unit/pt_in_tready, both
-=====================  ============  ========
+worst endpoint         u_load_unit/pt_in_tready  u_load_unit/pt_in_tready
+=====================  ========================  ========================
 
 Flat synthesis saves 8% of the cells and about 7% of the cell area, but leaves
 107 ps less slack on the worst path, and its lane cells can no longer be told
