@@ -461,7 +461,7 @@ module xcheck_tb;
     repeat (8) @(posedge cfg_clk);
 
     reg_read(8'h00, id);
-    if (id[31:8] !== 24'h4650_01 || id[7:0] < 1 || id[7:0] > 3) fail($sformatf("ID reads %h", id));
+    if (id[31:8] !== 24'h4650_02 || id[7:0] < 1 || id[7:0] > 3) fail($sformatf("ID reads %h", id));
     engine_r = id[7:0];
     $display("ID %h, R = %0d", id, engine_r);
 
