@@ -99,7 +99,8 @@ stage "bench runs"
 
 # NETLIST REPLAY
 CHECK_CORES=$core_list tests/kit_netlist.sh "$odb" "$build" || fail "netlist for the simulation"
-taskset -c "$core_list" iverilog -g2012 -o "$build/replay.vvp" -s power_replay "$build/cells.v" "$bench_source"/tb/models/*.v \
+models=$(for model in "$bench_source"/tb/models/*.v; do grep -q "^module $(basename "$model" .v) " "$build/cells.v" || echo "$model"; done)
+taskset -c "$core_list" iverilog -g2012 -o "$build/replay.vvp" -s power_replay "$build/cells.v" $models \
   "$build/netlist_rvt.v" tests/power/replay_tb.sv > "$build/replay_build.log" 2>&1 \
   || { grep -v sorry "$build/replay_build.log" | head -n 20; fail "Icarus build of the netlist"; }
 

@@ -31,7 +31,9 @@ grep -e '^flops' -e '^CHAIN PROBLEM' "$build/trace.log"
 tests/kit_netlist.sh "$odb" "$build" || fail "netlist for the simulation"
 
 # SIMULATION
-taskset -c "${cores%%[-,]*}" iverilog -g2012 -o "$build/scan.vvp" -s scan_flush_tb "$build/cells.v" tb/models/*.v \
+# The bench's models of cells that the kit also models (the tie cells) are left out.
+models=$(for model in tb/models/*.v; do grep -q "^module $(basename "$model" .v) " "$build/cells.v" || echo "$model"; done)
+taskset -c "${cores%%[-,]*}" iverilog -g2012 -o "$build/scan.vvp" -s scan_flush_tb "$build/cells.v" $models \
   "$build/netlist_rvt.v" tests/scan_flush/scan_flush_tb.sv > "$build/build.log" 2>&1 \
   || { grep -v sorry "$build/build.log" | head -n 20; fail "Icarus build"; }
 taskset -c "${cores%%[-,]*}" timeout 900 vvp -n "$build/scan.vvp" +chains="$build/chains.txt" > "$build/run.log" 2>&1
