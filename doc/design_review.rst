@@ -171,3 +171,77 @@ Second review
      - ``test=reset_core``
      - pass
 
+
+Review of the metal-only change
+-------------------------------
+
+The plan for the spare cells, the settable version and the later change of
+STATUS.JOB_ERROR by metal alone was read by a reviewer who had no part in it,
+with the requirements, the sign-off command's documentation and the released
+design. The plan was fixed for each finding before any design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 26 18 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - A thirteenth bench run for JOB_ERROR breaks the design check, since
+       the bench already has the twelve runs allowed within its 40 seconds.
+     - high
+     - The new cases go into the existing ``test=regs``, ``test=reset_cfg``
+       and ``test=reset_core`` runs, within the same time.
+     - Those runs on the base RTL (fail) and on the changed RTL (pass),
+       runs/job_error_bench.rst
+     - fail on the base, pass on the change, 12 of 12 runs
+   * - 2
+     - One configuration cannot describe both the base and the changed design.
+       The rtl check fails against the RTL that it does not name, and a
+       patched RTL that exists only in build/ fails the design check in a
+       clean checkout.
+     - high
+     - After the change, design.json and the main configuration describe the
+       changed design, the base's RTL is derived in build/, and the base is
+       signed off as a variant.
+     - The clean ``make signoff`` of release 1.3 and CI at its commit
+     - configuration in place, CI's design and bench steps pass at 7e78e76;
+       release 1.3 not run
+   * - 3
+     - Version 0x01 to 0x02 needs bit 9's tie-high and bit 8's tie-low, the
+       halves with no load in the base, which synthesis removes. A constant
+       version is folded into the read decode, with no input for a tie to
+       drive.
+     - high
+     - The read multiplexer takes each version bit as a signal from
+       ``fps_version_ties``, and both cells of every pair are kept and held
+       against the resizer.
+     - The count of the 16 version cells in the release 1.2 database, and the
+       ID read of 0x02 in the gate-level bench of release 1.3
+     - 16 cells in the placed database (floorplan check in CI); the routed
+       count and the gate-level ID read not yet run
+   * - 4
+     - The frozen check starts from the base that the same ``make signoff``
+       has just rebuilt, so it proves the change against a rebuild and not
+       against the released base layers.
+     - medium
+     - A committed digest of the release 1.2 base layers (every cell's name,
+       master, place and orientation, fillers included), which every rebuild
+       of the base must match.
+     - The comparison in the release 1.3 run, and its failure on a base with
+       one cell moved
+     - not yet run
+   * - 5
+     - The selector's capacitance fix judged at global route. The miss shows
+       only on extracted detailed wires, and the global-route repair already
+       has a 20% margin, so removing the second route on that evidence would
+       reopen the electrical check.
+     - medium
+     - The fix is judged by the ECO stage's electrical line after its first
+       route of the block, and the second route stays until that line reads 0.
+     - The ECO stage's electrical line in the release 1.2 record
+     - not yet run

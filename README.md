@@ -16,41 +16,73 @@ which the clean rebuild of 13dfb9b repeated:
 SRAM macros in red, standard cells in blue, fillers left out, soft blockages
 in orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: signed off.** One `make signoff` from a clean checkout of 13dfb9b
-with an empty build folder (the eleventh pass, runs/eleventh_pass.rst) rebuilt
-the block through the ECO stage to GDS in 5 h 25 min on 8 threads, and the
-sign-off command on its ECO database ended `SIGNOFF PASS avellino_fps: 28
-passed` (setup +1.7 ps at SS, hold +8.0 ps at FF, no pin over a slew or
-capacitance limit, DRC and LVS clean). Every own check passed in the same run,
-and the hand-off views read back. The lock is not applicable in a checkout
-without the locked limits beside it, and passes in the working checkout.
-signoff/pending is empty. The run repeated the tenth pass's figures exactly
-(runs/tenth_pass.rst), whose ECO stage of ab06cb9 repairs slew and
-capacitance with a 15% margin, splits the large scan enable nets, and buffers
-and routes the block again for what the first route leaves.
+**Status: release 1.1 signed off, release 1.2 building, release 1.3 in work.**
 
-Release 1.1 (tag `v1.1`) hands over the eleventh pass's database, and its
-release run, `signoff run --release` on the same build, ends `SIGNOFF PASS
-avellino_fps: 28 passed` (runs/release_1_1.rst). Release 1.0 (tag `v1.0`,
-ninth pass) handed over an earlier database with the electrical check
-open. Its release run ended `SIGNOFF FAIL` with 27
-checks passing and electrical failing, since the release bars allow nothing
-open (runs/release_1_0.rst).
+| Release | Content | Built from | Record | Verdict |
+|---|---|---|---|---|
+| 1.0 | ninth pass | 82d9804 to the final stage, b1e2ad4 from the ECO stage | ebc24e3, runs/release_1_0.rst | SIGNOFF FAIL, electrical open |
+| 1.1 | eleventh pass | 13dfb9b | 97028de, runs/release_1_1.rst | SIGNOFF PASS, 28 passed |
+| 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | not yet | run in progress |
+| 1.3 | STATUS.JOB_ERROR and version 0x02 by metal only on the 1.2 base | not yet | not yet | not run |
+
+Release 1.1 is the signed-off release. One `make signoff` from a clean checkout
+of 13dfb9b with an empty build folder (the eleventh pass, runs/eleventh_pass.rst)
+rebuilt the block through the ECO stage to GDS in 5 h 25 min on 8 threads, and
+the sign-off command on its ECO database ended `SIGNOFF PASS avellino_fps: 28
+passed` (setup +1.7 ps at SS, hold +8.0 ps at FF, no pin over a slew or
+capacitance limit, DRC and LVS clean), with every own check passing and the
+hand-off views read back. Its release run, `signoff run --release` on the same
+build, also passed. The releases are named by commit, since their tags are not
+kept in the repository.
+
+Release 1.2 gives the base layers what a metal change needs: 72 groups of spare
+cells (936 cells, 118.6 um2, about 1% of the cell area) and an ID version field
+driven by a kept tie-high and tie-low cell per bit (doc/plan.rst, "Spare cells
+and metal changes"). Its `make signoff` from a clean checkout of 5d71dcd started
+with an empty build folder and had reached the ECO stage's route when this
+README was written. Its checkout was brought forward to 7657edf before any own
+check ran, since the scan flush and power scripts of 5d71dcd fail to build the
+netlist simulation with the bench's new tie-cell models (found by CI's own
+checks on the changed design). No flow file differs between the two commits.
+
+Release 1.3 adds STATUS.JOB_ERROR and sets the version to 0x02 by metal only
+(doc/interface.rst). The checkout now holds the changed RTL and bench, and
+eco/job_error.patch, which make undoes on a copy in build/base to rebuild the
+base. Stage 8 (flow/8_metal.tcl) rewires ten spare cells and two version ties
+on the base's ECO database and routes only the changed nets, and the main
+sign-off configuration proves it with its frozen table against the base. The
+equivalence and RTL checks passed on the rewired placed base against the
+changed RTL, and the routing was tried on the final database of the release
+1.2 build (runs/metal_change_trial.rst). No clean `make signoff` of release 1.3
+has run.
 
 CI (`make ci`, the test command of .ci/run) passed on 13dfb9b in 19.8
-minutes, and in a clean clone with an empty HOME at b1e2ad4 in 16.4 minutes on
-seven cores.
+minutes. In a clean clone of 7e78e76 with an empty HOME, on seven cores beside
+the release 1.2 build, it took 20.5 minutes: the model, sign-off (bench, mutants,
+coverage) and flow steps passed, and the own checks failed on the four-state
+check's old version value. 9161a89 and 7657edf fix that and the scan flush's
+netlist build, and the four-state check and the scan flush then passed on that
+clone's placed database.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
 for by a timing report and each its own commit. The sign-off run of the eleventh
-pass ran the bench, gate-level bench, coverage, mutants and equivalence on them:
+pass ran the bench, gate-level bench, coverage, mutants and equivalence on them.
+Two more changes prepare and make the metal change, listed below the table:
 
 | Commit | Change | Report line that called for it |
 |---|---|---|
 | f244b01 | a registered copy of the synchronized core reset for each unit (one cycle more reset latency, stated in doc/interface.rst) | second routed database, SS: -42.3 ps from `u_core_reset_sync.rst_n` to lane 0's `read_side[0]`, 62 of 161 failing endpoints |
 | 03e8b88 | the load unit's skid/port select copied once per record group | same run: -22.2 ps from `u_load_unit/skid_valid` to `beat_bad` |
 | 5737641 | the load unit keeps the zero test of the upper bits of `load_left` in a register | placement of f244b01: -35.2 ps from `load_left[13]` to `part_rec[173]`, 165 of 321 failing endpoints |
+
+| Commit | Change | Called for by |
+|---|---|---|
+| efd1a8a | the ID version field comes from a kept tie-high and tie-low cell per bit (`fps_version_ties`), so that a new version is a change of metal | release 1.2, the base for a metal change |
+| 0b58a24 | STATUS.JOB_ERROR (bit 6) and version 0x02, made on the released base by metal only; the base's RTL is this change undone (eco/job_error.patch) | release 1.3, the register change request in doc/interface.rst |
+
+CI ran the bench, mutants (30 of 30 and 20 of 20) and coverage on the changed
+RTL in a clean clone of 7e78e76.
 
 The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 (52,195 um2), with a core of 258.336 x 194.400 um (50,221 um2), measured at
@@ -138,7 +170,8 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 | `make place` | synthesis, floorplan, grid, scan, placement |
 | `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps and buffers with electrical margins, a new route of the block where cells were added, buffers and a second route for what it left, swaps again) |
 | `make views` | hand-off views: GDS, LEF, late and early Liberty models at SS, TT and FF, netlists, SPEF, SDC by mode |
-| `make signoff` | everything to GDS, the sign-off command and the own checks on the final netlist |
+| `make metal` | the metal change (stage 8) on the base's ECO database, after its base layers are compared with release 1.2's digest, and the changed RTL's netlist |
+| `make signoff` | everything to GDS, the metal change, the sign-off command on the changed design and on the base (`make signoff-base`), and the own checks on the final netlist |
 | `make -C tests checks` | the own checks: four-state run, scan flush, shares, held operands (power: `check-power`, clocks: `check-clocks`, views: `check-views`) |
 | `python3 model/gen_cases.py` | rebuilds tests/cases/ |
 
