@@ -266,12 +266,6 @@ if {[info exists ::env(METAL_STEP)] && $::env(METAL_STEP) eq "route"} {
   }
   read_def $build_dir/${output}_route.def
   set block [ord::get_db_block]
-  set file [open $build_dir/${output}_blockages.txt]
-  foreach line [split [read -nonewline $file] \n] {
-    lassign $line layer left bottom right top
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
-  }
-  close $file
   set file [open $build_dir/${output}_route_nets.txt]
   set changed [split [read -nonewline $file] \n]
   close $file
@@ -609,15 +603,12 @@ foreach name $changed_nets {
 }
 
 set wire_boxes {}
-set blockages {}
+set neighbours {}
 
 # The given nets are routed in the routing session. Their wires come back into this
 # database, and the names of the nets routed there are returned. A held net that a
 # marker names is routed with the changed nets in a new session, up to three.
 proc route_session {changed} {
-  set file [open $::build_dir/${::output}_blockages.txt w]
-  puts $file [join $::blockages \n]
-  close $file
   write_def $::build_dir/${::output}_route.def
   for {set attempt 1} {1} {incr attempt} {
     set file [open $::build_dir/${::output}_route_nets.txt w]
@@ -636,6 +627,9 @@ proc route_session {changed} {
       error "metal change: routing session $attempt left markers on no held net: $message"
     }
     lappend changed {*}$marked
+    foreach name $marked {
+      dict set ::neighbours $name 1
+    }
     puts "metal change: routing session $attempt left markers, [llength $marked] held nets that they name are routed with the changed nets: $marked"
   }
 
@@ -678,8 +672,10 @@ proc route_session {changed} {
 # CORNER SPACING
 # The check runs on the tiles that the routed wires reach, on this database and on
 # the base. A marker that the base has as well lies between two nets that were not
-# routed here and is not counted. A new corner spacing marker sends its routed net
-# back to a routing session, with a blockage over the marker and 20 nm around it.
+# routed here and is not counted. The router keeps no corner spacing against held
+# wires, and a blockage over such a marker kept the next session from a pin (a short
+# and two spacing markers on the first routed base), so a new marker sends both of
+# its nets back to a routing session: the routed one and its held neighbour.
 proc check_tiles {odb tiles name} {
   set file [open $::build_dir/${::output}_tiles.txt w]
   puts $file [join $tiles \n]
@@ -717,32 +713,35 @@ proc corner_spacing_nets {routed} {
     incr count
     lassign $key type layer box
     puts "metal change: new marker $type on $layer at $box: $sources"
-    set own {}
-    foreach name [marker_nets $sources] {
+    set nets [marker_nets $sources]
+    set own 0
+    foreach name $nets {
       if {[dict exists $routing $name]} {
-        lappend own $name
+        incr own
       }
     }
-    if {[llength $own] == 0} {
+    if {$own == 0} {
       error "metal change: a new marker names no routed net: $sources"
     }
-    foreach name $own {
+    foreach name $nets {
       dict set marked $name 1
+      if {![dict exists $routing $name]} {
+        dict set ::neighbours $name 1
+      }
     }
-    set corners [lmap value [regexp -all -inline -- {-?[0-9][0-9.]*} $box] {expr {round($value * 1000)}}]
-    lassign $corners left bottom right top
-    lappend ::blockages [list $layer [expr {$left - 20}] [expr {$bottom - 20}] [expr {$right + 20}] [expr {$top + 20}]]
   }
-  puts "metal change: [llength $tiles] tiles checked, [dict size $base_markers] markers in the base, $count new markers on [dict size $marked] routed nets"
+  puts "metal change: [llength $tiles] tiles checked, [dict size $base_markers] markers in the base, $count new markers on [dict size $marked] nets"
   return [dict keys $marked]
 }
 
+# On the first routed base the markers fell from 11 to 2 and 1 in three checks,
+# each rerouted neighbour meeting a new held wire, so up to six checks run.
 set routed [route_session $changed_nets]
 for {set check 1} {1} {incr check} {
   set marked [corner_spacing_nets $routed]
   if {[llength $marked] == 0} break
-  if {$check == 3} {
-    error "metal change: new markers on [llength $marked] routed nets after $check checks"
+  if {$check == 6} {
+    error "metal change: new markers on [llength $marked] nets after $check checks"
   }
   foreach name $marked {
     set net [$block findNet $name]
@@ -753,6 +752,7 @@ for {set check 1} {1} {incr check} {
   set routed [lsort -unique [concat $routed [route_session $marked]]]
 }
 puts "metal change: [llength $routed] nets routed: $routed"
+puts "metal change: [dict size $neighbours] of them neighbours of the changed nets: [dict keys $neighbours]"
 
 # Every net with two pins or more has a wire.
 set unwired {}
