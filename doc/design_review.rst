@@ -244,4 +244,6 @@ design. The plan was fixed for each finding before any design work.
      - The fix is judged by the ECO stage's electrical line after its first
        route of the block, and the second route stays until that line reads 0.
      - The ECO stage's electrical line in the release 1.2 record
-     - not yet run
+     - after the first route of the 1.2 build: 0 pins over the capacitance
+       limit (21 drivers buffered from 70%), but 4 over the slew limit, so
+       the second route still ran

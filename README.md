@@ -39,8 +39,14 @@ Release 1.2 gives the base layers what a metal change needs: 72 groups of spare
 cells (936 cells, 118.6 um2, about 1% of the cell area) and an ID version field
 driven by a kept tie-high and tie-low cell per bit (doc/plan.rst, "Spare cells
 and metal changes"). Its `make signoff` from a clean checkout of 5d71dcd started
-with an empty build folder and had reached the ECO stage's route when this
-README was written. Its checkout was brought forward to 7657edf before any own
+with an empty build folder at 22:36 and had reached the ECO stage's second route
+when this README was written. The ECO stage's electrical line after its first
+route read no capacitance miss, where the selector's AOI21x1 had kept one in the
+tenth and eleventh passes, but four slew misses, so the second route still ran.
+Setup at SS was -62.3 ps at the final stage and -41.5 ps after the first ECO
+route, against -27.0 ps and -16.1 ps in the eleventh pass, from a clock tree
+that clocks the port and lane output registers later (runs/twelfth_pass.rst
+follows with the run's end). Its checkout was brought forward to 7657edf before any own
 check ran, since the scan flush and power scripts of 5d71dcd fail to build the
 netlist simulation with the bench's new tie-cell models (found by CI's own
 checks on the changed design). No flow file differs between the two commits.
