@@ -166,6 +166,6 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   command's figures are the tenth pass's (hold at FF): SIGNOFF PASS, 28
   passed, and every own check passing; 79,977 cells at 57.7% utilization,
   716 mm of wire.
-- Records: metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- Records: twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

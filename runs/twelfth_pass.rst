@@ -1,0 +1,47 @@
+Twelfth pass: the release 1.2 base from a clean checkout
+========================================================
+
+The twelfth pass is the release 1.2 candidate: one ``make -k -j2 signoff``
+from a clean clone of 5d71dcd (spare cells, version ties, capacitance buffers
+from 70% for drivers without a larger drive) with build/ linked to a new, empty
+folder, on 8 threads (cores 0 to 7), started at 22:36. At 01:44, before any own
+check ran, the clone was brought forward to 7657edf, which changes only the
+scan flush and power scripts (they failed to build their netlist simulation
+with the bench's new tie-cell models, as CI's own checks showed on the changed
+design). No flow file differs between the two commits.
+
+Stages
+------
+
+=========================  ======  =============================================
+stage                      done    figures
+=========================  ======  =============================================
+synthesis to placement     22:56   936 spare cells in 72 groups, 118.6 um2;
+                                   placement -22.9 ps at SS
+clock tree                 23:10   -66.5 ps at SS (port path of
+                                   ``pt_in_tready``), hold +17.0 / -4.7 ps
+global route               23:44   -23.4 ps, TNS -131 ps, 870,940 um, no
+                                   overflow
+detailed route, final      01:16   -62.3 ps, TNS -18.1 ns at SS, hold -9.2 ps at
+                                   FF; detailed route 1 h 17 min
+ECO first round            01:45   395 swaps (-9.6 ps, TNS -286 ps), then 21
+                                   capacitance buffers, 455 scan enable groups,
+                                   177 hold buffers, 658 cells added
+ECO route of the block     03:04   -41.5 ps, TNS -1.03 ns at SS, hold -11.6 ps
+                                   at FF, 0 router markers, 1 h 07 min
+ECO electrical step        running 0 capacitance and 4 slew misses, so the
+                                   second route of the block runs
+=========================  ======  =============================================
+
+Setup is worse than in the eleventh pass at every stage from the clock tree on
+(-20.3, -16.4, -27.0 and +16.1 ps there). The worst paths launch from the lane
+output registers and land in the selector and splitter, with the launch clock
+about 50 to 70 ps later than the capture clock (``out_rec[60]`` at 441.4 ps
+against ``pair_right[82]`` at 368.9 ps in the final stage), and the port
+registers' mean arrival sits 64 ps after ``pt_in_tready``'s.
+
+A trial of the clock tree stage on the same placement, with the 144 spare flops
+taken off the clock root before the tree and hung on the leaf of the nearest
+ungated register after it, gave the same figure (-61.2 ps after repair, mean
+arrival 459.7 ps), so the spare flops on the root are not the cause. The cause
+is open.
