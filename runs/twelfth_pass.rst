@@ -13,25 +13,25 @@ design). No flow file differs between the two commits.
 Stages
 ------
 
-=========================  ======  =============================================
-stage                      done    figures
-=========================  ======  =============================================
-synthesis to placement     22:56   936 spare cells in 72 groups, 118.6 um2;
-                                   placement -22.9 ps at SS
-clock tree                 23:10   -66.5 ps at SS (port path of
-                                   ``pt_in_tready``), hold +17.0 / -4.7 ps
-global route               23:44   -23.4 ps, TNS -131 ps, 870,940 um, no
-                                   overflow
-detailed route, final      01:16   -62.3 ps, TNS -18.1 ns at SS, hold -9.2 ps at
-                                   FF; detailed route 1 h 17 min
-ECO first round            01:45   395 swaps (-9.6 ps, TNS -286 ps), then 21
-                                   capacitance buffers, 455 scan enable groups,
-                                   177 hold buffers, 658 cells added
-ECO route of the block     03:04   -41.5 ps, TNS -1.03 ns at SS, hold -11.6 ps
-                                   at FF, 0 router markers, 1 h 07 min
-ECO electrical step        running 0 capacitance and 4 slew misses, so the
-                                   second route of the block runs
-=========================  ======  =============================================
+=========================  =======  =============================================
+stage                      done     figures
+=========================  =======  =============================================
+synthesis to placement     22:56    936 spare cells in 72 groups, 118.6 um2;
+                                    placement -22.9 ps at SS
+clock tree                 23:10    -66.5 ps at SS (port path of
+                                    ``pt_in_tready``), hold +17.0 / -4.7 ps
+global route               23:44    -23.4 ps, TNS -131 ps, 870,940 um, no
+                                    overflow
+detailed route, final      01:16    -62.3 ps, TNS -18.1 ns at SS, hold -9.2 ps at
+                                    FF; detailed route 1 h 17 min
+ECO first round            01:45    395 swaps (-9.6 ps, TNS -286 ps), then 21
+                                    capacitance buffers, 455 scan enable groups,
+                                    177 hold buffers, 658 cells added
+ECO route of the block     03:04    -41.5 ps, TNS -1.03 ns at SS, hold -11.6 ps
+                                    at FF, 0 router markers, 1 h 07 min
+ECO electrical step        running  0 capacitance and 4 slew misses, so the
+                                    second route of the block runs
+=========================  =======  =============================================
 
 Setup is worse than in the eleventh pass at every stage from the clock tree on
 (-20.3, -16.4, -27.0 and +16.1 ps there). The worst paths launch from the lane
