@@ -43,5 +43,22 @@ registers' mean arrival sits 64 ps after ``pt_in_tready``'s.
 A trial of the clock tree stage on the same placement, with the 144 spare flops
 taken off the clock root before the tree and hung on the leaf of the nearest
 ungated register after it, gave the same figure (-61.2 ps after repair, mean
-arrival 459.7 ps), so the spare flops on the root are not the cause. The cause
-is open.
+arrival 459.7 ps), so the spare flops on the root are not the cause. Two more trials ran to the
+clock tree on 4 threads beside the build:
+
+================================================  ==============  ==============
+checkout                                          placement (ps)  clock tree (ps)
+================================================  ==============  ==============
+13dfb9b (release 1.1)                             -6.7            -20.3
+5d71dcd without the spare cell stage              -34.3           -41.4
+5d71dcd, the twelfth pass (8 threads)             -22.9           -66.5
+================================================  ==============  ==============
+
+13dfb9b repeats the eleventh pass's tree figure exactly. Without its spare
+cells, 5d71dcd differs from it only by the version ties' netlist (the ID read
+multiplexer takes eight tie outputs instead of constants), and its placement
+and tree are already 20 to 30 ps worse, with the same port register spread
+(mean arrival 456.5 ps against 410.6 ps at ``samples_sent[6]``). The placer's
+result moves that much with a small change of the netlist, and the tree's port
+and lane output balance with it, so the base of release 1.2 needs its own
+closure in the tree and ECO stages rather than a change to the spare cells.
