@@ -29,9 +29,18 @@ ECO first round            01:45    395 swaps (-9.6 ps, TNS -286 ps), then 21
                                     177 hold buffers, 658 cells added
 ECO route of the block     03:04    -41.5 ps, TNS -1.03 ns at SS, hold -11.6 ps
                                     at FF, 0 router markers, 1 h 07 min
-ECO electrical step        running  0 capacitance and 4 slew misses, so the
-                                    second route of the block runs
+ECO electrical step        04:40    0 capacitance and 4 slew misses after the
+                                    first route, so 4 buffers and a second
+                                    route (1 h 15 min): -56.3 ps at SS, hold
+                                    -10.6 ps at FF, 2 pins still over a slew
+                                    or capacitance limit
+ECO second round           04:55    110 swaps: setup +1.2 ps at SS, hold +6.1
+                                    ps at FF in the stage's extraction; one
+                                    slew miss had no faster flavour
 =========================  =======  =============================================
+
+The sign-off command and the own checks were still to run when the session
+ended, so the pass has no verdict, and release 1.2 is not recorded from it.
 
 Setup is worse than in the eleventh pass at every stage from the clock tree on
 (-20.3, -16.4, -27.0 and +16.1 ps there). The worst paths launch from the lane

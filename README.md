@@ -16,13 +16,13 @@ which the clean rebuild of 13dfb9b repeated:
 SRAM macros in red, standard cells in blue, fillers left out, soft blockages
 in orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: release 1.1 signed off, release 1.2 building, release 1.3 in work.**
+**Status: release 1.1 signed off, release 1.2 not yet signed off, release 1.3 in work.**
 
 | Release | Content | Built from | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | ninth pass | 82d9804 to the final stage, b1e2ad4 from the ECO stage | ebc24e3, runs/release_1_0.rst | SIGNOFF FAIL, electrical open |
 | 1.1 | eleventh pass | 13dfb9b | 97028de, runs/release_1_1.rst | SIGNOFF PASS, 28 passed |
-| 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | not yet | run in progress |
+| 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | not yet | ECO stage done, sign-off not run |
 | 1.3 | STATUS.JOB_ERROR and version 0x02 by metal only on the 1.2 base | not yet | not yet | not run |
 
 Release 1.1 is the signed-off release. One `make signoff` from a clean checkout
@@ -38,15 +38,17 @@ kept in the repository.
 Release 1.2 gives the base layers what a metal change needs: 72 groups of spare
 cells (936 cells, 118.6 um2, about 1% of the cell area) and an ID version field
 driven by a kept tie-high and tie-low cell per bit (doc/plan.rst, "Spare cells
-and metal changes"). Its `make signoff` from a clean checkout of 5d71dcd started
-with an empty build folder at 22:36 and had reached the ECO stage's second route
-when this README was written. The ECO stage's electrical line after its first
-route read no capacitance miss, where the selector's AOI21x1 had kept one in the
-tenth and eleventh passes, but four slew misses, so the second route still ran.
-Setup at SS was -62.3 ps at the final stage and -41.5 ps after the first ECO
-route, against -27.0 ps and -16.1 ps in the eleventh pass, from a clock tree
-that clocks the port and lane output registers later (runs/twelfth_pass.rst
-follows with the run's end). Its checkout was brought forward to 7657edf before any own
+and metal changes"). Its `make signoff` from a clean checkout of 5d71dcd (the twelfth
+pass, runs/twelfth_pass.rst) started with an empty build folder at 22:36 and
+reached the end of the ECO stage at 04:55, with setup +1.2 ps at SS, hold +6.1
+ps at FF and one slew miss in the stage's own extraction. The sign-off command
+and the own checks had not run when the session ended, so release 1.2 has no
+verdict yet. The ECO stage's electrical line after its first route read no
+capacitance miss, where the selector's AOI21x1 had kept one in the tenth and
+eleventh passes, but four slew misses, so the second route still ran. Setup
+was 25 to 35 ps worse than in the eleventh pass from the clock tree to the
+second route; trials to the clock tree tie that to the version ties' netlist
+change, which moves the placement, and not to the spare cells. Its checkout was brought forward to 7657edf before any own
 check ran, since the scan flush and power scripts of 5d71dcd fail to build the
 netlist simulation with the bench's new tie-cell models (found by CI's own
 checks on the changed design). No flow file differs between the two commits.
