@@ -39,8 +39,30 @@ ECO second round           04:55    110 swaps: setup +1.2 ps at SS, hold +6.1
                                     slew miss had no faster flavour
 =========================  =======  =============================================
 
-The sign-off command and the own checks were still to run when the session
-ended, so the pass has no verdict, and release 1.2 is not recorded from it.
+The own checks ran beside the sign-off command, whose run was not over when
+the session ended, so the pass has no verdict, and release 1.2 is not recorded
+from it. The own checks that ended:
+
+==================================  =========================================
+check                               result
+==================================  =========================================
+sample latency                      4 cycles at worst, limit 8
+SLVT share, gated flops             19.45%, 92.97% (94.04% in the eleventh
+                                    pass, before the free-running spare flops)
+scan flush                          pass
+power, idle and quarter load        8.9% and 19.5% of back-to-back
+core_clk insertion, SS              328.4 to 440.3 ps, 111.9 ps skew
+base layers                         682,230 cells written to
+                                    twelfth_pass_base_layers.sha256; the
+                                    same comparison on a copy with one
+                                    selector cell moved by a site failed on
+                                    ``logic`` and ``all``, as it must
+==================================  =========================================
+
+The sign-off command had passed size, design, structure, bench, crossings,
+coverage, equivalence, LVS and placement when the session ended. The digest
+file is this build's, written by flow/base_layers.tcl; it becomes release
+1.2's only with a sign-off verdict of PASS on the same base.
 
 Setup is worse than in the eleventh pass at every stage from the clock tree on
 (-20.3, -16.4, -27.0 and +16.1 ps there). The worst paths launch from the lane
