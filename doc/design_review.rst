@@ -234,7 +234,8 @@ design. The plan was fixed for each finding before any design work.
        of the base must match.
      - The comparison in the release 1.3 run, and its failure on a base with
        one cell moved
-     - not yet run
+     - fails on one moved cell (twelfth pass); the release 1.3 comparison
+       not yet run
    * - 5
      - The selector's capacitance fix judged at global route. The miss shows
        only on extracted detailed wires, and the global-route repair already
