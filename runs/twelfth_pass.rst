@@ -59,8 +59,21 @@ base layers                         682,230 cells written to
                                     ``logic`` and ``all``, as it must
 ==================================  =========================================
 
-The sign-off command had passed size, design, structure, bench, crossings,
-coverage, equivalence, LVS and placement when the session ended. The digest
+The sign-off command's checks that ended before the session did: size, design,
+structure, bench, crossings, coverage, equivalence, LVS, placement, grid,
+power, parasitics, corners, gatesim and macros passed, and two failed, so
+release 1.2 is not signed off from this build::
+
+   FAIL  electrical   5 of 13 items passed, 940 s
+           fail slew/func/SS: 1 pins over; worst u_selector/_07233_/A2 0.3259 ns (at most 0.32)
+           fail capacitance/func/FF: 1 pins over; worst u_selector/_08294_/Y 24.04 fF (at most 23.04)
+   FAIL  slack        34 of 36 items passed, 942 s
+           fail hold/func/FF: -0.001519 ns (at least 0), pt_in_tdata[32] to u_load_unit/skid_rec[32]$_DFFE_PP_/D; 3 of 26492 endpoints miss, by 0.002428 ns in all
+
+Setup passed at every corner. The capacitance miss is again a selector gate
+whose wire the second route of the block changed, after the first route had
+none, and the ECO's last round left the one slew miss it reported. The
+remaining checks had not ended. The digest
 file is this build's, written by flow/base_layers.tcl; it becomes release
 1.2's only with a sign-off verdict of PASS on the same base.
 

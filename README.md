@@ -22,7 +22,7 @@ in orange, the M7 stripes kept for the SoC bus hatched.
 |---|---|---|---|---|
 | 1.0 | ninth pass | 82d9804 to the final stage, b1e2ad4 from the ECO stage | ebc24e3, runs/release_1_0.rst | SIGNOFF FAIL, electrical open |
 | 1.1 | eleventh pass | 13dfb9b | 97028de, runs/release_1_1.rst | SIGNOFF PASS, 28 passed |
-| 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | not yet | ECO stage done, sign-off not run |
+| 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | not yet | SIGNOFF FAIL so far: electrical, hold -1.5 ps at FF |
 | 1.3 | STATUS.JOB_ERROR and version 0x02 by metal only on the 1.2 base | not yet | not yet | not run |
 
 Release 1.1 is the signed-off release. One `make signoff` from a clean checkout
@@ -42,8 +42,10 @@ and metal changes"). Its `make signoff` from a clean checkout of 5d71dcd (the tw
 pass, runs/twelfth_pass.rst) started with an empty build folder at 22:36 and
 reached the end of the ECO stage at 04:55, with setup +1.2 ps at SS, hold +6.1
 ps at FF and one slew miss in the stage's own extraction. The sign-off command
-and the own checks had not run when the session ended, so release 1.2 has no
-verdict yet. The ECO stage's electrical line after its first route read no
+then failed electrical (a selector gate at 24.04 fF against 23.04 after the
+second route, and one slew pin at 0.326 ns against 0.32) and hold at FF (-1.5
+ps on three ``pt_in`` skid inputs), with setup met, so release 1.2 is not
+signed off from this build. The ECO stage's electrical line after its first route read no
 capacitance miss, where the selector's AOI21x1 had kept one in the tenth and
 eleventh passes, but four slew misses, so the second route still ran. Setup
 was 25 to 35 ps worse than in the eleventh pass from the clock tree to the
