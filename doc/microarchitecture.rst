@@ -53,7 +53,12 @@ Loads:
 - ``ld_push`` (one cycle) with ``ld_count`` and ``ld_first`` adds a load to the
   load unit's queue. The bucket manager pushes in the cycle in which it loads
   the matching request into its ``ldreq_`` register, and only when ``ld_room``
-  is high. The queue holds at least two loads.
+  is high. The queue holds at least two loads, counting those whose requests
+  still wait in the ``ldreq_`` register.
+- ``ld_sent`` (one cycle) with ``ld_sent_count`` marks the transfer of a
+  request on ``ldreq_``. Only then are the load's records owed at the port, so
+  ``pt_in_tready`` opens for a load once its request has been transferred,
+  never when it is queued.
 - The load unit takes exactly ``ld_count`` records for each queued load, in
   order, and cuts them into chunks of 1,024. Record k of a chunk goes to lane
   ``k mod 4``, row ``k div 4``.

@@ -219,6 +219,8 @@ module avellino_fps
   logic [19:0] ld_count;
   logic        ld_first;
   logic        ld_room;
+  logic        ld_sent;
+  logic [19:0] ld_sent_count;
   logic        pass_start;
   logic        pass_iter_last;
   logic        pass_reading;
@@ -246,6 +248,8 @@ module avellino_fps
     .ld_count        (ld_count),
     .ld_first        (ld_first),
     .ld_room         (ld_room),
+    .ld_sent         (ld_sent),
+    .ld_sent_count   (ld_sent_count),
     .load_error      (load_error),
     .first_rec_valid (first_rec_valid),
     .first_rec       (first_rec),
@@ -515,6 +519,8 @@ module avellino_fps
     .ld_count         (ld_count),
     .ld_first         (ld_first),
     .ld_room          (ld_room),
+    .ld_sent          (ld_sent),
+    .ld_sent_count    (ld_sent_count),
     .first_rec_valid  (first_rec_valid),
     .first_rec        (first_rec),
     .pass_start       (pass_start),

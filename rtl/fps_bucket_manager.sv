@@ -33,6 +33,8 @@ module fps_bucket_manager
   output logic [19:0]          ld_count,
   output logic                 ld_first,
   input  logic                 ld_room,
+  output logic                 ld_sent,
+  output logic [19:0]          ld_sent_count,
   input  logic                 first_rec_valid,
   input  logic [REC_W-1:0]     first_rec,
   output logic                 pass_start,
@@ -651,6 +653,10 @@ module fps_bucket_manager
 
   assign ldreq_valid = ldreq_valid_q;
   assign ldreq_data  = ldreq_data_q;
+
+  // A load is owed records only once its request has left on ldreq_.
+  assign ld_sent       = ldreq_valid_q && ldreq_ready;
+  assign ld_sent_count = ldreq_data_q[27:8];
 
   // PASS SEQUENCER STATE
   logic [3:0] height_q;    // height of the bucket of the running pass

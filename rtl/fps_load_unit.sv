@@ -18,6 +18,8 @@ module fps_load_unit
   input  logic [19:0]              ld_count,
   input  logic                     ld_first,
   output logic                     ld_room,
+  input  logic                     ld_sent,
+  input  logic [19:0]              ld_sent_count,
   output logic                     load_error,
   output logic                     first_rec_valid,
   output logic [REC_W-1:0]         first_rec,
@@ -208,7 +210,9 @@ module fps_load_unit
   // RECORDS OWED AT THE PORT
   // The records of a beat are subtracted one cycle after it is accepted to
   // keep the late tkeep off the counter. Until then they are taken off the
-  // owed count before it is compared with the beat in flight.
+  // owed count before it is compared with the beat in flight. A load's records
+  // are owed from the transfer of its request on ldreq_, not from its queue entry,
+  // so that no beat is taken ahead of its request.
   localparam int OWED_W = LOAD_W + 2;
 
   logic [OWED_W-1:0] owed;
@@ -222,14 +226,14 @@ module fps_load_unit
     assign owed_within[n] = (owed_now <= OWED_W'(n));
   end
 
-  assign in_open = ld_push || !(accept ? owed_within[in_count] : owed_within[0]);
+  assign in_open = ld_sent || !(accept ? owed_within[in_count] : owed_within[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !job_active) begin
       owed <= '0;
       owed_pending <= 3'd0;
     end else begin
-      owed <= owed_now + (queue_push ? OWED_W'(ld_count) : '0);
+      owed <= ld_sent ? owed_now + OWED_W'(ld_sent_count) : owed_now;
       owed_pending <= accept ? in_count : 3'd0;
     end
   end

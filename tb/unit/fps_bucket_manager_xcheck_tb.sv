@@ -61,7 +61,7 @@ module fps_bucket_manager_xcheck_tb;
     .tlo_ce(tlo_ce), .tlo_we(tlo_we), .tlo_addr(tlo_addr), .tlo_wdata(tlo_wdata), .tlo_rdata(tlo_rdata),
     .thi_ce(thi_ce), .thi_we(thi_we), .thi_addr(thi_addr), .thi_wdata(thi_wdata), .thi_rdata(thi_rdata),
     .ldreq_valid(ldreq_valid), .ldreq_data(ldreq_data), .ldreq_ready(ldreq_ready),
-    .ld_push(ld_push), .ld_count(ld_count), .ld_first(ld_first), .ld_room(ld_room),
+    .ld_push(ld_push), .ld_count(ld_count), .ld_first(ld_first), .ld_room(ld_room), .ld_sent(), .ld_sent_count(),
     .first_rec_valid(first_rec_valid), .first_rec(first_rec),
     .pass_start(pass_start), .pass_iter_last(pass_iter_last), .pass_reading(1'b0),
     .cfg_ref_count(cfg_ref_count), .cfg_refs(cfg_refs), .cfg_first_pass(cfg_first_pass),

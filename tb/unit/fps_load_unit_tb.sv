@@ -52,6 +52,8 @@ module fps_load_unit_tb;
     .ld_push         (ld_push),
     .ld_count        (ld_count),
     .ld_first        (ld_first),
+    .ld_sent         (ld_push),
+    .ld_sent_count   (ld_count),
     .ld_room         (ld_room),
     .load_error      (load_error),
     .first_rec_valid (first_rec_valid),
