@@ -4,8 +4,8 @@ SHELL := /bin/bash
 
 # TOOLS
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 8
-CORE_SET := 0-7
+NUM_CORES := 12
+CORE_SET := 0-11
 BUILD := build/flow
 LOGS := $(BUILD)/logs
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
@@ -17,31 +17,12 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/avellino_fps/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS_CALL := taskset -c $(CORE_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
-ORFS := $(ORFS_CALL) WORK_HOME=$(ORFS_WORK) DESIGN_JSON=$(CURDIR)/build/base/design.json
-ORFS_CHANGE := $(ORFS_CALL) WORK_HOME=$(CURDIR)/$(BUILD)/orfs_change DESIGN_JSON=$(CURDIR)/design.json
+ORFS := $(ORFS_CALL) WORK_HOME=$(ORFS_WORK)
 OPENROAD := taskset -c $(CORE_SET) openroad -no_init -exit -threads $(NUM_CORES)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/avellino_fps_func.sdc constraints/avellino_fps_shift.sdc
 SETTINGS := flow/settings.tcl $(SDC)
-
-# BASE AND CHANGE
-# The checkout holds the changed design. The released base (release 1.2) is derived
-# from it in build/base by undoing eco/job_error.patch on a copy of its RTL and bench,
-# stages 1 to 7 build the base from that copy, and stage 8 makes the change in metal.
-BASE_DIR := build/base
-BASE_DESIGN := $(BASE_DIR)/design.json
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-
-$(BASE_DESIGN): design.json eco/job_error.patch $(RTL) $(BENCH_FILES)
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)
-	cp -r rtl tb $(BASE_DIR)/
-	patch -R -p1 -s -d $(BASE_DIR) < eco/job_error.patch
-	python3 -c 'import json; d = json.load(open("design.json")); \
-	  d["files"] = ["$(BASE_DIR)/" + f for f in d["files"]]; \
-	  d["bench"]["files"] = ["$(BASE_DIR)/" + f for f in d["bench"]["files"]]; \
-	  print(json.dumps(d, indent=2))' > $@
 
 .PHONY: all flow synth floorplan pdn scan place picture ci-flow signoff-early signoff-layout \
         check-floorplan check-floorplan-bad clean-flow sim bench
@@ -53,20 +34,12 @@ flow: place
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: $(BASE_DESIGN) flow/config.mk constraints/avellino_fps_func.sdc
+$(BUILD)/1_synth.v: $(RTL) design.json flow/config.mk constraints/avellino_fps_func.sdc
 	mkdir -p $(LOGS)
 	$(ORFS) clean_synth > /dev/null
 	$(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/1_synth_area.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-
-# The changed RTL is synthesized too, as the netlist that the metal change is proved
-# against.
-$(BUILD)/8_synth.v: $(RTL) design.json flow/config.mk constraints/avellino_fps_func.sdc
-	mkdir -p $(LOGS)
-	$(ORFS_CHANGE) clean_synth > /dev/null
-	$(ORFS_CHANGE) synth 2>&1 | tee $(LOGS)/8_synth.log
-	cp $(BUILD)/orfs_change/results/asap7/avellino_fps/base/1_2_yosys.v $@
 
 # OWN STAGES
 floorplan: $(BUILD)/2_floorplan.odb
@@ -96,7 +69,7 @@ runs/placed.png: $(BUILD)/3_place.odb flow/layout_picture.tcl flow/layout_pictur
 	PICTURE_ODB=$< $(OPENROAD) flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 	klayout -zz -rd boxes_file=$(BUILD)/layout_boxes.txt -rd png_file=$@ -r flow/layout_picture.py
 
-runs/final.png: $(BUILD)/8_metal.odb flow/layout_picture.tcl flow/layout_picture.py
+runs/final.png: $(BUILD)/7_eco.odb flow/layout_picture.tcl flow/layout_picture.py
 	PICTURE_ODB=$< $(OPENROAD) flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 	klayout -zz -rd boxes_file=$(BUILD)/layout_boxes.txt -rd png_file=$@ -r flow/layout_picture.py
 

@@ -1,6 +1,6 @@
 STATUS.JOB_ERROR and ID version 0x02, the change from the RTL and bench of release 1.2
-(written by git diff 5d71dcd HEAD -- rtl tb). make undoes it on a copy in build/base to
-derive the base.
+(written by git diff 5d71dcd HEAD -- rtl tb). The Makefile of c462e59 undoes it on a copy
+in build/base to derive the base; the current build does not use it.
 
 diff --git a/rtl/fps_reg_port.sv b/rtl/fps_reg_port.sv
 index ab139f6..c387492 100644

@@ -6,7 +6,8 @@ set reports $build_dir/reports
 # change is found by query in the base netlist and made by moving pins of spare
 # cells and version ties between nets. No cell is added, removed, moved or resized,
 # and only the nets whose pins changed are routed again, in a routing session of
-# their own in which every other net is held as special wires.
+# their own in which every other net is held as special wires. The stage runs in
+# the build of c462e59; the current layout carries the change in its RTL.
 set input $build_dir/7_eco.odb
 if {[info exists ::env(METAL_INPUT)]} {
   set input $::env(METAL_INPUT)

@@ -8,7 +8,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 PYTHON_EXE ?= python3
 
-.PHONY: cts route final views eco metal
+.PHONY: cts route final views eco
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -46,15 +46,6 @@ $(BUILD)/7_eco_electrical.odb $(BUILD)/7_eco_electrical.spef &: $(BUILD)/7_eco_r
 $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef &: $(BUILD)/7_eco_electrical.odb $(BUILD)/7_eco_electrical.spef $(ECO_TCL)
 	ECO_INPUT=7_eco_electrical ECO_OUTPUT=7_eco ECO_BUFFERS=0 $(OPENROAD) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
-# METAL CHANGE
-# STATUS.JOB_ERROR and ID version 0x02 on the base's ECO database, by spare cells
-# and version ties alone. The base must first equal the released base layers.
-$(BUILD)/8_metal.odb $(BUILD)/8_metal.def $(BUILD)/8_metal.v $(BUILD)/8_metal.spef &: $(BUILD)/7_eco.odb \
-    $(BUILD)/base_layers.sha256 flow/8_metal.tcl $(CORNERS_TCL)
-	$(OPENROAD) flow/8_metal.tcl 2>&1 | tee $(LOGS)/8_metal.log
-
-metal: $(BUILD)/8_metal.gds $(BUILD)/8_synth.v
-
 # GDS
 # KLayout reads the LEF paths of the .lyt from the DEF's folder, so the copy of the
 # platform's .lyt is written for build/flow. The SRAMs have no layout in the kit and
@@ -74,7 +65,7 @@ $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 # Each corner's late and early timing models are written in a session of its own,
 # from the func SDC without set_driving_cell, which would count the clock port's
 # driver into every arc.
-VIEW_ODB := $(BUILD)/8_metal.odb
+VIEW_ODB := $(BUILD)/7_eco.odb
 VIEW_GDS := $(VIEW_ODB:.odb=.gds)
 VIEW_WORK = $(VIEWS)/work
 VIEW_CORNERS := slow typical fast
@@ -113,20 +104,20 @@ $(VIEWS)/avellino_fps.gds: $(VIEW_GDS)
 # SIGN-OFF
 # The block from its checkout to the ECO's GDS and the hand-off views, the sign-off
 # command on the ECO's database, and the project's own checks on its netlist.
-FINAL := $(BUILD)/8_metal
-BASE := $(BUILD)/7_eco
+FINAL := $(BUILD)/7_eco
 CHECK_FINAL := SCAN_ODB=$(CURDIR)/$(FINAL).odb SHARES_NETLIST=$(CURDIR)/$(FINAL).odb \
                POWER_ODB=$(CURDIR)/$(FINAL).odb POWER_SPEF=$(CURDIR)/$(FINAL).spef \
                CLOCKS_ODB=$(CURDIR)/$(FINAL).odb CLOCKS_SPEF=$(CURDIR)/$(FINAL).spef
 
 # BASE LAYERS
 # The digest of the ECO database's base layers (every cell's name, master, place and
-# orientation). Where a released digest is named by BASE_DIGEST, the database must
-# match it. The same comparison on a copy with one cell moved must fail.
-BASE_DIGEST ?= runs/release_1_2_base_layers.sha256
+# orientation), which a later metal change is held to. Where BASE_DIGEST names a
+# committed digest, the database must match it; empty, the digest is only written.
+# The same comparison on a copy with one cell moved must fail.
+BASE_DIGEST ?=
 base-layers: $(BUILD)/base_layers.sha256
 
-$(BUILD)/base_layers.sha256: $(BASE).odb flow/base_layers.tcl $(BASE_DIGEST)
+$(BUILD)/base_layers.sha256: $(FINAL).odb flow/base_layers.tcl $(BASE_DIGEST)
 	BASE_ODB=$< BASE_OUTPUT=$(BUILD)/base_layers $(if $(BASE_DIGEST),BASE_DIGEST=$(BASE_DIGEST)) \
 	  $(OPENROAD) flow/base_layers.tcl 2>&1 | tee $(LOGS)/base_layers.log
 
@@ -138,19 +129,13 @@ base-layers-bad: $(BUILD)/base_layers.sha256
 	grep "FAIL: base layers differ in logic" $(LOGS)/base_layers_bad.log
 	grep "FAIL: base layers differ in all" $(LOGS)/base_layers_bad.log
 
-.PHONY: signoff signoff-command signoff-base signoff-checks base-layers base-layers-bad
+.PHONY: signoff signoff-command signoff-checks base-layers base-layers-bad
 
-signoff: signoff-command signoff-base signoff-checks
+signoff: signoff-command signoff-checks
 
-# The changed design is signed off by the main configuration, and the base by its
-# variant, on the derived RTL and bench and the ECO database.
-signoff-command: metal views
+signoff-command: eco views
 	signoff run signoff/avellino_fps.toml -j 8 --out build/signoff/avellino_fps
 
-signoff-base: eco $(BASE_DESIGN)
-	signoff run signoff/avellino_fps.toml -j 8 -D variant=base -D design=$(BASE_DESIGN) -D layout=$(notdir $(BASE)) \
-	  -D synth=1_synth --out build/signoff/avellino_fps-base
-
-signoff-checks: metal base-layers base-layers-bad
+signoff-checks: eco base-layers base-layers-bad
 	tests/latency/run.sh
 	$(MAKE) --no-print-directory -C tests checks check-power check-clocks $(CHECK_FINAL)

@@ -2,11 +2,8 @@ export DESIGN_NAME = avellino_fps
 export PLATFORM    = asap7
 
 # SOURCES
-# DESIGN_JSON names the design whose RTL is synthesized: the derived base for the
-# flow's stages, the checkout's own for the changed netlist.
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
-export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
 export SDC_FILE      = $(PROJECT_ROOT)/constraints/avellino_fps_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 

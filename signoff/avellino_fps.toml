@@ -1,24 +1,13 @@
 include = "signoff/avellino_fps.limits.toml"
-design = "$design"
-
-# The changed design by default. The released base is its variant with
-# -D design=build/base/design.json -D layout=7_eco -D synth=1_synth, whose frozen
-# check then compares the base with itself.
-[vars]
 design = "design.json"
-layout = "8_metal"
-synth = "8_synth"
-base = "7_eco"
+
+[vars]
+layout = "7_eco"
 
 [files]
-synth = "build/flow/$synth.v"
+synth = "build/flow/1_synth.v"
 odb = "build/flow/$layout.odb"
 gds = "build/flow/$layout.gds"
-
-# STATUS.JOB_ERROR and version 0x02 are made in metal on the released base.
-[frozen]
-start = "build/flow/$base.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"
