@@ -340,13 +340,42 @@ foreach net [$block getNets] {
   }
 }
 
+# PORT HOLD
+# The port budgets count from the register nearest the mean clock arrival, which
+# sign-off picks at each corner alone and this session for both corners at once.
+# Sign-off then read hold from the point and scan ports 7 to 10 ps worse, so hold is
+# repaired with the SDC's minimum input delays 10 ps early, and the SDC's own lines
+# are set again after it. On the twelfth pass the swaps of the last round, which
+# had the SDC's delays, left three pt_in skid inputs at -1.5 ps in sign-off.
+set file [open $func_sdc]
+set port_lines [lsearch -all -inline -regexp [split [read $file] \n] {^set_input_delay .* -min 0 \[get_ports .*\]$}]
+close $file
+if {[llength $port_lines] == 0} {
+  error "ECO: no minimum input delay of 0 in $func_sdc"
+}
+
+proc early_port_inputs {} {
+  foreach line $::port_lines {
+    regexp {^(.* -min) 0 (\[get_ports .*\])$} $line -> head ports
+    uplevel #0 "$head -10 $ports"
+  }
+}
+
+proc sdc_port_inputs {} {
+  foreach line $::port_lines {
+    uplevel #0 $line
+  }
+}
+
 # CLOCK BALANCE
 source flow/eco_clock.tcl
 set clock_swaps [balance_clock_flavours 10.0 8 reload_parasitics]
 puts "ECO: $clock_swaps clock cells swapped to another threshold voltage"
 report_stage_timing $reports/${output}_clock.txt
 
+early_port_inputs
 set repairing [expr {[violations] > 0}]
+sdc_port_inputs
 if {$repairing} {
   set masters_before [masters]
   # reserves and targets in ps, the SDC's unit
@@ -354,12 +383,14 @@ if {$repairing} {
   skew_setup_endpoints 20 20 6 reload_parasitics
   # Sign-off's extraction put the skid registers' hold 6 ps below this stage's on
   # the fourth pass, so hold paths are slowed to 8 ps where setup allows.
+  early_port_inputs
   slow_hold_paths 40 8
   slow_hold_captures 40 8
   skew_hold_startpoints 20 20 4 reload_parasitics
   # One faster clock cell moves the capture edge by about 3 ps at FF, so the paths
   # that the leaf launches need only 10 ps of hold to spare.
   skew_hold_endpoints 10 20 4 reload_parasitics
+  sdc_port_inputs
   speed_slew_drivers 3
   set swapped 0
   dict for {name master} [masters] {
@@ -597,25 +628,9 @@ if {$repairing && [violations] > 0 && !$buffering} {
   split_capacitance_loads 5 0.85 0.70
   split_scan_enable_nets 32
 
-  # The port budgets count from the register nearest the mean clock arrival, which
-  # sign-off picks at each corner alone and this session for both corners at once.
-  # Sign-off then read hold from the point and scan ports 7 to 10 ps worse, so the
-  # hold buffers are chosen with the SDC's minimum input delays 10 ps early, and the
-  # SDC's own lines are set again after it.
-  set file [open $func_sdc]
-  set port_lines [lsearch -all -inline -regexp [split [read $file] \n] {^set_input_delay .* -min 0 \[get_ports .*\]$}]
-  close $file
-  if {[llength $port_lines] == 0} {
-    error "ECO: no minimum input delay of 0 in $func_sdc"
-  }
-  foreach line $port_lines {
-    regexp {^(.* -min) 0 (\[get_ports .*\])$} $line -> head ports
-    uplevel #0 "$head -10 $ports"
-  }
+  early_port_inputs
   buffer_hold_endpoints 5.0 5.0
-  foreach line $port_lines {
-    uplevel #0 $line
-  }
+  sdc_port_inputs
   puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
   place_changed_cells $masters_before
   global_connect

@@ -16,18 +16,24 @@ foreach corner {slow fast} {
 # these are repaired here on the extracted wires, with one buffer a net. Each
 # corner is read alone, and scan_en is released so that the SE pins, which shift
 # mode times, are counted.
-proc violators {check} {
+proc violators {check {share 1.0}} {
   unset_case_analysis [get_ports scan_en]
   set pins {}
   foreach corner {slow fast} {
     tee -quiet -variable report "report_check_types $check -max_count 2000 -corner $corner"
+    set read 0
     foreach line [split $report \n] {
-      if {![string match *VIOLATED* $line]} continue
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> name limit value]} continue
+      incr read
+      if {$value <= $share * $limit} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
       if {$pin eq ""} {
-        error "ECO electrical: pin [lindex $line 0] of the $check report not found"
+        error "ECO electrical: pin $name of the $check report not found"
       }
       dict set pins [get_full_name $pin] $pin
+    }
+    if {$read == 0} {
+      error "ECO electrical: no pin read from report_check_types $check at the $corner corner"
     }
   }
   set_case_analysis 0 [get_ports scan_en]
@@ -59,11 +65,27 @@ set slew_pins [violators -max_slew]
 set capacitance_pins [violators -max_capacitance]
 puts "ECO electrical: [llength $slew_pins] pins over the slew limit, [llength $capacitance_pins] over the capacitance limit"
 
+# Any miss costs a route of the whole block, which moves every wire again. On the
+# twelfth pass that route took a selector gate from under its limit to 24.04 fF
+# against 23.04 and a pin to 0.326 ns against 0.32, so once a route is due, pins
+# within 10% of the capacitance limit and 5% of the slew limit are buffered too.
+set missed [lmap pin $slew_pins {get_full_name $pin}]
+if {[llength $slew_pins] + [llength $capacitance_pins] > 0} {
+  set slew_pins [violators -max_slew 0.95]
+  set capacitance_pins [violators -max_capacitance 0.90]
+  puts "ECO electrical: [llength $slew_pins] pins above 95% of the slew limit, [llength $capacitance_pins] above 90% of the capacitance limit"
+}
+
 # The loads over the slew limit move to a BUFx8 at their centroid, which joins the
 # driver's net.
 set loads {}
 foreach pin $slew_pins {
   if {[get_property $pin direction] ne "input"} continue
+  set slack [get_property $pin slack_max]
+  if {[lsearch -exact $missed [get_full_name $pin]] < 0 && $slack ne "INF" && $slack < 20.0} {
+    puts "ECO electrical: [get_full_name $pin] under the slew limit keeps its driver for its setup slack of $slack ps"
+    continue
+  }
   dict lappend loads [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
 }
 dict for {net iterms} $loads {
