@@ -9,8 +9,10 @@ Clocks and resets
 -----------------
 
 - ``core_clk`` runs at 1.0 GHz. ``cfg_clk`` runs at 200 MHz and is asynchronous
-  to it. The block synchronizes every signal between the two internally, so the
-  SoC needs no relation between them.
+  to it, at any phase. The crossings inside the block need ``core_clk`` to run at
+  more than 4 and less than 16 times the frequency of ``cfg_clk``, and
+  ``core_clk`` must not stop while ``cfg_clk`` runs. The specification derives
+  the range under "Clocks, resets and test".
 - ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted
   asynchronously. Each must stay low for at least 16 cycles of its own clock.
   They are synchronized inside by two flops, and the core's reset is
@@ -33,7 +35,10 @@ The perception sequencer owns the point storage in SoC memory. It must:
 - keep every record of ``pt_out`` under its ``tdest``, replacing a bucket's
   records when the bucket is loaded again;
 - take samples from ``smp_``. The engine holds at most two samples and waits
-  when both places are taken.
+  when both places are taken;
+- take store beats without waiting for a load on ``pt_in`` to end, because
+  ``pt_in_tready`` stays low while both banks are full and ``pt_out`` is
+  stalled.
 
 The engine never requests a bucket whose store beats are still outstanding, so
 the sequencer needs no ordering of its own between the two streams.

@@ -51,7 +51,8 @@ cycle with valid and ready both high, and once valid is high the sender holds
 the beat until it is taken. Every valid that the block drives comes from a
 register, every ready that it drives is registered, and each stream has a
 two-entry skid buffer at the edge. Any ready may stay low for any number of
-cycles, which only delays the engine.
+cycles, which only delays the engine, except that ``pt_out_tready`` must not
+wait for a transfer on ``pt_in``.
 
 Load stream (``pt_in_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,11 +65,19 @@ set. Bits 127:104 of each record are ignored.
 
 - Loads arrive in the order of their requests. A load may start before the
   previous one has been processed and may follow it with no gap.
-- A beat whose ``tkeep`` is not a prefix of whole 16-byte groups, a load with
-  too many or too few records, or ``tlast`` on a beat that is not the load's
-  last, sets ``STATUS.LOAD_ERROR``. The engine still counts records against
-  the requested count and ignores ``tlast`` for its own sequencing.
-- While no job is active, beats are accepted and discarded.
+- A beat whose ``tkeep`` is not a prefix of whole 16-byte groups or has no
+  valid record, a load with too many or too few records, ``tlast`` on a beat
+  that is not the load's last, or no ``tlast`` on its last beat, sets
+  ``STATUS.LOAD_ERROR``. The engine still counts records against the requested
+  count and ignores ``tlast`` for its own sequencing. A beat with no valid
+  record adds none. Extra records show in the beat that completes the count,
+  which then carries records left over or no ``tlast``. Records after a beat
+  with ``tlast`` are taken as the next load's.
+- While no job is active, beats are accepted and discarded. A job is active
+  from its start in the core, one command handshake after START, until its
+  end, so a beat offered before the job's first load request can be discarded.
+- A load is outstanding from the transfer of its request on ``ldreq_`` until
+  its last record is taken.
 - During a job, ``pt_in_tready`` is low when no requested load is outstanding
   or when both banks are full.
 - While the core is in reset, ``pt_in_tready`` is low. The core's reset takes
@@ -189,7 +198,11 @@ with REFUSED set and nothing sent, when BUSY or CORE_RESET is set, when N is 0,
 when K is 0 or above N, or when H is above 8.
 
 A started job sets BUSY at once. BUSY clears when the core's status reports that
-job ended, and DONE is then set. For a job started through this port, BUSY falls
+job ended, and DONE is then set. BUSY falls and DONE rises at most 48 core
+cycles and one status handshake after the job's last transfer on ``smp_`` or
+``pt_out``, because the core ends the job only once its last pass has split the
+bucket, with two serial divisions of 17 cycles each and the writes of the
+children's records. For a job started through this port, BUSY falls
 and DONE rises at the same ``cfg_clk`` edge, so a START sampled in the cycle
 before that edge is refused. SAMPLES_SENT follows the core's count with the
 delay of the status handshake, a few hundred nanoseconds at most.
@@ -207,14 +220,9 @@ reads 0.
 
 The port sends no START to the core before it has taken the word that reports
 the previous job's end, so the flag in that word belongs to the job that ended.
-The one exception is a START accepted after a register port reset and before the
-first status transfer after it. If that START reaches the core just after the
-running job has ended, the word that reports the end can also show the new job
-running, with the new job's flag. JOB_ERROR then reports the new job's loads up
-to that word and not those of the job that ended. While ``core_clk`` runs
-through the reset this cannot happen, because the first status transfer is then
-taken in the third cycle after the reset, and a START that is not refused needs
-two parameter writes first.
+After a register port reset this holds too, because ``core_clk`` runs whenever
+``cfg_clk`` does, so the first status transfer is taken in the third cycle after
+the reset, and a START that is not refused needs two parameter writes first.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -254,18 +262,19 @@ returns the flags as they stand in the cycle in which the port samples it.
        synchronizer. DONE, LOST, REFUSED and JOB_ERROR read as at the end of the
        reset. BUSY, LOAD_ERROR and SAMPLES_SENT show the last status word from
        before the reset until the first transfer after it, and BUSY can read 1 for
-       an abandoned job.
+       an abandoned job. SAMPLES_SENT reads 0 from the first status transfer after
+       a core reset.
    * - Register port reset while a job runs
-     - The job runs to its end. BUSY follows the core's status from the first
-       status transfer after the reset. DONE is set only for a job that ends after
-       that transfer.
+     - The job runs to its end. A job that ends while the port is in reset may
+       or may not set DONE and JOB_ERROR, and BUSY can show it running until the
+       second status transfer after the reset. A job that ends later sets both
+       as usual.
    * - JOB_ERROR across a register port reset
      - The reset clears JOB_ERROR with DONE, and no access is acknowledged during
-       it. After the reset JOB_ERROR reads 0 and is set as DONE is, only by a job
-       whose end shows after the first status transfer. A job started before the
-       reset, or by a START in flight at it, can set both. Its flag covers its
-       loads from before the reset too, and BUSY can read 0 one cycle before DONE
-       and JOB_ERROR are set.
+       it. After the reset JOB_ERROR is set as DONE is. For a job started before
+       the reset, or by a START in flight at it, the flag covers its loads from
+       before the reset too, and BUSY can read 0 one cycle before DONE and
+       JOB_ERROR are set.
    * - Access in the first cycle after a port reset
      - This is the cycle that begins at the second ``cfg_clk`` edge after
        ``cfg_rst_n`` rises. ID reads 0x465002 in bits 31:8 and R in bits 7:0.

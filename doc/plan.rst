@@ -339,7 +339,26 @@ Clocks, resets and test
 -----------------------
 
 ``core_clk`` clocks everything but the register port, which ``cfg_clk`` clocks
-alone. The two clocks are asynchronous.
+alone. The two clocks are asynchronous, at any phase, but the crossings need
+``core_clk`` to run at more than 4 and less than 16 times the frequency of
+``cfg_clk`` (5 at 1.0 GHz and 200 MHz), and ``core_clk`` must not stop while
+``cfg_clk`` runs. The bounds come from three cases:
+
+- A register port reset clears the command parameters together with
+  ``cmd_req``, as early as one ``cfg_clk`` cycle after the request rose. The core
+  copies them two to three ``core_clk`` cycles after the rise, or four when its
+  first synchronizer stage resolves late, so four core cycles must fit in one
+  ``cfg_clk`` cycle. Otherwise the core can start a job with N = 0, whose root
+  request carries count 0 and which never ends.
+- The port sees the core's reset state one core cycle ahead of the units. With
+  ``core_clk`` at half the frequency of ``cfg_clk`` or slower, a START written as
+  soon as CORE_RESET reads 0 can raise ``cmd_req`` while the core's request
+  detector is still in reset, which then takes the request as already seen. The
+  START is neither run nor refused. The lower bound covers this case.
+- The shortest core reset, 16 ``core_clk`` cycles, must span a ``cfg_clk`` edge
+  for the port's synchronizer to see it. A shorter pulse can be missed, and a
+  START that the core took just before it then stays pending, with BUSY set and
+  LOST clear.
 
 Commands cross to the core by a four-phase handshake. The register port raises
 ``cmd_req`` with the parameters held, the core synchronizes it, starts the job
@@ -358,8 +377,8 @@ so the reset has a whole cycle to spread within a unit, and every unit enters
 and leaves reset on the same edge. A single flop driving every resettable
 register of the die missed setup at SS by 42 ps on the routed block. The
 register port still synchronizes the core's reset state from the synchronizer's
-output, one core cycle ahead of the units, which its own two-flop synchronizer
-at 200 MHz covers several times over.
+output, one core cycle ahead of the units, which the lower bound on the clock
+ratio covers.
 
 Reset of the core alone (``core_rst_n``):
 
