@@ -79,7 +79,9 @@ set. Bits 127:104 of each record are ignored.
 - A load is outstanding from the transfer of its request on ``ldreq_`` until
   its last record is taken.
 - During a job, ``pt_in_tready`` is low when no requested load is outstanding
-  or when both banks are full.
+  or when both banks are full. It is also low for one cycle after a beat is
+  taken while four or fewer records of the outstanding loads are still to come,
+  so a load of whole four-record beats is taken without a gap.
 - While the core is in reset, ``pt_in_tready`` is low. The core's reset takes
   three cycles to reach its units (two synchronizer flops and a registered copy
   for each unit), so the stream outputs are cleared from the fourth rising

@@ -218,15 +218,17 @@ module fps_load_unit
   logic [OWED_W-1:0] owed;
   logic [2:0]        owed_pending;
   logic [OWED_W-1:0] owed_now;
-  logic [4:0]        owed_within;
+  logic              owed_none;
+  logic              owed_few;
 
   assign owed_now = (owed > OWED_W'(owed_pending)) ? owed - OWED_W'(owed_pending) : '0;
+  assign owed_none = (owed_now == '0);
+  assign owed_few = (owed_now <= OWED_W'(LANES));
 
-  for (genvar n = 0; n <= LANES; n++) begin : g_within
-    assign owed_within[n] = (owed_now <= OWED_W'(n));
-  end
-
-  assign in_open = ld_sent || !(accept ? owed_within[in_count] : owed_within[0]);
+  // A taken beat closes the port for one cycle whenever it may have carried the
+  // last owed record, whatever its tkeep. The tkeep decode ahead of pt_in_tready
+  // missed the port budget by over 100 ps after the clock tree.
+  assign in_open = ld_sent || !(accept ? owed_few : owed_none);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !job_active) begin
