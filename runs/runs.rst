@@ -49,6 +49,14 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 5737641     1       eco       +1.8       0          +6.3      0 at global route     0      12,061
 5737641     1       eco       +1.7       0          +8.0      0 at global route     0      12,141
 5737641     1       eco       +1.7       0          +8.0      0 at global route     0      12,141
+5d71dcd     1       place     -22.9      not read   not read  not read              none   not read
+5d71dcd     1       cts       -66.5      not read   -4.7      not read              none   not read
+5d71dcd     1       route     -23.4      -131       not read  0 at global route     0      not read
+5d71dcd     1       final     -62.3      -18,100    -9.2      0 at global route     0      not read
+5d71dcd     1       eco       met        0          -1.5      0 at global route     0      not read
+6103f12     1       place     -40.6      -457       +39.9     not read              none   not read
+6103f12     1       cts       -82.1      -5,729     +2.8      not read              none   not read
+6103f12     1       route     -103.8     -127,403   not read  0 at global route     none   not read
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -166,6 +174,14 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   command's figures are the tenth pass's (hold at FF): SIGNOFF PASS, 28
   passed, and every own check passing; 79,977 cells at 57.7% utilization,
   716 mm of wire.
-- Records: twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The fortieth to forty-fourth rows are the twelfth pass (twelfth_pass.rst),
+  one ``make signoff`` from a clean checkout of 5d71dcd with the spare cells
+  and version ties. The ECO row has the sign-off command's figures: setup met,
+  hold -1.5 ps at FF, and electrical failing on one slew and one capacitance
+  pin (SIGNOFF FAIL).
+- The forty-fifth to forty-seventh rows are the thirteenth pass
+  (thirteenth_pass.rst), a clean ``make signoff`` of 0a7e538 with the load
+  request repair, stopped at global route on the ``pt_in_tready`` port path.
+- Records: thirteenth_pass.rst, twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.
