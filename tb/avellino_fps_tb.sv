@@ -166,6 +166,7 @@ module avellino_fps_tb;
   real    job_start_time = 0.0;
   int     previous_samples_sent = 0;  // negative when unknown
   bit     pt_in_window = 1'b0;
+  longint records_owed = 0;  // records of transferred requests not yet taken
 
   // SEQUENCER STATE
   logic [127:0] bucket_store [256][$];
@@ -182,6 +183,7 @@ module avellino_fps_tb;
   bit           in_valid = 1'b0;
   bit           in_ends_load = 1'b0;
   int           in_beat_load = 0;
+  bit           early_load = 1'b0;  // the next load is queued ahead of its request
 
   // STREAM SETTINGS
   int          stall_permille [4] = '{0, 0, 0, 0};
@@ -200,6 +202,7 @@ module avellino_fps_tb;
   bit          tail_hold = 1'b0;  // hold the last two samples for 3000 cycles
   int          tail_hold_cycles = 0;
   bit          hold_last_sample = 1'b0;  // hold the job's last sample until cleared
+  int          hold_samples_from = -1;  // hold smp_ready once this many samples are taken
 
   // OUTSTALL STATE
   bit     outstall = 1'b0;
@@ -259,6 +262,13 @@ module avellino_fps_tb;
     keep = '0;
     for (int j = 0; j < records; j++) keep[16*j +: 16] = 16'hFFFF;
     return keep;
+  endfunction
+
+  function automatic int records_in(logic [63:0] keep);
+    int records;
+    records = 0;
+    for (int j = 0; j < 4; j++) if (keep[16*j +: 16] == 16'hFFFF) records++;
+    return records;
   endfunction
 
   function automatic string beat_text(logic [527:0] beat);
@@ -416,6 +426,8 @@ module avellino_fps_tb;
         fail($sformatf("sample %0d beyond the %0d expected: %h", sample_seen, case_samples, smp_data));
       else if (smp_data !== expected_sample[sample_seen])
         fail($sformatf("sample %0d: expected %h, got %h", sample_seen, expected_sample[sample_seen], smp_data));
+      else if (smp_data[56] && ldreq_valid)
+        fail($sformatf("last sample %0d taken with load request %h still shown on ldreq_", sample_seen, ldreq_data));
       if (!failed) begin
         if (pt_out_tvalid && !pt_out_tready) samples_in_stall++;
         sample_time.push_back($realtime);
@@ -438,6 +450,8 @@ module avellino_fps_tb;
       else if (ldreq_seen == 0) begin
         for (int i = 0; i < case_points; i++) load_records.push_back(sweep[i]);
         load_sizes.push_back(case_points);
+      end else if (early_load) begin
+        early_load = 1'b0;
       end else if (bucket_store[bucket].size() != count) begin
         fail($sformatf("load request %0d asks for %0d records of bucket %0d, which holds %0d",
                        ldreq_seen, count, bucket, bucket_store[bucket].size()));
@@ -448,6 +462,7 @@ module avellino_fps_tb;
       end
       if (!failed) begin
         loads_queued++;
+        records_owed += count;
         ldreq_times.push_back(core_cycle - job_origin);
         last_ldreq_iteration = int'(ldreq_data[47:28]);
         ldreq_seen++;
@@ -455,16 +470,24 @@ module avellino_fps_tb;
     end
 
     // LOAD STREAM READY
-    // A request that is shown counts as outstanding, and so does a load whose
-    // last beat is taken in this cycle.
-    if (!failed && core_checks_on && !core_reset_recent && pt_in_window && pt_in_tready &&
-        loads_queued == loads_done && !ldreq_valid)
-      fail($sformatf("pt_in_tready high during a job with no load outstanding (%0d loads requested, %0d delivered)",
-                     loads_queued, loads_done));
+    // A load counts as outstanding from the cycle that transfers its request
+    // to the cycle that takes its last beat.
+    if (!failed && core_checks_on && !core_reset_recent && pt_in_window && pt_in_tready && loads_queued == loads_done)
+      fail($sformatf("pt_in_tready high during a job with no load outstanding (%0d loads requested, %0d delivered, ldreq_valid %0d)",
+                     loads_queued, loads_done, ldreq_valid));
 
     // LOAD STREAM DRIVER
     if (!failed) begin
       if (in_valid && pt_in_tready) begin
+        // Records left over in the beat that completes a load are owed to no
+        // load, so the count stops at zero.
+        if (job_active && ldreq_seen > 0 && core_checks_on && !core_reset_recent) begin
+          if (records_owed <= 0)
+            fail($sformatf("pt_in beat taken during a job with no record owed (%0d requests transferred, %0d loads delivered, ldreq_valid %0d)",
+                           ldreq_seen, loads_done, ldreq_valid));
+          records_owed -= records_in(pt_in_tkeep);
+          if (records_owed < 0) records_owed = 0;
+        end
         in_beats_accepted++;
         job_beats_in++;
         last_progress = core_cycle;
@@ -538,6 +561,7 @@ module avellino_fps_tb;
         tail_hold_cycles++;
       end
       if (hold_last_sample && job_active && sample_seen >= case_samples - 1) smp_go = 1'b0;
+      if (hold_samples_from >= 0 && job_active && sample_seen >= hold_samples_from) smp_go = 1'b0;
       if (!smp_go && job_active) smp_stalled_in_job = 1'b1;
       smp_ready <= smp_go;
 
@@ -714,8 +738,6 @@ module avellino_fps_tb;
   // files are known to be consistent before the engine is judged against them.
   task automatic load_case(input string name);
     logic [31:0] config_words [int];
-    int          pass;
-    int          beat;
     string       kind [5] = '{"pts", "cfg", "ldreq", "smp", "out"};
 
     foreach (kind[i])
@@ -727,12 +749,6 @@ module avellino_fps_tb;
     expected_ldreq.delete();
     expected_sample.delete();
     expected_beat.delete();
-    beat_iteration.delete();
-    beat_ends_iteration.delete();
-    loads_through.delete();
-    load_iteration.delete();
-    load_ends_iteration.delete();
-    pass_first_beat.delete();
     $readmemh(case_path(name, "cfg"), config_words);
     $readmemh(case_path(name, "pts"), sweep);
     $readmemh(case_path(name, "ldreq"), expected_ldreq);
@@ -755,7 +771,20 @@ module avellino_fps_tb;
                      name, sweep.num(), expected_ldreq.num(), expected_sample.num(), expected_beat.num(),
                      case_points, case_ldreqs, case_samples, case_beats));
     if (failed) return;
+    replay_case();
+  endtask
 
+  task automatic replay_case();
+    string name;
+    int    pass;
+    int    beat;
+    name = case_name;
+    beat_iteration.delete();
+    beat_ends_iteration.delete();
+    loads_through.delete();
+    load_iteration.delete();
+    load_ends_iteration.delete();
+    pass_first_beat.delete();
     for (int i = 0; i < 256; i++) bucket_store[i].delete();
     for (int it = 0; it <= case_samples; it++) loads_through[it] = 0;
     beat = 0;
@@ -833,6 +862,85 @@ module avellino_fps_tb;
     height = failed ? 0 : int'(config_words[2]);
   endtask
 
+  // FLAT CASES
+  // With H = 0 bucket 0 is never split, so every iteration loads it whole and
+  // its records leave in load order. The expected streams are worked out here
+  // from the first points of a sweep, and hold for every R.
+  function automatic logic [35:0] squared_distance(logic [127:0] record, logic [127:0] reference);
+    longint total;
+    total = 0;
+    for (int axis = 0; axis < 3; axis++) begin
+      longint delta;
+      delta = longint'($signed(record[16*axis +: 16])) - longint'($signed(reference[16*axis +: 16]));
+      total += delta * delta;
+    end
+    return 36'(total);
+  endfunction
+
+  // Equal distances go to the lower index, and an exact tie keeps the first.
+  function automatic bit farther(logic [127:0] record, logic [127:0] best);
+    return record[103:68] > best[103:68] || (record[103:68] == best[103:68] && record[67:48] < best[67:48]);
+  endfunction
+
+  task automatic make_flat_case(input string name, input string source, input int points, input int samples);
+    logic [127:0] source_sweep [int];
+    logic [127:0] records [int];
+    logic [127:0] reference;
+    int           beat;
+
+    if (!file_exists(case_path(source, "pts"))) begin
+      fail($sformatf("case file %s is missing", case_path(source, "pts")));
+      return;
+    end
+    $readmemh(case_path(source, "pts"), source_sweep);
+    if (source_sweep.num() < points) begin
+      fail($sformatf("%s holds %0d points, fewer than %0d", case_path(source, "pts"), source_sweep.num(), points));
+      return;
+    end
+
+    case_name = name;
+    case_points = points;
+    case_samples = samples;
+    case_height = 0;
+    sweep.delete();
+    expected_ldreq.delete();
+    expected_sample.delete();
+    expected_beat.delete();
+    for (int i = 0; i < points; i++) begin
+      sweep[i] = source_sweep[i];
+      records[i] = {24'h0, DIST_MAX, source_sweep[i][67:0]};
+    end
+
+    // Sample k comes from the load of iteration k, and the root's load runs even for K = 1.
+    reference = records[0];
+    expected_sample[0] = {7'h0, samples == 1, DIST_MAX, reference[67:48]};
+    beat = 0;
+    for (int iteration = 1; iteration == 1 || iteration < samples; iteration++) begin
+      logic [127:0] far;
+      logic [527:0] word;
+      expected_ldreq[iteration - 1] = {16'h0, 20'(iteration), 20'(points), 8'h0};
+      for (int i = 0; i < points; i++) begin
+        logic [127:0] record;
+        logic [35:0]  distance;
+        record = records[i];
+        distance = squared_distance(record, reference);
+        if (distance < record[103:68]) record[103:68] = distance;
+        records[i] = record;
+        if (i == 0 || farther(record, far)) far = record;
+        if (i % 4 == 0) word = '0;
+        word[128*(i%4) +: 128] = record;
+        word[515:512] = 4'(i % 4 + 1);
+        word[524] = i == points - 1;
+        if (i % 4 == 3 || i == points - 1) expected_beat[beat++] = word;
+      end
+      if (iteration < samples) expected_sample[iteration] = {7'h0, iteration == samples - 1, far[103:68], far[67:48]};
+      reference = far;
+    end
+    case_ldreqs = expected_ldreq.num();
+    case_beats = beat;
+    replay_case();
+  endtask
+
   // JOBS
   task automatic clear_job_state();
     for (int i = 0; i < 256; i++) bucket_store[i].delete();
@@ -844,6 +952,8 @@ module avellino_fps_tb;
     smp_stalled_in_job = 1'b0;
     loads_queued = 0;
     loads_done = 0;
+    records_owed = 0;
+    early_load = 1'b0;
     forced_beat = -1;
     last_progress = core_cycle;
     sample_time.delete();
@@ -1099,6 +1209,79 @@ module avellino_fps_tb;
     profile_mild();
     junk_fill = 1'b1;
     foreach (names[i]) if (!failed) run_job(names[i]);
+    if (!failed) check_load_after_request();
+  endtask
+
+  // LOAD OFFERED AHEAD OF ITS REQUEST
+  // Samples 1 and 2 are held on smp_, so iteration 3 cannot start, and the
+  // sequencer shows the first beat of that iteration's load early. The
+  // request is then held on ldreq_ready, and the beat must stay on pt_in
+  // until the request has been transferred.
+  task automatic check_load_after_request();
+    int     waited;
+    longint beats_before;
+
+    profile_clean();
+    make_flat_case("flat", "mixed", 22, 4);
+    if (failed) return;
+    program_job();
+    hold_samples_from = 1;
+    start_job();
+
+    // TWO SAMPLES HELD
+    waited = 0;
+    while (!failed && beat_seen < pass_first_beat[2]) begin
+      wait_core(1);
+      if (++waited > 20000) fail($sformatf("case flat: only %0d store beats of iterations 1 and 2 taken", beat_seen));
+    end
+    wait_core(20);
+    if (!failed && (sample_seen != 1 || !smp_valid || ldreq_seen != 2 || ldreq_valid || bucket_store[0].size() != case_points))
+      fail($sformatf("case flat: with two samples held, %0d samples taken, smp_valid %0d, %0d requests taken, ldreq_valid %0d, %0d records stored",
+                     sample_seen, smp_valid, ldreq_seen, ldreq_valid, bucket_store[0].size()));
+    if (failed) return;
+
+    // NEXT LOAD SHOWN EARLY
+    foreach (bucket_store[0][i]) load_records.push_back(bucket_store[0][i]);
+    bucket_store[0].delete();
+    load_sizes.push_back(case_points);
+    early_load = 1'b1;
+    while (!failed && !pt_in_tvalid) wait_core(1);
+    beats_before = job_beats_in;
+    for (int cycle = 0; cycle < 100 && !failed; cycle++) begin
+      wait_core(1);
+      #(core_period_ns * 0.3);
+      if (pt_in_tready || job_beats_in != beats_before)
+        fail($sformatf("case flat: pt_in_tready %0d with no request outstanding and two samples held", pt_in_tready));
+    end
+    if (failed) return;
+
+    // REQUEST HELD ON LDREQ_
+    pause_ldreq = 1'b1;
+    wait_core(2);
+    hold_samples_from = -1;
+    waited = 0;
+    while (!failed && !ldreq_valid) begin
+      wait_core(1);
+      if (++waited > 2000) fail("case flat: the request of iteration 3 was not shown after samples 1 and 2 were freed");
+    end
+    if (!failed && ldreq_data !== expected_ldreq[2])
+      fail($sformatf("case flat: request %h shown, expected %h", ldreq_data, expected_ldreq[2]));
+    for (int cycle = 0; cycle < 300 && !failed; cycle++) begin
+      wait_core(1);
+      #(core_period_ns * 0.3);
+      if (pt_in_tready || job_beats_in != beats_before)
+        fail($sformatf("case flat: pt_in_tready %0d and %0d beats taken %0d cycles into the hold of the request of iteration 3",
+                       pt_in_tready, job_beats_in - beats_before, cycle));
+    end
+    expect_status(7'b0000011, 7'b0000001, "case flat with the request of iteration 3 held");
+    if (!failed && (sample_seen != 3 || job_beats_in != beats_before || !ldreq_valid))
+      fail($sformatf("case flat: after the hold of the request of iteration 3, %0d samples taken, %0d beats taken, ldreq_valid %0d",
+                     sample_seen, job_beats_in - beats_before, ldreq_valid));
+    if (failed) return;
+
+    pause_ldreq = 1'b0;
+    wait_job_end();
+    clear_status();
   endtask
 
   task automatic test_outstall();
