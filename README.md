@@ -16,14 +16,16 @@ which the clean rebuild of 13dfb9b repeated:
 SRAM macros in red, standard cells in blue, fillers left out, soft blockages
 in orange, the M7 stripes kept for the SoC bus hatched.
 
-**Status: release 1.1 signed off, release 1.2 not yet signed off, release 1.3 in work.**
+**Status: release 1.1 is the signed-off release. Release 1.3 (STATUS.JOB_ERROR,
+version 0x02 and the load request repair) is a new layout whose clean `make
+signoff`, the fourteenth pass, has not ended. Release 1.2 was not signed off.**
 
 | Release | Content | Built from | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | ninth pass | 82d9804 to the final stage, b1e2ad4 from the ECO stage | ebc24e3, runs/release_1_0.rst | SIGNOFF FAIL, electrical open |
 | 1.1 | eleventh pass | 13dfb9b | 97028de, runs/release_1_1.rst | SIGNOFF PASS, 28 passed |
-| 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | not yet | SIGNOFF FAIL so far: electrical, hold -1.5 ps at FF |
-| 1.3 | STATUS.JOB_ERROR and version 0x02 by metal only on the 1.2 base | not yet | not yet | not run |
+| 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | runs/twelfth_pass.rst | SIGNOFF FAIL: electrical (one slew and one capacitance pin), hold -1.5 ps at FF |
+| 1.3 | STATUS.JOB_ERROR, version 0x02 and the load request repair, as a new layout | 75d825b (fourteenth pass) | runs/fourteenth_pass.rst | not ended |
 
 Release 1.1 is the signed-off release. One `make signoff` from a clean checkout
 of 13dfb9b with an empty build folder (the eleventh pass, runs/eleventh_pass.rst)
@@ -38,47 +40,41 @@ kept in the repository.
 Release 1.2 gives the base layers what a metal change needs: 72 groups of spare
 cells (936 cells, 118.6 um2, about 1% of the cell area) and an ID version field
 driven by a kept tie-high and tie-low cell per bit (doc/plan.rst, "Spare cells
-and metal changes"). Its `make signoff` from a clean checkout of 5d71dcd (the twelfth
-pass, runs/twelfth_pass.rst) started with an empty build folder at 22:36 and
-reached the end of the ECO stage at 04:55, with setup +1.2 ps at SS, hold +6.1
-ps at FF and one slew miss in the stage's own extraction. The sign-off command
-then failed electrical (a selector gate at 24.04 fF against 23.04 after the
-second route, and one slew pin at 0.326 ns against 0.32) and hold at FF (-1.5
-ps on three ``pt_in`` skid inputs), with setup met, so release 1.2 is not
-signed off from this build. The ECO stage's electrical line after its first route read no
-capacitance miss, where the selector's AOI21x1 had kept one in the tenth and
-eleventh passes, but four slew misses, so the second route still ran. Setup
-was 25 to 35 ps worse than in the eleventh pass from the clock tree to the
-second route; trials to the clock tree tie that to the version ties' netlist
-change, which moves the placement, and not to the spare cells. Its checkout was brought forward to 7657edf before any own
-check ran, since the scan flush and power scripts of 5d71dcd fail to build the
-netlist simulation with the bench's new tie-cell models (found by CI's own
-checks on the changed design). No flow file differs between the two commits.
+and metal changes"). Its `make signoff` from a clean checkout of 5d71dcd (the
+twelfth pass) met setup, but the sign-off command failed electrical (a selector
+gate at 24.04 fF against 23.04 after the ECO's second route of the block, and
+one slew pin at 0.326 ns against 0.32) and hold at FF (-1.5 ps on three
+``pt_in`` skid inputs). These misses stand in signoff/pending until a clean
+`make signoff` passes, each with the ECO change that answers it (0a7e538).
 
-Release 1.3 adds STATUS.JOB_ERROR and sets the version to 0x02 by metal only
-(doc/interface.rst). The checkout now holds the changed RTL and bench, and
-eco/job_error.patch, which make undoes on a copy in build/base to rebuild the
-base. Stage 8 (flow/8_metal.tcl) rewires ten spare cells and two version ties
-on the base's ECO database and routes only the changed nets, and the main
-sign-off configuration proves it with its frozen table against the base. The
-equivalence and RTL checks passed on the rewired placed base against the
-changed RTL, and the routing was tried on the final database of the release
-1.2 build (runs/metal_change_trial.rst). No clean `make signoff` of release 1.3
-has run.
+Release 1.3 adds STATUS.JOB_ERROR with version 0x02 (the register change in
+doc/interface.rst) and repairs the load request fault: a load is now owed
+records at ``pt_in`` only from the transfer of its request on ``ldreq_``, so no
+beat is taken ahead of its request and no job ends while its own request
+waits (6103f12, with the bench case of runs/load_request_bench.rst). The repair
+changes the load unit and the bucket manager, so release 1.3 is one new layout
+built from the checkout's own RTL, not a change of metal on the 1.2 base: `make
+signoff` synthesizes design.json, and the ECO database (7_eco) is final. The
+first clean run of it (the thirteenth pass, runs/thirteenth_pass.rst) stopped
+at global route on the ``pt_in_tready`` port path at -103.8 ps, so the port
+now closes for one cycle after a beat taken with four or fewer records owed,
+which keeps ``tkeep`` off that path (75d825b). The fourteenth pass rebuilds
+75d825b from a clean checkout on 12 threads (runs/fourteenth_pass.rst).
 
-CI (`make ci`, the test command of .ci/run) passed on 13dfb9b in 19.8
-minutes. In a clean clone of 7e78e76 with an empty HOME, on seven cores beside
-the release 1.2 build, it took 20.5 minutes: the model, sign-off (bench, mutants,
-coverage) and flow steps passed, and the own checks failed on the four-state
-check's old version value. 9161a89 and 7657edf fix that and the scan flush's
-netlist build, and the four-state check and the scan flush then passed on that
-clone's placed database.
+The metal change of 1.3 as first planned stays in the tree, outside the build
+and CI: flow/8_metal.tcl and eco/job_error.patch run with the Makefile of
+c462e59, which derives the 1.2 base by undoing the patch and runs stage 8 on
+it (runs/metal_change_trial.rst). `make base-layers` still writes the digest
+of the ECO database's base layers (flow/base_layers.tcl), and compares it with
+a committed digest when BASE_DIGEST names one. No digest of a signed-off base
+is committed, so BASE_DIGEST is empty and the digest is only written; the
+comparison's failure on a database with one cell moved runs in `make signoff`.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
 for by a timing report and each its own commit. The sign-off run of the eleventh
 pass ran the bench, gate-level bench, coverage, mutants and equivalence on them.
-Two more changes prepare and make the metal change, listed below the table:
+Four more changes followed for releases 1.2 and 1.3, listed below the table:
 
 | Commit | Change | Report line that called for it |
 |---|---|---|
@@ -89,7 +85,9 @@ Two more changes prepare and make the metal change, listed below the table:
 | Commit | Change | Called for by |
 |---|---|---|
 | efd1a8a | the ID version field comes from a kept tie-high and tie-low cell per bit (`fps_version_ties`), so that a new version is a change of metal | release 1.2, the base for a metal change |
-| 0b58a24 | STATUS.JOB_ERROR (bit 6) and version 0x02, made on the released base by metal only; the base's RTL is this change undone (eco/job_error.patch) | release 1.3, the register change request in doc/interface.rst |
+| 0b58a24 | STATUS.JOB_ERROR (bit 6) and version 0x02 | release 1.3, the register change request in doc/interface.rst |
+| 6103f12 | a load is owed records at `pt_in` from the transfer of its request on `ldreq_`, not from its queue entry | release 1.3, a beat taken ahead of its request and a job ending with its request pending (runs/load_request_bench.rst) |
+| 75d825b | `pt_in_tready` closes for one cycle after a beat taken with four or fewer records owed, whatever its `tkeep` | thirteenth pass, global route: -103.8 ps from `pt_in_tkeep[17]` to `u_load_unit/pt_in_tready` after repair |
 
 CI ran the bench, mutants (30 of 30 and 20 of 20) and coverage on the changed
 RTL in a clean clone of 7e78e76.
@@ -180,8 +178,8 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 | `make place` | synthesis, floorplan, grid, scan, placement |
 | `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps and buffers with electrical margins, a new route of the block where cells were added, buffers and a second route for what it left, swaps again) |
 | `make views` | hand-off views: GDS, LEF, late and early Liberty models at SS, TT and FF, netlists, SPEF, SDC by mode |
-| `make metal` | the metal change (stage 8) on the base's ECO database, after its base layers are compared with release 1.2's digest, and the changed RTL's netlist |
-| `make signoff` | everything to GDS, the metal change, the sign-off command on the changed design and on the base (`make signoff-base`), and the own checks on the final netlist |
+| `make base-layers` | the digest of the ECO database's base layers, compared with the digest that BASE_DIGEST names, if any |
+| `make signoff` | everything to GDS and the hand-off views, the sign-off command on the ECO database, and the own checks on its netlist |
 | `make -C tests checks` | the own checks: four-state run, scan flush, shares, held operands (power: `check-power`, clocks: `check-clocks`, views: `check-views`) |
 | `python3 model/gen_cases.py` | rebuilds tests/cases/ |
 
