@@ -209,8 +209,10 @@ design. The plan was fixed for each finding before any design work.
        changed design, the base's RTL is derived in build/, and the base is
        signed off as a variant.
      - The clean ``make signoff`` of release 1.3 and CI at its commit
-     - configuration in place, CI's design and bench steps pass at 7e78e76;
-       release 1.3 not run
+     - configuration in place at c462e59, CI's design and bench steps pass at
+       7e78e76; release 1.3 became a new layout of its own RTL (the load
+       request repair changes two units), so its configuration has no base
+       variant and no frozen table, and this case no longer arises
    * - 3
      - Version 0x01 to 0x02 needs bit 9's tie-high and bit 8's tie-low, the
        halves with no load in the base, which synthesis removes. A constant
@@ -223,7 +225,7 @@ design. The plan was fixed for each finding before any design work.
      - The count of the 16 version cells in the release 1.2 database, and the
        ID read of 0x02 in the gate-level bench of release 1.3
      - 16 cells in the placed database (floorplan check in CI); the routed
-       count and the gate-level ID read not yet run
+       count and the gate-level ID read of release 1.3's layout not yet run
    * - 4
      - The frozen check starts from the base that the same ``make signoff``
        has just rebuilt, so it proves the change against a rebuild and not
@@ -234,8 +236,9 @@ design. The plan was fixed for each finding before any design work.
        of the base must match.
      - The comparison in the release 1.3 run, and its failure on a base with
        one cell moved
-     - fails on one moved cell (twelfth pass); the release 1.3 comparison
-       not yet run
+     - fails on one moved cell (twelfth pass); release 1.3 is a new layout,
+       so no base is held to a digest, and the comparison runs only where
+       ``BASE_DIGEST`` names a committed digest, none so far
    * - 5
      - The selector's capacitance fix judged at global route. The miss shows
        only on extracted detailed wires, and the global-route repair already
