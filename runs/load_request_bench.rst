@@ -51,7 +51,24 @@ with ``pass_cycles`` 256, and ``regs_slow`` fails::
    regs_slow   FAIL    0.3 s  BENCH FAIL [regs] core cycle 19605 (254863.870 ns): no trial set a job end with a load error one or two cycles before the CLEAR, or one with and one without in the cycle of the CLEAR or the next
 
 That run moves a CLEAR over a job end one ``cfg_clk`` cycle per trial, and
-with the core clock at 13 ns its trials now land either before or after the
-two cycles aimed at, never in them (14 trials with a load error one or two
-cycles before the CLEAR, 15 two or more after). No trial reported a wrong
-outcome. The miss is in the bench's aim, which is the next work.
+with the core clock at 13 ns its trials landed either before or after the two
+cycles aimed at, never in them (14 trials with a load error one or two cycles
+before the CLEAR, 15 two or more after). No trial reported a wrong outcome.
+
+The job end was set by the last pass, 30 core cycles after the last sample was
+shown, and not by the release of that sample, which came 3 to 9 cycles after
+it. The port then saw the end at one of two status transfers about 18
+``cfg_clk`` cycles apart, and the one-cycle steps of the aim fell into a loop
+of four trials that skipped the window (offset 59 gave one or two cycles
+before, 58 gave 17 after). The bench now releases the last sample 48 core
+cycles (the interface's bound for a job end) plus a number of steps after the
+status transfer that brings SAMPLES_SENT to K, counts the CLEAR from that
+transfer, and steps the release as well as the CLEAR, so that the release ends
+the job. Both register runs reach every place aimed at::
+
+   regs       13 trials with a load error and 13 without set in the cycle of the CLEAR or the next
+   regs_slow  15 trials with a load error and 15 without set in the cycle of the CLEAR or the next
+
+All twelve runs pass on 75d825b in about 6.5 s. With the 48-cycle wait set
+anywhere from 40 to 66 cycles and the core period from 1 to 15 ns, all 210
+combinations passed.

@@ -1536,14 +1536,20 @@ module avellino_fps_tb;
     logic [31:0] earlier;
     logic [31:0] later;
     logic [31:0] settled;
-    int          offsets [2] = '{6, 6};  // cfg cycles from the release, by load error
+    int          offsets [2] = '{0, 0};  // cfg cycles from the status transfer, by load error
+    int          steps [2] = '{1, 1};    // release steps past the last pass, by load error
+    int          last_places [2] = '{-1, -1};
     int          place;
+    int          placed;
     int          waited;
     int          hits [2][4];
     int          goals [2] = '{2, 2};    // place aimed at next, by load error
     logic [31:0] sent;
     int          polls;
+    longint      sent_cycle;
     bit          flagged;
+    bit          straddled;
+    bit          reversed;
     string       names [4] = '{"set before the read ahead of the CLEAR", "set one or two cycles before the CLEAR",
                                "set in the cycle of the CLEAR or the next", "set two or more cycles after the CLEAR"};
 
@@ -1560,10 +1566,11 @@ module avellino_fps_tb;
       bit next_flagged;
 
       // RELEASE THE LAST SAMPLE
-      // The release follows the status transfer that brings the last sample
-      // to SAMPLES_SENT, which keeps the job ends at about one phase of the
-      // status crossing. Without it the job end moves over a whole round of
-      // the handshake, which is some 60 cfg_clk cycles at a 13 ns core clock.
+      // The release and the CLEAR are both timed from the status transfer
+      // that brings the last sample to SAMPLES_SENT, which keeps each job end
+      // at one phase of the status handshake. The release waits 48 core cycles
+      // because the last pass can end that long after its last store beat, and
+      // a job ended by the pass would take its phase from the job start.
       waited = 0;
       while (!failed && !(smp_valid && sample_seen == case_samples - 1)) begin
         wait_core(1);
@@ -1575,10 +1582,16 @@ module avellino_fps_tb;
         reg_read(ADDR_SAMPLES_SENT, sent, 1'b1);
         if (++polls > 200) fail($sformatf("trial %0d: SAMPLES_SENT never reached %0d", trial, case_samples));
       end
+      sent_cycle = cfg_cycle;
       waited = 0;
       while (!failed && beat_seen < case_beats) begin
         wait_core(1);
         if (++waited > 50000) fail($sformatf("trial %0d: store beats missing at its last sample", trial));
+      end
+      wait_core(48);
+      repeat (steps[flagged]) begin
+        wait_cfg(2);
+        wait_core(2);
       end
       hold_last_sample = 1'b0;
       while (!failed && sample_seen < case_samples) wait_core(1);
@@ -1589,7 +1602,8 @@ module avellino_fps_tb;
 
       // START AND CLEAR AT THE JOB END
       next_flagged = trial % 2 == 1;
-      wait_cfg(offsets[flagged]);
+      while (!failed && cfg_cycle - sent_cycle < offsets[flagged]) wait_cfg(1);
+      placed = int'(cfg_cycle - sent_cycle);
       clear_job_state();
       job_active = 1'b1;
       hold_last_sample = 1'b1;
@@ -1630,14 +1644,29 @@ module avellino_fps_tb;
       end
 
       // AIM THE NEXT TRIAL
-      // The first trial of each kind jumps by its wait for the job end. Later
-      // ones step a cycle toward the aimed place, which alternates between the
-      // two next to the CLEAR once it is hit.
-      if (trial < 2 && place == 3) offsets[flagged] += 3 * waited;
+      // A job end that jumps from the CLEAR to well after it, or from the
+      // CLEAR or after it to before the read, has moved to another status
+      // transfer, because the release straddles the cycle in which the core's
+      // word is taken. The release then moves one step of two cycles of each
+      // clock, which is more than its spread against the handshake and less
+      // than a round of it. It moves back after a late end while it can, and
+      // forward otherwise. An end well after the CLEAR moves the CLEAR by the
+      // wait for it. Other trials step the CLEAR a cycle toward the aimed
+      // place, which alternates between the two next to the CLEAR once it is
+      // hit. A trial that lands across the aimed place from the one before
+      // keeps its offset, which breaks a pattern of steps back and forth over it.
+      straddled = last_places[flagged] >= 0 &&
+                  ((last_places[flagged] <= 2 && place == 3 && waited >= 2) || (last_places[flagged] >= 2 && place == 0));
+      reversed = last_places[flagged] >= 0 && (last_places[flagged] - goals[flagged]) * (place - goals[flagged]) < 0;
+      last_places[flagged] = straddled ? -1 : place;
+      if (straddled && place == 3 && steps[flagged] > 0) steps[flagged]--;
+      else if (straddled) steps[flagged]++;
+      else if (place == 3 && waited >= 2) offsets[flagged] = placed + 3 * waited - 2;
       else if (place == goals[flagged]) goals[flagged] = 3 - goals[flagged];
-      else offsets[flagged] += (place > goals[flagged]) ? 1 : -1;
+      else if (reversed) offsets[flagged] = placed;
+      else offsets[flagged] = placed + ((place > goals[flagged]) ? 1 : -1);
       if (offsets[flagged] < 0) offsets[flagged] = 0;
-      if (offsets[flagged] > 200) offsets[flagged] = 200;
+      if (offsets[flagged] > 1000) offsets[flagged] = 1000;
       flagged = next_flagged;
     end
     if (failed) return;
