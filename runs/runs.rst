@@ -57,6 +57,10 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 6103f12     1       place     -40.6      -457       +39.9     not read              none   not read
 6103f12     1       cts       -82.1      -5,729     +2.8      not read              none   not read
 6103f12     1       route     -103.8     -127,403   not read  0 at global route     none   not read
+75d825b     1       place     -4.9       -59        +38.6     not read              none   not read
+75d825b     1       cts       -7.9       -33        +0.3      not read              none   not read
+75d825b     1       route     -129.2     -16,219    -1.6      0 at global route     none   not read
+75d825b     1       final     -40.4      -1,624     -5.2      0 at global route     0      not read
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -182,6 +186,9 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 - The forty-fifth to forty-seventh rows are the thirteenth pass
   (thirteenth_pass.rst), a clean ``make signoff`` of 0a7e538 with the load
   request repair, stopped at global route on the ``pt_in_tready`` port path.
-- Records: thirteenth_pass.rst, twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The forty-eighth to fifty-first rows are the fourteenth pass
+  (fourteenth_pass.rst), a clean ``make signoff`` of 75d825b on 12 threads;
+  the final row has the flow's extracted figures.
+- Records: fourteenth_pass.rst, load_request_bench.rst, thirteenth_pass.rst, twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

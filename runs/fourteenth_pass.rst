@@ -1,0 +1,58 @@
+Fourteenth pass: release 1.3 from a clean checkout
+==================================================
+
+The fourteenth pass is the release 1.3 candidate: one ``make -k -j2 signoff``
+from a clean clone of 75d825b (STATUS.JOB_ERROR, version 0x02, the load
+request repair and ``pt_in_tready`` without ``tkeep``) with build/ linked to a
+new, empty folder, on 12 threads (cores 0 to 11), started at 17:24.
+
+Stages
+------
+
+=========================  =======  =============================================
+stage                      done     figures
+=========================  =======  =============================================
+synthesis to placement     17:43    936 spare cells in 72 groups, 118.6 um2;
+                                    52.9% utilization at the floorplan;
+                                    placement -4.9 ps, TNS -59 ps at SS, hold
+                                    +38.6 ps
+clock tree                 17:56    -7.9 ps, TNS -33 ps at SS, hold +2.2 / +0.3
+                                    ps at SS / FF
+global route               19:22    before repair -216.7 ps (selector pair
+                                    registers from lane 1's ``out_rec``); after
+                                    repair -31.1 ps with 5 endpoints left; after
+                                    the scan enable buffers (71) and their
+                                    incremental route -129.2 ps, TNS -16.2 ns,
+                                    hold +19.3 / -1.6 ps, no overflow
+detailed route, final      20:30    0 router markers after 1 h 02 min (35.2 GB
+                                    at peak), 729 mm of wire; -40.4 ps, TNS
+                                    -1.62 ns at SS, hold -5.2 / -1.7 ps at SS /
+                                    FF in the stage's extraction, 59%
+                                    utilization
+=========================  =======  =============================================
+
+The placement and the clock tree are the best of any pass (the eleventh had
+-6.7 and -20.3 ps, the twelfth -22.9 and -66.5 ps): the port path from
+``tkeep`` to ``pt_in_tready`` that limited both is gone.
+
+The global-route stage took 86 minutes, of which about 55 in a hold repair
+that stalled near -1.7 ps on the SRAM write data for several hundred rounds.
+Its end figure is set by wires that its incremental routes lengthened after
+its own electrical repair: the worst path leaves lane 2's ``out_rec[76]``
+through an INVx1 that drives 24.2 fF at a 380 ps slew, and is clocked 84 ps
+after the selector register that captures it::
+
+     533.8  533.8   clock network delay (propagated)
+      69.3  603.1 v g_datapath[2].u_lane/g_distance[0].u_distance/out_rec[76]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     165.2  768.2 ^ g_datapath[2].u_lane/g_distance[0].u_distance/_5113_/Y (INVx1_ASAP7_75t_R)
+     ...
+    1533.8   data arrival time
+     449.6 1449.6   clock network delay (propagated)
+    -129.2   slack (VIOLATED)
+
+The ECO stage's first round upsizes drivers above 85% of their slew limit,
+which covers this inverter.
+
+At the final stage the worst paths are still the selector's pair registers
+fed by lane 1's ``out_rec`` (-40.4 ps), against -62.3 ps and TNS -18.1 ns in
+the twelfth pass.
