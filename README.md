@@ -9,12 +9,12 @@ Construction for Point Clouds". The block is one flat ASAP7 level,
 corner. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst.
 
-![Layout of the ECO database](runs/final.png)
+![Layout of the block](runs/final.png)
 
-Layout of the ECO database of the tenth pass (RTL 5737641, flow of ab06cb9),
-which the clean rebuild of 13dfb9b repeated:
-SRAM macros in red, standard cells in blue, fillers left out, soft blockages
-in orange, the M7 stripes kept for the SoC bus hatched.
+Layout of the final database (6_final, before the ECO stage) of the fourteenth
+pass, RTL and flow of 75d825b: SRAM macros in red, standard cells in blue,
+spare cell groups in green, the version ties in magenta, fillers left out,
+soft blockages in orange, the M7 stripes kept for the SoC bus hatched.
 
 **Status: release 1.1 is the signed-off release. Release 1.3 (STATUS.JOB_ERROR,
 version 0x02 and the load request repair) is a new layout whose clean `make
@@ -89,8 +89,16 @@ Four more changes followed for releases 1.2 and 1.3, listed below the table:
 | 6103f12 | a load is owed records at `pt_in` from the transfer of its request on `ldreq_`, not from its queue entry | release 1.3, a beat taken ahead of its request and a job ending with its request pending (runs/load_request_bench.rst) |
 | 75d825b | `pt_in_tready` closes for one cycle after a beat taken with four or fewer records owed, whatever its `tkeep` | thirteenth pass, global route: -103.8 ps from `pt_in_tkeep[17]` to `u_load_unit/pt_in_tready` after repair |
 
-CI ran the bench, mutants (30 of 30 and 20 of 20) and coverage on the changed
-RTL in a clean clone of 7e78e76.
+On e7d1115 the sign-off part of CI passed (lock, design, bench 16 of 16,
+coverage 99.55% of lines and 98.61% of branches, mutants 30 of 30 and 20 of
+20), and CI's flow and own checks passed on the fourteenth pass's placed
+database: early sign-off, grid, macros, the floorplan check and its two
+failure cases, sample latency 4, the four-state run, the scan flush of 12,617
+flops, SLVT 20.6% and gated flops 92.96%. On that pass's final database
+(6_final, before the ECO stage) the sign-off command's gate-level bench (24 of
+24), equivalence, rtl, structure, crossings and size checks passed. These
+steps ran one by one beside the layout run; `.ci/run` as a whole did not run
+on the final commit.
 
 The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 (52,195 um2), with a core of 258.336 x 194.400 um (50,221 um2), measured at
@@ -100,7 +108,8 @@ and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 Figures are from the sign-off run and the own checks of the eleventh pass, one
 `make signoff` from a clean checkout of 13dfb9b (7_eco: RTL 5737641,
 runs/eleventh_pass.rst), unless the run column says otherwise. The tenth pass
-gave the same figures.
+gave the same figures. They are those of release 1.1, the signed-off release;
+the fourteenth pass's figures, as far as it ran, are in runs/fourteenth_pass.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
