@@ -29,6 +29,12 @@ detailed route, final      20:30    0 router markers after 1 h 02 min (35.2 GB
                                     -1.62 ns at SS, hold -5.2 / -1.7 ps at SS /
                                     FF in the stage's extraction, 59%
                                     utilization
+ECO first round            20:58    219 clock cells and 510 cells swapped
+                                    (-3.0 ps, TNS -3 ps at SS, hold +21.0 /
+                                    +3.5 ps), then 15 slew drivers, capacitance
+                                    buffers, 187 scan enable nets split into
+                                    464 groups and 5 hold buffers, 494 cells
+                                    added
 =========================  =======  =============================================
 
 The placement and the clock tree are the best of any pass (the eleventh had
