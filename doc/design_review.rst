@@ -224,8 +224,10 @@ design. The plan was fixed for each finding before any design work.
        against the resizer.
      - The count of the 16 version cells in the release 1.2 database, and the
        ID read of 0x02 in the gate-level bench of release 1.3
-     - 16 cells in the placed database (floorplan check in CI); the routed
-       count and the gate-level ID read of release 1.3's layout not yet run
+     - 16 cells in the placed database (floorplan check in CI) and in the
+       routed final database of release 1.3's fourteenth pass (6_final), whose
+       gate-level bench read the ID with version 0x02 and passed, 24 of 24;
+       the ECO database not yet counted
    * - 4
      - The frozen check starts from the base that the same ``make signoff``
        has just rebuilt, so it proves the change against a rebuild and not

@@ -550,10 +550,13 @@ A metal change then proceeds as follows:
   the outline and the clock tree are those of the released database.
 
 
-The first such change adds STATUS.JOB_ERROR and sets the version to 0x02. It
-uses ten cells of the register port's two groups, and the flop keeps
-JOB_ERROR in Q, so that its QN gives the inverted flag to both gates that need
-it:
+The change prepared on the release 1.2 base adds STATUS.JOB_ERROR and sets
+the version to 0x02 (flow/8_metal.tcl, with the Makefile of c462e59). Release
+1.3 carries the same register change in its RTL, together with the load
+request repair, as a new layout, so no metal change is part of it. The
+prepared change uses ten cells of the register port's two groups, and the flop
+keeps JOB_ERROR in Q, so that its QN gives the inverted flag to both gates that
+need it:
 
 ================================= ========================================================
 Spare cell                        Function
