@@ -62,3 +62,24 @@ which covers this inverter.
 At the final stage the worst paths are still the selector's pair registers
 fed by lane 1's ``out_rec`` (-40.4 ps), against -62.3 ps and TNS -18.1 ns in
 the twelfth pass.
+
+Checks on the final database
+----------------------------
+
+Beside the ECO stage, the sign-off command's logic checks ran on 6_final
+(``--only gatesim,equiv,rtl,structure,crossings,size -D layout=6_final``), and
+CI's flow and own checks on the pass's placed database::
+
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  crossings    5 of 5 items passed, 81 s
+   PASS  equiv        6 of 6 items passed, 81 s
+   PASS  gatesim      24 of 24 items passed, 984 s
+   PASS  rtl          7 of 7 items passed, 1092 s
+
+The routed database holds the 16 version cells, and the gate-level bench read
+the ID with version 0x02. On 3_global, early sign-off (placement, constrained,
+exceptions, sdc), grid, macros and the floorplan check passed, with both of
+its failure cases failing as they must, and the own checks gave sample latency
+4 cycles, the four-state run and the scan flush passing, SLVT 20.6% and 92.96%
+of the flops gated.
