@@ -35,7 +35,14 @@ ECO first round            20:58    219 clock cells and 510 cells swapped
                                     buffers, 187 scan enable nets split into
                                     464 groups and 5 hold buffers, 494 cells
                                     added
+ECO route of the block     22:10    0 router markers; -76.4 ps, TNS -27.2 ns
+                                    at SS, hold +20.8 / -7.9 ps at SS / FF in
+                                    the stage's extraction
 =========================  =======  =============================================
+
+The pass was stopped at that point, before the ECO stage's electrical step,
+its second round of swaps, the views and the sign-off command, so release 1.3
+has no sign-off verdict from it.
 
 The placement and the clock tree are the best of any pass (the eleventh had
 -6.7 and -20.3 ps, the twelfth -22.9 and -66.5 ps): the port path from
@@ -83,3 +90,26 @@ exceptions, sdc), grid, macros and the floorplan check passed, with both of
 its failure cases failing as they must, and the own checks gave sample latency
 4 cycles, the four-state run and the scan flush passing, SLVT 20.6% and 92.96%
 of the flops gated.
+
+After the ECO route
+-------------------
+
+The route of the whole block lost the 73 ps that the first round's swaps had
+won. The worst paths now run from the lane output valid registers through the
+splitter's compaction to the store unit's entry inputs, on long wires that the
+new route laid::
+
+     409.0  409.0   clock network delay (propagated)
+      66.7  475.7 ^ g_datapath[2].u_lane/out_valid$_SDFFE_PN0N_/QN (SDFHx1_ASAP7_75t_L)
+     133.3  694.8 v u_splitter/_10880_/Y (AND2x4_ASAP7_75t_SL)
+      92.8  824.5 v u_splitter/wire11140/Y (BUFx16f_ASAP7_75t_R)
+      98.8 1197.5 v u_store_unit/load_slew1357/Y (BUFx16f_ASAP7_75t_SL)
+    1445.1   data arrival time
+     -76.4   slack (VIOLATED)
+
+In the twelfth pass the same route ended at -41.5 ps and TNS -1.03 ns, and the
+stage's last round of swaps then reached +1.2 ps. Whether the swaps can close
+-76.4 ps and TNS -27 ns here was not seen. The next pass should judge the ECO
+route's wire growth on these nets before it starts: the splitter-to-store
+nets and the lane valid fan-out are the candidates for a route of the
+changed nets only, or for buffers placed by the first round with more margin.

@@ -18,14 +18,15 @@ soft blockages in orange, the M7 stripes kept for the SoC bus hatched.
 
 **Status: release 1.1 is the signed-off release. Release 1.3 (STATUS.JOB_ERROR,
 version 0x02 and the load request repair) is a new layout whose clean `make
-signoff`, the fourteenth pass, has not ended. Release 1.2 was not signed off.**
+signoff`, the fourteenth pass, was stopped in its ECO stage with setup open,
+so it is not signed off. Release 1.2 was not signed off.**
 
 | Release | Content | Built from | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | ninth pass | 82d9804 to the final stage, b1e2ad4 from the ECO stage | ebc24e3, runs/release_1_0.rst | SIGNOFF FAIL, electrical open |
 | 1.1 | eleventh pass | 13dfb9b | 97028de, runs/release_1_1.rst | SIGNOFF PASS, 28 passed |
 | 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | runs/twelfth_pass.rst | SIGNOFF FAIL: electrical (one slew and one capacitance pin), hold -1.5 ps at FF |
-| 1.3 | STATUS.JOB_ERROR, version 0x02 and the load request repair, as a new layout | 75d825b (fourteenth pass) | runs/fourteenth_pass.rst | not ended |
+| 1.3 | STATUS.JOB_ERROR, version 0x02 and the load request repair, as a new layout | 75d825b (fourteenth pass) | runs/fourteenth_pass.rst | no verdict: stopped after the ECO route at -76.4 ps setup at SS (stage extraction) |
 
 Release 1.1 is the signed-off release. One `make signoff` from a clean checkout
 of 13dfb9b with an empty build folder (the eleventh pass, runs/eleventh_pass.rst)
@@ -58,8 +59,13 @@ signoff` synthesizes design.json, and the ECO database (7_eco) is final. The
 first clean run of it (the thirteenth pass, runs/thirteenth_pass.rst) stopped
 at global route on the ``pt_in_tready`` port path at -103.8 ps, so the port
 now closes for one cycle after a beat taken with four or fewer records owed,
-which keeps ``tkeep`` off that path (75d825b). The fourteenth pass rebuilds
-75d825b from a clean checkout on 12 threads (runs/fourteenth_pass.rst).
+which keeps ``tkeep`` off that path (75d825b). The fourteenth pass rebuilt
+75d825b from a clean checkout on 12 threads (runs/fourteenth_pass.rst), with
+the best placement and clock tree of any pass (-4.9 and -7.9 ps at SS), a
+clean detailed route and -40.4 ps at the final stage. Its ECO stage's swaps
+reached -3.0 ps, but the route of the whole block after the ECO's buffers
+ended at -76.4 ps and TNS -27.2 ns at SS, and the pass was stopped there,
+before the last swaps, the views and the sign-off command.
 
 The metal change of 1.3 as first planned stays in the tree, outside the build
 and CI: flow/8_metal.tcl and eco/job_error.patch run with the Makefile of
