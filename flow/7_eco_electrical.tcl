@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/eco_route.tcl
 set reports $build_dir/reports
 
 load_routed_stage $build_dir/7_eco_route.odb
@@ -147,43 +148,7 @@ foreach inst $locked {
 }
 global_connect
 
-# ROUTE OF THE WHOLE BLOCK
-# A route of the changed nets alone, with every other net's wires kept and its
-# guides cleared, did not settle: the router's first pass over the die ended with
-# 1,141 markers (701 M1 and 429 M2 spacing) and stopped on a pin of an untouched net
-# without an access point (DRT-1231). The block is therefore routed again from its
-# placement, as in the route stage before.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_routing_adjustments
-pin_access
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/7_eco_electrical_congestion.rpt -verbose
-detailed_route -output_drc $reports/7_eco_electrical_drc.rpt -output_maze $build_dir/logs/7_eco_electrical_maze.log \
-  -drc_report_iter_step 10 -verbose 1
-set markers [regexp -all {violation type} [exec cat $reports/7_eco_electrical_drc.rpt]]
-puts "ECO electrical: $markers violations left"
-
-set fillers {}
-foreach vt {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-set unwired {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[$net getITermCount] + [$net getBTermCount] > 1} {
-    lappend unwired [$net getName]
-  }
-}
-if {[llength $unwired]} {
-  error "ECO electrical: [llength $unwired] nets without a wire, first [lindex $unwired 0]"
-}
+route_block $new_cells 7_eco_electrical
 save_stage 7_eco_electrical
 
 # EXTRACTION

@@ -31,16 +31,17 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sp
 
 # ECO in two rounds: swaps and buffers on the final database, a new route of the
 # block where cells were added, buffers for the slew and capacitance misses of the
-# new wires with a route of their nets, and swaps alone on the final wires.
+# new wires with another route of the block, and swaps alone on the final wires.
+# Each route keeps the guides of the nets that the edits left alone.
 ECO_TCL := flow/7_eco.tcl flow/eco_clock.tcl $(CORNERS_TCL)
 
 $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_edit_moved.txt &: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_TCL)
 	ECO_INPUT=6_final ECO_OUTPUT=7_eco_edit ECO_BUFFERS=1 $(OPENROAD) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco_edit.log
 
-$(BUILD)/7_eco_route.odb $(BUILD)/7_eco_route.spef &: $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_edit_moved.txt flow/7_eco_route.tcl $(CORNERS_TCL)
+$(BUILD)/7_eco_route.odb $(BUILD)/7_eco_route.spef &: $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_edit_moved.txt flow/7_eco_route.tcl flow/eco_route.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/7_eco_route.tcl 2>&1 | tee $(LOGS)/7_eco_route.log
 
-$(BUILD)/7_eco_electrical.odb $(BUILD)/7_eco_electrical.spef &: $(BUILD)/7_eco_route.odb $(BUILD)/7_eco_route.spef flow/7_eco_electrical.tcl $(CORNERS_TCL)
+$(BUILD)/7_eco_electrical.odb $(BUILD)/7_eco_electrical.spef &: $(BUILD)/7_eco_route.odb $(BUILD)/7_eco_route.spef flow/7_eco_electrical.tcl flow/eco_route.tcl $(CORNERS_TCL)
 	$(OPENROAD) flow/7_eco_electrical.tcl 2>&1 | tee $(LOGS)/7_eco_electrical.log
 
 $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef &: $(BUILD)/7_eco_electrical.odb $(BUILD)/7_eco_electrical.spef $(ECO_TCL)
