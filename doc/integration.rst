@@ -112,12 +112,12 @@ whole straps. The worst places lay in the west half over lanes 0 and 2, beside
 the ``VDD`` straps that have no bump and take their current through M8. The
 grid therefore has M9 straps of 4.0 um, the widest that lies under a pad beside
 the other rail's strap, and M8 straps of 2.0 um, the kit's widest M8 wire. With
-them the eleventh pass drops 2.52% on ``VDD`` and 2.08% on ``VSS`` at 123.9 mW
-with the macros, in the sign-off command's static analysis.
+them the fifteenth pass (release 1.3) drops 2.51% on ``VDD`` and 2.10% on
+``VSS`` at 125.6 mW with the macros, in the sign-off command's static analysis.
 The macros are counted at 5 mW for each 256x128 macro and 8 mW for each
 256x256 macro.
 
-The power of the three loads was measured on the eleventh pass's ECO database
+The power of the three loads was measured on the fifteenth pass's ECO database
 with its extracted wires (tests/power), with the bench's activity replayed
 into the netlist over the window given. The clock network row holds the clock
 buffers, inverters and gates with the wires they drive, and the other rows the
@@ -129,15 +129,15 @@ typical only, and the ratios leave them out.
    ===================================  ========================  =======================  ====================
    Power (mW)                           Back-to-back              Quarter load             Idle
    ===================================  ========================  =======================  ====================
-   Clock network                        11.327                    3.385                    2.262
-   Other cells, internal                20.956                    3.139                    0.762
-   Other cells, switching               13.070                    1.432                    0.049
-   Other cells, leakage                 0.254                     0.251                    0.261
-   Standard cells                       45.609                    8.207                    3.334
+   Clock network                        12.658                    4.571                    3.333
+   Other cells, internal                21.274                    3.364                    0.940
+   Other cells, switching               13.070                    1.441                    0.048
+   Other cells, leakage                 0.262                     0.261                    0.270
+   Standard cells                       47.264                    9.636                    4.591
    SRAM macros (10), estimate           28.189                    28.202                   28.189
-   Total                                73.797                    36.407                   31.523
-   Standard cells against back-to-back  100.0%                    18.0%, limit 45%         7.3%, limit 15%
-   Pins annotated, at least 95%         98.0%                     98.0%                    98.0%
+   Total                                75.453                    37.837                   32.780
+   Standard cells against back-to-back  100.0%                    20.4%, limit 45%         9.7%, limit 15%
+   Pins annotated, at least 95%         97.8%                     97.8%                    97.8%
    Bench run                            ``test=workload`` seed 1  ``test=quarter`` seed 1  ``test=idle`` seed 1
    Window (core cycles)                 551 to 2599               1317 to 5413             2290 to 4290
    ===================================  ========================  =======================  ====================
@@ -146,10 +146,11 @@ Test
 ----
 
 In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. The block
-has 16 chains: chain 0 holds the 171 ``cfg_clk`` registers, chains 1 to 15 the
-``core_clk`` registers, 820 each and 821 in chain 15 (12,472 flops in all). The
-kit's scan flop has only an inverted output, so a chain inverts the data when
-it has an odd number of flops, which chains 0 and 15 do. ``scan_out`` is tied
+has 16 chains: chain 0 holds the 176 ``cfg_clk`` registers, chains 1 to 15 the
+``core_clk`` registers, 829 or 830 each (12,617 flops in all, spare flops
+included). The kit's scan flop has only an inverted output, so a chain inverts
+the data when it has an odd number of flops, which the chains of 829 do (1, 2,
+4, 6, 7, 9, 11, 12 and 14). ``scan_out`` is tied
 low in the RTL and connected at scan insertion.
 
 Hand-off views
@@ -218,8 +219,8 @@ clock-to-output of eight ports, and allows 5 ps.
 Each corner's models are written in a session of their own, so that the fast
 models do not take the slow clock-to-output, and from the SDC without its
 driving cell, which would otherwise count into every arc. The views' SDC gives the mean ``core_clk`` arrival at the registers as
-387.6 ps at SS and 226.9 ps at FF in the eleventh pass, and the mean
-``cfg_clk`` arrival as 107.1 and 60.1 ps, which the SoC's tree must allow for.
+458.9 ps at SS and 275.7 ps at FF in the fifteenth pass, and the mean
+``cfg_clk`` arrival as 96.9 and 54.5 ps, which the SoC's tree must allow for.
 
 SRAM models
 -----------

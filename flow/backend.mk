@@ -112,10 +112,10 @@ CHECK_FINAL := SCAN_ODB=$(CURDIR)/$(FINAL).odb SHARES_NETLIST=$(CURDIR)/$(FINAL)
 
 # BASE LAYERS
 # The digest of the ECO database's base layers (every cell's name, master, place and
-# orientation), which a later metal change is held to. Where BASE_DIGEST names a
-# committed digest, the database must match it; empty, the digest is only written.
-# The same comparison on a copy with one cell moved must fail.
-BASE_DIGEST ?=
+# orientation), which a later metal change is held to. The database must match the
+# committed digest of release 1.3 that BASE_DIGEST names; empty, the digest is only
+# written. The same comparison on a copy with one cell moved must fail.
+BASE_DIGEST ?= runs/release_1_3_base_layers.sha256
 base-layers: $(BUILD)/base_layers.sha256
 
 $(BUILD)/base_layers.sha256: $(FINAL).odb flow/base_layers.tcl $(BASE_DIGEST)

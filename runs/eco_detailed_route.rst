@@ -359,6 +359,13 @@ all repaired, but the new route made two others, 22 SE pins of the load unit at
 FF and one AOI21x1 over its capacitance limit, which only a further buffer
 round could repair.
 
+Since the fifteenth pass (fifteenth_pass.rst) both routes of the block keep
+the global-route guides of every net that no new or moved cell touches, and
+only the changed nets take the guides of a new global route. A new global
+route of every net had moved untouched nets by up to 14 fF and cost the
+fourteenth pass 73 ps at SS; with the guides kept, the route ended at -9.8 ps
+from the first round's -3.0 ps, in the same hour of detailed routing.
+
 A route of the changed nets without their neighbours' guides
 -------------------------------------------------------------
 

@@ -61,6 +61,7 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 75d825b     1       cts       -7.9       -33        +0.3      not read              none   not read
 75d825b     1       route     -129.2     -16,219    -1.6      0 at global route     none   not read
 75d825b     1       final     -40.4      -1,624     -5.2      0 at global route     0      not read
+75d825b     1       eco       +3.4       0          +6.9      0 at global route     0      12,436
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -189,6 +190,11 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 - The forty-eighth to fifty-first rows are the fourteenth pass
   (fourteenth_pass.rst), a clean ``make signoff`` of 75d825b on 12 threads;
   the final row has the flow's extracted figures.
-- Records: fourteenth_pass.rst, load_request_bench.rst, thirteenth_pass.rst, twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+- The fifty-second row is the fifteenth pass (fifteenth_pass.rst): the ECO
+  stage of 1afa158 on the fourteenth pass's build, with the guides of
+  untouched nets kept in its route of the block, and the sign-off command's
+  figures (hold at FF): SIGNOFF PASS once runs/signoff.csv was renewed;
+  82,941 cells, 733 mm of wire. This is release 1.3.
+- Records: fifteenth_pass.rst, fourteenth_pass.rst, load_request_bench.rst, thirteenth_pass.rst, twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

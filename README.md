@@ -11,42 +11,20 @@ doc/interface.rst.
 
 ![Layout of the block](runs/final.png)
 
-Layout of the final database (6_final, before the ECO stage) of the fourteenth
-pass, RTL and flow of 75d825b: SRAM macros in red, standard cells in blue,
-spare cell groups in green, the version ties in magenta, fillers left out,
-soft blockages in orange, the M7 stripes kept for the SoC bus hatched.
+Layout of the ECO database (7_eco) of the fifteenth pass, release 1.3: SRAM
+macros in red, standard cells in blue, spare cell groups in green, the version
+ties in magenta, fillers left out, soft blockages in orange, the M7 stripes
+kept for the SoC bus hatched.
 
-**Status: release 1.1 is the signed-off release. Release 1.3 (STATUS.JOB_ERROR,
-version 0x02 and the load request repair) is a new layout whose clean `make
-signoff`, the fourteenth pass, was stopped in its ECO stage with setup open,
-so it is not signed off. Release 1.2 was not signed off.**
+**Status: release 1.3 is signed off. The sign-off command ended `SIGNOFF PASS`
+on the ECO database of the fifteenth pass, and every own check passed.**
 
 | Release | Content | Built from | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | ninth pass | 82d9804 to the final stage, b1e2ad4 from the ECO stage | ebc24e3, runs/release_1_0.rst | SIGNOFF FAIL, electrical open |
 | 1.1 | eleventh pass | 13dfb9b | 97028de, runs/release_1_1.rst | SIGNOFF PASS, 28 passed |
 | 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | runs/twelfth_pass.rst | SIGNOFF FAIL: electrical (one slew and one capacitance pin), hold -1.5 ps at FF |
-| 1.3 | STATUS.JOB_ERROR, version 0x02 and the load request repair, as a new layout | 75d825b (fourteenth pass) | runs/fourteenth_pass.rst | no verdict: stopped after the ECO route at -76.4 ps setup at SS (stage extraction) |
-
-Release 1.1 is the signed-off release. One `make signoff` from a clean checkout
-of 13dfb9b with an empty build folder (the eleventh pass, runs/eleventh_pass.rst)
-rebuilt the block through the ECO stage to GDS in 5 h 25 min on 8 threads, and
-the sign-off command on its ECO database ended `SIGNOFF PASS avellino_fps: 28
-passed` (setup +1.7 ps at SS, hold +8.0 ps at FF, no pin over a slew or
-capacitance limit, DRC and LVS clean), with every own check passing and the
-hand-off views read back. Its release run, `signoff run --release` on the same
-build, also passed. The releases are named by commit, since their tags are not
-kept in the repository.
-
-Release 1.2 gives the base layers what a metal change needs: 72 groups of spare
-cells (936 cells, 118.6 um2, about 1% of the cell area) and an ID version field
-driven by a kept tie-high and tie-low cell per bit (doc/plan.rst, "Spare cells
-and metal changes"). Its `make signoff` from a clean checkout of 5d71dcd (the
-twelfth pass) met setup, but the sign-off command failed electrical (a selector
-gate at 24.04 fF against 23.04 after the ECO's second route of the block, and
-one slew pin at 0.326 ns against 0.32) and hold at FF (-1.5 ps on three
-``pt_in`` skid inputs). These misses stand in signoff/pending until a clean
-`make signoff` passes, each with the ECO change that answers it (0a7e538).
+| 1.3 | STATUS.JOB_ERROR, version 0x02 and the load request repair, as a new layout | 75d825b through the ECO's first round, 1afa158 from the ECO route (fifteenth pass) | runs/fifteenth_pass.rst | SIGNOFF PASS, 28 passed |
 
 Release 1.3 adds STATUS.JOB_ERROR with version 0x02 (the register change in
 doc/interface.rst) and repairs the load request fault: a load is now owed
@@ -55,26 +33,43 @@ beat is taken ahead of its request and no job ends while its own request
 waits (6103f12, with the bench case of runs/load_request_bench.rst). The repair
 changes the load unit and the bucket manager, so release 1.3 is one new layout
 built from the checkout's own RTL, not a change of metal on the 1.2 base: `make
-signoff` synthesizes design.json, and the ECO database (7_eco) is final. The
-first clean run of it (the thirteenth pass, runs/thirteenth_pass.rst) stopped
-at global route on the ``pt_in_tready`` port path at -103.8 ps, so the port
-now closes for one cycle after a beat taken with four or fewer records owed,
-which keeps ``tkeep`` off that path (75d825b). The fourteenth pass rebuilt
-75d825b from a clean checkout on 12 threads (runs/fourteenth_pass.rst), with
-the best placement and clock tree of any pass (-4.9 and -7.9 ps at SS), a
-clean detailed route and -40.4 ps at the final stage. Its ECO stage's swaps
-reached -3.0 ps, but the route of the whole block after the ECO's buffers
-ended at -76.4 ps and TNS -27.2 ns at SS, and the pass was stopped there,
-before the last swaps, the views and the sign-off command.
+signoff` synthesizes design.json, and the ECO database (7_eco) is final.
+
+The layout comes from one `make signoff` build. The fourteenth pass built
+75d825b from a clean checkout with an empty build folder on 12 threads
+through the ECO stage's first round (runs/fourteenth_pass.rst). Its route of
+the block after the ECO's buffers ended at -76.4 ps at SS, because a new global
+route had moved nets that the edits never touched. The ECO routes now keep the
+guides of those nets (49d16e2), and the second round may swap a launch register
+(1afa158). `make signoff` of 1afa158 then rebuilt that build from the ECO
+route on, with the first round's outputs kept, since the second change does
+not reach the first round (runs/fifteenth_pass.rst). Setup is met at +3.4 ps at
+SS and hold at +6.9 ps at FF, no pin is over a slew or capacitance limit, and
+DRC, LVS and IR drop pass. Its sign-off run with `--record` renewed
+runs/signoff.csv, whose figures of release 1.1 the record check had failed on
+(cell area and wire length). `signoff run --release` has not been run on it.
+
+Release 1.2 gives the base layers what a metal change needs: 72 groups of spare
+cells (936 cells, 118.6 um2, about 1% of the cell area) and an ID version field
+driven by a kept tie-high and tie-low cell per bit (doc/plan.rst, "Spare cells
+and metal changes"). Its `make signoff` from a clean checkout of 5d71dcd (the
+twelfth pass) met setup, but the sign-off command failed electrical (a selector
+gate at 24.04 fF against 23.04 after the ECO's second route of the block, and
+one slew pin at 0.326 ns against 0.32) and hold at FF (-1.5 ps on three
+``pt_in`` skid inputs). Release 1.3 carries the same spare cells and version
+ties and passes those checks. Release 1.1 stays signed off as it was built
+(runs/release_1_1.rst). The releases are named by commit, since their tags are
+not kept in the repository.
 
 The metal change of 1.3 as first planned stays in the tree, outside the build
 and CI: flow/8_metal.tcl and eco/job_error.patch run with the Makefile of
 c462e59, which derives the 1.2 base by undoing the patch and runs stage 8 on
-it (runs/metal_change_trial.rst). `make base-layers` still writes the digest
-of the ECO database's base layers (flow/base_layers.tcl), and compares it with
-a committed digest when BASE_DIGEST names one. No digest of a signed-off base
-is committed, so BASE_DIGEST is empty and the digest is only written; the
-comparison's failure on a database with one cell moved runs in `make signoff`.
+it (runs/metal_change_trial.rst). `make base-layers` writes the digest of the
+ECO database's base layers (flow/base_layers.tcl) and compares it with
+runs/release_1_3_base_layers.sha256, the digest that it wrote for release 1.3
+and that a later metal change is held to. An empty BASE_DIGEST only writes the
+digest. The comparison's failure on a database with one cell moved runs in
+`make signoff`.
 
 **RTL freeze** is declared at e901374. Coverage at freeze is 99.5% of lines and
 98.6% of branches, and CI runs it from now on. Three changes followed, each called
@@ -95,58 +90,52 @@ Four more changes followed for releases 1.2 and 1.3, listed below the table:
 | 6103f12 | a load is owed records at `pt_in` from the transfer of its request on `ldreq_`, not from its queue entry | release 1.3, a beat taken ahead of its request and a job ending with its request pending (runs/load_request_bench.rst) |
 | 75d825b | `pt_in_tready` closes for one cycle after a beat taken with four or fewer records owed, whatever its `tkeep` | thirteenth pass, global route: -103.8 ps from `pt_in_tkeep[17]` to `u_load_unit/pt_in_tready` after repair |
 
-On e7d1115 the sign-off part of CI passed (lock, design, bench 16 of 16,
-coverage 99.55% of lines and 98.61% of branches, mutants 30 of 30 and 20 of
-20), and CI's flow and own checks passed on the fourteenth pass's placed
-database: early sign-off, grid, macros, the floorplan check and its two
-failure cases, sample latency 4, the four-state run, the scan flush of 12,617
-flops, SLVT 20.6% and gated flops 92.96%. On that pass's final database
-(6_final, before the ECO stage) the sign-off command's gate-level bench (24 of
-24), equivalence, rtl, structure, crossings and size checks passed. These
-steps ran one by one beside the layout run; `.ci/run` as a whole did not run
-on the final commit.
+CI's last landing (c38ddc0, RTL and bench of e7d1115) passed in 36 minutes. On
+e7d1115 the sign-off part of CI (lock, design, bench 16 of 16, coverage 99.55%
+of lines and 98.61% of branches, mutants 30 of 30 and 20 of 20) and CI's flow
+and own checks on the fourteenth pass's placed database passed one by one as
+well. Release 1.3's changes since then are in the ECO stage and the documents,
+which CI does not run.
 
 The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 (52,195 um2), with a core of 258.336 x 194.400 um (50,221 um2), measured at
 52.8% utilization by the floorplan stage of e901374. It was frozen with the RTL,
 and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 
-Figures are from the sign-off run and the own checks of the eleventh pass, one
-`make signoff` from a clean checkout of 13dfb9b (7_eco: RTL 5737641,
-runs/eleventh_pass.rst), unless the run column says otherwise. The tenth pass
-gave the same figures. They are those of release 1.1, the signed-off release;
-the fourteenth pass's figures, as far as it ran, are in runs/fourteenth_pass.rst.
+Figures are from the sign-off run and the own checks of the fifteenth pass
+(release 1.3, 7_eco of 1afa158 on RTL 75d825b, runs/fifteenth_pass.rst),
+unless the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Function, 16 bench items with the kit's models | BENCH PASS | pass | sign-off run |
-| Gate-level bench on the routed netlist | pass | pass, 24 of 24 | sign-off run |
+| Gate-level bench on the synthesized and routed netlists | pass | pass, 24 of 24 | sign-off run |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off run, runs/mutants.rst |
-| Line and branch coverage | 90% | 99.5% and 98.6% | sign-off run |
+| Line and branch coverage | 90% | 99.6% and 98.6% | sign-off run |
 | `pass_cycles` | at most 256 | 256 | bench `test=workload` |
 | Sample latency after the last record | at most 8 cycles | 4 | tests/latency |
-| Setup, all corners, 1.0 GHz | no violation | met, +1.7 ps at SS | sign-off run |
-| Hold, all corners | no violation | met, +8.0 ps at FF | sign-off run |
-| Slew, capacitance | Liberty limits | met, worst 0.304 ns against 0.32 ns and 20.22 fF against 23.04 fF | sign-off run |
-| Port register skew | 50 ps | 12.5 ps at FF | sign-off run |
-| Clock-pin slew at TT | 60 ps | 37.3 ps | sign-off run |
-| Static IR drop, fed at the bump sites | 3% per rail | 2.52% VDD, 2.08% VSS | sign-off run |
+| Setup, all corners, 1.0 GHz | no violation | met, +3.4 ps at SS | sign-off run |
+| Hold, all corners | no violation | met, +6.9 ps at FF | sign-off run |
+| Slew, capacitance | Liberty limits | met, worst 0.291 ns against 0.32 ns and 17.69 fF against 23.04 fF | sign-off run |
+| Port register skew | 50 ps | 19.1 ps at FF | sign-off run |
+| Clock-pin slew at TT | 60 ps | 40.0 ps | sign-off run |
+| Static IR drop, fed at the bump sites | 3% per rail | 2.51% VDD, 2.10% VSS | sign-off run |
 | DRC, LVS | clean | clean | sign-off run |
-| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,530 synthesized, 79,977 placed | sign-off run, tests/clocks |
+| Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,609 synthesized, 82,941 placed | sign-off run, tests/clocks |
 | Outline (die) | 4:3, at most 52,200 um2 | 262.7 x 198.7 um, 52,195 um2 | sign-off run (goals) |
-| Utilization | 53% at the floorplan | 52.9% at the floorplan, 57.7% routed | floorplan stage, tests/clocks |
+| Utilization | 53% at the floorplan | 52.9% at the floorplan, 58.3% routed | fourteenth pass's floorplan stage, tests/clocks |
 | SLVT share | at most 35% | 19.2% | tests/shares |
-| Flops behind clock gates | at least 90% | 94.0% | tests/shares |
-| Idle power against back-to-back passes | at most 15% | 7.3% | tests/power |
-| Quarter-load power against back-to-back | at most 45% | 18.0% | tests/power |
+| Flops behind clock gates | at least 90% | 93.0% | tests/shares |
+| Idle power against back-to-back passes | at most 15% | 9.7% | tests/power |
+| Quarter-load power against back-to-back | at most 45% | 20.4% | tests/power |
 | Operands of idle lanes held | no toggle | 0 toggles of 32 registers, idle and quarter loads | tests/held_operands |
-| Scan flush, 16 chains | every bit | 12,472 flops, 0 wrong | tests/scan_flush |
-| core_clk insertion delay and skew, SS | no limit | 315.0 to 427.3 ps, 112.4 ps over all registers | tests/clocks |
+| Scan flush, 16 chains | every bit | 12,617 flops, 0 wrong | tests/scan_flush |
+| core_clk insertion delay and skew, SS | no limit | 388.6 to 501.5 ps, 112.9 ps over all registers | tests/clocks |
 | Four-state run, control outputs after reset | none unknown | pass | tests/xcheck |
 | Hand-off views read back | LEF and GDS agree, models within 5 ps, SDC clean | pass, 6 read-backs | tests/views |
 
 The power figures are standard-cell power at TT, 0.7 V, 25 C with the bench's
-activity and the flow's extracted wires (45.6 mW for back-to-back passes, the
+activity and the flow's extracted wires (47.3 mW for back-to-back passes, the
 table of the three loads is in the integration notes), with the macros left
 out, and the macros' timing views are typical only, so both rest on estimates.
 
@@ -191,9 +180,9 @@ is the project's sign-off, and OpenROAD-flow-scripts, OpenROAD, Yosys with
 | `make ci` | the CI test: model tests, bench, mutants, coverage, flow through global placement, early sign-off, own checks (about 16 minutes on 7 cores) |
 | `make -C tb all` | every bench run, with a pass/fail summary |
 | `make place` | synthesis, floorplan, grid, scan, placement |
-| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps and buffers with electrical margins, a new route of the block where cells were added, buffers and a second route for what it left, swaps again) |
+| `make cts route final eco` | clock tree, routing, final database and GDS, ECO stage (threshold voltage swaps and buffers with electrical margins, a new route of the block where cells were added with the guides of untouched nets kept, buffers and a second route for what it left, swaps again) |
 | `make views` | hand-off views: GDS, LEF, late and early Liberty models at SS, TT and FF, netlists, SPEF, SDC by mode |
-| `make base-layers` | the digest of the ECO database's base layers, compared with the digest that BASE_DIGEST names, if any |
+| `make base-layers` | the digest of the ECO database's base layers, compared with release 1.3's (BASE_DIGEST, runs/release_1_3_base_layers.sha256) |
 | `make signoff` | everything to GDS and the hand-off views, the sign-off command on the ECO database, and the own checks on its netlist |
 | `make -C tests checks` | the own checks: four-state run, scan flush, shares, held operands (power: `check-power`, clocks: `check-clocks`, views: `check-views`) |
 | `python3 model/gen_cases.py` | rebuilds tests/cases/ |
