@@ -212,7 +212,8 @@ design. The plan was fixed for each finding before any design work.
      - configuration in place at c462e59, CI's design and bench steps pass at
        7e78e76; release 1.3 became a new layout of its own RTL (the load
        request repair changes two units), so its configuration has no base
-       variant and no frozen table, and this case no longer arises
+       variant and no frozen table, and this case no longer arises; its
+       ``make signoff`` passed sign-off (fifteenth pass)
    * - 3
      - Version 0x01 to 0x02 needs bit 9's tie-high and bit 8's tie-low, the
        halves with no load in the base, which synthesis removes. A constant
@@ -227,7 +228,8 @@ design. The plan was fixed for each finding before any design work.
      - 16 cells in the placed database (floorplan check in CI) and in the
        routed final database of release 1.3's fourteenth pass (6_final), whose
        gate-level bench read the ID with version 0x02 and passed, 24 of 24;
-       the ECO database not yet counted
+       16 in the signed-off ECO database (its base-layer digest), whose
+       gate-level bench passed 24 of 24 as well
    * - 4
      - The frozen check starts from the base that the same ``make signoff``
        has just rebuilt, so it proves the change against a rebuild and not
@@ -238,9 +240,9 @@ design. The plan was fixed for each finding before any design work.
        of the base must match.
      - The comparison in the release 1.3 run, and its failure on a base with
        one cell moved
-     - fails on one moved cell (twelfth pass); release 1.3 is a new layout,
-       so no base is held to a digest, and the comparison runs only where
-       ``BASE_DIGEST`` names a committed digest, none so far
+     - fails on one moved cell (twelfth and fifteenth passes); release 1.3
+       is a new layout, so its own signed-off digest is committed and every
+       rebuild is held to it (``BASE_DIGEST``)
    * - 5
      - The selector's capacitance fix judged at global route. The miss shows
        only on extracted detailed wires, and the global-route repair already
@@ -252,4 +254,5 @@ design. The plan was fixed for each finding before any design work.
      - The ECO stage's electrical line in the release 1.2 record
      - after the first route of the 1.2 build: 0 pins over the capacitance
        limit (21 drivers buffered from 70%), but 4 over the slew limit, so
-       the second route still ran
+       the second route still ran; in release 1.3 the line read 0 over either
+       limit, so the second route did not run (fifteenth pass)
