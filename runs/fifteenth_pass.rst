@@ -141,6 +141,11 @@ What was not run
   changes; their inputs were unchanged. A clean ``make signoff`` of the final
   commit as a whole has not run, and it takes about six and a half hours on 12
   threads.
-- The sign-off run compared no lock, since the build's checkout has no lock
+- The sign-off runs compared no lock, since the build's checkout has no lock
   folder beside it; ``signoff run --only lock`` in the working checkout passed.
-- ``signoff run --release`` was not run.
+
+The release run, ``signoff run --release`` on the same build at be7c883 with
+the renewed runs/signoff.csv, ended::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS avellino_fps: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

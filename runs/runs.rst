@@ -193,7 +193,8 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 - The fifty-second row is the fifteenth pass (fifteenth_pass.rst): the ECO
   stage of 1afa158 on the fourteenth pass's build, with the guides of
   untouched nets kept in its route of the block, and the sign-off command's
-  figures (hold at FF): SIGNOFF PASS once runs/signoff.csv was renewed;
+  figures (hold at FF): SIGNOFF PASS, 28 passed, with --release once
+  runs/signoff.csv was renewed;
   82,941 cells, 733 mm of wire. This is release 1.3.
 - Records: fifteenth_pass.rst, fourteenth_pass.rst, load_request_bench.rst, thirteenth_pass.rst, twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,

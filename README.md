@@ -17,14 +17,15 @@ ties in magenta, fillers left out, soft blockages in orange, the M7 stripes
 kept for the SoC bus hatched.
 
 **Status: release 1.3 is signed off. The sign-off command ended `SIGNOFF PASS`
-on the ECO database of the fifteenth pass, and every own check passed.**
+on the ECO database of the fifteenth pass, also with `--release`, and every own
+check passed.**
 
 | Release | Content | Built from | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | ninth pass | 82d9804 to the final stage, b1e2ad4 from the ECO stage | ebc24e3, runs/release_1_0.rst | SIGNOFF FAIL, electrical open |
 | 1.1 | eleventh pass | 13dfb9b | 97028de, runs/release_1_1.rst | SIGNOFF PASS, 28 passed |
 | 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | runs/twelfth_pass.rst | SIGNOFF FAIL: electrical (one slew and one capacitance pin), hold -1.5 ps at FF |
-| 1.3 | STATUS.JOB_ERROR, version 0x02 and the load request repair, as a new layout | 75d825b through the ECO's first round, 1afa158 from the ECO route (fifteenth pass) | runs/fifteenth_pass.rst | SIGNOFF PASS, 28 passed |
+| 1.3 | STATUS.JOB_ERROR, version 0x02 and the load request repair, as a new layout | 75d825b through the ECO's first round, 1afa158 from the ECO route (fifteenth pass) | runs/fifteenth_pass.rst | SIGNOFF PASS, 28 passed, also with `--release` |
 
 Release 1.3 adds STATUS.JOB_ERROR with version 0x02 (the register change in
 doc/interface.rst) and repairs the load request fault: a load is now owed
@@ -47,7 +48,10 @@ not reach the first round (runs/fifteenth_pass.rst). Setup is met at +3.4 ps at
 SS and hold at +6.9 ps at FF, no pin is over a slew or capacitance limit, and
 DRC, LVS and IR drop pass. Its sign-off run with `--record` renewed
 runs/signoff.csv, whose figures of release 1.1 the record check had failed on
-(cell area and wire length). `signoff run --release` has not been run on it.
+(cell area and wire length). The release run on the same build, `signoff run
+--release` at be7c883, then ended `SIGNOFF PASS avellino_fps: 28 passed`. The
+build's checkout has no lock folder beside it, so that run compared no lock;
+`signoff run --only lock` in the working checkout passed.
 
 Release 1.2 gives the base layers what a metal change needs: 72 groups of spare
 cells (936 cells, 118.6 um2, about 1% of the cell area) and an ID version field
