@@ -94,12 +94,12 @@ Four more changes followed for releases 1.2 and 1.3, listed below the table:
 | 6103f12 | a load is owed records at `pt_in` from the transfer of its request on `ldreq_`, not from its queue entry | release 1.3, a beat taken ahead of its request and a job ending with its request pending (runs/load_request_bench.rst) |
 | 75d825b | `pt_in_tready` closes for one cycle after a beat taken with four or fewer records owed, whatever its `tkeep` | thirteenth pass, global route: -103.8 ps from `pt_in_tkeep[17]` to `u_load_unit/pt_in_tready` after repair |
 
-CI's last landing (c38ddc0, RTL and bench of e7d1115) passed in 36 minutes. On
-e7d1115 the sign-off part of CI (lock, design, bench 16 of 16, coverage 99.55%
-of lines and 98.61% of branches, mutants 30 of 30 and 20 of 20) and CI's flow
-and own checks on the fourteenth pass's placed database passed one by one as
-well. Release 1.3's changes since then are in the ECO stage and the documents,
-which CI does not run.
+`.ci/run` on a90d51b, from a fresh clone with an empty HOME and an empty
+build folder, passed in 25 minutes: the model tests, the sign-off part (lock,
+design, bench, coverage, mutants), the flow through global placement with
+early sign-off, grid and macros, the floorplan check and its failure cases,
+and the own checks (four-state run, scan flush, SLVT 20.6% and gated flops
+92.96% on the placed database).
 
 The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 (52,195 um2), with a core of 258.336 x 194.400 um (50,221 um2), measured at
