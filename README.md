@@ -95,8 +95,9 @@ Four more changes followed for releases 1.2 and 1.3, listed below the table:
 | 75d825b | `pt_in_tready` closes for one cycle after a beat taken with four or fewer records owed, whatever its `tkeep` | thirteenth pass, global route: -103.8 ps from `pt_in_tkeep[17]` to `u_load_unit/pt_in_tready` after repair |
 
 `.ci/run` on a90d51b, from a fresh clone with an empty HOME and an empty
-build folder, passed in 25 minutes: the model tests, the sign-off part (lock,
-design, bench, coverage, mutants), the flow through global placement with
+build folder, passed in 25 minutes: the model tests, the sign-off part (design,
+bench, coverage, mutants; the lock is not applicable in a clone with no lock
+folder beside it), the flow through global placement with
 early sign-off, grid and macros, the floorplan check and its failure cases,
 and the own checks (four-state run, scan flush, SLVT 20.6% and gated flops
 92.96% on the placed database).
