@@ -10,7 +10,7 @@ Clocks and resets
 
 - ``core_clk`` runs at 1.0 GHz. ``cfg_clk`` runs at 200 MHz and is asynchronous
   to it, at any phase. The crossings inside the block need ``core_clk`` to run at
-  more than 4 and less than 16 times the frequency of ``cfg_clk``, and
+  more than 4 and less than 15 times the frequency of ``cfg_clk``, and
   ``core_clk`` must not stop while ``cfg_clk`` runs. The specification derives
   the range under "Clocks, resets and test".
 - ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted

@@ -340,7 +340,7 @@ Clocks, resets and test
 
 ``core_clk`` clocks everything but the register port, which ``cfg_clk`` clocks
 alone. The two clocks are asynchronous, at any phase, but the crossings need
-``core_clk`` to run at more than 4 and less than 16 times the frequency of
+``core_clk`` to run at more than 4 and less than 15 times the frequency of
 ``cfg_clk`` (5 at 1.0 GHz and 200 MHz), and ``core_clk`` must not stop while
 ``cfg_clk`` runs. The bounds come from three cases:
 
@@ -355,10 +355,11 @@ alone. The two clocks are asynchronous, at any phase, but the crossings need
   soon as CORE_RESET reads 0 can raise ``cmd_req`` while the core's request
   detector is still in reset, which then takes the request as already seen. The
   START is neither run nor refused. The lower bound covers this case.
-- The shortest core reset, 16 ``core_clk`` cycles, must span a ``cfg_clk`` edge
-  for the port's synchronizer to see it. A shorter pulse can be missed, and a
-  START that the core took just before it then stays pending, with BUSY set and
-  LOST clear.
+- The shortest core reset, 16 ``core_clk`` cycles, reaches the port's
+  synchronizer as 15 cycles when the core's first synchronizer stage resolves
+  late at its start, and must span a ``cfg_clk`` edge for the port to see it. A
+  shorter pulse can be missed, and a START that the core took just before it
+  then stays pending, with BUSY set and LOST clear.
 
 Commands cross to the core by a four-phase handshake. The register port raises
 ``cmd_req`` with the parameters held, the core synchronizes it, starts the job
