@@ -213,7 +213,7 @@ design. The plan was fixed for each finding before any design work.
        7e78e76; release 1.3 became a new layout of its own RTL (the load
        request repair changes two units), so its configuration has no base
        variant and no frozen table, and this case no longer arises; its
-       ``make signoff`` passed sign-off (fifteenth pass)
+       clean ``make signoff`` of 1b494b7 passed sign-off (sixteenth pass)
    * - 3
      - Version 0x01 to 0x02 needs bit 9's tie-high and bit 8's tie-low, the
        halves with no load in the base, which synthesis removes. A constant
@@ -240,9 +240,10 @@ design. The plan was fixed for each finding before any design work.
        of the base must match.
      - The comparison in the release 1.3 run, and its failure on a base with
        one cell moved
-     - fails on one moved cell (twelfth and fifteenth passes); release 1.3
-       is a new layout, so its own signed-off digest is committed and every
-       rebuild is held to it (``BASE_DIGEST``)
+     - fails on one moved cell (twelfth, fifteenth and sixteenth passes);
+       release 1.3 is a new layout, so its own signed-off digest is
+       committed and every rebuild is held to it (``BASE_DIGEST``); the
+       clean rebuild of the sixteenth pass matched it
    * - 5
      - The selector's capacitance fix judged at global route. The miss shows
        only on extracted detailed wires, and the global-route repair already
@@ -255,4 +256,4 @@ design. The plan was fixed for each finding before any design work.
      - after the first route of the 1.2 build: 0 pins over the capacitance
        limit (21 drivers buffered from 70%), but 4 over the slew limit, so
        the second route still ran; in release 1.3 the line read 0 over either
-       limit, so the second route did not run (fifteenth pass)
+       limit, so the second route did not run (fifteenth and sixteenth passes)

@@ -112,12 +112,12 @@ whole straps. The worst places lay in the west half over lanes 0 and 2, beside
 the ``VDD`` straps that have no bump and take their current through M8. The
 grid therefore has M9 straps of 4.0 um, the widest that lies under a pad beside
 the other rail's strap, and M8 straps of 2.0 um, the kit's widest M8 wire. With
-them the fifteenth pass (release 1.3) drops 2.51% on ``VDD`` and 2.10% on
+them the sixteenth pass (release 1.3) drops 2.51% on ``VDD`` and 2.10% on
 ``VSS`` at 125.6 mW with the macros, in the sign-off command's static analysis.
 The macros are counted at 5 mW for each 256x128 macro and 8 mW for each
 256x256 macro.
 
-The power of the three loads was measured on the fifteenth pass's ECO database
+The power of the three loads was measured on the sixteenth pass's ECO database
 with its extracted wires (tests/power), with the bench's activity replayed
 into the netlist over the window given. The clock network row holds the clock
 buffers, inverters and gates with the wires they drive, and the other rows the
@@ -219,7 +219,7 @@ clock-to-output of eight ports, and allows 5 ps.
 Each corner's models are written in a session of their own, so that the fast
 models do not take the slow clock-to-output, and from the SDC without its
 driving cell, which would otherwise count into every arc. The views' SDC gives the mean ``core_clk`` arrival at the registers as
-458.9 ps at SS and 275.7 ps at FF in the fifteenth pass, and the mean
+458.9 ps at SS and 275.7 ps at FF in the sixteenth pass, and the mean
 ``cfg_clk`` arrival as 96.9 and 54.5 ps, which the SoC's tree must allow for.
 
 SRAM models

@@ -62,6 +62,7 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
 75d825b     1       route     -129.2     -16,219    -1.6      0 at global route     none   not read
 75d825b     1       final     -40.4      -1,624     -5.2      0 at global route     0      not read
 75d825b     1       eco       +3.4       0          +6.9      0 at global route     0      12,436
+1b494b7     1       eco       +3.4       0          +6.9      0 at global route     0      12,436
 ==========  ======  ========  =========  =========  ========  ====================  =====  ==========
 
 - The first two rows share one netlist, from dbdff6b with the bucket manager
@@ -195,7 +196,11 @@ e901374     1       cts       -16.2      -97.9      +5.8      not read          
   untouched nets kept in its route of the block, and the sign-off command's
   figures (hold at FF): SIGNOFF PASS, 28 passed, with --release once
   runs/signoff.csv was renewed;
-  82,941 cells, 733 mm of wire. This is release 1.3.
-- Records: fifteenth_pass.rst, fourteenth_pass.rst, load_request_bench.rst, thirteenth_pass.rst, twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
+  82,941 cells, 733 mm of wire.
+- The fifty-third row is the sixteenth pass (sixteenth_pass.rst): one clean
+  ``make signoff`` of 1b494b7 on 12 threads, with the sign-off command's
+  figures (hold at FF): SIGNOFF PASS, 29 passed, also with --release; every
+  figure and the base layers equal the fifteenth pass's. This is release 1.3.
+- Records: sixteenth_pass.rst, fifteenth_pass.rst, fourteenth_pass.rst, load_request_bench.rst, thirteenth_pass.rst, twelfth_pass.rst, metal_change_trial.rst, job_error_bench.rst, release_1_1.rst, eleventh_pass.rst, tenth_pass.rst, ninth_pass.rst, eighth_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, third_clock_tree.rst, first_signoff.rst, second_clock_tree.rst, eco_detailed_route.rst,
   global_place_timing_driven.rst, sdc_port_budgets.rst,
   lane_regions.rst, synth_hierarchy.rst, scan_enable_tree.rst.

@@ -11,21 +11,22 @@ doc/interface.rst.
 
 ![Layout of the block](runs/final.png)
 
-Layout of the ECO database (7_eco) of the fifteenth pass, release 1.3: SRAM
+Layout of the ECO database (7_eco) of the sixteenth pass, release 1.3: SRAM
 macros in red, standard cells in blue, spare cell groups in green, the version
 ties in magenta, fillers left out, soft blockages in orange, the M7 stripes
 kept for the SoC bus hatched.
 
-**Status: release 1.3 is signed off. The sign-off command ended `SIGNOFF PASS`
-on the ECO database of the fifteenth pass, also with `--release`, and every own
-check passed.**
+**Status: release 1.3 is signed off. One `make signoff` of 1b494b7 from a
+clean checkout with an empty build folder (the sixteenth pass) ended `SIGNOFF
+PASS`, also with `--release`, and every own check passed, the base-layer
+comparison with release 1.3's digest among them.**
 
 | Release | Content | Built from | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | ninth pass | 82d9804 to the final stage, b1e2ad4 from the ECO stage | ebc24e3, runs/release_1_0.rst | SIGNOFF FAIL, electrical open |
 | 1.1 | eleventh pass | 13dfb9b | 97028de, runs/release_1_1.rst | SIGNOFF PASS, 28 passed |
 | 1.2 | spare cells and a version field set in metal | 5d71dcd, own-check scripts of 7657edf | runs/twelfth_pass.rst | SIGNOFF FAIL: electrical (one slew and one capacitance pin), hold -1.5 ps at FF |
-| 1.3 | STATUS.JOB_ERROR, version 0x02 and the load request repair, as a new layout | 75d825b through the ECO's first round, 1afa158 from the ECO route (fifteenth pass) | runs/fifteenth_pass.rst | SIGNOFF PASS, 28 passed, also with `--release` |
+| 1.3 | STATUS.JOB_ERROR, version 0x02 and the load request repair, as a new layout | 1b494b7, one clean `make signoff` (sixteenth pass) | runs/sixteenth_pass.rst | SIGNOFF PASS, 29 passed, also with `--release` |
 
 Release 1.3 adds STATUS.JOB_ERROR with version 0x02 (the register change in
 doc/interface.rst) and repairs the load request fault: a load is now owed
@@ -36,22 +37,22 @@ changes the load unit and the bucket manager, so release 1.3 is one new layout
 built from the checkout's own RTL, not a change of metal on the 1.2 base: `make
 signoff` synthesizes design.json, and the ECO database (7_eco) is final.
 
-The layout comes from one `make signoff` build. The fourteenth pass built
-75d825b from a clean checkout with an empty build folder on 12 threads
-through the ECO stage's first round (runs/fourteenth_pass.rst). Its route of
-the block after the ECO's buffers ended at -76.4 ps at SS, because a new global
-route had moved nets that the edits never touched. The ECO routes now keep the
-guides of those nets (49d16e2), and the second round may swap a launch register
-(1afa158). `make signoff` of 1afa158 then rebuilt that build from the ECO
-route on, with the first round's outputs kept, since the second change does
-not reach the first round (runs/fifteenth_pass.rst). Setup is met at +3.4 ps at
-SS and hold at +6.9 ps at FF, no pin is over a slew or capacitance limit, and
-DRC, LVS and IR drop pass. Its sign-off run with `--record` renewed
-runs/signoff.csv, whose figures of release 1.1 the record check had failed on
-(cell area and wire length). The release run on the same build, `signoff run
---release` at be7c883, then ended `SIGNOFF PASS avellino_fps: 28 passed`. The
-build's checkout has no lock folder beside it, so that run compared no lock;
-`signoff run --only lock` in the working checkout passed.
+The layout comes from one `make signoff` of 1b494b7, from a clean clone with
+an empty build folder on 12 threads, with no output touched by hand
+(runs/sixteenth_pass.rst). Setup is met at +3.4 ps at SS and hold at +6.9 ps
+at FF, no pin is over a slew or capacitance limit, DRC, LVS and IR drop pass,
+and the record check holds the figures to runs/signoff.csv. The lock check
+ran in that build and passed. The base layers of its ECO database equal
+runs/release_1_3_base_layers.sha256.
+
+Two weaknesses of the flow showed in that build and are not mended in it
+(runs/sixteenth_pass.rst). The clock-tree stage's mirroring step breaks ties
+differently from run to run: it turned one delay buffer otherwise than in the
+fourteenth pass, and the base layers still came out equal by the ECO stage,
+but a later rebuild may fail the base-layer comparison through it. And when
+the ECO electrical step finds no miss, it copies the route's SPEF with the
+time cut to the second, so any later `make` on a finished build runs that step
+and the ECO's second round again; a single `make signoff` is not affected.
 
 Release 1.2 gives the base layers what a metal change needs: 72 groups of spare
 cells (936 cells, 118.6 um2, about 1% of the cell area) and an ID version field
@@ -107,9 +108,9 @@ The die outline at 53% starting utilization and 4:3 is 262.656 x 198.720 um
 52.8% utilization by the floorplan stage of e901374. It was frozen with the RTL,
 and the floorplan stage now takes it as fixed (52.9% with the RTL of 5737641).
 
-Figures are from the sign-off run and the own checks of the fifteenth pass
-(release 1.3, 7_eco of 1afa158 on RTL 75d825b, runs/fifteenth_pass.rst),
-unless the run column says otherwise.
+Figures are from the sign-off run and the own checks of the sixteenth pass
+(release 1.3, 7_eco of a clean `make signoff` of 1b494b7,
+runs/sixteenth_pass.rst), unless the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -128,7 +129,7 @@ unless the run column says otherwise.
 | DRC, LVS | clean | clean | sign-off run |
 | Cells (R = 1) | about 50,000 (at most 100,000); planned 73,000 synthesized and 80,000 to 85,000 placed at R = 1 | 73,609 synthesized, 82,941 placed | sign-off run, tests/clocks |
 | Outline (die) | 4:3, at most 52,200 um2 | 262.7 x 198.7 um, 52,195 um2 | sign-off run (goals) |
-| Utilization | 53% at the floorplan | 52.9% at the floorplan, 58.3% routed | fourteenth pass's floorplan stage, tests/clocks |
+| Utilization | 53% at the floorplan | 52.9% at the floorplan, 58.3% routed | floorplan stage, tests/clocks |
 | SLVT share | at most 35% | 19.2% | tests/shares |
 | Flops behind clock gates | at least 90% | 93.0% | tests/shares |
 | Idle power against back-to-back passes | at most 15% | 9.7% | tests/power |
