@@ -95,8 +95,8 @@ Four more changes followed for releases 1.2 and 1.3, listed below the table:
 | 6103f12 | a load is owed records at `pt_in` from the transfer of its request on `ldreq_`, not from its queue entry | release 1.3, a beat taken ahead of its request and a job ending with its request pending (runs/load_request_bench.rst) |
 | 75d825b | `pt_in_tready` closes for one cycle after a beat taken with four or fewer records owed, whatever its `tkeep` | thirteenth pass, global route: -103.8 ps from `pt_in_tkeep[17]` to `u_load_unit/pt_in_tready` after repair |
 
-`.ci/run` on a90d51b, from a fresh clone with an empty HOME and an empty
-build folder, passed in 25 minutes: the model tests, the sign-off part (design,
+`.ci/run` on 0d21b4b, from a fresh clone with an empty HOME and an empty
+build folder, passed in 31 minutes: the model tests, the sign-off part (design,
 bench, coverage, mutants; the lock is not applicable in a clone with no lock
 folder beside it), the flow through global placement with
 early sign-off, grid and macros, the floorplan check and its failure cases,
